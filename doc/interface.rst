@@ -1,0 +1,459 @@
+.. ============================================================================
+.. interface.rst : ports, words, ring registers and ordering rules of crw
+.. ============================================================================
+
+==============================
+crw Interface Specification
+==============================
+
+1. Overview
+===========
+
+The coarse raster walker ``crw`` receives triangles from setup on the
+triangle link, walks the tile rows that its raster engine owns, and sends
+16-tile row segments to the fine raster. The ROP returns updated depth
+bounds on the depth feedback port. A register ring on its own clock carries
+the configuration, the BIST request and the BIST status. This document gives
+every port, word format and register, and the outcome wherever two requests
+can meet on one resource. It is complete enough to write a testbench from.
+
+2. Ports
+========
+
+All ports are listed in the following table. Every gclk input is
+registered near its pin, and every output leaves from a flop, except
+``fr_ready`` (section 6.2) and ``tri_ready`` (section 6.1).
+
+.. table:: Ports
+
+   ================ ===== ====== ========== ======= ==============================
+   Port             Dir   Bits   Clock      Edge    Function
+   ================ ===== ====== ========== ======= ==============================
+   ``gclk``         in    1      --         north   Graphics clock, 1.0 GHz
+   ``grst_n``       in    1      gclk       north   Synchronous reset, active low
+   ``tri_valid``    in    1      gclk       west    Triangle word valid
+   ``tri_data``     in    448    gclk       west    Triangle or command word
+   ``tri_ready``    out   1      gclk       west    Triangle word accepted
+   ``fr_valid``     out   1      gclk       east    Segment valid
+   ``fr_data``      out   96     gclk       east    Segment word
+   ``fr_ready``     in    1      gclk       east    Fine raster accepts
+   ``rop_valid``    in    1      gclk       south   Depth write valid
+   ``rop_data``     in    48     gclk       south   Depth write word
+   ``ring_clk``     in    1      --         north   Ring clock, 100 MHz
+   ``ring_rst_n``   in    1      ring_clk   north   Synchronous reset, active low
+   ``ring_in``      in    1      ring_clk   north   Ring serial input
+   ``ring_shift``   in    1      ring_clk   north   Shift the ring register
+   ``ring_capture`` in    1      ring_clk   north   Load status into the ring
+   ``ring_update``  in    1      ring_clk   north   Apply the ring register
+   ``ring_out``     out   1      ring_clk   north   Ring serial output
+   ``test_mode``    in    1      static     north   Test mode
+   ``scan_en``      in    1      static     north   Scan shift enable
+   ``scan_in``      in    16     see 8      north   Scan chain inputs
+   ``scan_out``     out   16     see 8      north   Scan chain outputs
+   ================ ===== ====== ========== ======= ==============================
+
+Both resets are synchronous and active low. Each is already synchronized to
+its own clock, and takes effect at the first rising edge of its clock that
+samples it low. ``test_mode`` and ``scan_en`` are held at 0 in functional
+operation.
+
+3. Triangle Link
+================
+
+3.1 Handshake
+-------------
+
+A word is transferred at every rising edge of ``gclk`` at which ``tri_valid``
+and ``tri_ready`` are both high. ``tri_ready`` does not depend on
+``tri_valid`` and can fall without a transfer. The producer holds
+``tri_data`` while ``tri_valid`` is high and ``tri_ready`` is low. A word
+presented at the edge that first samples ``grst_n`` low is discarded, and
+``tri_ready`` stays low from that edge until the block is ready again
+(section 7).
+
+3.2 Triangle Word
+-----------------
+
+The 448-bit word is laid out as follows, with bit 0 as the least significant
+bit of ``tri_data``. Signed fields are two's complement.
+
+.. table:: Triangle word
+
+   =========== =========== ====== ================================================
+   Field       Bits        Width  Format
+   =========== =========== ====== ================================================
+   ``id``      31:0        32     Triangle ID, returned on every segment
+   ``col_min`` 39:32       8      First tile column of the box
+   ``col_max`` 47:40       8      Last tile column of the box, inclusive
+   ``row_min`` 55:48       8      First tile row of the box
+   ``row_max`` 63:56       8      Last tile row of the box, inclusive
+   edge 0      159:64      96     Edge fields, below
+   edge 1      255:160     96     Edge fields, below
+   edge 2      351:256     96     Edge fields, below
+   ``z0``      385:352     34     Signed, D24 with 8 fraction bits
+   ``dzdx``    415:386     30     Signed, D24 with 8 fraction bits, per pixel
+   ``dzdy``    445:416     30     Signed, D24 with 8 fraction bits, per pixel
+   ``nocull``  446         1      Cull no tile of this triangle
+   ``cmd``     447         1      The word is a command (section 3.4)
+   =========== =========== ====== ================================================
+
+Each edge k occupies bits 96k+159 to 96k+64 of the word, laid out as follows,
+with offsets from the edge's first bit.
+
+.. table:: Edge fields
+
+   ======== ======== ====== =================================================
+   Field    Offset   Width  Format
+   ======== ======== ====== =================================================
+   ``a``    15:0     16     Signed integer, per pixel in x
+   ``b``    31:16    16     Signed integer, per pixel in y
+   ``c``    61:32    30     Signed integer
+   ``x0``   78:62    17     Signed tile column, 7 fraction bits
+   ``dx``   95:79    17     Signed tile columns per tile row, 7 fraction bits
+   ======== ======== ====== =================================================
+
+3.3 Meaning of the Fields
+-------------------------
+
+Pixel coordinates x and y count from the top-left corner of tile
+(``col_min``, ``row_min``), so the top-left corner of tile (column, row) lies
+at x = 16 (column - ``col_min``), y = 16 (row - ``row_min``). The edge value
+is E = a x + b y + c and is positive inside the triangle.
+
+``x0`` is the absolute tile column at which edge k crosses the top of tile
+row ``row_min``, and ``dx`` is its change per tile row. An edge with a > 0
+bounds the triangle on the left, one with a < 0 on the right, and one with
+a = 0 bounds no column and its intercept is ignored. Setup rounds ``x0`` and
+``dx`` outward for the edge's side: both down for a left edge and both up for
+a right edge, so that x0 + n dx never lies inside the true intercept for any
+row n of the box. An intercept beyond the field is sent saturated on its open
+side with ``dx`` = 0.
+
+The depth of the plane is Z = z0 + dzdx x + dzdy y, in units of 2^-8 of a
+D24 step, so depth 1.0 is 2^32. Setup sets ``nocull`` when the plane at any
+corner of the box lies outside plus or minus two depth ranges, or when a
+gradient does not fit its field. The depth test is less-than: a smaller
+depth is nearer.
+
+The walker clamps ``col_max`` to 239 and ``row_max`` to 134, the last tile
+column and row of a 3840 x 2160 screen.
+
+3.4 Command Word
+----------------
+
+A word with ``cmd`` set is a command. Its operation code is ``id[7:0]``, and
+every other field is ignored. Commands are executed in order with the
+triangles around them.
+
+.. table:: Commands
+
+   ========= ============= ======================================================
+   Code      Name          Action
+   ========= ============= ======================================================
+   0x01      Depth clear   Clear every tile of the coarse-Z store (section 5.3)
+   others    No operation  The word is consumed with no effect
+   ========= ============= ======================================================
+
+4. Fine Raster Link
+===================
+
+4.1 Walk Order
+--------------
+
+The engine owns the tile rows whose row number modulo 8 equals its engine
+number (section 7.2). For each triangle it visits the owned rows from
+``row_min`` to the clamped ``row_max`` in ascending order. For owned row n
+it computes every edge's intercepts at the row's top and bottom,
+
+  X_k(n) = x0_k + (n - row_min) dx_k  and  X_k(n + 1),
+
+kept at 25 bits so that no step wraps or saturates. A left edge admits
+columns from floor(min(X_k(n), X_k(n+1))), a right edge up to
+floor(max(X_k(n), X_k(n+1))). The row's span [L, R] is the tightest of
+these bounds clamped to the box. A row with L > R gives no segment.
+
+A span is cut into segments that start at columns L, L + 16, L + 32 and so
+on. Segment bit j describes tile column s + j of the segment starting at s.
+Bits for columns beyond R are 0.
+
+4.2 Tile Tests
+--------------
+
+For each tile of a segment the walker evaluates E_k at the four corners of
+the tile. The tile intersects the triangle when the largest corner value is
+at least 0 for all three edges, and is fully covered when the smallest corner
+value is greater than 0 for all three edges.
+
+The tile's near depth is the smallest of the plane's values at its four
+corners, clamped to the range 0 to 2^32 - 1 and truncated to its upper 16
+bits (near16). The tile is culled when ``nocull`` is clear and near16 is
+greater than the stored zmax of the tile. A culled tile has both mask bits
+at 0. Because near16 is rounded down and the stored zmax is rounded up, a
+tile is culled only when it lies wholly behind the stored depth.
+
+4.3 Segment Word
+----------------
+
+The 96-bit segment word is laid out as follows.
+
+.. table:: Segment word
+
+   ============= ======== ====== ==============================================
+   Field         Bits     Width  Content
+   ============= ======== ====== ==============================================
+   ``id``        31:0     32     Triangle ID
+   ``row``       39:32    8      Tile row
+   ``col``       47:40    8      Start column s
+   ``index``     59:48    12     Local index of tile (row, s), section 5.1
+   ``cover``     75:60    16     Intersect mask, bit j for column s + j
+   ``full``      91:76    16     Full-cover mask, a subset of ``cover``
+   ``epoch``     95:92    4      Depth epoch at issue (section 5.4)
+   ============= ======== ====== ==============================================
+
+A segment whose intersect mask is all zeros is dropped and not sent.
+Segments leave in walk order, and triangles in the order they were received.
+
+4.4 Handshake
+-------------
+
+A segment is transferred at every rising edge at which ``fr_valid`` and
+``fr_ready`` are both high. ``fr_valid`` does not depend on ``fr_ready``;
+once high it stays high, with ``fr_data`` unchanged, until the transfer.
+``fr_ready`` drives the output register's load and the output queue's read
+side directly, so a change of ``fr_ready`` takes effect at the same edge.
+
+5. Coarse-Z Store and Depth Feedback
+====================================
+
+5.1 Tile Mapping
+----------------
+
+Tile (row, column) of the engine has local row r = row / 8 (0 to 16) and
+local index t = 240 r + column (0 to 4,079). It is stored in bank t[3:0],
+which equals the column modulo 16, at entry i = t[11:4] = 15 r + column / 16
+(0 to 254). Entry i is word i / 2 (t[11:5]) and half i mod 2 (t[4]) of the
+bank's 128 x 64 macro. Half h occupies bits 32h+31 to 32h of the word, with
+zmax in the upper 16 bits and zmin in the lower 16.
+
+5.2 Depth Write Word
+--------------------
+
+The ROP writes updated bounds with one 48-bit word per tile, with no
+handshake. ``rop_valid`` marks a valid word in each cycle.
+
+.. table:: Depth write word
+
+   ============= ======== ====== ==============================================
+   Field         Bits     Width  Content
+   ============= ======== ====== ==============================================
+   ``zmin``      15:0     16     Nearest depth of the tile, rounded down
+   ``zmax``      31:16    16     Farthest depth of the tile, rounded up
+   ``index``     43:32    12     Local index t of the tile
+   ``epoch``     47:44    4      Epoch of the segment that gave the tile
+   ============= ======== ====== ==============================================
+
+A depth write replaces zmin and zmax of its tile, using the write mask of
+its half, so the other tile of the word is unchanged. It is dropped when its
+index is 4,080 or more, when its epoch differs from the current epoch, and in
+the cases of section 6.3. The ROP is expected to send a zmax no greater than
+the stored one. The walker reads zmax only, and keeps zmin for the ROP.
+
+5.3 Depth Clear
+---------------
+
+A depth clear writes the clear depth (section 7.2) to zmin and zmax of
+every tile of every bank, one word of all 16 banks per cycle, in 128 cycles.
+The clear starts only when every segment of the triangles ahead of it has
+read the store and has been sent or dropped. Segments of the triangles
+behind it are issued only after the clear ends. Accepting triangles into
+the FIFO continues during a clear.
+
+A clear also runs after a ``gclk`` reset, once the configuration has been
+reloaded, and after every BIST run. ``tri_ready`` stays low during those two.
+
+5.4 Epoch
+---------
+
+The 4-bit epoch tells depth writes of the current frame from late ones of an
+earlier frame. Each segment carries the epoch at which it was issued. A clear
+advances the epoch by one, modulo 16, in its first cycle and before its first
+write, but only if at least one segment has been sent since the last advance.
+The epoch is 0 after a ``gclk`` reset.
+
+An epoch that the ROP still holds write-backs for returns after 16
+advances. Each advance needs a segment sent since the one before, and the
+walker holds at most 9 segments (8 in the output queue and 1 in the output
+register). The epoch therefore never aliases as long as the fine raster and
+ROP together hold at most 6 segments whose depth writes are still to come.
+
+6. Ordering Rules
+=================
+
+6.1 Triangle Link
+-----------------
+
+``tri_ready`` is the AND of a flop and the registered ``grst_n``. It is low
+in reset, until the reset sequence of section 7.3 has finished, from the
+first edge after a BIST request reaches ``gclk`` until the post-BIST clear
+has finished, and whenever the FIFO cannot take another word.
+
+6.2 Fine Raster Link
+--------------------
+
+``fr_ready`` can change in any cycle. Every segment is sent exactly once and
+in order, whatever the pattern of ``fr_ready``.
+
+6.3 Resource Collisions
+-----------------------
+
+The following table gives the outcome wherever two requests meet on one
+address or resource.
+
+.. table:: Collisions and their outcome
+
+   ===================================== =========================================
+   Case                                  Outcome
+   ===================================== =========================================
+   Depth write and walker read of one    The read returns the word before the
+   tile in one cycle                     write. This is conservative, because
+                                         zmax only falls between clears.
+   Two depth writes to one word          Applied in order of arrival, each under
+                                         its own half's mask.
+   Depth write during a clear            Dropped, from the clear's first cycle to
+                                         its last, including writes that arrived
+                                         before the clear and had not yet been
+                                         written.
+   Depth write during BIST               Dropped, from the BIST request reaching
+                                         ``gclk`` until the post-BIST clear ends.
+   Depth write in reset, or before the   Dropped.
+   post-reset clear has ended
+   Depth clear command and segments      Segments ahead of the clear read the
+   ahead of it                           store before it, with the old epoch.
+                                         Segments behind it read the cleared
+                                         store, with the new epoch.
+   BIST requested under traffic          ``tri_ready`` falls. Every accepted
+                                         triangle is walked and its segments
+                                         are sent, then the march starts. Depth
+                                         writes are dropped from the request on.
+   Ring update while walking             A new engine number applies from the
+                                         next triangle that the walker loads, and
+                                         a new clear depth from the next clear.
+   BIST requested while a run is active  Ignored. Its update is applied
+                                         otherwise.
+   ===================================== =========================================
+
+7. Configuration Ring
+=====================
+
+7.1 Ring Register
+-----------------
+
+The ring register is 64 bits long. At each rising edge of ``ring_clk``, the
+control inputs act in this order of priority.
+
+.. table:: Ring controls
+
+   ================ =============================================================
+   Input            Action at the edge
+   ================ =============================================================
+   ``ring_capture`` Loads the status fields of section 7.3 into the register
+   ``ring_shift``   Shifts the register by one bit toward ``ring_out``: bit i
+                    takes bit i + 1, and bit 63 takes ``ring_in``
+   ``ring_update``  Applies the update fields, taken from the register as it
+                    was before the edge
+   ================ =============================================================
+
+``ring_out`` is bit 0 of the register, so bit 0 leaves first. Capture and
+shift in one edge perform the capture only. Update acts in the same edge as
+either of them, on the register's old value. All three are ignored while
+``ring_rst_n`` is low.
+
+7.2 Update Fields
+-----------------
+
+An update applies the following fields and sets the ``configured`` bit.
+
+.. table:: Update fields
+
+   =============== ======= ======================================================
+   Field           Bits    Function
+   =============== ======= ======================================================
+   ``engine``      2:0     Engine number: the engine owns rows with row mod 8
+                           equal to it
+   ``clear_depth`` 18:3    Value that a clear writes to zmin and zmax
+   ``bist_start``  19      1 starts a BIST run
+   --              63:20   Ignored
+   =============== ======= ======================================================
+
+The values cross to ``gclk`` by a four-phase request and acknowledge. An
+update during a transfer is sent when that transfer ends, so the last update
+always reaches ``gclk``.
+
+7.3 Status Fields
+-----------------
+
+A capture loads the following fields.
+
+.. table:: Status fields
+
+   =============== ======= ======================================================
+   Field           Bits    Content
+   =============== ======= ======================================================
+   ``engine``      2:0     Ring copy of the engine number
+   ``clear_depth`` 18:3    Ring copy of the clear depth
+   ``configured``  19      An update has been made since the last ring reset
+   ``bist_done``   20      The last requested BIST run has finished
+   ``bist_pass``   21      No macro failed; 0 while ``bist_done`` is 0
+   ``bist_fail``   44:22   Fail map, bit m for macro m; 0 while ``bist_done``
+                           is 0
+   ``bist_cycles`` 60:45   gclk cycles of the march, saturating at 65,535; 0
+                           while ``bist_done`` is 0
+   --              63:61   0
+   =============== ======= ======================================================
+
+Macros 0 to 6 are the FIFO macros, macro j holding bits 64j+63 to 64j of
+the triangle word. Macros 7 to 22 are coarse-Z banks 0 to 15.
+
+``bist_done`` falls at the update that requests a run, and rises again only
+after the ``gclk`` side has been seen to start and then finish that run, so a
+capture never returns the result of an earlier run.
+
+7.4 Resets and Reset Sequence
+-----------------------------
+
+A ``ring_rst_n`` reset alone clears the ring register, the ring copy of the
+configuration, ``configured`` and ``bist_done``. The ``gclk`` side keeps its
+copy of the configuration and goes on walking. No configuration transfer
+starts until the next update.
+
+A ``grst_n`` reset alone discards every triangle, segment and depth write
+held in the ``gclk`` domain, sets the epoch to 0 and marks the ``gclk`` copy
+of the configuration invalid. After ``grst_n`` rises, the ``gclk`` side
+requests the configuration again. Once it has arrived, with ``configured``
+set on the ring side, the walker runs a clear and then raises ``tri_ready``.
+While ``configured`` is 0, ``tri_ready`` stays low. The ``gclk`` side clears
+its BIST status only after the ring side has seen ``bist_done`` low.
+
+The fine raster and ROP must be reset with the walker, or must discard
+every segment and depth write from before the reset until ``grst_n`` is
+released, because the epoch restarts at 0.
+
+7.5 BIST Run
+------------
+
+A BIST request first drops ``tri_ready``, then waits until the input
+register, the FIFO, the prefetch, the span solver and the segment pipeline
+are empty and any clear has finished, at least two edges later. Only then do
+the macro multiplexers switch. The run performs March C- on all 23 macros in
+parallel, once with an all-zeros and once with an all-ones background, in
+about 2,700 cycles, and releases the multiplexers. A clear follows, after
+which ``bist_done`` rises with the result and ``tri_ready`` rises again.
+
+8. Test Ports
+=============
+
+In ``test_mode`` the macros' read and write enables are held off. With
+``scan_en`` high the flops shift through 16 chains: ``scan_in[14:0]`` and
+``scan_out[14:0]`` on ``gclk``, and ``scan_in[15]`` and ``scan_out[15]`` on
+``ring_clk``. The chains and their lengths are given in the specification.
+In functional operation ``scan_out`` carries no information.

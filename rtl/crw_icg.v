@@ -1,0 +1,19 @@
+// =============================================================================
+// crw_icg.v : integrated clock gate wrapper
+// =============================================================================
+
+module crw_icg (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

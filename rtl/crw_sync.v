@@ -1,0 +1,28 @@
+// =============================================================================
+// crw_sync.v : two-stage level synchronizer
+// =============================================================================
+
+module crw_sync (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire async_in,
+    output wire sync_out
+);
+
+    reg meta_q;
+    reg sync_q;
+
+    // Scan stitching skips meta_q, so no chain ends on a first stage
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            meta_q <= 1'b0;
+            sync_q <= 1'b0;
+        end else begin
+            meta_q <= async_in;
+            sync_q <= meta_q;
+        end
+    end
+
+    assign sync_out = sync_q;
+
+endmodule
