@@ -253,7 +253,11 @@ handshake. ``rop_valid`` marks a valid word in each cycle.
    ============= ======== ====== ==============================================
 
 A depth write replaces zmin and zmax of its tile, using the write mask of
-its half, so the other tile of the word is unchanged. It is dropped when its
+its half, so the other tile of the word is unchanged. A depth write sampled
+at edge n is written into its bank at edge n + 2. For a triangle accepted at
+edge m into an idle block, the bank reads of its first segment are captured
+at edge m + 8. A read captured at the same edge as a write, or earlier,
+returns the word before the write. It is dropped when its
 index is 4,080 or more, when its epoch differs from the current epoch, and in
 the cases of section 6.3. The ROP is expected to send a zmax no greater than
 the stored one. The walker reads zmax only, and keeps zmin for the ROP.
@@ -264,9 +268,9 @@ the stored one. The walker reads zmax only, and keeps zmin for the ROP.
 A depth clear writes the clear depth (section 7.2) to zmin and zmax of
 every tile of every bank, one word of all 16 banks per cycle, in 128 cycles.
 The clear starts only when every segment of the triangles ahead of it has
-read the store and has been sent or dropped. Segments of the triangles
-behind it are issued only after the clear ends. Accepting triangles into
-the FIFO continues during a clear.
+read the store and has entered the output queue or been dropped. Segments
+of the triangles behind it are issued only after the clear ends. Accepting
+triangles into the FIFO continues during a clear.
 
 A clear also runs after a ``gclk`` reset, once the configuration has been
 reloaded, and after every BIST run. ``tri_ready`` stays low during those two.
@@ -277,11 +281,12 @@ reloaded, and after every BIST run. ``tri_ready`` stays low during those two.
 The 4-bit epoch tells depth writes of the current frame from late ones of an
 earlier frame. Each segment carries the epoch at which it was issued. A clear
 advances the epoch by one, modulo 16, in its first cycle and before its first
-write, but only if at least one segment has been sent since the last advance.
+write, but only if at least one segment has entered the output queue since
+the last advance.
 The epoch is 0 after a ``gclk`` reset.
 
 An epoch that the ROP still holds write-backs for returns after 16
-advances. Each advance needs a segment sent since the one before, and the
+advances. Each advance needs a segment queued since the one before, and the
 walker holds at most 9 segments (8 in the output queue and 1 in the output
 register). The epoch therefore never aliases as long as the fine raster and
 ROP together hold at most 6 segments whose depth writes are still to come.
@@ -294,7 +299,7 @@ ROP together hold at most 6 segments whose depth writes are still to come.
 
 ``tri_ready`` is the AND of a flop and the registered ``grst_n``. It is low
 in reset, until the reset sequence of section 7.3 has finished, from the
-first edge after a BIST request reaches ``gclk`` until the post-BIST clear
+second edge after a BIST request reaches ``gclk`` until the post-BIST clear
 has finished, and whenever the FIFO cannot take another word.
 
 6.2 Fine Raster Link
@@ -338,8 +343,10 @@ address or resource.
    Ring update while walking             A new engine number applies from the
                                          next triangle that the walker loads, and
                                          a new clear depth from the next clear.
-   BIST requested while a run is active  Ignored. Its update is applied
-                                         otherwise.
+   BIST requested while a run is active  No second run starts. The update is
+                                         applied otherwise, and ``bist_done``
+                                         rises when the active run ends, with
+                                         its result.
    ===================================== =========================================
 
 7. Configuration Ring
@@ -433,6 +440,13 @@ requests the configuration again. Once it has arrived, with ``configured``
 set on the ring side, the walker runs a clear and then raises ``tri_ready``.
 While ``configured`` is 0, ``tri_ready`` stays low. The ``gclk`` side clears
 its BIST status only after the ring side has seen ``bist_done`` low.
+
+A ``grst_n`` reset during a BIST run abandons the run. The ring side still
+holds the request, so the reload carries it again, and the run is performed
+in full after the reload, followed by its clear. ``bist_done`` rises when it
+ends, and ``tri_ready`` rises after it. The same applies to a reset in the
+few ``ring_clk`` cycles after a run ends, before the ring side has seen it
+finish.
 
 The fine raster and ROP must be reset with the walker, or must discard
 every segment and depth write from before the reset until ``grst_n`` is

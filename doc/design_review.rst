@@ -1,0 +1,109 @@
+.. ============================================================================
+.. design_review.rst : review findings on the crw plan
+.. ============================================================================
+
+===================
+crw Design Review
+===================
+
+The plan was reviewed by readers who had no part in it, working concrete
+cases through it step by step and reporting only faults that they could
+show. Rows DR-1 to DR-12 come from that review. Rows R2-1 to R2-5 come from
+a further reading of the fixed plan, and their fixes are decided in the crw
+Interface Specification. Bench runs are named by their ``test`` plusarg,
+and none has run yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With ``fr_ready`` registered, the output register acts on the ready of the previous cycle. After a long stall a segment is offered twice, and one can be lost when ready falls.
+     - Serious
+     - ``fr_ready`` drives the output register load and the queue read side directly, within its 400 ps budget.
+     - ``test=stalls``, planned
+   * - DR-2
+     - Intercepts of ±256 tiles saturate for a guard-band triangle whose long edge crosses at tile 480, so about 40% of the screen is never walked. An edge with a = 0 has no intercept.
+     - Serious
+     - ``x0`` and ``dx`` are 17-bit with 7 fraction bits, rounded outward. An edge that bounds no column is sent saturated on its open side with ``dx`` = 0.
+     - ``test=edges``, planned
+   * - DR-3
+     - ``z0`` at the box origin can lie outside 0 to 1 (-0.7 for a plane through 0.1, 0.1 and 0.9 at three screen corners). Wrapped or saturated, tiles near the 0.1 corner are culled against a zmax of 0.5.
+     - Serious
+     - ``z0`` is 34-bit signed, corner depths are clamped before rounding, and setup sets ``nocull`` for a plane that does not fit.
+     - ``test=cull``, planned
+   * - DR-4
+     - An accept mask built on the stored zmin lets triangle B at 0x5000 pass over triangle A at 0x3000 while the write-back of A is still in flight after a clear to 0xFFFF.
+     - Serious
+     - The accept mask is removed. The walker reads zmax only and keeps zmin for the ROP.
+     - ``test=cull``, planned
+   * - DR-5
+     - A depth clear sent over the ring is not ordered with the triangles, so new geometry is tested against old zmax, and late write-backs of the old frame cull it.
+     - Serious
+     - The clear is a command word on the triangle link. A 4-bit epoch on segments and depth writes drops the old write-backs.
+     - ``test=clear``, planned
+   * - DR-6
+     - Under sustained input a BIST request that waits for idle never starts, a triangle accepted at the idle edge meets the first march write, and a registered ``tri_ready`` accepts a word after ``grst_n`` falls.
+     - Serious
+     - The request lowers ``tri_ready`` first and switches the multiplexers after the block drains, at least two edges later. ``tri_ready`` is the AND of its flop and the registered reset.
+     - ``test=bist`` and ``test=greset``, planned
+   * - DR-7
+     - The post-reset clear ran before the configuration arrived from the ring, so the first words of every bank held 0 and culled whole rows. A ring reset then a ``gclk`` reset turned the block into engine 0.
+     - Serious
+     - The clear waits for the reload, and ``tri_ready`` stays low until an update has set ``configured``.
+     - ``test=greset`` and ``test=rreset``, planned
+   * - DR-8
+     - Lanes and bank wrappers, about 3,800 um2 of cells, were planned in a 4,494 um2 band, 85% full before scan, repair and hold buffers. The output region was at 77%.
+     - Serious
+     - Banks at a 16 um pitch and FIFO macros at 14 um leave channels for wrappers and hold buffers, and the lanes spread into them. No region is planned above 65%.
+     - Region density from the floorplan check after global placement, not yet run
+   * - DR-9
+     - The locked ceiling of 100,000 cells is twice the plan, so a 140,000-cell netlist would pass a size check at 1.5 times the figure.
+     - Serious
+     - None to the ceiling, because synthesis settings alone move the count by half. The plan is held by the cell count of the first synthesis against 50,000.
+     - First-synthesis run record, not yet run
+   * - DR-10
+     - ``TILES`` from 9 to 15 needs two macros per bank. At 12 a bank holds 340 tiles, and the block needs 31 macros.
+     - Minor
+     - ``TILES`` is 16, or 8 with two macros per bank.
+     - None needed beyond the stated range
+   * - DR-11
+     - A throughput goal of 0.98 passes a walker that loses one cycle per triangle on triangles of 49 segments.
+     - Minor
+     - The goal is 0.99, over a workload with runs of back-to-back single-segment triangles.
+     - ``test=workload``, planned
+   * - DR-12
+     - Smaller errors in the plan: the latency count, the hold buffers missing from the cell estimate, the BIST cycles with both backgrounds, depth writes at index 4,080 or more, and a ring capture just after a ``gclk`` reset.
+     - Minor
+     - Latency 10 cycles with the block idle, 3,300 hold buffers counted, BIST about 2,700 cycles, such writes dropped, BIST status kept until the ring has seen done low.
+     - ``test=latency``, ``test=cull``, ``test=bist`` and ``test=greset``, planned
+   * - R2-1
+     - The epoch advanced at the end of a clear, so write-backs from before it that arrived during the clear, or sat in the write pipeline, were still accepted.
+     - Serious
+     - The epoch advances in the first cycle of the clear, before its first write, and every depth write is dropped during the clear, including those in the write pipeline.
+     - ``test=clear``, planned
+   * - R2-2
+     - Stepped intercepts wrap beyond the 17-bit field, and rounding of ``dx`` lets them drift inward by up to half a tile over 134 rows.
+     - Serious
+     - Intercepts are kept at 25 bits up to the clamp, and setup rounds ``dx`` outward as well as ``x0``.
+     - ``test=edges``, planned
+   * - R2-3
+     - A second BIST run can report the pass of the first, because the ring-side done is still set when the new run starts.
+     - Serious
+     - The ring-side done clears at the requesting update and sets only after the ``gclk`` done has been seen low and then high.
+     - ``test=bist_fault``, planned
+   * - R2-4
+     - Clears with no segment sent between them step the 4-bit epoch 16 times within one ROP round trip, so an old write-back matches again.
+     - Serious
+     - The epoch advances only if a segment has been sent since the last advance. The fine raster and ROP hold at most 6 segments with write-backs pending.
+     - ``test=clear``, planned
+   * - R2-5
+     - A ``gclk`` reset restarts the epoch at 0 while the ROP still holds write-backs from before it, which can then match.
+     - Serious
+     - The fine raster and ROP are reset with the walker, or discard those write-backs before ``grst_n`` is released.
+     - ``test=greset`` with write-backs outstanding, planned

@@ -1,0 +1,627 @@
+.. ============================================================================
+.. spec.rst : datasheet of the coarse raster walker
+.. ============================================================================
+
+==================
+crw Specification
+==================
+
+1. Design
+=========
+
+1.1 Summary
+-----------
+
+The coarse raster walker ``crw`` sits between triangle setup and the fine
+raster in each of the eight raster engines of the GPU. It accepts one
+triangle per transfer, walks the tile rows that its engine owns, tests 16
+tiles of a row per clock against the three edges and a coarse depth store,
+and sends every row segment with a covered tile to the fine raster. The ROP
+writes updated depth bounds back into the store. The block is one flat
+ASAP7 level, top module ``crw``, clocked by ``gclk`` at 1.0 GHz, and one GDS
+serves all eight engines. It holds about 48,800 standard cells and 23 SRAM
+macros in a trial core of about 220 x 110 um. Its ports, words, ring
+registers and ordering rules are those of the crw Interface Specification.
+
+Engine e owns the tile rows whose number modulo 8 equals e. A 3840 x 2160
+screen has 240 x 135 tiles of 16 x 16 pixels, so engines 0 to 6 own 17 rows
+and engine 7 owns 16. One engine therefore holds at most 17 x 240 = 4,080
+tiles, which the coarse-Z store keeps in 4,096 entries.
+
+RTL freeze: not yet declared.
+
+1.2 Size Parameter
+------------------
+
+The parameter ``TILES`` sets the tiles per segment, the lanes of the row
+tester and the banks of the coarse-Z store. It is 16. The value 8 is also
+allowed, with two macros per bank.
+
+A bank holds 4,080 / ``TILES`` tiles at two tiles per 64-bit word, so it
+needs 4,080 / ``TILES`` / 2 words against the 128 words of one macro. At 16
+this is 127.5, so one macro per bank and 16 bank macros. At 8 it is 255, so
+two macros per bank and again 16 bank macros. Every value from 9 to 15 needs
+between 136 and 227 words, so two macros per bank and 18 to 30 bank macros,
+which breaks the count of 23. At 12, for example, a bank holds 340 tiles in
+170 words, and the block needs 31 macros.
+
+The value 8 is the fallback if the first synthesis lands far above 50,000
+cells. The crw Interface Specification describes the block at 16.
+
+2. Function
+===========
+
+2.1 Walk Order
+--------------
+
+Triangles and command words leave the 64-entry FIFO in the order they were
+received. For each triangle the span solver visits the owned rows from
+``row_min`` to the clamped ``row_max``. The triangle load computes every
+intercept at the top of the first owned row, which needs ``dx`` times at
+most 7, and each owned row then advances it by 8 ``dx``. Intercepts are kept
+at 25 bits up to the clamp, because a 17-bit ``x0`` plus 135 steps of a
+17-bit ``dx`` stays below 2^24 in magnitude. The bracket, the clamp to the
+box and the cut into segments follow the crw Interface Specification,
+section 4.1.
+
+2.2 Row Tester
+--------------
+
+The row tester holds 16 lanes, and lane b always serves coarse-Z bank b,
+which holds the tiles whose column modulo 16 is b. For a segment starting
+at column s, lane b tests column 16 floor(s / 16) + b, plus 16 where
+b < s mod 16. No bank data therefore crosses between lanes.
+
+Each lane evaluates the three edges at the reject corner of its tile, where
+E is largest, and at the accept corner, where E is smallest, as selected by
+the signs of a and b. Its edge value is the group base of the segment plus
+a fixed multiple of a, plus 256 a where the lane wraps. The group base adds
+256 a per group of 16 columns to the value of the row, at most 15 groups,
+so it needs only a 4-bit multiply. The intersect and full-cover rules are
+those of the crw Interface Specification, section 4.2. The near depth is
+taken at the corner that the signs of ``dzdx`` and ``dzdy`` select, clamped
+to the D24 range and cut to its upper 16 bits, rounded down.
+
+2.3 Cull and Output
+-------------------
+
+A tile is culled when ``nocull`` is clear and its near depth is greater
+than the stored zmax. The stored zmax is rounded up and the near depth
+down, so a culled tile lies wholly behind the stored depth. The stored
+zmin decides nothing in the walker, because a zmin that the ROP has not yet
+updated is not conservative.
+
+The lane masks are rotated by s mod 16 at the output, so that bit j
+describes column s + j, and bits beyond the end of the span are cleared. A
+segment whose intersect mask is all zeros is dropped. The others enter an
+8-entry output queue and leave through the output register. ``fr_ready``
+drives the load of the output register and the read side of the queue
+directly, within its 400 ps budget.
+
+3. Units and Pipeline
+=====================
+
+3.1 Units
+---------
+
+Each unit is one module, listed below with its planned size. The area
+assumes 0.095 um2 per logic cell on average and 0.3645 um2 per scan flop
+(``SDFHx1_ASAP7_75t_R``). These are estimates for the floorplan, to be
+replaced by the first synthesis.
+
+.. table:: Units
+
+   =================== ===================================================== ======= ====== ========
+   Module              Function                                              Cells   Flops  Area um2
+   =================== ===================================================== ======= ====== ========
+   ``crw_in``          Port register, FIFO write, ``tri_ready``              1,500   500    280
+   (hold buffers)      About one on each of the 3,300 macro inputs           3,300   0      310
+   ``crw_fifo``        64 entries in 7 macros, two-entry prefetch            2,500   900    480
+   ``crw_span``        First owned row, stepping, bracket, clamp, issue      6,000   900    810
+   ``crw_lane`` x 16   Edge tests, near depth, cull                          24,000  2,000  2,820
+   ``crw_zstore``      Bank wrappers, read addressing, depth writes, clear   6,000   600    730
+   ``crw_out``         Mask rotation, empty drop, output queue and register  2,500   900    480
+   ``crw_bist``        March C- sequencer                                    1,500   300    220
+   ``crw_ring``        Ring register, crossings to ``gclk``                  1,500   400    250
+   Total                                                                     48,800  6,500  6,380
+   =================== ===================================================== ======= ====== ========
+
+3.2 Latency
+-----------
+
+Edges are counted from the edge that accepts a triangle into an idle block.
+The table below gives the work registered at each edge.
+
+.. table:: Pipeline edges
+
+   ====== ================= ================================================================
+   Edge   Stage             Work
+   ====== ================= ================================================================
+   E1     Input             ``tri_data`` captured in the input register
+   E2     FIFO write        The FIFO macros capture the entry
+   E3     FIFO read         The read address is captured, data valid about 240 ps later
+   E4     Prefetch          The entry is registered beside the span solver
+   E5     Triangle load     First owned row, intercepts and edge values
+   E6     Segment issue     Bracket and clamp give the first segment
+   E7     Segment base      Group base values and bank read addresses at the lanes
+   E8     Lane arithmetic   Banks capture the read address, edge signs and near depths kept
+   E9     Tile results      Stored zmax compared, masks registered
+   E10    Output staging    Masks rotated, empty segment dropped, output queue written
+   E11    Output            ``fr_valid`` high
+   ====== ================= ================================================================
+
+The triangle is accepted at E1 and its first segment is valid at E11, so
+the latency is 10 cycles against the limit of 13 in the specification,
+with the block idle and ``fr_ready`` high. The spare 3 cycles may be spent
+on stages that timing needs, as long as the total stays at 13 or less. The
+bench run ``test=latency`` measures the figure.
+
+3.3 Throughput and the Issue Loop
+---------------------------------
+
+The block issues one segment per clock. The issue stage is its only
+single-cycle loop. It holds the start and end column of the current row and
+the bracket of the next row, computed a row ahead from registered
+intercepts, so the loop is only a compare of the next start column with the
+end column and a select between the next segment and the next row. Every
+other path is a feed-forward pipeline.
+
+The triangle load prepares the next triangle in a second row state while
+the current one walks. When the last segment of a triangle issues, the
+select takes the first segment of the next triangle from that state at the
+same edge, so a triangle change costs no cycle. Triangles of one segment
+each also issue one per clock, because the FIFO and its two-entry prefetch
+deliver one entry per cycle.
+
+Issue is gated by credits for the output queue. A credit is taken at issue
+and returned when the segment leaves the queue or is dropped as empty. A
+segment issued at edge n is written to the queue at n + 4 and leaves it at
+n + 5 at the earliest, and its credit can be used again at n + 6. Six
+credits in flight sustain one segment per clock, and the queue provides 8.
+The pipeline after issue therefore never stalls, and ``fr_ready`` reaches
+only the queue and the output register. The walker holds at most 9
+segments, 8 under credit and 1 in the output register.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The block holds 23 macros, each behind a wrapper that contains its BIST
+multiplexers and compare. Figures from their timing and power views are
+estimates from abstract models, because only a typical view exists.
+
+.. table:: Macros
+
+   =============== ====== ====================== ============ ================
+   Use             Count  Macro                  Size um      Wrapper
+   =============== ====== ====================== ============ ================
+   Triangle FIFO   7      ``fakeregfile_64x64``  8.36 x 28.0  ``crw_rf64x64``
+   Coarse-Z banks  16     ``fakeregfile_128x64`` 8.36 x 33.6  ``crw_rf128x64``
+   =============== ====== ====================== ============ ================
+
+Both kinds have separate read and write clocks, both tied to ``gclk``, and
+a registered read with 218 ps clock-to-output. Inputs need 50 ps of setup
+and 50 ps of hold. Every signal pin sits on the west edge in M4, and the
+macro obstructs M1 to M4. A read and a write of one word at the same edge
+return the old word. The behavioural models supplied with the kit have
+other ports, so the testbench uses its own models of both macros.
+
+4.2 Read Timing Budget
+----------------------
+
+A bank read leaves the following time for the path from the macro to a
+lane register at the slow corner.
+
+.. table:: Macro read budget
+
+   ==================================================================== ======
+   Item                                                                 ps
+   ==================================================================== ======
+   Clock period                                                         1000
+   Setup uncertainty                                                    -30
+   Clock-to-output, 218 ps with a 10% derate for a typical-only view    -240
+   Setup of the capturing flop at SS (planned)                          -30
+   5% derate on the logic of the path and its uncommon clock path       -40
+   Left for logic and wires (estimate)                                  660
+   ==================================================================== ======
+
+The path holds the half select, a 16-bit compare and the mask logic, about
+ten gates. The macro clock pins are taken about 20 ps ahead of the
+registers (section 5.1), which adds to this budget and is not counted.
+Paths into a macro pay that advance, so they have 1000 - 30 - 50 - 20 =
+900 ps before derates.
+
+4.3 Coarse-Z Mapping
+--------------------
+
+Tiles are interleaved over the banks by column, so any 16 adjacent tiles of
+a row fall in different banks, as in the distributed tiled block mapping of "A 80/20MHz 160mW Multimedia Processor integrated with
+Embedded DRAM, MPEG-4 Accelerator and 3D Rendering Engine for Mobile
+Applications" (ISSCC 2001, paper 9.2). The crw Interface Specification,
+section 5.1, gives the mapping. Because 240 is a multiple of 16,
+the local index t = 240 r + column has the bank of the column in its low
+four bits, and each bank needs only bit selects of t.
+
+As an example, engine 3 walks a segment of tile row 43 that starts at
+column 100. Row 43 is local row r = 5, and the start tile has local index
+t = 1,300 (hexadecimal 514). The table below shows where its tiles are
+read.
+
+.. table:: Mapping example, row 43 from column 100
+
+   =========== ============ ========== ===================== ====== ======
+   Lanes       Columns      Banks      Entry 15 r + col/16   Word   Half
+   =========== ============ ========== ===================== ====== ======
+   4 to 15     100 to 111   4 to 15    81                    40     1
+   0 to 3      112 to 115   0 to 3     82                    41     0
+   =========== ============ ========== ===================== ====== ======
+
+The index of the start tile gives the same result by bit selects: bank
+t[3:0] is 4, entry t[11:4] is 81, word t[11:5] is 40 and half t[4] is 1.
+The segment carries t = 1,300, and the ROP returns tile column 113 of the
+row as t = 1,313 (hexadecimal 521), which is bank 1, entry 82, word 41,
+half 0. A segment thus needs at most two entries, 15 r + floor(s / 16) for
+the lanes that do not wrap and the next one for those that do.
+
+4.4 Depth Writes, Clear and Epoch
+---------------------------------
+
+A depth write is registered at the south pins at edge n, checked and
+decoded at n + 1, and written into its bank at n + 2 under the write mask
+of its half. The cases in which it is dropped are those of the crw
+Interface Specification, sections 5.2 and 6.3.
+
+A depth clear is a command word on the triangle link, so it stays in order
+with the triangles. It waits until every segment ahead of it has read the
+store. In its first cycle it advances the epoch, if a segment has been sent
+since the last advance, and from that cycle it drops every depth write,
+including the two already in the write pipeline. It then writes the clear
+depth to one word of all 16 banks per cycle for 128 cycles. Segments behind
+it issue after its last write. The same clear runs after a ``gclk`` reset,
+once the configuration has been reloaded, and after every BIST run.
+
+The epoch never aliases as long as the fine raster and ROP hold at most 6
+segments whose depth writes are still to come (crw Interface Specification,
+section 5.4). The bound is a count of segments. An old depth write can
+match again only after 16 advances. Each advance after the first needs a
+segment sent after the one before, so the 16 advances span at least 15
+sends. At the first advance the walker holds at most 9 older segments, so
+at least 6 of these sends are of newer segments. The fine raster and ROP
+work in segment order, so an older segment with depth writes still to come
+at the 16th advance would be held downstream with at least 6 newer ones, 7
+in all. In short, 9 segments in the walker and 6 downstream make 15, fewer
+than the 16 advances that bring an epoch back.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks and Crossings
+------------------------
+
+``gclk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it.
+Clock gates are ICG cells behind ``crw_icg``, with their test enable on
+``scan_en``. The lanes, the FIFO prefetch, the output queue, the BIST
+sequencer and the ring shift register are gated. The macro clock pins are
+taken from the ``gclk`` tree about 20 ps ahead of the registers. Together
+with about one buffer on each macro input, this covers the 50 ps hold of
+the macros.
+
+Every crossing passes through ``crw_sync``. The configuration and the BIST
+request cross from ``ring_clk`` to ``gclk`` by a four-phase request and
+acknowledge, and the reload request crosses back the same way. The BIST
+status is held stable on the ``gclk`` side and qualified by a synchronized
+done flag. The two clocks are asynchronous groups in the constraints. The
+held data buses of the crossings carry a maximum delay of one ``gclk``
+period, so that every bit settles before its qualifying flag is seen. A
+reset of one domain alone never produces a spurious request.
+
+5.2 Resets
+----------
+
+Both resets are synchronous and active low, already synchronized by the
+cluster, and take effect at the first edge of their clock that samples them
+low. No port accepts a transfer while the logic behind it is in reset.
+
+A ``grst_n`` reset alone does the following:
+
+- It discards every triangle, segment and depth write held in the ``gclk``
+  domain and sets the epoch to 0.
+- It marks the ``gclk`` copy of the configuration invalid. After release,
+  the ``gclk`` side requests the configuration again, runs a clear once it
+  has arrived with ``configured`` set, and only then raises ``tri_ready``.
+- It abandons a BIST run in progress, which then reports nothing. The status
+  of a finished run is kept until the ring side has seen ``bist_done`` low,
+  so a capture after the reset still returns the result of that run.
+- It leaves the ring register, the ring copy of the configuration and
+  ``configured`` as they are. An update made during the reset changes the
+  ring copy, which the reload then brings to ``gclk``.
+
+A ``ring_rst_n`` reset alone clears the ring register, the ring copy of the
+configuration, ``configured`` and the ring-side ``bist_done``. The ``gclk``
+side keeps its copy of the configuration and goes on walking, and no
+transfer starts until the next update. A later ``gclk`` reset then holds
+``tri_ready`` low until the ring is written again.
+
+Each port group behaves as follows while one reset is low.
+
+.. table:: Ports in reset
+
+   ================= ======================================================== ========================
+   Port group        ``grst_n`` low                                           ``ring_rst_n`` low
+   ================= ======================================================== ========================
+   Triangle link     ``tri_ready`` low, the word at the first reset edge      Unaffected
+                     discarded
+   Fine raster link  ``fr_valid`` low                                         Unaffected
+   Depth feedback    Every write dropped, until the post-reset clear ends     Unaffected
+   Ring              Shifts, captures and updates act as usual                Shifts, captures and
+                                                                              updates ignored
+   ================= ======================================================== ========================
+
+5.3 Modes
+---------
+
+The block is signed off in three modes, set as follows.
+
+.. table:: Sign-off modes
+
+   ======== ======== ========== ============ ========= ==============================
+   Mode     gclk     ring_clk   test_mode    scan_en   Further case analysis
+   ======== ======== ========== ============ ========= ==============================
+   func     1.0 ns   10 ns      0            0         None
+   shift    10 ns    10 ns      1            1         None
+   bist     1.0 ns   10 ns      0            0         Wrapper ``bist_active`` at 1
+   ======== ======== ========== ============ ========= ==============================
+
+In func the BIST select is left free, so both legs of every wrapper
+multiplexer are timed at 1.0 GHz. The BIST logic therefore adds no timing
+exception in functional operation, and every functional path into or out
+of a macro must meet the ``gclk`` target. The bist mode times the march paths
+alone. In shift the read and write enables of the macros are held off.
+
+6. Scan and BIST
+================
+
+6.1 Scan
+--------
+
+Scan replaces every flop with an ASAP7 scan flop, except the first stage of
+each synchronizer (``meta_q``), which stays out of every chain. The scan
+flops have no asynchronous reset, which is why both resets are synchronous.
+The block has 16 chains of at most 600 flops: 15 on ``gclk`` and 1 on
+``ring_clk``, so no chain mixes clocks and no lockup latch is needed.
+``gclk`` may therefore carry at most 9,000 scan flops. The ``ring_clk``
+domain holds about 90, from the field counts of the crw Interface
+Specification, section 7, and the other planned flops give 15 chains of
+about 430.
+
+``SDFHx1_ASAP7_75t_R`` and its larger sizes have only a QN output, so every
+stage of a chain inverts. A bit shifted through a chain of n flops leaves
+inverted when n is odd, and the shift simulation expects that parity on
+every chain.
+
+The scan ports are timed in the shift mode with 4 ns in and out, as for the
+ring. In func and bist, ``scan_en`` at 0 disables every path from
+``scan_in``, and ``scan_out`` carries no information, so its paths are
+excluded there with that reason written in the constraints.
+
+6.2 Memory BIST
+---------------
+
+A BIST run is requested over the ring. The request drops ``tri_ready`` and
+the depth writes, waits until the input register, FIFO, span solver and
+segment pipeline are empty, at least two edges later, and only then
+switches the wrapper multiplexers. The run performs March C- on all 23 macros in parallel, first
+with an all-zero and then with an all-one background. The 64x64 wrappers
+ignore operations on words 64 to 127, so every macro follows one address
+sequence. A clear follows the march.
+
+March C- makes 10 operations per word: one write pass, four read and write
+passes and one read pass. At one operation per cycle over 128 words and two
+backgrounds, this gives 10 x 128 x 2 = 2,560 cycles. The read pipeline
+adds a few cycles at each of the 12 passes, and about 140 cycles are
+allowed for it, so a run takes about 2,700 cycles against the limit of
+20,000 in the specification.
+
+The status is reported over the ring as ``bist_done``, ``bist_pass``, a
+23-bit fail map and the march cycle count (crw Interface Specification,
+section 7.3). The ring-side done clears at the update that requests a run
+and sets only after the ``gclk`` done has been seen low and then high, so a
+capture never returns the result of an earlier run.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is derived from the planned cell area of section 3.1 and the
+macro area at the starting utilization of 52%, counting cells and macros
+over the core. The macros take 7 x 8.36 x 28.0 = 1,639 um2 and
+16 x 8.36 x 33.6 = 4,494 um2, 6,133 um2 in all. With 6,380 um2 of cells the
+core needs (6,380 + 6,133) / 0.52 = 24,063 um2. At twice as wide as tall,
+this is about 219 x 110 um, and the trial outline is 220 x 110 um at 51.7%.
+The outline is fixed at RTL freeze from the synthesized area.
+
+7.2 Macro Rows and Channels
+---------------------------
+
+Data flows from west to east. The macros stand in two rows flush with the
+north and south core edges. The north row is placed in orientation R0 and
+the south row in MX, so every pin edge faces west and the read data pins of
+both rows lie next to the middle band. Each macro has a channel on its west
+side, 5.64 um wide for the FIFO macros at a 14 um pitch and 7.64 um for the
+banks at a 16 um pitch. A channel holds the wrapper, its BIST multiplexers
+and the hold buffers, and the lanes spread into the bank channels. FIFO
+macros 0 to 3 are in the north row and 4 to 6 in the south row, following
+the bit order of the triangle word. Banks 0 to 7 are in the north row and 8
+to 15 in the south row, and lane b is placed in the row tester next to
+bank b.
+
+7.3 Regions
+-----------
+
+The regions of the trial outline are placed as follows, with x from the
+west edge and y from the south edge.
+
+.. table:: Regions
+
+   ================= ======================================================== ====================================
+   Region            Place (um)                                               Contents
+   ================= ======================================================== ====================================
+   Triangle input    x 0 to 25, full height                                   ``tri_*`` pins, input register
+   FIFO macros       North x 26 to 82 (4 macros), south x 26 to 68 (3)        FIFO macros, wrappers, hold buffers
+   South gap         x 68 to 88, y 0 to 28                                    ``rop_*`` pins, write register
+   Span solver       x 25 to 88, y 28 to 82, and x 82 to 88 in the north row  Prefetch, triangle load, issue
+   Coarse-Z banks    North and south x 88 to 216 (8 macros each)              Bank macros
+   Row tester        x 88 to 196, y 33.6 to 76.4, and the 16 bank channels    Lanes, bank wrappers, ring, BIST
+   Output            x 196 to 220, y 33.6 to 76.4, and x 216 to 220 in rows   Output queue and register, ``fr_*``
+   ================= ======================================================== ====================================
+
+The prefetch sits west of the keep-out, so that the FIFO read data and the
+triangle load avoid it, and the issue stage sits east of it, beside the row
+tester. The densities that follow from the cell areas of section 3.1 are
+given below. The ring and the BIST sequencer sit in the north side of the
+row tester near x 110. The triangle input is kept sparse because the 448
+input nets fan out from it to seven macros.
+
+.. table:: Planned region density
+
+   ================= ============= ============= =========
+   Region            Free um2      Cells um2     Density
+   ================= ============= ============= =========
+   Triangle input    2,750         280           10%
+   FIFO channels     1,105         290           26%
+   South gap         560           50            9%
+   Span solver       3,345         1,150         34%
+   Row tester        8,730         4,130         47%
+   Output            1,296         480           37%
+   ================= ============= ============= =========
+
+No region is planned above 65%, which leaves room for scan, timing repair
+and hold buffers. The floorplan check in CI reports the density of each
+region after global placement and fails above 70%.
+
+7.4 Keep-Out
+------------
+
+The 15 x 15 um keep-out for the thermal and process monitor of the GPU is
+centered at (73.3, 55.0), a third of the width in from the west edge and
+halfway up. It carries a placement blockage for every cell and a routing
+blockage on M1 to M4, so nothing is placed in it and nothing below M5
+routes through it. The M1 and M2 rails are cut at its edges, and the M5 and
+M6 straps may cross it.
+
+7.5 Pins and Layers
+-------------------
+
+Pin sides are those of the crw Interface Specification, section 2. The
+order along each edge follows the data flow, as listed below.
+
+.. table:: Pin placement
+
+   ====== ======================================================= ========================== =======
+   Edge   Ports                                                   Position um                Layers
+   ====== ======================================================= ========================== =======
+   West   ``tri_data[255:0]`` in bit order, facing FIFO macros 0  y 55 to 110                M4, M6
+          to 3
+   West   ``tri_data[447:256]``, ``tri_valid``, ``tri_ready``     y 0 to 55                  M4, M6
+   East   ``fr_valid``, ``fr_data``, ``fr_ready``                 y 33.6 to 76.4             M4, M6
+   South  ``rop_valid``, ``rop_data``                             x 68 to 88                 M5, M7
+   North  ``gclk``, ``grst_n``, ring, test and scan ports         x 104 to 111, 120 to 127   M5, M7
+   ====== ======================================================= ========================== =======
+
+The north pins sit above the channels of banks 1 and 2, so their nets reach
+the cell rows without crossing a macro below M5. Signals route on M1 to M7,
+and M8 and M9 carry power only. The macros obstruct M1 to M4, so routes over
+them use M5 to M7.
+
+8. Power Grid and IR Budget
+===========================
+
+The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps over
+the logic and the macros, and an M8 and M9 mesh with the supply pins of the
+block on M9. The supply pins of the macros are on M4, and at least one M5
+strap of each supply crosses every macro.
+
+Static IR drop is held to 2% per rail, 12.6 mV of the 0.63 V supply on VDD
+and on VSS alike. The limit applies from the M9 supply pins of the block to
+every cell and macro pin, so it is the share of this level, and the cluster
+grid above it has its own. The planned split between the layers of the grid
+is given below.
+
+.. table:: IR budget per rail
+
+   ============================== ========== ==========
+   Part of the grid               mV         Share
+   ============================== ========== ==========
+   M8 and M9 mesh, vias to M6     3.2        0.5%
+   M5 and M6 straps               5.0        0.8%
+   M1 and M2 rails, via stacks    4.4        0.7%
+   Total                          12.6       2.0%
+   ============================== ========== ==========
+
+The analysis assumes 1.5 mW per 128x64 macro and 1 mW per 64x64 macro,
+estimates from abstract models, so the 23 macros draw 31 mW, about 49 mA
+at 0.63 V. Cell power comes from the activity of the workload bench run.
+
+9. Timing Budgets
+=================
+
+Port budgets count from the mean clock arrival at the port registers, and
+every input register is placed within 10 um of its pin. The table gives the time left inside the block after the
+external budget and the setup uncertainty, before the setup of the flop and
+the derates.
+
+.. table:: Port budgets
+
+   ============================= ======== ========= ======================================================
+   Ports                         Budget   Left      Path inside
+   ============================= ======== ========= ======================================================
+   ``tri_valid``, ``tri_data``   350 ps   620 ps    Pin to input register
+   ``tri_ready``                 350 ps   620 ps    Flop, AND with the registered reset, pin
+   ``fr_valid``, ``fr_data``     400 ps   570 ps    Output register to pin
+   ``fr_ready``                  400 ps   570 ps    Pin to output register load and queue, about 100 loads
+   ``rop_valid``, ``rop_data``   550 ps   420 ps    Pin to depth write register
+   Ring ports                    4 ns     5.7 ns    Pin to ring flops, flop to pin
+   Scan ports, shift mode        4 ns     5.7 ns    Pin to first flop, last flop to pin
+   ============================= ======== ========= ======================================================
+
+Flop-to-flop logic is planned at 20 fanout-4 gates or fewer. Before
+routing, the worst placed slack at the slow corner, with scan flops, clock
+gates, derates and uncertainty in, must be no worse than -50 ps. SLVT cells
+make up at most 35% of the cells, and LVT and RVT are free. Hold is checked
+at SS and FF with 8 ps of uncertainty. The macro paths follow section 4.2.
+
+10. Targets
+===========
+
+The targets of the block are listed below with their values. No run has
+been made yet, so every measured figure is still open.
+
+.. table:: Targets
+
+   ============================ ============================================================ ============
+   Target                       Value                                                        Measured
+   ============================ ============================================================ ============
+   Clock                        ``gclk`` 1.0 GHz, ``ring_clk`` 100 MHz                       not yet run
+   Corner                       SS 0.63 V 100 C, 5% OCV, hold also at FF                     not yet run
+   Uncertainty                  Setup 30 ps on ``gclk`` and 300 ps on the ring, hold 8 ps    not yet run
+   Port budgets                 Triangle link 350 ps, fine raster link 400 ps, depth         not yet run
+                                feedback 550 ps in, ring 4 ns in and out
+   Latency                      At most 13 cycles (10 planned)                               not yet run
+   Throughput                   One segment per clock, at least 0.99 in the workload run     not yet run
+   Size                         About 50,000 cells and 23 SRAM macros                        not yet run
+   Vt mix                       SLVT at most 35% of cells                                    not yet run
+   Starting utilization         52%                                                          not yet run
+   Region density               At most 65% planned, 70% in the CI check                     not yet run
+   Placed slack before routing  No worse than -50 ps at SS                                   not yet run
+   Static IR drop               At most 2% per rail, macro power estimated                   not yet run
+   Scan                         16 chains of at most 600 flops, shift simulation passes      not yet run
+   BIST                         March C- on 23 macros under 20,000 cycles, result on ring    not yet run
+   BIST in functional mode      No timing exception, macro paths meet ``gclk``               not yet run
+   Keep-out                     15 x 15 um, no cells, no routing below M5                    not yet run
+   Pins and layers              Sides as section 7.5, signals M1 to M7, power M8 and M9      not yet run
+   Sign-off                     All three modes, BIST and scan simulation on final netlist   not yet run
+   ============================ ============================================================ ============

@@ -1,0 +1,209 @@
+.. ============================================================================
+.. verification.rst : test plan of the coarse raster walker
+.. ============================================================================
+
+=========================
+crw Verification Plan
+=========================
+
+1. Testbench
+============
+
+1.1 Structure
+-------------
+
+The testbench ``crw_tb`` drives ``crw`` at its ports only, and checks it
+against a reference model written from the crw Interface Specification. The
+model (``model/crw_model.py``) takes triangle and command words, depth
+writes and configuration, and gives the exact 96-bit segments, the
+coarse-Z contents and the epoch. The generator (``model/gen_cases.py``)
+turns each run into a program and a list of expected segments under
+``tests/cases/``, from fixed seeds. The testbench interprets the program,
+compares every segment transferred on the fine raster link with the next
+expected one, in order and in all 96 bits, and fails on the first mismatch
+with both words decoded.
+
+The generator also holds the setup side of the link. It builds a triangle
+word from three pixel vertices and a depth plane, rounds ``x0`` and ``dx``
+outward for the edge side, saturates an intercept that does not fit, and
+sets ``nocull`` for a plane that does not fit its fields.
+
+Outcomes that depend on timing the specification leaves free are not
+predicted. A depth write sent while triangles are in flight can land
+before any of them, or inside a clear. The generator keeps such a write
+only when every landing place gives the same cull decisions and the same
+stored zmax. Segments of triangles accepted after a BIST run carry the
+epoch advance of its clear, which the testbench adds by triangle ordinal.
+After a ``gclk`` reset the segments received before it must be a prefix of
+the expected list, and the list restarts for the traffic after it.
+
+1.2 Timing of the Drivers
+-------------------------
+
+Inputs change 0.35 of a period after a rising edge of ``gclk`` and are
+sampled at the next edge. Outputs are read at the same point, when they
+have settled. The ring is driven at the falling edge of ``ring_clk``, which
+runs at 10 ns from an unrelated phase, or at ``+ring_period_ns``.
+``+period_ns`` sets the ``gclk`` period, and ``+seed`` the ``fr_ready`` and
+``tri_valid`` patterns. Every other status read raises ``ring_shift`` with
+``ring_capture``, which must capture only.
+
+1.3 Checks in Every Run
+-----------------------
+
+The following rules are checked in every cycle of every run.
+
+.. table:: Checks in every run
+
+   ============================== ==============================================
+   Rule                           Check
+   ============================== ==============================================
+   Segments                       Each transfer equals the next expected
+                                  segment, and none is missing at an idle point
+                                  or at the end
+   Output hold                    ``fr_valid`` stays high with ``fr_data``
+                                  unchanged until the transfer
+   Ready independence             ``tri_ready`` does not move with ``tri_valid``
+                                  and ``fr_valid`` does not move with
+                                  ``fr_ready`` inside a cycle
+   Reset                          From the edge that samples ``grst_n`` low,
+                                  ``tri_ready`` and ``fr_valid`` are low, and a
+                                  word offered at that edge is lost
+   Reload                         ``tri_ready`` stays low while ``configured``
+                                  is 0, and for 128 cycles after ``grst_n`` is
+                                  released or the configuration is written.
+                                  With the ring configured, it rises within
+                                  1,000 cycles of the release
+   Idle data                      ``tri_data`` repeats the last word and
+                                  ``rop_data`` holds a culling write of the
+                                  current epoch while their valids are low
+   Status                         Bits 63:61 are 0, the configuration fields
+                                  equal the ring copy, BIST fields are 0 while
+                                  ``bist_done`` is 0, and ``bist_done`` is 1
+                                  only for a run seen to finish, with an
+                                  unchanged result
+   Watchdog                       A run ends within 1,200,000 cycles, and each
+                                  wait has its own limit
+   ============================== ==============================================
+
+2. Runs
+=======
+
+The runs are listed in the following table. Each passes when its last line
+is ``BENCH PASS``. All eight take about 1.3 s of processor time on the RTL.
+
+.. table:: Runs
+
+   ============================ ================================================ ================
+   Run                          Content                                          Findings
+   ============================ ================================================ ================
+   ``test=workload``            About 4,000 segments with ``tri_valid`` and      DR-11
+                                ``fr_ready`` held high and a clear depth of
+                                0xFFFF, in runs of 20 to 60 back-to-back
+                                one-segment triangles between larger ones.
+                                Prints ``segments_per_cycle`` from the first
+                                segment out to the last and fails below 0.99.
+                                Gives the activity for power.
+   ``test=latency``             Eight probes into an idle block with             DR-12
+                                ``fr_ready`` high, including one whose first
+                                owned row lies below ``row_min``. Prints the
+                                worst ``latency_cycles`` and fails above 13.
+   ``test=stalls``              Random, toggling and long ``fr_ready`` stalls    DR-1
+   (seeds 1 and 2, the second   and ``tri_valid`` gaps over about 1,300
+   with a 9.93 ns ring clock)
+                                segments, with commands, clears and depth
+                                writes in flight. ``fr_ready`` held low shows
+                                at least 64 words accepted, and at least 60
+                                words are accepted while a clear runs.
+   ``test=geometry``            Guard-band triangles, a = 0 edges with           DR-2, DR-3,
+                                intercept fields that must be ignored, steep     R2-2
+                                edges, intercepts whose steps pass the 17-bit
+                                field, left edges with a tiny negative ``dx``,
+                                depth planes outside 0 to 1 and with
+                                ``nocull``, boxes past the screen, vertices on
+                                tile corners, for engines 0, 3, 5 and 7. An
+                                engine change lands during a long walk, and a
+                                second update lands while the first crosses.
+   ``test=zcull``               Culling against the clear depth, depth writes    DR-4, DR-5,
+                                and probes, two writes to one word, indices      DR-12, R2-1,
+                                4,080 to 4,095, stale epochs, the read and       R2-4
+                                write of one tile in one cycle, near depth
+                                exactly at zmax and one above it, late
+                                write-backs across a clear, writes every cycle
+                                across a clear's start and run, 16 clears with
+                                one advance, the epoch wrap, and a new clear
+                                depth.
+   ``test=bist``                BIST under full traffic that passes in fewer     DR-6, R2-3
+                                than 20,000 cycles. A second run with a stuck
+                                bit in bank 5 and FIFO macro 6 reports their
+                                fail map, and a capture in its drain shows
+                                ``bist_done`` at 0. Depth writes sent through
+                                both runs change nothing.
+   ``test=resets``              A ``gclk`` reset in mid-traffic with depth       DR-6, DR-7,
+                                writes outstanding and sent through the reset    DR-12, R2-5
+                                and reload, a capture during it, and a
+                                transfer at the first edge of ``tri_ready``. A
+                                ring reset in mid-traffic with controls it must
+                                ignore and a write from its first edge. A ring
+                                reset then a ``gclk`` reset that hold
+                                ``tri_ready`` low until the ring is written,
+                                by a plain update, by one that also requests
+                                BIST, and by two updates of which the second
+                                requests BIST during the reload clear. A
+                                ``gclk`` reset and a ring reset each inside a
+                                BIST march, after which ``bist_done`` stays 0
+                                until the next run.
+   ============================ ================================================ ================
+
+The same-cycle case works from the timing of the crw Specification. A depth
+write sampled at edge n is written at n + 2, and the first-segment read of
+a triangle accepted at edge m into an idle block is captured at m + 7. The
+run sends the write at m + 3, m + 4, m + 5 and m + 6, and expects it to be
+seen only for m + 3 and m + 4.
+
+3. Macro Fault Injection
+========================
+
+The register file models in ``tb/models/`` take a stuck bit on their read
+data from plusargs, and are unchanged without them. The plusargs are given
+in the following table.
+
+.. table:: Fault plusargs
+
+   ======================= ======================================================
+   Plusarg                 Meaning
+   ======================= ======================================================
+   ``+macro_fault=NAMES``  Names separated by commas. A model whose instance path
+                           holds a name as a whole word is faulty
+   ``+macro_fault_bit=N``  Bit of the read word, default 0
+   ``+macro_fault_value``  Stuck value, default 1
+   ``+macro_fault_ns=T``   Time from which the fault acts, default 0
+   ======================= ======================================================
+
+Backslashes are dropped from the path and slashes read as dots, so that the
+names ``g_bank[5].u_bank`` and ``slice[6].u_rf`` match the RTL and
+flattened netlists alike. The ``bist`` run puts bit 62 of both macros at 1
+from 15 us, after its first BIST run has ended. That bit is ``nocull`` in
+FIFO macro 6 and a zmax bit of odd entries in bank 5, which the traffic of
+the run leaves at 1, so only the march sees the fault.
+
+4. Not Covered
+==============
+
+The following items are not checked by the testbench.
+
+* Scan shift, ``test_mode`` and ``scan_en``, which stay at 0. Scan is
+  checked by its own shift simulation.
+* A BIST request while a run is active. The specification ignores the
+  request, but also lowers ``bist_done`` at every update that requests a
+  run, so the ring-side status after it is not defined.
+* A ``gclk`` reset while a BIST request is still crossing from the ring.
+* Depth writes between the end of a post-reset or post-BIST clear and the
+  rise of ``tri_ready``, whose outcome the specification leaves open. The
+  writes sent around those clears stop before the clear can have ended, or
+  carry an epoch that is stale after it.
+* The edge at which a clear starts, which no port shows. Writes are sent in
+  every cycle across its start instead.
+* The stored zmin, which no port reads.
+* An engine change in mid-walk for more than one triangle, and a clear
+  depth change while a clear is queued.

@@ -1,0 +1,339 @@
+// =============================================================================
+// crw_ring.v : configuration ring and its gclk crossings
+// =============================================================================
+
+module crw_ring (
+    input  wire         ring_clk,
+    input  wire         ring_rst_n,
+    input  wire         ring_in,
+    input  wire         ring_shift,
+    input  wire         ring_capture,
+    input  wire         ring_update,
+    output wire         ring_out,
+    input  wire         scan_en,
+
+    input  wire         gclk,
+    input  wire         grst_n,
+    input  wire         bist_done,
+    input  wire         bist_pass,
+    input  wire [22:0]  bist_fail_map,
+    input  wire [15:0]  bist_cycles,
+
+    output wire         cfg_valid,
+    output wire [2:0]   cfg_engine,
+    output wire [15:0]  cfg_clear_depth,
+    output wire         bist_start,
+    output wire         status_clear_ok
+);
+
+    // =========================================================================
+    // ring_clk domain
+    // =========================================================================
+
+    reg  [63:0] ring_q;
+    reg  [2:0]  engine_copy;
+    reg  [15:0] depth_copy;
+    reg         configured;
+    reg         ring_done;
+    reg         done_low_seen;
+
+    // gclk registers seen from ring_clk
+    reg         ack_q;
+    reg         reload_q;
+    reg         release_request_q;
+
+    wire        done_sync;
+    wire        ack_sync;
+    wire        reload_sync;
+    wire        release_request_sync;
+    wire        update_bist;
+
+    assign update_bist = ring_update && ring_q[19];
+
+    // Status word
+    // Status fields read the gclk registers directly. The gclk side holds them
+    // until this side acknowledges their release with ring_done low, so every
+    // bit taken under ring_done is stable.
+    wire        status_pass;
+    wire [22:0] status_fail;
+    wire [15:0] status_cycles;
+    wire [63:0] status_word;
+
+    assign status_pass   = ring_done && bist_pass;
+    assign status_fail   = ring_done ? bist_fail_map : 23'd0;
+    assign status_cycles = ring_done ? bist_cycles : 16'd0;
+
+    assign status_word = {3'd0,
+                          status_cycles,
+                          status_fail,
+                          status_pass,
+                          ring_done,
+                          configured,
+                          depth_copy,
+                          engine_copy};
+
+    // Ring register
+    wire shift_clock;
+
+    crw_icg u_ring_icg (
+        .clk         (ring_clk),
+        .enable      (ring_shift || ring_capture || !ring_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clock)
+    );
+
+    always @(posedge shift_clock) begin
+        if (!ring_rst_n) begin
+            ring_q <= 64'd0;
+        end else if (ring_capture) begin
+            ring_q <= status_word;
+        end else if (ring_shift) begin
+            ring_q <= {ring_in, ring_q[63:1]};
+        end
+    end
+
+    assign ring_out = ring_q[0];
+
+    // Ring copies
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            engine_copy <= 3'd0;
+            depth_copy  <= 16'd0;
+            configured  <= 1'b0;
+        end else if (ring_update) begin
+            engine_copy <= ring_q[2:0];
+            depth_copy  <= ring_q[18:3];
+            configured  <= 1'b1;
+        end
+    end
+
+    // Ring side done
+    // Falls at a BIST update and rises only after the gclk done was seen low and then high
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            done_low_seen <= 1'b0;
+            ring_done     <= 1'b0;
+        end else if (update_bist) begin
+            done_low_seen <= 1'b0;
+            ring_done     <= 1'b0;
+        end else begin
+            if (!done_sync) begin
+                done_low_seen <= 1'b1;
+            end
+            ring_done <= done_low_seen && done_sync;
+        end
+    end
+
+    // Outstanding BIST request
+    // A gclk reset stops a run, so the reload that follows it carries the request again
+    reg bist_outstanding;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            bist_outstanding <= 1'b0;
+        end else if (update_bist) begin
+            bist_outstanding <= 1'b1;
+        end else if (done_low_seen && done_sync) begin
+            bist_outstanding <= 1'b0;
+        end
+    end
+
+    // Status release acknowledge
+    // Raised only with done_sync and ring_done both low. The request was raised
+    // after the gclk done fell, so a done pulse from before has been seen by now.
+    reg release_ack_q;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            release_ack_q <= 1'b0;
+        end else begin
+            release_ack_q <= release_request_sync && !done_sync && !ring_done;
+        end
+    end
+
+    // Transfer sequencer
+    // After a ring reset the acknowledge synchronizer needs a few edges before it
+    // shows the gclk side, so no transfer starts until it has settled low
+    localparam [1:0] LINK_IDLE    = 2'd0;
+    localparam [1:0] LINK_REQUEST = 2'd1;
+    localparam [1:0] LINK_RELEASE = 2'd2;
+    localparam [1:0] SETTLE_LAST  = 2'd3;
+
+    reg  [1:0]  link_state;
+    reg  [1:0]  settle_count;
+    reg         request_q;
+    reg         pending_update;
+    reg         pending_bist;
+    reg  [19:0] transfer_data;
+
+    wire        transfer_start;
+
+    assign transfer_start = (link_state == LINK_IDLE) && (pending_update || (reload_sync && configured));
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            link_state   <= LINK_RELEASE;
+            settle_count <= 2'd0;
+            request_q    <= 1'b0;
+        end else begin
+            if (settle_count != SETTLE_LAST) begin
+                settle_count <= settle_count + 2'd1;
+            end
+
+            case (link_state)
+                LINK_IDLE: begin
+                    if (transfer_start) begin
+                        request_q  <= 1'b1;
+                        link_state <= LINK_REQUEST;
+                    end
+                end
+
+                LINK_REQUEST: begin
+                    if (ack_sync) begin
+                        request_q  <= 1'b0;
+                        link_state <= LINK_RELEASE;
+                    end
+                end
+
+                default: begin
+                    if ((settle_count == SETTLE_LAST) && !ack_sync) begin
+                        link_state <= LINK_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Pending update
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            pending_update <= 1'b0;
+            pending_bist   <= 1'b0;
+        end else if (ring_update) begin
+            pending_update <= 1'b1;
+            pending_bist   <= ring_q[19] || (pending_bist && !transfer_start);
+        end else if (transfer_start) begin
+            pending_update <= 1'b0;
+            pending_bist   <= 1'b0;
+        end
+    end
+
+    // Transfer data
+    // Loaded only when a transfer starts and never reset, so a ring reset in the
+    // middle of a transfer cannot change a word that gclk may be capturing
+    always @(posedge ring_clk) begin
+        if (ring_rst_n && transfer_start) begin
+            transfer_data <= {pending_bist || (reload_sync && bist_outstanding), depth_copy, engine_copy};
+        end
+    end
+
+    // Synchronizers into ring_clk
+    crw_sync u_done_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (bist_done),
+        .sync_out (done_sync)
+    );
+
+    crw_sync u_ack_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (ack_q),
+        .sync_out (ack_sync)
+    );
+
+    crw_sync u_reload_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (reload_q),
+        .sync_out (reload_sync)
+    );
+
+    crw_sync u_release_request_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (release_request_q),
+        .sync_out (release_request_sync)
+    );
+
+    // =========================================================================
+    // gclk domain
+    // =========================================================================
+
+    wire request_sync;
+    wire release_ack_sync;
+
+    crw_sync u_request_sync (
+        .clk      (gclk),
+        .rst_n    (grst_n),
+        .async_in (request_q),
+        .sync_out (request_sync)
+    );
+
+    crw_sync u_release_ack_sync (
+        .clk      (gclk),
+        .rst_n    (grst_n),
+        .async_in (release_ack_q),
+        .sync_out (release_ack_sync)
+    );
+
+    // Configuration capture
+    // A request still open at a gclk reset is taken again after it. Its BIST run,
+    // if any, was stopped by the reset, so the run then happens once.
+    reg         valid_q;
+    reg  [2:0]  engine_q;
+    reg  [15:0] depth_q;
+    reg         start_q;
+
+    always @(posedge gclk) begin
+        if (!grst_n) begin
+            ack_q    <= 1'b0;
+            valid_q  <= 1'b0;
+            engine_q <= 3'd0;
+            depth_q  <= 16'd0;
+            start_q  <= 1'b0;
+            reload_q <= 1'b0;
+        end else begin
+            start_q  <= 1'b0;
+            reload_q <= !valid_q;
+            if (request_sync && !ack_q) begin
+                ack_q    <= 1'b1;
+                valid_q  <= 1'b1;
+                engine_q <= transfer_data[2:0];
+                depth_q  <= transfer_data[18:3];
+                start_q  <= transfer_data[19];
+            end else if (!request_sync && ack_q) begin
+                ack_q <= 1'b0;
+            end
+        end
+    end
+
+    // Status release request
+    // After a gclk reset the acknowledge synchronizer restarts from 0, so the
+    // request waits until it has refilled and shows the acknowledge low
+    reg  [1:0]  release_settle;
+
+    always @(posedge gclk) begin
+        if (!grst_n) begin
+            release_settle    <= 2'd0;
+            release_request_q <= 1'b0;
+        end else begin
+            if (release_settle != SETTLE_LAST) begin
+                release_settle <= release_settle + 2'd1;
+            end
+            if (bist_done) begin
+                release_request_q <= 1'b0;
+            end else if ((release_settle == SETTLE_LAST) && !release_ack_sync) begin
+                release_request_q <= 1'b1;
+            end
+        end
+    end
+
+    // Outputs
+    assign cfg_valid       = valid_q;
+    assign cfg_engine      = engine_q;
+    assign cfg_clear_depth = depth_q;
+    assign bist_start      = start_q;
+    assign status_clear_ok = release_request_q && release_ack_sync && !bist_done;
+
+endmodule

@@ -1,0 +1,1113 @@
+// =============================================================================
+// crw_tb.sv : self-checking top-level testbench of crw
+// =============================================================================
+
+module crw_tb;
+
+    // -------------------------------------------------------------------------
+    // Program operations, as written by model/gen_cases.py
+    // -------------------------------------------------------------------------
+    localparam [7:0] OP_END        = 8'h00;
+    localparam [7:0] OP_TRI        = 8'h01;
+    localparam [7:0] OP_ROP        = 8'h02;
+    localparam [7:0] OP_IDLE       = 8'h03;
+    localparam [7:0] OP_WAIT       = 8'h04;
+    localparam [7:0] OP_CONFIG     = 8'h05;
+    localparam [7:0] OP_STATUS     = 8'h06;
+    localparam [7:0] OP_FR_MODE    = 8'h07;
+    localparam [7:0] OP_TRI_MODE   = 8'h08;
+    localparam [7:0] OP_LATENCY    = 8'h09;
+    localparam [7:0] OP_ROP_AT     = 8'h0A;
+    localparam [7:0] OP_GRST       = 8'h0B;
+    localparam [7:0] OP_RRST       = 8'h0C;
+    localparam [7:0] OP_BIST       = 8'h0D;
+    localparam [7:0] OP_STREAM     = 8'h0E;
+    localparam [7:0] OP_MEASURE    = 8'h0F;
+    localparam [7:0] OP_WAIT_READY = 8'h10;
+    localparam [7:0] OP_COUNT      = 8'h11;
+    localparam [7:0] OP_WAIT_FAULT = 8'h12;
+
+    // fr_ready and tri_valid patterns
+    localparam FR_HIGH    = 0;
+    localparam FR_RANDOM  = 1;
+    localparam FR_TOGGLE  = 2;
+    localparam FR_LONG    = 3;
+    localparam FR_LOW     = 4;
+    localparam TRI_ALWAYS = 0;
+    localparam TRI_RANDOM = 1;
+
+    // Operation flags
+    localparam BIST_CAPTURE_DRAIN = 1;
+    localparam BIST_AFTER_FAULT   = 2;
+    localparam BIST_ADVANCE       = 4;
+    localparam BIST_AS_CONFIG     = 8;
+    localparam BIST_TWICE         = 16;
+    localparam BIST_NO_WAIT       = 32;
+    localparam GRST_CAPTURE       = 1;
+
+    // Limits from the specification
+    localparam LATENCY_LIMIT      = 13;
+    localparam real THROUGHPUT_GOAL = 0.99;
+    localparam BIST_CYCLE_LIMIT   = 20000;
+    localparam CLEAR_CYCLES       = 128;
+
+    // A March C- pass with both backgrounds visits each of 128 words at least
+    // six times per background, so a shorter count means a cut march
+    localparam BIST_CYCLE_FLOOR   = 2 * 6 * 128;
+
+    // Waits and watchdogs, in gclk cycles
+    localparam IDLE_TIMEOUT       = 200000;
+    localparam READY_TIMEOUT      = 60000;
+    localparam BIST_FALL_WINDOW   = 300;
+
+    // After a gclk reset with the ring configured, the reload crosses in a few
+    // ring cycles and the clear takes 128, so tri_ready is late past this
+    localparam RELOAD_LIMIT       = 1000;
+    localparam WATCHDOG_CYCLES    = 1200000;
+
+    localparam PROGRAM_DEPTH      = 16384;
+    localparam EXPECT_DEPTH       = 32768;
+
+    // -------------------------------------------------------------------------
+    // Clocks
+    // -------------------------------------------------------------------------
+    real period_ns;
+    real ring_period_ns;
+    reg  gclk;
+    reg  ring_clk;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        gclk = 1'b0;
+        forever begin
+            #(period_ns / 2.0);
+            gclk = ~gclk;
+        end
+    end
+
+    // The ring clock is asynchronous, so it starts at an odd phase
+    initial begin
+        if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+            ring_period_ns = 10.0;
+        ring_clk = 1'b0;
+        #(3.3);
+        forever begin
+            #(ring_period_ns / 2.0);
+            ring_clk = ~ring_clk;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Design under test
+    // -------------------------------------------------------------------------
+    reg          grst_n;
+    reg          tri_valid;
+    reg  [447:0] tri_data;
+    wire         tri_ready;
+    wire         fr_valid;
+    wire [95:0]  fr_data;
+    reg          fr_ready;
+    reg          rop_valid;
+    reg  [47:0]  rop_data;
+    reg          ring_rst_n;
+    reg          ring_in;
+    reg          ring_shift;
+    reg          ring_capture;
+    reg          ring_update;
+    wire         ring_out;
+    reg          test_mode;
+    reg          scan_en;
+    reg  [15:0]  scan_in;
+    wire [15:0]  scan_out;
+
+    crw dut (
+        .gclk         (gclk),
+        .grst_n       (grst_n),
+        .tri_valid    (tri_valid),
+        .tri_data     (tri_data),
+        .tri_ready    (tri_ready),
+        .fr_valid     (fr_valid),
+        .fr_data      (fr_data),
+        .fr_ready     (fr_ready),
+        .rop_valid    (rop_valid),
+        .rop_data     (rop_data),
+        .ring_clk     (ring_clk),
+        .ring_rst_n   (ring_rst_n),
+        .ring_in      (ring_in),
+        .ring_shift   (ring_shift),
+        .ring_capture (ring_capture),
+        .ring_update  (ring_update),
+        .ring_out     (ring_out),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    // -------------------------------------------------------------------------
+    // Program and expected segments
+    // -------------------------------------------------------------------------
+    reg  [511:0] program_memory  [0:PROGRAM_DEPTH-1];
+    reg  [95:0]  expected_memory [0:EXPECT_DEPTH-1];
+    string       test_name;
+    integer      expected_total;
+    integer      seed;
+
+    // -------------------------------------------------------------------------
+    // Bench state
+    // -------------------------------------------------------------------------
+    integer      edge_count;
+    reg          grst_at_edge;
+    reg          checks_on;
+    reg          finished;
+    integer      errors;
+
+    // Triangle link
+    reg  [447:0] tri_queue [$];
+    reg  [447:0] last_tri_word;
+    integer      tri_mode;
+    integer      tri_percent;
+    integer      accepted_words;
+    integer      next_ordinal;
+    integer      ready_not_before;
+    integer      ready_deadline;
+    reg          ready_forbidden;
+
+    // Fine raster link
+    integer      fr_mode;
+    integer      fr_percent;
+    integer      fr_phase_left;
+    reg          fr_phase_high;
+    integer      expected_index;
+    reg          fr_hold;
+    reg  [95:0]  fr_last_data;
+    reg  [3:0]   last_epoch;
+    integer      received_total;
+
+    // Epoch advances of post-BIST clears, by triangle ordinal
+    integer      bias_threshold [0:7];
+    integer      bias_count;
+
+    // Depth feedback
+    reg          rop_request;
+    reg  [47:0]  rop_request_data;
+    reg  [47:0]  stream_words [0:8];
+    integer      stream_length;
+    integer      stream_next;
+    reg          rop_at_armed;
+    integer      rop_at_delay;
+    reg  [47:0]  rop_at_data;
+    integer      rop_at_edge;
+
+    // Latency probes
+    reg          latency_armed;
+    reg          latency_waiting;
+    integer      latency_accept_edge;
+    integer      latency_worst;
+    integer      latency_probes;
+
+    // Throughput window
+    reg          measure_on;
+    integer      measure_count;
+    integer      measure_first;
+    integer      measure_last;
+    real         measure_first_ns;
+    real         measure_last_ns;
+
+    // Ring copy of the configuration, and BIST state as the ring should report it
+    reg  [63:0]  ring_image;
+    reg          ring_configured;
+    reg          ring_busy;
+    reg          ring_release_pending;
+    integer      ring_reads;
+    integer      bist_state;
+    reg  [40:0]  bist_result;
+    reg          bist_result_known;
+    integer      fault_ns;
+    reg          fault_given;
+    localparam   BIST_NONE      = 0;
+    localparam   BIST_REQUESTED = 1;
+    localparam   BIST_COMPLETE  = 2;
+
+    // Drain observation of a BIST run
+    reg          drain_watch;
+    integer      drain_segments;
+
+    // Acceptance counting
+    reg          count_on;
+    integer      count_accepts;
+
+    // -------------------------------------------------------------------------
+    // Helpers
+    // -------------------------------------------------------------------------
+    integer random_state;
+
+    function automatic integer next_random();
+        begin
+            random_state = random_state ^ (random_state << 13);
+            random_state = random_state ^ ((random_state >>> 17) & 32'h00007FFF);
+            random_state = random_state ^ (random_state << 5);
+            next_random  = random_state & 32'h7FFFFFFF;
+        end
+    endfunction
+
+    function automatic integer percent_hit;
+        input integer percent;
+        begin
+            percent_hit = (next_random() % 100) < percent;
+        end
+    endfunction
+
+    task automatic fail;
+        input string message;
+        begin
+            if (finished)
+                return;
+            $display("BENCH FAIL at edge %0d (%0t): %s", edge_count, $time, message);
+            errors = errors + 1;
+            if (errors >= 10)
+                finish_run();
+        end
+    endtask
+
+    task automatic finish_run;
+        begin
+            if (finished)
+                return;
+            finished = 1'b1;
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+            end
+            $finish;
+        end
+    endtask
+
+    function automatic string segment_text;
+        input [95:0] word;
+        begin
+            segment_text = $sformatf("id %08h row %0d col %0d index %0d cover %04h full %04h epoch %0d",
+                                     word[31:0], word[39:32], word[47:40], word[59:48],
+                                     word[75:60], word[91:76], word[95:92]);
+        end
+    endfunction
+
+    function automatic integer epoch_bias;
+        input integer ordinal;
+        integer i;
+        begin
+            epoch_bias = 0;
+            for (i = 0; i < bias_count; i = i + 1)
+                if (ordinal >= bias_threshold[i])
+                    epoch_bias = epoch_bias + 1;
+        end
+    endfunction
+
+    // Ordinal of the next triangle that the link will accept
+    function automatic integer next_triangle_ordinal();
+        integer i;
+        begin
+            next_triangle_ordinal = next_ordinal;
+            for (i = tri_queue.size() - 1; i >= 0; i = i - 1)
+                if (!tri_queue[i][447])
+                    next_triangle_ordinal = tri_queue[i][15:0];
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Edge bookkeeping
+    // -------------------------------------------------------------------------
+    always @(posedge gclk) begin
+        edge_count   <= edge_count + 1;
+        grst_at_edge <= grst_n;
+    end
+
+    // One step of the program: after each edge, outputs are settled by 0.25
+    // of the period, the program acts at 0.30 and the link drivers at 0.35
+    task automatic step;
+        begin
+            @(posedge gclk);
+            #(period_ns * 0.30);
+        end
+    endtask
+
+    task automatic steps;
+        input integer count;
+        integer i;
+        begin
+            for (i = 0; i < count; i = i + 1)
+                step();
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Link drivers and checkers
+    // -------------------------------------------------------------------------
+    initial begin : link_driver
+        integer     n;
+        reg         ready_now;
+        reg         valid_now;
+        reg [95:0]  data_now;
+        reg         next_fr_ready;
+        reg         next_tri_valid;
+        reg [95:0]  expected;
+        reg [47:0]  rop_word;
+        reg         rop_now;
+        integer     ordinal;
+
+        wait (checks_on);
+        forever begin
+            @(posedge gclk);
+            #(period_ns * 0.35);
+            n         = edge_count;
+            ready_now = tri_ready;
+            valid_now = fr_valid;
+            data_now  = fr_data;
+
+            // Output checks after the edge
+            if (grst_at_edge !== 1'b1) begin
+                if (ready_now !== 1'b0)
+                    fail("tri_ready is high while the block is in reset");
+                if (valid_now !== 1'b0)
+                    fail("fr_valid is high while the block is in reset");
+            end else begin
+                if (ready_forbidden && ready_now !== 1'b0)
+                    fail("tri_ready is high before the ring has configured the block");
+                if (ready_now === 1'b1 && n < ready_not_before)
+                    fail($sformatf("tri_ready is high %0d cycles before its reload and clear can have ended",
+                                   ready_not_before - n));
+                if (ready_now === 1'b1) begin
+                    ready_deadline = -1;
+                end else if (ready_deadline >= 0 && n > ready_deadline) begin
+                    fail($sformatf("tri_ready still low %0d cycles after a gclk reset with the ring configured",
+                                   RELOAD_LIMIT));
+                    ready_deadline = -1;
+                end
+                if (fr_hold && (valid_now !== 1'b1 || data_now !== fr_last_data))
+                    fail($sformatf("fr_valid fell or fr_data changed without a transfer: had %s",
+                                   segment_text(fr_last_data)));
+                if (valid_now === 1'bx || ready_now === 1'bx)
+                    fail("fr_valid or tri_ready is unknown");
+            end
+
+            // fr_ready for the coming edge
+            case (fr_mode)
+                FR_HIGH:   next_fr_ready = 1'b1;
+                FR_RANDOM: next_fr_ready = percent_hit(fr_percent);
+                FR_TOGGLE: next_fr_ready = ~fr_ready;
+                FR_LOW:    next_fr_ready = 1'b0;
+                default: begin
+                    if (fr_phase_left <= 0) begin
+                        fr_phase_high = ~fr_phase_high;
+                        fr_phase_left = fr_phase_high ? 1 + next_random() % 40 : 100 + next_random() % 200;
+                    end
+                    fr_phase_left = fr_phase_left - 1;
+                    next_fr_ready = fr_phase_high;
+                end
+            endcase
+
+            // tri_valid is held until a transfer once raised
+            if (tri_queue.size() == 0) begin
+                next_tri_valid = 1'b0;
+            end else if (tri_valid && !ready_now) begin
+                next_tri_valid = 1'b1;
+            end else if (tri_mode == TRI_RANDOM) begin
+                next_tri_valid = percent_hit(tri_percent);
+            end else begin
+                next_tri_valid = 1'b1;
+            end
+
+            // Depth write for the coming edge: an exact-timing write, a program
+            // write, or the background stream
+            rop_now  = 1'b0;
+            rop_word = 48'd0;
+            if (rop_at_edge == n + 1) begin
+                rop_now     = 1'b1;
+                rop_word    = rop_at_data;
+                rop_at_edge = -1;
+            end else if (rop_request) begin
+                rop_now     = 1'b1;
+                rop_word    = rop_request_data;
+                rop_request = 1'b0;
+            end else if (stream_length > 0) begin
+                rop_now     = 1'b1;
+                rop_word    = stream_words[stream_next];
+                stream_next = (stream_next + 1) % stream_length;
+            end
+
+            // Idle data that would cull a tile if it were taken without its valid
+            if (!rop_now)
+                rop_word = {last_epoch, 12'(next_random() % 4080), 16'h0000, 16'h0000};
+
+            fr_ready  = next_fr_ready;
+            tri_valid = next_tri_valid;
+            tri_data  = next_tri_valid ? tri_queue[0] : last_tri_word;
+            rop_valid = rop_now;
+            rop_data  = rop_word;
+
+            // Transfers at the coming edge
+            if (valid_now === 1'b1 && next_fr_ready) begin
+                if (grst_n) begin
+                    if (expected_index >= expected_total) begin
+                        fail($sformatf("segment beyond the expected %0d: %s", expected_total, segment_text(data_now)));
+                    end else begin
+                        expected = expected_memory[expected_index];
+                        ordinal  = expected[15:0];
+                        expected[95:92] = expected[95:92] + 4'(epoch_bias(ordinal));
+                        if (data_now !== expected)
+                            fail($sformatf("segment %0d\n    expected %s\n    got      %s",
+                                           expected_index, segment_text(expected), segment_text(data_now)));
+                    end
+                    expected_index = expected_index + 1;
+                    received_total = received_total + 1;
+                    last_epoch     = data_now[95:92];
+                    if (measure_on) begin
+                        if (measure_count == 0) begin
+                            measure_first    = n + 1;
+                            measure_first_ns = $realtime;
+                        end
+                        measure_last    = n + 1;
+                        measure_last_ns = $realtime;
+                        measure_count   = measure_count + 1;
+                    end
+                    if (drain_watch)
+                        drain_segments = drain_segments + 1;
+                end
+            end
+            fr_hold      = (valid_now === 1'b1) && !next_fr_ready && grst_n;
+            fr_last_data = data_now;
+
+            if (next_tri_valid && ready_now === 1'b1) begin
+                last_tri_word = tri_queue.pop_front();
+                if (grst_n) begin
+                    accepted_words = accepted_words + 1;
+                    if (count_on)
+                        count_accepts = count_accepts + 1;
+                    if (latency_armed) begin
+                        latency_armed       = 1'b0;
+                        latency_waiting     = 1'b1;
+                        latency_accept_edge = n + 1;
+                    end
+                    if (rop_at_armed) begin
+                        rop_at_armed = 1'b0;
+                        rop_at_edge  = n + 1 + rop_at_delay;
+                    end
+                end
+            end
+
+            // First valid segment after a latency probe was accepted
+            if (latency_waiting && valid_now === 1'b1 && n >= latency_accept_edge) begin
+                latency_waiting = 1'b0;
+                latency_probes  = latency_probes + 1;
+                $display("latency probe %0d: %0d cycles", latency_probes, n - latency_accept_edge);
+                if (n - latency_accept_edge > latency_worst)
+                    latency_worst = n - latency_accept_edge;
+            end
+
+            // Neither ready may follow the other side's valid in the same cycle
+            #(period_ns * 0.10);
+            if (tri_ready !== ready_now)
+                fail("tri_ready changed with tri_valid inside a cycle");
+            if (fr_valid !== valid_now)
+                fail("fr_valid changed with fr_ready inside a cycle");
+            if (edge_count > WATCHDOG_CYCLES) begin
+                fail("watchdog: the run did not end");
+                finish_run();
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Ring access
+    // -------------------------------------------------------------------------
+    task automatic ring_controls;
+        input reg capture;
+        input reg shift;
+        input reg update;
+        input reg data;
+        begin
+            @(negedge ring_clk);
+            if (ring_release_pending) begin
+                ring_rst_n           = 1'b1;
+                ring_release_pending = 1'b0;
+            end
+            ring_capture = capture;
+            ring_shift   = shift;
+            ring_update  = update;
+            ring_in      = data;
+        end
+    endtask
+
+    task automatic ring_lock;
+        begin
+            while (ring_busy)
+                @(negedge ring_clk);
+            ring_busy = 1'b1;
+        end
+    endtask
+
+    // Shift 64 bits in, least significant first, then update
+    task automatic ring_write;
+        input reg [63:0] word;
+        output integer update_edge;
+        integer i;
+        begin
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, word[i]);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            update_edge = edge_count;
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+        end
+    endtask
+
+    // Capture the status and shift it out, refilling the register with the
+    // configuration so that a stray update would change nothing. Every other
+    // read raises shift with capture, which must then capture only.
+    task automatic ring_read;
+        output reg [63:0] status;
+        output integer capture_edge;
+        integer i;
+        begin
+            ring_lock();
+            ring_reads = ring_reads + 1;
+            ring_controls(1'b1, ring_reads[0], 1'b0, 1'b1);
+            @(posedge ring_clk);
+            capture_edge = edge_count;
+            for (i = 0; i < 64; i = i + 1) begin
+                @(negedge ring_clk);
+                status[i] = ring_out;
+                ring_capture = 1'b0;
+                ring_shift   = 1'b1;
+                ring_in      = ring_image[i];
+            end
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+            check_status(status, capture_edge);
+        end
+    endtask
+
+    // A second update two ring edges after the first, with the register
+    // shifted by one bit, while the first transfer is still crossing
+    task automatic ring_write_twice;
+        input reg [63:0] word;
+        output integer update_edge;
+        integer i;
+        begin
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, word[i]);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            ring_controls(1'b0, 1'b1, 1'b0, 1'b0);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            update_edge = edge_count;
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+        end
+    endtask
+
+    // Rules that hold for every capture
+    task automatic check_status;
+        input reg [63:0] status;
+        input integer    capture_edge;
+        begin
+            if ($isunknown(status))
+                fail($sformatf("status has unknown bits: %016h", status));
+            if (status[63:61] != 3'd0)
+                fail($sformatf("status bits 63:61 are not 0: %016h", status));
+            if (ring_configured && status[19:0] != {1'b1, ring_image[18:0]})
+                fail($sformatf("status configuration %05h, ring copy %05h", status[19:0], {1'b1, ring_image[18:0]}));
+            if (!ring_configured && status[19:0] != 20'd0)
+                fail($sformatf("status configuration %05h after a ring reset", status[19:0]));
+            if (!status[20] && status[60:21] != 40'd0)
+                fail($sformatf("BIST fields %010h while bist_done is 0", status[60:21]));
+            if (status[20]) begin
+                if (bist_state != BIST_COMPLETE)
+                    fail($sformatf("bist_done is 1 before the requested run has been seen to finish: status %016h, pass %0d, fail map %06h, %0d cycles",
+                                   status, status[21], status[44:22], status[60:45]));
+                else if (bist_result_known && status[60:20] != bist_result)
+                    fail($sformatf("BIST result changed: %011h, was %011h", status[60:20], bist_result));
+            end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Program operations
+    // -------------------------------------------------------------------------
+    task automatic wait_idle;
+        input integer target;
+        input integer extra;
+        integer waited;
+        begin
+            waited = 0;
+            while (tri_queue.size() != 0 || expected_index < target) begin
+                step();
+                waited = waited + 1;
+                if (waited > IDLE_TIMEOUT) begin
+                    fail($sformatf("idle wait: %0d of %0d segments after %0d cycles, %0d words unsent",
+                                   expected_index, target, waited, tri_queue.size()));
+                    finish_run();
+                end
+            end
+            steps(extra);
+            if (expected_index != target)
+                fail($sformatf("%0d segments where %0d were expected", expected_index, target));
+        end
+    endtask
+
+    task automatic wait_ready;
+        integer waited;
+        begin
+            waited = 0;
+            while (tri_ready !== 1'b1) begin
+                step();
+                waited = waited + 1;
+                if (waited > READY_TIMEOUT) begin
+                    fail("tri_ready did not rise");
+                    finish_run();
+                end
+            end
+        end
+    endtask
+
+    task automatic configure;
+        input reg [63:0] word;
+        input integer    settle;
+        input integer    twice;
+        integer update_edge;
+        begin
+            if (twice) begin
+                ring_write_twice(word, update_edge);
+                word = word >> 1;
+            end else begin
+                ring_write(word, update_edge);
+            end
+            ring_image      = {45'd0, word[18:0]};
+            ring_image[19]  = 1'b0;
+            ring_configured = 1'b1;
+            if (ready_forbidden) begin
+                ready_forbidden  = 1'b0;
+                ready_not_before = update_edge + CLEAR_CYCLES;
+            end
+            repeat (settle) @(posedge ring_clk);
+            step();
+        end
+    endtask
+
+    task automatic read_status;
+        input reg [63:0] expected;
+        input reg [63:0] mask;
+        reg [63:0] status;
+        integer capture_edge;
+        begin
+            ring_read(status, capture_edge);
+            if ((status & mask) != (expected & mask))
+                fail($sformatf("status %016h, expected %016h under mask %016h", status, expected, mask));
+            step();
+        end
+    endtask
+
+    task automatic gclk_reset;
+        input integer cycles;
+        input integer flags;
+        input integer next_index;
+        integer release_edge;
+        begin
+            grst_n = 1'b0;
+            expected_index = next_index;
+            bias_count     = 0;
+            if (flags & GRST_CAPTURE)
+                fork
+                    read_status(64'd0, 64'd0);
+                join_none
+            step();
+            tri_queue.delete();
+            latency_armed   = 1'b0;
+            latency_waiting = 1'b0;
+            rop_at_armed    = 1'b0;
+            steps(cycles - 1);
+            grst_n = 1'b1;
+            step();
+            release_edge = edge_count;
+            ready_not_before = release_edge + CLEAR_CYCLES;
+            if (!ring_configured)
+                ready_forbidden = 1'b1;
+            else
+                ready_deadline = release_edge + RELOAD_LIMIT;
+        end
+    endtask
+
+    task automatic ring_reset;
+        input integer cycles;
+        input reg [63:0] junk;
+        integer i;
+        begin
+            ring_lock();
+            @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            for (i = 0; i < cycles; i = i + 1) begin
+                @(negedge ring_clk);
+                ring_shift   = 1'b1;
+                ring_in      = junk[i];
+                ring_capture = (i == 1);
+                ring_update  = (i == cycles - 1);
+            end
+            @(negedge ring_clk);
+            ring_shift   = 1'b0;
+            ring_capture = 1'b0;
+            ring_update  = 1'b0;
+
+            // The next ring access releases the reset in its first edge
+            ring_release_pending = 1'b1;
+            ring_configured      = 1'b0;
+            ring_image           = 64'd0;
+            bist_state           = BIST_NONE;
+            bist_result_known    = 1'b0;
+            ring_busy            = 1'b0;
+            step();
+        end
+    endtask
+
+    task automatic bist_run;
+        input integer    flags;
+        input reg [22:0] fail_map;
+        input reg [63:0] configuration;
+        integer update_edge;
+        integer fall_edge;
+        integer rise_edge;
+        integer capture_edge;
+        integer polls;
+        reg [63:0] status;
+        reg [15:0] cycles;
+        begin
+            if ((flags & BIST_AFTER_FAULT) && !(fault_given && $realtime >= fault_ns))
+                fail("this run needs +macro_fault and a +macro_fault_ns that has passed");
+
+            // Request, and check the status while the walker drains. A request
+            // that is also the first configuration after a reset carries it.
+            bist_state = BIST_REQUESTED;
+            bist_result_known = 1'b0;
+            if (flags & BIST_AS_CONFIG)
+                ring_image = {45'd0, 1'b0, configuration[18:0]};
+            if (flags & BIST_TWICE)
+                ring_write_twice((ring_image | 64'h80000) << 1, update_edge);
+            else
+                ring_write(ring_image | 64'h80000, update_edge);
+            if (flags & BIST_AS_CONFIG) begin
+                ring_configured  = 1'b1;
+                ready_forbidden  = 1'b0;
+                ready_not_before = update_edge + CLEAR_CYCLES;
+            end
+
+            // A run that a reset will cut short: the status must never report it
+            if (flags & BIST_NO_WAIT) begin
+                step();
+                return;
+            end
+            drain_segments = 0;
+            if (flags & BIST_CAPTURE_DRAIN) begin
+                ring_read(status, capture_edge);
+                if (status[60:20] != 41'd0)
+                    fail($sformatf("status during the drain shows a result: %016h", status));
+                drain_watch = 1'b1;
+            end
+
+            // tri_ready falls and stays low until the run and its clear end
+            while (edge_count < update_edge + BIST_FALL_WINDOW)
+                step();
+            if (tri_ready !== 1'b0)
+                fail("tri_ready did not fall after a BIST request");
+            fall_edge = edge_count;
+            while (tri_ready !== 1'b1) begin
+                step();
+                if (edge_count > fall_edge + 4 * BIST_CYCLE_LIMIT) begin
+                    fail("the BIST run did not end");
+                    finish_run();
+                end
+            end
+            rise_edge   = edge_count;
+            drain_watch = 1'b0;
+            if ((flags & BIST_CAPTURE_DRAIN) && drain_segments < 10)
+                fail($sformatf("only %0d segments left after the drain capture, so it did not land in the drain",
+                               drain_segments));
+            if (fault_given && !(flags & BIST_AFTER_FAULT) && $realtime >= fault_ns)
+                fail("the fault was on before this run ended: raise +macro_fault_ns");
+            if (flags & BIST_ADVANCE) begin
+                bias_threshold[bias_count] = next_triangle_ordinal();
+                bias_count = bias_count + 1;
+            end
+            bist_state = BIST_COMPLETE;
+
+            // Poll the status until the result arrives
+            polls = 0;
+            status = 64'd0;
+            while (!status[20] && polls < 4) begin
+                ring_read(status, capture_edge);
+                polls = polls + 1;
+            end
+            cycles = status[60:45];
+            $display("BIST run: fail map %06h, pass %0d, %0d cycles, tri_ready low for %0d cycles",
+                     status[44:22], status[21], cycles, rise_edge - update_edge);
+            $display("FIGURE bist_cycles %0d", cycles);
+            if (!status[20])
+                fail("bist_done did not rise after the run");
+            if (status[44:22] != fail_map)
+                fail($sformatf("fail map %06h, expected %06h", status[44:22], fail_map));
+            if (status[21] != (status[44:22] == 23'd0))
+                fail($sformatf("bist_pass %0d with fail map %06h", status[21], status[44:22]));
+            if (cycles >= BIST_CYCLE_LIMIT || cycles < BIST_CYCLE_FLOOR)
+                fail($sformatf("BIST took %0d cycles", cycles));
+            if (rise_edge - update_edge < cycles + CLEAR_CYCLES)
+                fail($sformatf("tri_ready was low for %0d cycles, shorter than the march and clear",
+                               rise_edge - update_edge));
+            bist_result       = status[60:20];
+            bist_result_known = 1'b1;
+            step();
+        end
+    endtask
+
+    task automatic count_window;
+        input integer cycles;
+        input integer minimum;
+        begin
+            count_accepts = 0;
+            count_on      = 1'b1;
+            steps(cycles);
+            count_on      = 1'b0;
+            if (count_accepts < minimum)
+                fail($sformatf("%0d words accepted in %0d cycles, at least %0d expected",
+                               count_accepts, cycles, minimum));
+        end
+    endtask
+
+    task automatic measure_report;
+        real ratio;
+        integer span;
+        begin
+            span  = measure_last - measure_first + 1;
+            ratio = measure_count / (1.0 * span);
+            $display("throughput: %0d segments in %0d cycles", measure_count, span);
+            $display("FIGURE segments_per_cycle %0.4f", ratio);
+            $display("FIGURE cycles %0d", span);
+            $display("FIGURE workload_start_ns %0.1f", measure_first_ns);
+            $display("FIGURE workload_end_ns %0.1f", measure_last_ns);
+            if (ratio < THROUGHPUT_GOAL)
+                fail($sformatf("throughput %0.4f segments per cycle is below %0.2f", ratio, THROUGHPUT_GOAL));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Program interpreter
+    // -------------------------------------------------------------------------
+    initial begin : interpreter
+        reg [511:0] record;
+        reg [7:0]   op;
+        reg [31:0]  a;
+        reg [23:0]  b;
+        reg [447:0] payload;
+        integer     pc;
+        integer     i;
+        string      name;
+
+        // Bench state
+        edge_count           = 0;
+        grst_at_edge         = 1'b0;
+        checks_on            = 1'b0;
+        finished             = 1'b0;
+        errors               = 0;
+        tri_mode             = TRI_ALWAYS;
+        tri_percent          = 100;
+        last_tri_word        = 448'd0;
+        accepted_words       = 0;
+        next_ordinal         = 0;
+        ready_not_before     = 0;
+        ready_deadline       = -1;
+        ready_forbidden      = 1'b1;
+        fr_mode              = FR_HIGH;
+        fr_percent           = 100;
+        fr_phase_left        = 0;
+        fr_phase_high        = 1'b0;
+        expected_index       = 0;
+        fr_hold              = 1'b0;
+        fr_last_data         = 96'd0;
+        last_epoch           = 4'd0;
+        received_total       = 0;
+        bias_count           = 0;
+        rop_request          = 1'b0;
+        rop_request_data     = 48'd0;
+        stream_length        = 0;
+        stream_next          = 0;
+        rop_at_armed         = 1'b0;
+        rop_at_delay         = 0;
+        rop_at_data          = 48'd0;
+        rop_at_edge          = -1;
+        latency_armed        = 1'b0;
+        latency_waiting      = 1'b0;
+        latency_accept_edge  = 0;
+        latency_worst        = -1;
+        latency_probes       = 0;
+        measure_on           = 1'b0;
+        measure_count        = 0;
+        measure_first        = 0;
+        measure_last         = 0;
+        measure_first_ns     = 0.0;
+        measure_last_ns      = 0.0;
+        ring_image           = 64'd0;
+        ring_configured      = 1'b0;
+        ring_busy            = 1'b0;
+        ring_release_pending = 1'b0;
+        ring_reads           = 0;
+        bist_state           = BIST_NONE;
+        bist_result          = 41'd0;
+        bist_result_known    = 1'b0;
+        drain_watch          = 1'b0;
+        drain_segments       = 0;
+        count_on             = 1'b0;
+        count_accepts        = 0;
+        for (i = 0; i < 8; i = i + 1)
+            bias_threshold[i] = 0;
+        for (i = 0; i < 9; i = i + 1)
+            stream_words[i] = 48'd0;
+
+        // Ports at rest, both resets asserted
+        grst_n       = 1'b0;
+        tri_valid    = 1'b0;
+        tri_data     = 448'd0;
+        fr_ready     = 1'b0;
+        rop_valid    = 1'b0;
+        rop_data     = 48'd0;
+        ring_rst_n   = 1'b0;
+        ring_in      = 1'b0;
+        ring_shift   = 1'b0;
+        ring_capture = 1'b0;
+        ring_update  = 1'b0;
+        test_mode    = 1'b0;
+        scan_en      = 1'b0;
+        scan_in      = 16'd0;
+
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        random_state = 32'h2545F491 ^ seed;
+        fault_given = $value$plusargs("macro_fault_ns=%d", fault_ns);
+        if (!$value$plusargs("macro_fault=%s", name))
+            fault_given = 1'b0;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            $display("BENCH FAIL: no +test=NAME");
+            $finish;
+        end
+
+        // Program and expected segments
+        for (i = 0; i < PROGRAM_DEPTH; i = i + 1)
+            program_memory[i] = {8'hFF, 504'd0};
+        $readmemh({"tests/cases/", test_name, ".prog.hex"}, program_memory);
+        $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected_memory);
+        expected_total = -1;
+        for (i = 0; i < PROGRAM_DEPTH && expected_total < 0; i = i + 1)
+            if (program_memory[i][511:504] == OP_END)
+                expected_total = program_memory[i][503:472];
+        if (expected_total < 0) begin
+            $display("BENCH FAIL: tests/cases/%s.prog.hex has no end record", test_name);
+            $finish;
+        end
+        $display("run %s: %0d segments expected", test_name, expected_total);
+
+        // Power-up: both resets for a few ring cycles
+        repeat (4) @(posedge ring_clk);
+        @(posedge gclk);
+        #(period_ns * 0.30);
+        checks_on = 1'b1;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        step();
+        grst_n = 1'b1;
+        step();
+        ready_not_before = edge_count + CLEAR_CYCLES;
+
+        pc = 0;
+        forever begin
+            record  = program_memory[pc];
+            op      = record[511:504];
+            a       = record[503:472];
+            b       = record[471:448];
+            payload = record[447:0];
+            pc      = pc + 1;
+            case (op)
+                OP_END: begin
+                    wait_idle(a, 200);
+                    if (latency_probes > 0) begin
+                        $display("FIGURE latency_cycles %0d", latency_worst);
+                        if (latency_worst > LATENCY_LIMIT)
+                            fail($sformatf("latency %0d cycles is over %0d", latency_worst, LATENCY_LIMIT));
+                    end
+                    $display("%0d segments received, %0d words accepted", received_total, accepted_words);
+                    finish_run();
+                end
+                OP_TRI, OP_LATENCY: begin
+                    if (op == OP_LATENCY)
+                        latency_armed = 1'b1;
+                    tri_queue.push_back(payload);
+                    if (!payload[447])
+                        next_ordinal = payload[15:0] + 1;
+                end
+                OP_ROP: begin
+                    rop_request      = 1'b1;
+                    rop_request_data = payload[47:0];
+                    steps(1 + a);
+                end
+                OP_IDLE:       wait_idle(a, b);
+                OP_WAIT:       steps(a);
+                OP_CONFIG:     configure(payload[63:0], b, a);
+                OP_STATUS:     read_status(payload[63:0], payload[127:64]);
+                OP_FR_MODE: begin
+                    fr_mode    = a;
+                    fr_percent = b;
+                end
+                OP_TRI_MODE: begin
+                    tri_mode    = a;
+                    tri_percent = b;
+                end
+                OP_ROP_AT: begin
+                    rop_at_armed = 1'b1;
+                    rop_at_delay = a;
+                    rop_at_data  = payload[47:0];
+                end
+                OP_GRST:       gclk_reset(a[15:0], a[23:16], b);
+                OP_RRST:       ring_reset(a, payload[63:0]);
+                OP_BIST:       bist_run(a, payload[22:0], payload[127:64]);
+                OP_STREAM: begin
+                    stream_length = a;
+                    stream_next   = 0;
+                    for (i = 0; i < 9; i = i + 1)
+                        stream_words[i] = payload[48*i +: 48];
+                end
+                OP_MEASURE: begin
+                    if (a != 0) begin
+                        measure_on    = 1'b1;
+                        measure_count = 0;
+                    end else begin
+                        measure_on = 1'b0;
+                        measure_report();
+                    end
+                end
+                OP_WAIT_READY: wait_ready();
+                OP_COUNT:      count_window(a, b);
+                OP_WAIT_FAULT: begin
+                    if (!fault_given)
+                        fail("this run needs +macro_fault and +macro_fault_ns");
+                    while ($realtime < fault_ns)
+                        step();
+                end
+                default: begin
+                    fail($sformatf("unknown program operation %02h at record %0d", op, pc - 1));
+                    finish_run();
+                end
+            endcase
+        end
+    end
+
+endmodule
