@@ -423,7 +423,10 @@ the triangle word. Macros 7 to 22 are coarse-Z banks 0 to 15.
 
 ``bist_done`` falls at the update that requests a run, and rises again only
 after the ``gclk`` side has been seen to start and then finish that run, so a
-capture never returns the result of an earlier run.
+capture never returns the result of an earlier run. When the ring side sees
+a run finish, it copies the result into its own registers and keeps it, with
+``bist_done`` set, until the next update that requests a run or a ring
+reset. A later ``gclk`` reset changes neither.
 
 7.4 Resets and Reset Sequence
 -----------------------------
@@ -438,15 +441,22 @@ held in the ``gclk`` domain, sets the epoch to 0 and marks the ``gclk`` copy
 of the configuration invalid. After ``grst_n`` rises, the ``gclk`` side
 requests the configuration again. Once it has arrived, with ``configured``
 set on the ring side, the walker runs a clear and then raises ``tri_ready``.
-While ``configured`` is 0, ``tri_ready`` stays low. The ``gclk`` side clears
-its BIST status only after the ring side has seen ``bist_done`` low.
+While ``configured`` is 0, ``tri_ready`` stays low.
 
 A ``grst_n`` reset during a BIST run abandons the run. The ring side still
 holds the request, so the reload carries it again, and the run is performed
 in full after the reload, followed by its clear. ``bist_done`` rises when it
-ends, and ``tri_ready`` rises after it. The same applies to a reset in the
-few ``ring_clk`` cycles after a run ends, before the ring side has seen it
-finish.
+ends, and ``tri_ready`` rises after it. A reset in the few ``ring_clk``
+cycles after a run ends has one of two outcomes, depending on whether the
+ring side has already seen the run finish. If it has, the result is kept
+and reported and no run follows the reload. If it has not, the run is
+performed again in full as above. Either way ``bist_done`` rises with the
+result of one complete run.
+
+A ``ring_rst_n`` reset during a BIST run does not stop the run. It clears
+``bist_done``, and the run's result is reported when the run ends, because
+the ring side then sees the ``gclk`` done low and then high. ``tri_ready``
+rises after the post-BIST clear as usual.
 
 The fine raster and ROP must be reset with the walker, or must discard
 every segment and depth write from before the reset until ``grst_n`` is

@@ -141,13 +141,13 @@ The table below gives the work registered at each edge.
    E2     FIFO write        The FIFO macros capture the entry
    E3     FIFO read         The read address is captured, data valid about 240 ps later
    E4     Prefetch          The entry is registered beside the span solver
-   E5     Triangle load     First owned row, intercepts and edge values
-   E6     Segment issue     Bracket and clamp give the first segment
-   E7     Segment base      Group base values and bank read addresses at the lanes
-   E8     Lane arithmetic   Banks capture the read address, edge signs and near depths kept
-   E9     Tile results      Stored zmax compared, masks registered
-   E10    Output staging    Masks rotated, empty segment dropped, output queue written
-   E11    Output            ``fr_valid`` high
+   E5     Triangle load     First owned row, box clamps, small multiples of a, b and dx
+   E6     Triangle slot     Intercepts, edge and depth values at the first owned row
+   E7     Segment issue     Bracket and clamp give the first segment
+   E8     Segment base      Group base values and bank read addresses at the lanes
+   E9     Lane arithmetic   Banks capture the read address, edge signs and near depths kept
+   E10    Tile results      Stored zmax compared, masks registered
+   E11    Output            Masks rotated, empty segment dropped, ``fr_valid`` high
    ====== ================= ================================================================
 
 The triangle is accepted at E1 and its first segment is valid at E11, so
@@ -275,8 +275,9 @@ Interface Specification, sections 5.2 and 6.3.
 
 A depth clear is a command word on the triangle link, so it stays in order
 with the triangles. It waits until every segment ahead of it has read the
-store. In its first cycle it advances the epoch, if a segment has been sent
-since the last advance, and from that cycle it drops every depth write,
+store and entered the output queue or been dropped. In its first cycle it
+advances the epoch, if a segment has entered the output queue since the
+last advance, and from that cycle it drops every depth write,
 including the two already in the write pipeline. It then writes the clear
 depth to one word of all 16 banks per cycle for 128 cycles. Segments behind
 it issue after its last write. The same clear runs after a ``gclk`` reset,
@@ -286,9 +287,9 @@ The epoch never aliases as long as the fine raster and ROP hold at most 6
 segments whose depth writes are still to come (crw Interface Specification,
 section 5.4). The bound is a count of segments. An old depth write can
 match again only after 16 advances. Each advance after the first needs a
-segment sent after the one before, so the 16 advances span at least 15
-sends. At the first advance the walker holds at most 9 older segments, so
-at least 6 of these sends are of newer segments. The fine raster and ROP
+segment queued after the one before, so the 16 advances span at least 15
+queued segments. At the first advance the walker holds at most 9 older segments, so
+at least 6 of these are newer segments that have left the walker. The fine raster and ROP
 work in segment order, so an older segment with depth writes still to come
 at the 16th advance would be held downstream with at least 6 newer ones, 7
 in all. In short, 9 segments in the walker and 6 downstream make 15, fewer
@@ -331,9 +332,12 @@ A ``grst_n`` reset alone does the following:
 - It marks the ``gclk`` copy of the configuration invalid. After release,
   the ``gclk`` side requests the configuration again, runs a clear once it
   has arrived with ``configured`` set, and only then raises ``tri_ready``.
-- It abandons a BIST run in progress, which then reports nothing. The status
-  of a finished run is kept until the ring side has seen ``bist_done`` low,
-  so a capture after the reset still returns the result of that run.
+- It abandons a BIST run in progress. The ring side still holds the
+  request, so the reload carries it again and the run is performed in full,
+  with its clear, before ``tri_ready`` rises.
+- It lowers ``bist_done``. The ``gclk`` side keeps the status of a finished
+  run until the ring side has seen ``bist_done`` low, so a capture never
+  returns ``bist_done`` set with a cleared fail map.
 - It leaves the ring register, the ring copy of the configuration and
   ``configured`` as they are. An update made during the reset changes the
   ring copy, which the reload then brings to ``gclk``.

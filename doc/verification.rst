@@ -73,7 +73,11 @@ The following rules are checked in every cycle of every run.
                                   is 0, and for 128 cycles after ``grst_n`` is
                                   released or the configuration is written.
                                   With the ring configured, it rises within
-                                  1,000 cycles of the release
+                                  1,000 cycles of the release. After a reset
+                                  that cut a BIST run, or came in the edge
+                                  after one ended, it stays low for two
+                                  clears and a march, and rises within 21,000
+                                  cycles
    Idle data                      ``tri_data`` repeats the last word and
                                   ``rop_data`` holds a culling write of the
                                   current epoch while their valids are low
@@ -81,7 +85,9 @@ The following rules are checked in every cycle of every run.
                                   equal the ring copy, BIST fields are 0 while
                                   ``bist_done`` is 0, and ``bist_done`` is 1
                                   only for a run seen to finish, with an
-                                  unchanged result
+                                  unchanged result, a count of 1,536 to
+                                  19,999 cycles and ``bist_pass`` set exactly
+                                  when the fail map is 0
    Watchdog                       A run ends within 1,200,000 cycles, and each
                                   wait has its own limit
    ============================== ==============================================
@@ -130,8 +136,13 @@ is ``BENCH PASS``. All eight take about 1.3 s of processor time on the RTL.
                                 write of one tile in one cycle, near depth
                                 exactly at zmax and one above it, late
                                 write-backs across a clear, writes every cycle
-                                across a clear's start and run, 16 clears with
-                                one advance, the epoch wrap, and a new clear
+                                across a clear's start and run, and a clear
+                                that starts while segments wait in the output
+                                queue with ``fr_ready`` low. After it a late
+                                write-back of the old epoch is dropped, and
+                                every segment leaves within 40 cycles of
+                                ``fr_ready`` rising. Then 16 clears with one
+                                advance, the epoch wrap, and a new clear
                                 depth.
    ``test=bist``                BIST under full traffic that passes in fewer     DR-6, R2-3
                                 than 20,000 cycles. A second run with a stuck
@@ -150,16 +161,29 @@ is ``BENCH PASS``. All eight take about 1.3 s of processor time on the RTL.
                                 by a plain update, by one that also requests
                                 BIST, and by two updates of which the second
                                 requests BIST during the reload clear. A
-                                ``gclk`` reset and a ring reset each inside a
-                                BIST march, after which ``bist_done`` stays 0
-                                until the next run.
+                                ``gclk`` reset inside a BIST march, and one in
+                                the edge after ``tri_ready`` rises at the end
+                                of a run. Each is followed by the run in full,
+                                a capture inside it with ``bist_done`` at 0,
+                                and its result. A second BIST request inside
+                                a march, with a new engine and clear depth,
+                                that starts no second run and applies
+                                otherwise. A ring reset inside a BIST march,
+                                after which the run and its clear still end.
    ============================ ================================================ ================
 
-The same-cycle case works from the timing of the crw Specification. A depth
-write sampled at edge n is written at n + 2, and the first-segment read of
-a triangle accepted at edge m into an idle block is captured at m + 7. The
-run sends the write at m + 3, m + 4, m + 5 and m + 6, and expects it to be
-seen only for m + 3 and m + 4.
+The same-cycle case works from the timing of the crw Interface
+Specification, section 5.2. A depth write sampled at edge n is written at
+n + 2, and the first-segment read of a triangle accepted at edge m into an
+idle block is captured at m + 8. The run sends the write at m + 4, m + 5,
+m + 6 and m + 7, and expects it to be seen only for m + 4 and m + 5. The
+write at m + 6 lands at the read's own edge.
+
+A ``gclk`` reset sampled at the first edge after ``tri_ready`` rises at the
+end of a run comes within a fraction of a ``ring_clk`` period of the end.
+The ring side cannot have passed the end through its synchronizer by then,
+so the testbench expects the reload to repeat the run (crw Interface
+Specification, section 7.4).
 
 3. Macro Fault Injection
 ========================
@@ -194,10 +218,10 @@ The following items are not checked by the testbench.
 
 * Scan shift, ``test_mode`` and ``scan_en``, which stay at 0. Scan is
   checked by its own shift simulation.
-* A BIST request while a run is active. The specification ignores the
-  request, but also lowers ``bist_done`` at every update that requests a
-  run, so the ring-side status after it is not defined.
 * A ``gclk`` reset while a BIST request is still crossing from the ring.
+* The status between the end of a run and the next request, after a ring
+  reset during that run. The specification does not say whether the ring
+  side reports that run.
 * Depth writes between the end of a post-reset or post-BIST clear and the
   rise of ``tri_ready``, whose outcome the specification leaves open. The
   writes sent around those clears stop before the clear can have ended, or

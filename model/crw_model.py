@@ -28,7 +28,7 @@ DEPTH_TOP    = (1 << 32) - 1
 # first-segment read of a triangle accepted at edge m into an idle block is
 # captured at edge m + READ_CAPTURE.
 WRITE_DELAY  = 2
-READ_CAPTURE = 7
+READ_CAPTURE = 8
 
 # Command codes
 COMMAND_CLEAR = 0x01
@@ -215,9 +215,8 @@ class Walker:
         self.zmin        = [0] * 4096
         self.zmax        = [0] * 4096
         self.epoch       = 0
-        self.sent        = False
+        self.queued      = False
         self.issued      = 0
-        self.sent_count  = 0
         self.reads       = []
         self.reset()
 
@@ -230,14 +229,16 @@ class Walker:
 
     def reset(self):
         """A gclk reset followed by the configuration reload and its clear."""
-        self.epoch = 0
-        self.sent  = False
+        self.epoch  = 0
+        self.queued = False
         self.clear()
 
     def clear(self):
-        if self.sent:
+        # The epoch advances only if a segment has entered the output queue
+        # since the last advance, whether or not it has been transferred yet
+        if self.queued:
             self.epoch = (self.epoch + 1) % 16
-        self.sent = False
+        self.queued = False
         for tile in range(4096):
             self.zmin[tile] = self.clear_depth
             self.zmax[tile] = self.clear_depth
@@ -285,8 +286,7 @@ class Walker:
                             full |= 1 << j
                 self.issued += 1
                 if cover:
-                    self.sent = True
-                    self.sent_count += 1
+                    self.queued = True
                     segments.append(pack_segment(tri.ident, row, start, tile_index(row, start),
                                                  cover, full, self.epoch))
         return segments

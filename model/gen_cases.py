@@ -33,6 +33,7 @@ OP_MEASURE    = 0x0F
 OP_WAIT_READY = 0x10
 OP_COUNT      = 0x11
 OP_WAIT_FAULT = 0x12
+OP_DRAIN      = 0x13
 
 # fr_ready patterns
 FR_HIGH   = 0
@@ -52,6 +53,9 @@ BIST_ADVANCE       = 4
 BIST_AS_CONFIG     = 8
 BIST_TWICE         = 16
 BIST_NO_WAIT       = 32
+BIST_WHILE_ACTIVE  = 64
+BIST_NO_POLL       = 128
+BIST_RESUME        = 256
 
 # GRST operation flags
 GRST_CAPTURE = 1
@@ -237,6 +241,10 @@ class Program:
 
     def wait(self, cycles):
         self.record(OP_WAIT, cycles)
+
+    def drain(self, limit):
+        """Every expected segment must arrive within limit cycles."""
+        self.record(OP_DRAIN, len(self.expected), limit)
 
     def fr_mode(self, mode, percent=50):
         self.record(OP_FR_MODE, mode, percent)
@@ -540,8 +548,10 @@ def zcull():
         program.rop(write(tile(rows[6], col), 0x0100, epoch=(program.walker.epoch + 1 + col) % 16), concurrent=False)
     program.tri(strip(rows[6], 100, 16, 0.05))
 
-    # Same-cycle read and write of one tile: visible only when written before the read
-    for delay in (3, 4, 5, 6):
+    # Same-cycle read and write of one tile: visible only when written before
+    # the read. The third delay lands the write at the read's own edge.
+    same_edge = model.READ_CAPTURE - model.WRITE_DELAY
+    for delay in range(same_edge - 2, same_edge + 2):
         program.idle(30)
         row, col = rows[8], 20 * delay
         word = write(tile(row, col + 3), 0x0800)
@@ -618,7 +628,7 @@ def zcull():
     program.idle(60)
 
     # Case 1: writes arriving during a clear, and in flight when it starts,
-    # first with no segment sent since the last advance, then with one
+    # first with no segment queued since the last advance, then with one
     targets = [tile(rows[0], 5), tile(rows[0], 16 + 9), tile(rows[16], 224 + 7), tile(rows[16], 239)]
     for with_segment in (False, True):
         program.clear()
@@ -637,7 +647,29 @@ def zcull():
         assert [model.unpack_segment(segment)["cover"] for segment in segments] == [0xFFFF] * 3
         program.idle()
 
-    # Case 4: sixteen clears with no segment sent between them advance once.
+    # A clear while the segments ahead of it wait in the output queue with
+    # fr_ready low. They were queued, so the epoch advances, and a late
+    # write-back of the old epoch sent after the clear is dropped. The probe
+    # behind the clear is queued long before fr_ready rises, so every segment
+    # leaves within a few cycles of the rise.
+    program.clear()
+    program.idle(250)
+    old_epoch = program.walker.epoch
+    program.fr_mode(FR_LOW)
+    for col in (40, 60, 80):
+        program.tri(strip(rows[12], col, 4, 0.5))
+    program.clear()
+    program.wait(400)
+    assert program.rop(write(tile(rows[13], 105), 0x0100, epoch=old_epoch))
+    segments = program.tri(strip(rows[13], 100, 16, 0.05))
+    fields = model.unpack_segment(segments[0])
+    assert fields["cover"] == 0xFFFF and fields["epoch"] == (old_epoch + 1) % 16
+    program.wait(300)
+    program.fr_mode(FR_HIGH)
+    program.drain(40)
+    program.idle()
+
+    # Case 4: sixteen clears with no segment queued between them advance once.
     # One always advancing would be back at the old epoch.
     program.tri(strip(rows[3], 10, 16, 0.5))
     program.idle()
@@ -833,13 +865,42 @@ def resets():
         program.idle()
         program.status_config()
 
-    # A gclk reset inside a BIST march: the run is cut short and never
-    # reported, and the block reloads and clears as after any reset
+    # A gclk reset inside a BIST march abandons the run. The ring side still
+    # holds the request, so the reload carries it, and the run is performed
+    # in full with its clear before tri_ready rises and bist_done reports it.
     program.record(OP_BIST, BIST_NO_WAIT)
     program.wait(1500)
     program.grst(6)
+    program.record(OP_BIST, BIST_RESUME)
     for _ in range(20):
         program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
+    program.idle()
+    program.status_config()
+
+    # A gclk reset in the first edge after tri_ready rises at the end of a
+    # run, before the ring side has seen the run end. The run is repeated.
+    program.record(OP_BIST, BIST_NO_POLL)
+    program.grst(6)
+    program.record(OP_BIST, BIST_RESUME)
+    for _ in range(20):
+        program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
+    program.idle()
+    program.status_config()
+
+    # A second request while the march runs starts no second run. Its update
+    # is applied otherwise: the walk takes the new engine and the post-BIST
+    # clear writes the new clear depth, which culls the farther probes.
+    engine, depth = 6, 0xA000
+    program.record(OP_BIST, BIST_WHILE_ACTIVE, 0, model.ring_update(engine, depth) << 64)
+    program.engine, program.depth = engine, depth
+    program.walker.configure(engine, depth)
+    program.walker.bist()
+    program.open_window()
+    for row in owned_rows(engine)[:3]:
+        assert program.tri(probe(row, 0.60))
+        assert not program.tri(probe(row, 0.65))
+    for _ in range(10):
+        program.tri(random_triangle(rng, 20, 20, (0.4, 0.8)))
     program.idle()
     program.status_config()
 

@@ -26,6 +26,7 @@ module crw_tb;
     localparam [7:0] OP_WAIT_READY = 8'h10;
     localparam [7:0] OP_COUNT      = 8'h11;
     localparam [7:0] OP_WAIT_FAULT = 8'h12;
+    localparam [7:0] OP_DRAIN      = 8'h13;
 
     // fr_ready and tri_valid patterns
     localparam FR_HIGH    = 0;
@@ -43,6 +44,9 @@ module crw_tb;
     localparam BIST_AS_CONFIG     = 8;
     localparam BIST_TWICE         = 16;
     localparam BIST_NO_WAIT       = 32;
+    localparam BIST_WHILE_ACTIVE  = 64;
+    localparam BIST_NO_POLL       = 128;
+    localparam BIST_RESUME        = 256;
     localparam GRST_CAPTURE       = 1;
 
     // Limits from the specification
@@ -64,6 +68,10 @@ module crw_tb;
     // ring cycles and the clear takes 128, so tri_ready is late past this
     localparam RELOAD_LIMIT       = 1000;
     localparam WATCHDOG_CYCLES    = 1200000;
+
+    // After a run ends with the link idle, tri_ready stays high at least this
+    // long, which a second run started by a repeated request would break
+    localparam SECOND_RUN_WINDOW  = 500;
 
     localparam PROGRAM_DEPTH      = 16384;
     localparam EXPECT_DEPTH       = 32768;
@@ -172,6 +180,7 @@ module crw_tb;
     integer      next_ordinal;
     integer      ready_not_before;
     integer      ready_deadline;
+    integer      release_edge;
     reg          ready_forbidden;
 
     // Fine raster link
@@ -375,14 +384,16 @@ module crw_tb;
             end else begin
                 if (ready_forbidden && ready_now !== 1'b0)
                     fail("tri_ready is high before the ring has configured the block");
-                if (ready_now === 1'b1 && n < ready_not_before)
-                    fail($sformatf("tri_ready is high %0d cycles before its reload and clear can have ended",
+                if (ready_now === 1'b1 && n < ready_not_before) begin
+                    fail($sformatf("tri_ready is high %0d cycles before its reset sequence can have ended",
                                    ready_not_before - n));
+                    ready_not_before = n;
+                end
                 if (ready_now === 1'b1) begin
                     ready_deadline = -1;
                 end else if (ready_deadline >= 0 && n > ready_deadline) begin
                     fail($sformatf("tri_ready still low %0d cycles after a gclk reset with the ring configured",
-                                   RELOAD_LIMIT));
+                                   n - release_edge));
                     ready_deadline = -1;
                 end
                 if (fr_hold && (valid_now !== 1'b1 || data_now !== fr_last_data))
@@ -627,6 +638,9 @@ module crw_tb;
             if (!status[20] && status[60:21] != 40'd0)
                 fail($sformatf("BIST fields %010h while bist_done is 0", status[60:21]));
             if (status[20]) begin
+                if (status[60:45] < BIST_CYCLE_FLOOR || status[60:45] >= BIST_CYCLE_LIMIT
+                    || status[21] != (status[44:22] == 23'd0))
+                    fail($sformatf("bist_done is 1 with a cleared or cut result: status %016h", status));
                 if (bist_state != BIST_COMPLETE)
                     fail($sformatf("bist_done is 1 before the requested run has been seen to finish: status %016h, pass %0d, fail map %06h, %0d cycles",
                                    status, status[21], status[44:22], status[60:45]));
@@ -657,6 +671,22 @@ module crw_tb;
             steps(extra);
             if (expected_index != target)
                 fail($sformatf("%0d segments where %0d were expected", expected_index, target));
+        end
+    endtask
+
+    // Every expected segment within a deadline, with nothing left to send
+    task automatic wait_drain;
+        input integer target;
+        input integer limit;
+        integer waited;
+        begin
+            waited = 0;
+            while ((tri_queue.size() != 0 || expected_index < target) && waited <= limit) begin
+                step();
+                waited = waited + 1;
+            end
+            if (expected_index != target)
+                fail($sformatf("drain: %0d of %0d segments after %0d cycles", expected_index, target, limit));
         end
     endtask
 
@@ -716,7 +746,6 @@ module crw_tb;
         input integer cycles;
         input integer flags;
         input integer next_index;
-        integer release_edge;
         begin
             grst_n = 1'b0;
             expected_index = next_index;
@@ -735,10 +764,17 @@ module crw_tb;
             step();
             release_edge = edge_count;
             ready_not_before = release_edge + CLEAR_CYCLES;
-            if (!ring_configured)
+
+            // A run that the ring side has not seen finish is carried again by
+            // the reload, and performed in full between two clears
+            if (!ring_configured) begin
                 ready_forbidden = 1'b1;
-            else
+            end else if (bist_state == BIST_REQUESTED) begin
+                ready_not_before = release_edge + 2 * CLEAR_CYCLES + BIST_CYCLE_FLOOR;
+                ready_deadline   = release_edge + RELOAD_LIMIT + BIST_CYCLE_LIMIT;
+            end else begin
                 ready_deadline = release_edge + RELOAD_LIMIT;
+            end
         end
     endtask
 
@@ -778,13 +814,18 @@ module crw_tb;
         input reg [22:0] fail_map;
         input reg [63:0] configuration;
         integer update_edge;
+        integer second_edge;
         integer fall_edge;
         integer rise_edge;
         integer capture_edge;
-        integer polls;
+        integer cycles;
+        integer i;
         reg [63:0] status;
-        reg [15:0] cycles;
         begin
+            if (flags & BIST_RESUME) begin
+                bist_resume(fail_map);
+                return;
+            end
             if ((flags & BIST_AFTER_FAULT) && !(fault_given && $realtime >= fault_ns))
                 fail("this run needs +macro_fault and a +macro_fault_ns that has passed");
 
@@ -804,7 +845,7 @@ module crw_tb;
                 ready_not_before = update_edge + CLEAR_CYCLES;
             end
 
-            // A run that a reset will cut short: the status must never report it
+            // A run that a reset will cut short
             if (flags & BIST_NO_WAIT) begin
                 step();
                 return;
@@ -815,6 +856,17 @@ module crw_tb;
                 if (status[60:20] != 41'd0)
                     fail($sformatf("status during the drain shows a result: %016h", status));
                 drain_watch = 1'b1;
+            end
+
+            // A second request while the march runs, with a new configuration
+            // that applies otherwise. The capture after it must show no result.
+            if (flags & BIST_WHILE_ACTIVE) begin
+                ring_write({45'd0, 1'b1, configuration[18:0]}, second_edge);
+                ring_image = {45'd0, 1'b0, configuration[18:0]};
+                if (tri_ready !== 1'b0)
+                    fail("the run had already ended when the second request was made");
+                ring_read(status, capture_edge);
+                $display("second BIST request %0d cycles after the first", second_edge - update_edge);
             end
 
             // tri_ready falls and stays low until the run and its clear end
@@ -841,9 +893,42 @@ module crw_tb;
                 bias_threshold[bias_count] = next_triangle_ordinal();
                 bias_count = bias_count + 1;
             end
+
+            // Returns at once for a reset in the next edge. The ring side cannot
+            // have seen the run end, so the run counts as requested until the
+            // reload has repeated it.
+            if (flags & BIST_NO_POLL)
+                return;
             bist_state = BIST_COMPLETE;
 
-            // Poll the status until the result arrives
+            // With the link idle, a second run would lower tri_ready again
+            if ((flags & BIST_WHILE_ACTIVE) && tri_queue.size() == 0) begin
+                i = 0;
+                while (i < SECOND_RUN_WINDOW && tri_ready === 1'b1) begin
+                    step();
+                    i = i + 1;
+                end
+                if (tri_ready !== 1'b1)
+                    fail("tri_ready fell after the run, so the repeated request started a second run");
+            end
+
+            bist_report(fail_map, rise_edge - update_edge, cycles);
+            if ((flags & BIST_WHILE_ACTIVE) && rise_edge - update_edge >= 2 * cycles + CLEAR_CYCLES)
+                fail($sformatf("tri_ready was low for %0d cycles, long enough for a second run",
+                               rise_edge - update_edge));
+            step();
+        end
+    endtask
+
+    // Poll the status until a result arrives, then check it against the run
+    task automatic bist_report;
+        input reg [22:0] fail_map;
+        input integer    low_cycles;
+        output integer   cycles;
+        integer polls;
+        integer capture_edge;
+        reg [63:0] status;
+        begin
             polls = 0;
             status = 64'd0;
             while (!status[20] && polls < 4) begin
@@ -852,7 +937,7 @@ module crw_tb;
             end
             cycles = status[60:45];
             $display("BIST run: fail map %06h, pass %0d, %0d cycles, tri_ready low for %0d cycles",
-                     status[44:22], status[21], cycles, rise_edge - update_edge);
+                     status[44:22], status[21], cycles, low_cycles);
             $display("FIGURE bist_cycles %0d", cycles);
             if (!status[20])
                 fail("bist_done did not rise after the run");
@@ -862,11 +947,53 @@ module crw_tb;
                 fail($sformatf("bist_pass %0d with fail map %06h", status[21], status[44:22]));
             if (cycles >= BIST_CYCLE_LIMIT || cycles < BIST_CYCLE_FLOOR)
                 fail($sformatf("BIST took %0d cycles", cycles));
-            if (rise_edge - update_edge < cycles + CLEAR_CYCLES)
+            if (low_cycles < cycles + CLEAR_CYCLES)
                 fail($sformatf("tri_ready was low for %0d cycles, shorter than the march and clear",
-                               rise_edge - update_edge));
+                               low_cycles));
             bist_result       = status[60:20];
             bist_result_known = 1'b1;
+        end
+    endtask
+
+    // After a gclk reset that cut a run, or came before the ring side saw it
+    // end, the reload repeats the run in full and bist_done rises at its end
+    task automatic bist_resume;
+        input reg [22:0] fail_map;
+        integer rise_edge;
+        integer capture_edge;
+        integer cycles;
+        reg [63:0] status;
+        begin
+            if (bist_state != BIST_REQUESTED)
+                fail("no BIST run was outstanding at the reset");
+            while (tri_ready !== 1'b1 && edge_count < release_edge + RELOAD_LIMIT)
+                step();
+            if (tri_ready === 1'b1) begin
+                fail($sformatf("tri_ready rose %0d cycles after the release without repeating the BIST run",
+                               edge_count - release_edge));
+                bist_state = BIST_NONE;
+                ring_read(status, capture_edge);
+                $display("status after the reload: %016h", status);
+                step();
+                return;
+            end
+
+            // A capture inside the repeated run, then its end and result
+            ring_read(status, capture_edge);
+            while (tri_ready !== 1'b1) begin
+                step();
+                if (edge_count > release_edge + RELOAD_LIMIT + 4 * BIST_CYCLE_LIMIT) begin
+                    fail("the repeated BIST run did not end");
+                    finish_run();
+                end
+            end
+            rise_edge = edge_count;
+            if (capture_edge >= rise_edge)
+                fail("the capture during the repeated run came after it");
+            $display("repeated BIST run after the reset: tri_ready low for %0d cycles after the release",
+                     rise_edge - release_edge);
+            bist_state = BIST_COMPLETE;
+            bist_report(fail_map, rise_edge - release_edge - CLEAR_CYCLES, cycles);
             step();
         end
     endtask
@@ -965,6 +1092,7 @@ module crw_tb;
         bist_state           = BIST_NONE;
         bist_result          = 41'd0;
         bist_result_known    = 1'b0;
+        release_edge         = 0;
         drain_watch          = 1'b0;
         drain_segments       = 0;
         count_on             = 1'b0;
@@ -1095,6 +1223,7 @@ module crw_tb;
                     end
                 end
                 OP_WAIT_READY: wait_ready();
+                OP_DRAIN:      wait_drain(a, b);
                 OP_COUNT:      count_window(a, b);
                 OP_WAIT_FAULT: begin
                     if (!fault_given)
