@@ -10,8 +10,7 @@ The plan was reviewed by readers who had no part in it, working concrete
 cases through it step by step and reporting only faults that they could
 show. Rows DR-1 to DR-12 come from that review. Rows R2-1 to R2-5 come from
 a further reading of the fixed plan, and their fixes are decided in the crw
-Interface Specification. Bench runs are named by their ``test`` plusarg,
-and none has run yet.
+Interface Specification. Bench runs are named by their ``test`` plusarg.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -26,37 +25,37 @@ and none has run yet.
      - With ``fr_ready`` registered, the output register acts on the ready of the previous cycle. After a long stall a segment is offered twice, and one can be lost when ready falls.
      - Serious
      - ``fr_ready`` drives the output register load and the queue read side directly, within its 400 ps budget.
-     - ``test=stalls``, planned
+     - ``test=stalls``
    * - DR-2
      - Intercepts of ±256 tiles saturate for a guard-band triangle whose long edge crosses at tile 480, so about 40% of the screen is never walked. An edge with a = 0 has no intercept.
      - Serious
      - ``x0`` and ``dx`` are 17-bit with 7 fraction bits, rounded outward. An edge that bounds no column is sent saturated on its open side with ``dx`` = 0.
-     - ``test=edges``, planned
+     - ``test=geometry``
    * - DR-3
      - ``z0`` at the box origin can lie outside 0 to 1 (-0.7 for a plane through 0.1, 0.1 and 0.9 at three screen corners). Wrapped or saturated, tiles near the 0.1 corner are culled against a zmax of 0.5.
      - Serious
      - ``z0`` is 34-bit signed, corner depths are clamped before rounding, and setup sets ``nocull`` for a plane that does not fit.
-     - ``test=cull``, planned
+     - ``test=zcull``
    * - DR-4
      - An accept mask built on the stored zmin lets triangle B at 0x5000 pass over triangle A at 0x3000 while the write-back of A is still in flight after a clear to 0xFFFF.
      - Serious
      - The accept mask is removed. The walker reads zmax only and keeps zmin for the ROP.
-     - ``test=cull``, planned
+     - ``test=zcull``
    * - DR-5
      - A depth clear sent over the ring is not ordered with the triangles, so new geometry is tested against old zmax, and late write-backs of the old frame cull it.
      - Serious
      - The clear is a command word on the triangle link. A 4-bit epoch on segments and depth writes drops the old write-backs.
-     - ``test=clear``, planned
+     - ``test=zcull``
    * - DR-6
      - Under sustained input a BIST request that waits for idle never starts, a triangle accepted at the idle edge meets the first march write, and a registered ``tri_ready`` accepts a word after ``grst_n`` falls.
      - Serious
      - The request lowers ``tri_ready`` first and switches the multiplexers after the block drains, at least two edges later. ``tri_ready`` is the AND of its flop and the registered reset.
-     - ``test=bist`` and ``test=greset``, planned
+     - ``test=bist`` and ``test=resets``
    * - DR-7
      - The post-reset clear ran before the configuration arrived from the ring, so the first words of every bank held 0 and culled whole rows. A ring reset then a ``gclk`` reset turned the block into engine 0.
      - Serious
      - The clear waits for the reload, and ``tri_ready`` stays low until an update has set ``configured``.
-     - ``test=greset`` and ``test=rreset``, planned
+     - ``test=resets``
    * - DR-8
      - Lanes and bank wrappers, about 3,800 um2 of cells, were planned in a 4,494 um2 band, 85% full before scan, repair and hold buffers. The output region was at 77%.
      - Serious
@@ -76,34 +75,34 @@ and none has run yet.
      - A throughput goal of 0.98 passes a walker that loses one cycle per triangle on triangles of 49 segments.
      - Minor
      - The goal is 0.99, over a workload with runs of back-to-back single-segment triangles.
-     - ``test=workload``, planned
+     - ``test=workload``
    * - DR-12
      - Smaller errors in the plan: the latency count, the hold buffers missing from the cell estimate, the BIST cycles with both backgrounds, depth writes at index 4,080 or more, and a ring capture just after a ``gclk`` reset.
      - Minor
      - Latency 10 cycles with the block idle, 3,300 hold buffers counted, BIST about 2,700 cycles, such writes dropped, BIST status kept until the ring has seen done low.
-     - ``test=latency``, ``test=cull``, ``test=bist`` and ``test=greset``, planned
+     - ``test=latency``, ``test=zcull``, ``test=bist`` and ``test=resets``
    * - R2-1
      - The epoch advanced at the end of a clear, so write-backs from before it that arrived during the clear, or sat in the write pipeline, were still accepted.
      - Serious
      - The epoch advances in the first cycle of the clear, before its first write, and every depth write is dropped during the clear, including those in the write pipeline.
-     - ``test=clear``, planned
+     - ``test=zcull``
    * - R2-2
      - Stepped intercepts wrap beyond the 17-bit field, and rounding of ``dx`` lets them drift inward by up to half a tile over 134 rows.
      - Serious
      - Intercepts are kept at 25 bits up to the clamp, and setup rounds ``dx`` outward as well as ``x0``.
-     - ``test=edges``, planned
+     - ``test=geometry``
    * - R2-3
      - A second BIST run can report the pass of the first, because the ring-side done is still set when the new run starts.
      - Serious
      - The ring-side done clears at the requesting update and sets only after the ``gclk`` done has been seen low and then high.
-     - ``test=bist_fault``, planned
+     - ``test=bist``
    * - R2-4
      - Clears with no segment sent between them step the 4-bit epoch 16 times within one ROP round trip, so an old write-back matches again.
      - Serious
      - The epoch advances only if a segment has been sent since the last advance. The fine raster and ROP hold at most 6 segments with write-backs pending.
-     - ``test=clear``, planned
+     - ``test=zcull``
    * - R2-5
      - A ``gclk`` reset restarts the epoch at 0 while the ROP still holds write-backs from before it, which can then match.
      - Serious
      - The fine raster and ROP are reset with the walker, or discard those write-backs before ``grst_n`` is released.
-     - ``test=greset`` with write-backs outstanding, planned
+     - ``test=resets``, with write-backs outstanding at the reset

@@ -74,20 +74,25 @@ The following rules are checked in every cycle of every run.
                                   released or the configuration is written.
                                   With the ring configured, it rises within
                                   1,000 cycles of the release. After a reset
-                                  that cut a BIST run, or came in the edge
-                                  after one ended, it stays low for two
-                                  clears and a march, and rises within 21,000
-                                  cycles
+                                  that cut a BIST run, it stays low for two
+                                  clears and the reported march, and rises
+                                  within 21,000 cycles. After a reset just
+                                  after a run ended, it does one or the other
+                                  (section 2.1)
    Idle data                      ``tri_data`` repeats the last word and
                                   ``rop_data`` holds a culling write of the
                                   current epoch while their valids are low
    Status                         Bits 63:61 are 0, the configuration fields
                                   equal the ring copy, BIST fields are 0 while
                                   ``bist_done`` is 0, and ``bist_done`` is 1
-                                  only for a run seen to finish, with an
-                                  unchanged result, a count of 1,536 to
-                                  19,999 cycles and ``bist_pass`` set exactly
-                                  when the fail map is 0
+                                  only for a run seen to finish. Its result
+                                  has ``bist_pass`` set exactly when the fail
+                                  map is 0, and a count of 1,536 to 19,999
+                                  cycles that equals the count of the first
+                                  BIST run reported. Once reported, it stays
+                                  unchanged with ``bist_done`` at 1 until the
+                                  next request or ring reset, through any
+                                  ``gclk`` reset
    Watchdog                       A run ends within 1,200,000 cycles, and each
                                   wait has its own limit
    ============================== ==============================================
@@ -96,7 +101,7 @@ The following rules are checked in every cycle of every run.
 =======
 
 The runs are listed in the following table. Each passes when its last line
-is ``BENCH PASS``. All eight take about 1.3 s of processor time on the RTL.
+is ``BENCH PASS``. All eight take under 2 s of processor time on the RTL.
 
 .. table:: Runs
 
@@ -152,24 +157,28 @@ is ``BENCH PASS``. All eight take about 1.3 s of processor time on the RTL.
                                 both runs change nothing.
    ``test=resets``              A ``gclk`` reset in mid-traffic with depth       DR-6, DR-7,
                                 writes outstanding and sent through the reset    DR-12, R2-5
-                                and reload, a capture during it, and a
-                                transfer at the first edge of ``tri_ready``. A
-                                ring reset in mid-traffic with controls it must
-                                ignore and a write from its first edge. A ring
-                                reset then a ``gclk`` reset that hold
-                                ``tri_ready`` low until the ring is written,
-                                by a plain update, by one that also requests
-                                BIST, and by two updates of which the second
-                                requests BIST during the reload clear. A
-                                ``gclk`` reset inside a BIST march, and one in
-                                the edge after ``tri_ready`` rises at the end
-                                of a run. Each is followed by the run in full,
-                                a capture inside it with ``bist_done`` at 0,
-                                and its result. A second BIST request inside
-                                a march, with a new engine and clear depth,
+                                and reload, captures during it and after it
+                                that still show the result of an earlier BIST
+                                run, and a transfer at the first edge of
+                                ``tri_ready``. A ring reset in mid-traffic
+                                with controls it must ignore and a write from
+                                its first edge. A ring reset then a ``gclk``
+                                reset that hold ``tri_ready`` low until the
+                                ring is written, by a plain update, by one
+                                that also requests BIST, and by two updates
+                                of which the second requests BIST during the
+                                reload clear. A ``gclk`` reset inside a BIST
+                                march, followed by the run in full, captures
+                                during the reset and inside the run with
+                                ``bist_done`` at 0, and its result. Five
+                                ``gclk`` resets just after the end of a run
+                                (section 2.1). A second BIST request inside a
+                                march, with a new engine and clear depth,
                                 that starts no second run and applies
                                 otherwise. A ring reset inside a BIST march,
-                                after which the run and its clear still end.
+                                a capture that shows neither configuration
+                                nor result, then the run's result at its end,
+                                kept through the plain update that follows.
    ============================ ================================================ ================
 
 The same-cycle case works from the timing of the crw Interface
@@ -179,11 +188,29 @@ idle block is captured at m + 8. The run sends the write at m + 4, m + 5,
 m + 6 and m + 7, and expects it to be seen only for m + 4 and m + 5. The
 write at m + 6 lands at the read's own edge.
 
-A ``gclk`` reset sampled at the first edge after ``tri_ready`` rises at the
-end of a run comes within a fraction of a ``ring_clk`` period of the end.
-The ring side cannot have passed the end through its synchronizer by then,
-so the testbench expects the reload to repeat the run (crw Interface
-Specification, section 7.4).
+2.1 Reset Just After a BIST Run
+-------------------------------
+
+The ``resets`` run samples ``grst_n`` low at the first edge after
+``tri_ready`` rises at the end of a run, and at the second edge after the
+first, second, third and fifth ``ring_clk`` edges after it. The crw
+Interface Specification, section 7.4, allows two outcomes there, and the
+testbench accepts either but checks each in full.
+
+* Result kept. ``tri_ready`` rises within 1,000 cycles of the release and
+  stays high for 500 more cycles with the link idle, so no run follows the
+  reload. Every capture from the first counted one on shows ``bist_done``
+  at 1 with the expected fail map and the count of a full march.
+* Run repeated. ``tri_ready`` stays low from the release for two clears and
+  the reported march, and no capture shows ``bist_done`` at 1 until the
+  repeated run has ended. The result then arrives as for any run.
+
+A run end that the ring side samples just before the reset reaches its
+status through the synchronizer a few ``ring_clk`` edges later. The first
+counted capture therefore comes at least four ``ring_clk`` edges after the
+reset. A capture forked at the reset itself may show ``bist_done`` at 0 or
+1, but a 1 must then last, and must not be followed by a repeated run. The
+outcome of each reset is printed.
 
 3. Macro Fault Injection
 ========================
@@ -219,9 +246,8 @@ The following items are not checked by the testbench.
 * Scan shift, ``test_mode`` and ``scan_en``, which stay at 0. Scan is
   checked by its own shift simulation.
 * A ``gclk`` reset while a BIST request is still crossing from the ring.
-* The status between the end of a run and the next request, after a ring
-  reset during that run. The specification does not say whether the ring
-  side reports that run.
+* A ring reset while a BIST request is still crossing, or in the few
+  ``ring_clk`` cycles around the end of a run.
 * Depth writes between the end of a post-reset or post-BIST clear and the
   rise of ``tri_ready``, whose outcome the specification leaves open. The
   writes sent around those clears stop before the clear can have ended, or

@@ -56,9 +56,11 @@ BIST_NO_WAIT       = 32
 BIST_WHILE_ACTIVE  = 64
 BIST_NO_POLL       = 128
 BIST_RESUME        = 256
+BIST_REPORT        = 512
 
-# GRST operation flags
+# GRST and RRST operation flags
 GRST_CAPTURE = 1
+RRST_IN_RUN  = 1
 
 # Status fields checked by OP_STATUS
 STATUS_CONFIG = (1 << 20) - 1
@@ -164,8 +166,8 @@ class Program:
         self.walker = model.Walker(self.engine, self.depth)
         self.open_window()
 
-    def ring_reset(self, cycles=3, junk=0):
-        self.record(OP_RRST, cycles, 0, junk)
+    def ring_reset(self, cycles=3, junk=0, flags=0):
+        self.record(OP_RRST, cycles | flags << 16, 0, junk)
 
     def status(self, expected, mask=STATUS_CONFIG):
         self.record(OP_STATUS, 0, 0, (mask << 64) | expected)
@@ -772,7 +774,7 @@ def resets():
     rng = program.random
     rows = owned_rows(engine)
 
-    # A BIST result that the gclk side holds through the resets below
+    # A BIST result that the ring side keeps through the gclk reset below
     program.record(OP_BIST, 0, 0, 0)
     program.status_config()
 
@@ -870,7 +872,7 @@ def resets():
     # in full with its clear before tri_ready rises and bist_done reports it.
     program.record(OP_BIST, BIST_NO_WAIT)
     program.wait(1500)
-    program.grst(6)
+    program.grst(6, GRST_CAPTURE)
     program.record(OP_BIST, BIST_RESUME)
     for _ in range(20):
         program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
@@ -878,14 +880,17 @@ def resets():
     program.status_config()
 
     # A gclk reset in the first edge after tri_ready rises at the end of a
-    # run, before the ring side has seen the run end. The run is repeated.
-    program.record(OP_BIST, BIST_NO_POLL)
-    program.grst(6)
-    program.record(OP_BIST, BIST_RESUME)
-    for _ in range(20):
-        program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
-    program.idle()
-    program.status_config()
+    # run, and one, two, three and five ring edges later. Where the ring side
+    # has seen the run end, it keeps the result and no run follows the
+    # reload, and elsewhere the run is repeated. Both outcomes are accepted.
+    for settle in (0, 1, 2, 3, 5):
+        program.record(OP_BIST, BIST_NO_POLL, settle)
+        program.grst(6, GRST_CAPTURE)
+        program.record(OP_BIST, BIST_RESUME)
+        for _ in range(6):
+            program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
+        program.idle()
+        program.status_config()
 
     # A second request while the march runs starts no second run. Its update
     # is applied otherwise: the walk takes the new engine and the post-BIST
@@ -904,15 +909,17 @@ def resets():
     program.idle()
     program.status_config()
 
-    # A ring reset inside a BIST march: the run ends and its clear follows,
-    # but bist_done stays 0
+    # A ring reset inside a BIST march does not stop the run. bist_done
+    # falls, and rises with the run's result when the run and its clear end,
+    # with no update in between. A plain update after it keeps the result.
     program.record(OP_BIST, BIST_NO_WAIT)
     program.wait(1500)
-    program.ring_reset(3)
+    program.ring_reset(3, flags=RRST_IN_RUN)
+    program.status_config(0)
+    program.record(OP_BIST, BIST_REPORT)
     program.walker.bist()
     program.config(program.engine, program.depth)
     program.status_config()
-    program.record(OP_WAIT_READY)
     for _ in range(20):
         program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
     program.idle()

@@ -36,6 +36,10 @@ module crw_ring (
     reg         configured;
     reg         ring_done;
     reg         done_low_seen;
+    reg         done_previous;
+    reg         result_pass;
+    reg  [22:0] result_fail;
+    reg  [15:0] result_cycles;
 
     // gclk registers seen from ring_clk
     reg         ack_q;
@@ -51,17 +55,14 @@ module crw_ring (
     assign update_bist = ring_update && ring_q[19];
 
     // Status word
-    // Status fields read the gclk registers directly. The gclk side holds them
-    // until this side acknowledges their release with ring_done low, so every
-    // bit taken under ring_done is stable.
     wire        status_pass;
     wire [22:0] status_fail;
     wire [15:0] status_cycles;
     wire [63:0] status_word;
 
-    assign status_pass   = ring_done && bist_pass;
-    assign status_fail   = ring_done ? bist_fail_map : 23'd0;
-    assign status_cycles = ring_done ? bist_cycles : 16'd0;
+    assign status_pass   = ring_done && result_pass;
+    assign status_fail   = ring_done ? result_fail : 23'd0;
+    assign status_cycles = ring_done ? result_cycles : 16'd0;
 
     assign status_word = {3'd0,
                           status_cycles,
@@ -107,25 +108,70 @@ module crw_ring (
         end
     end
 
+    // Synchronizer settling
+    // After a ring reset the synchronizers read 0 for two edges whatever the
+    // gclk side shows, so nothing here acts on them until they have refilled
+    localparam [1:0] SETTLE_LAST = 2'd3;
+
+    reg  [1:0]  settle_count;
+    wire        settled;
+
+    assign settled = (settle_count == SETTLE_LAST);
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            settle_count <= 2'd0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 2'd1;
+        end
+    end
+
     // Ring side done
-    // Falls at a BIST update and rises only after the gclk done was seen low and then high
+    // Falls at a BIST update and rises only after the gclk done was seen low
+    // and then high. It then holds the ring copy of the result until the next
+    // BIST update or ring reset, whatever the gclk side does.
+    wire        copy_take;
+
+    assign copy_take = done_low_seen && done_previous && done_sync && !ring_done;
+
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             done_low_seen <= 1'b0;
-            ring_done     <= 1'b0;
-        end else if (update_bist) begin
-            done_low_seen <= 1'b0;
+            done_previous <= 1'b0;
             ring_done     <= 1'b0;
         end else begin
-            if (!done_sync) begin
-                done_low_seen <= 1'b1;
+            done_previous <= done_sync;
+
+            if (update_bist) begin
+                done_low_seen <= 1'b0;
+                ring_done     <= 1'b0;
+            end else begin
+                if (settled && !done_sync) begin
+                    done_low_seen <= 1'b1;
+                end
+                if (copy_take) begin
+                    ring_done <= 1'b1;
+                end
             end
-            ring_done <= done_low_seen && done_sync;
+        end
+    end
+
+    // Ring copy of the result
+    // Taken straight from the gclk registers, which hold it from the rise of
+    // done until the release handshake below. done must read 1 at two edges
+    // in a row, so a done cut short by a gclk reset within one ring period is
+    // never copied and the reload repeats the run.
+    always @(posedge ring_clk) begin
+        if (copy_take) begin
+            result_pass   <= bist_pass;
+            result_fail   <= bist_fail_map;
+            result_cycles <= bist_cycles;
         end
     end
 
     // Outstanding BIST request
-    // A gclk reset stops a run, so the reload that follows it carries the request again
+    // Kept until the result is copied, so a reload after a gclk reset carries
+    // the request again for a run that was cut or not yet seen to end
     reg bist_outstanding;
 
     always @(posedge ring_clk) begin
@@ -133,34 +179,32 @@ module crw_ring (
             bist_outstanding <= 1'b0;
         end else if (update_bist) begin
             bist_outstanding <= 1'b1;
-        end else if (done_low_seen && done_sync) begin
+        end else if (copy_take) begin
             bist_outstanding <= 1'b0;
         end
     end
 
     // Status release acknowledge
-    // Raised only with done_sync and ring_done both low. The request was raised
-    // after the gclk done fell, so a done pulse from before has been seen by now.
+    // Raised only with done_sync low. The request was raised after the gclk
+    // done fell, so a done from before has been copied or dropped by now, and
+    // the gclk side may then clear its status.
     reg release_ack_q;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             release_ack_q <= 1'b0;
         end else begin
-            release_ack_q <= release_request_sync && !done_sync && !ring_done;
+            release_ack_q <= release_request_sync && !done_sync;
         end
     end
 
     // Transfer sequencer
-    // After a ring reset the acknowledge synchronizer needs a few edges before it
-    // shows the gclk side, so no transfer starts until it has settled low
+    // No transfer starts until the acknowledge synchronizer has settled low
     localparam [1:0] LINK_IDLE    = 2'd0;
     localparam [1:0] LINK_REQUEST = 2'd1;
     localparam [1:0] LINK_RELEASE = 2'd2;
-    localparam [1:0] SETTLE_LAST  = 2'd3;
 
     reg  [1:0]  link_state;
-    reg  [1:0]  settle_count;
     reg         request_q;
     reg         pending_update;
     reg         pending_bist;
@@ -172,14 +216,9 @@ module crw_ring (
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            link_state   <= LINK_RELEASE;
-            settle_count <= 2'd0;
-            request_q    <= 1'b0;
+            link_state <= LINK_RELEASE;
+            request_q  <= 1'b0;
         end else begin
-            if (settle_count != SETTLE_LAST) begin
-                settle_count <= settle_count + 2'd1;
-            end
-
             case (link_state)
                 LINK_IDLE: begin
                     if (transfer_start) begin
@@ -196,7 +235,7 @@ module crw_ring (
                 end
 
                 default: begin
-                    if ((settle_count == SETTLE_LAST) && !ack_sync) begin
+                    if (settled && !ack_sync) begin
                         link_state <= LINK_IDLE;
                     end
                 end

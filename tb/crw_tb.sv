@@ -47,7 +47,9 @@ module crw_tb;
     localparam BIST_WHILE_ACTIVE  = 64;
     localparam BIST_NO_POLL       = 128;
     localparam BIST_RESUME        = 256;
+    localparam BIST_REPORT        = 512;
     localparam GRST_CAPTURE       = 1;
+    localparam RRST_IN_RUN        = 1;
 
     // Limits from the specification
     localparam LATENCY_LIMIT      = 13;
@@ -72,6 +74,11 @@ module crw_tb;
     // After a run ends with the link idle, tri_ready stays high at least this
     // long, which a second run started by a repeated request would break
     localparam SECOND_RUN_WINDOW  = 500;
+
+    // A run end that the ring side samples just before a gclk reset can reach
+    // its status a few ring edges after the reset, through the synchronizer.
+    // The capture that shows the outcome of such a reset comes after them.
+    localparam RING_SETTLE_EDGES  = 4;
 
     localparam PROGRAM_DEPTH      = 16384;
     localparam EXPECT_DEPTH       = 32768;
@@ -166,6 +173,7 @@ module crw_tb;
     // Bench state
     // -------------------------------------------------------------------------
     integer      edge_count;
+    integer      reset_edge;
     reg          grst_at_edge;
     reg          checks_on;
     reg          finished;
@@ -181,6 +189,9 @@ module crw_tb;
     integer      ready_not_before;
     integer      ready_deadline;
     integer      release_edge;
+    integer      ready_rise_edge;
+    integer      ready_fall_edge;
+    reg          ready_previous;
     reg          ready_forbidden;
 
     // Fine raster link
@@ -233,11 +244,18 @@ module crw_tb;
     integer      bist_state;
     reg  [40:0]  bist_result;
     reg          bist_result_known;
+    reg  [15:0]  march_cycles;
+    reg          march_cycles_known;
+    integer      bist_update_edge;
     integer      fault_ns;
     reg          fault_given;
+
+    // A run is requested until the ring side is seen to report it, and ending
+    // when a gclk reset came in the ring cycles after it ended
     localparam   BIST_NONE      = 0;
     localparam   BIST_REQUESTED = 1;
     localparam   BIST_COMPLETE  = 2;
+    localparam   BIST_ENDING    = 3;
 
     // Drain observation of a BIST run
     reg          drain_watch;
@@ -389,6 +407,10 @@ module crw_tb;
                                    ready_not_before - n));
                     ready_not_before = n;
                 end
+                if (ready_now === 1'b1 && ready_previous !== 1'b1 && ready_rise_edge < 0)
+                    ready_rise_edge = n;
+                if (ready_now !== 1'b1 && ready_previous === 1'b1 && ready_fall_edge < 0)
+                    ready_fall_edge = n;
                 if (ready_now === 1'b1) begin
                     ready_deadline = -1;
                 end else if (ready_deadline >= 0 && n > ready_deadline) begin
@@ -402,6 +424,7 @@ module crw_tb;
                 if (valid_now === 1'bx || ready_now === 1'bx)
                     fail("fr_valid or tri_ready is unknown");
             end
+            ready_previous = ready_now;
 
             // fr_ready for the coming edge
             case (fr_mode)
@@ -641,11 +664,23 @@ module crw_tb;
                 if (status[60:45] < BIST_CYCLE_FLOOR || status[60:45] >= BIST_CYCLE_LIMIT
                     || status[21] != (status[44:22] == 23'd0))
                     fail($sformatf("bist_done is 1 with a cleared or cut result: status %016h", status));
-                if (bist_state != BIST_COMPLETE)
+                if (march_cycles_known && status[60:45] != march_cycles)
+                    fail($sformatf("bist_done is 1 with a count of %0d cycles, a full march takes %0d: status %016h",
+                                   status[60:45], march_cycles, status));
+                if (bist_state != BIST_COMPLETE && bist_state != BIST_ENDING)
                     fail($sformatf("bist_done is 1 before the requested run has been seen to finish: status %016h, pass %0d, fail map %06h, %0d cycles",
                                    status, status[21], status[44:22], status[60:45]));
                 else if (bist_result_known && status[60:20] != bist_result)
                     fail($sformatf("BIST result changed: %011h, was %011h", status[60:20], bist_result));
+
+                // A result seen after a reset at the end of a run is kept from then on
+                if (bist_state == BIST_ENDING && !bist_result_known) begin
+                    bist_result       = status[60:20];
+                    bist_result_known = 1'b1;
+                end
+            end else if (bist_result_known && (bist_state == BIST_COMPLETE || bist_state == BIST_ENDING)) begin
+                fail($sformatf("bist_done fell with no request or ring reset since the result %011h was reported: status %016h",
+                               bist_result, status));
             end
         end
     endtask
@@ -748,6 +783,7 @@ module crw_tb;
         input integer next_index;
         begin
             grst_n = 1'b0;
+            reset_edge     = edge_count + 1;
             expected_index = next_index;
             bias_count     = 0;
             if (flags & GRST_CAPTURE)
@@ -762,16 +798,21 @@ module crw_tb;
             steps(cycles - 1);
             grst_n = 1'b1;
             step();
-            release_edge = edge_count;
+            release_edge     = edge_count;
+            ready_rise_edge  = -1;
+            ready_fall_edge  = -1;
             ready_not_before = release_edge + CLEAR_CYCLES;
 
             // A run that the ring side has not seen finish is carried again by
-            // the reload, and performed in full between two clears
+            // the reload, and performed in full between two clears. After a
+            // reset at the end of a run, bist_resume tells which happened.
             if (!ring_configured) begin
                 ready_forbidden = 1'b1;
             end else if (bist_state == BIST_REQUESTED) begin
                 ready_not_before = release_edge + 2 * CLEAR_CYCLES + BIST_CYCLE_FLOOR;
                 ready_deadline   = release_edge + RELOAD_LIMIT + BIST_CYCLE_LIMIT;
+            end else if (bist_state == BIST_ENDING) begin
+                ready_deadline = release_edge + RELOAD_LIMIT + BIST_CYCLE_LIMIT;
             end else begin
                 ready_deadline = release_edge + RELOAD_LIMIT;
             end
@@ -780,9 +821,12 @@ module crw_tb;
 
     task automatic ring_reset;
         input integer cycles;
+        input integer flags;
         input reg [63:0] junk;
         integer i;
         begin
+            if ((flags & RRST_IN_RUN) && bist_state != BIST_REQUESTED)
+                fail("no BIST run was active at the ring reset");
             ring_lock();
             @(negedge ring_clk);
             ring_rst_n = 1'b0;
@@ -802,15 +846,19 @@ module crw_tb;
             ring_release_pending = 1'b1;
             ring_configured      = 1'b0;
             ring_image           = 64'd0;
-            bist_state           = BIST_NONE;
             bist_result_known    = 1'b0;
             ring_busy            = 1'b0;
+
+            // A run under way goes on, and the ring side reports it at its end
+            if (!(flags & RRST_IN_RUN))
+                bist_state = BIST_NONE;
             step();
         end
     endtask
 
     task automatic bist_run;
         input integer    flags;
+        input integer    settle_edges;
         input reg [22:0] fail_map;
         input reg [63:0] configuration;
         integer update_edge;
@@ -826,6 +874,10 @@ module crw_tb;
                 bist_resume(fail_map);
                 return;
             end
+            if (flags & BIST_REPORT) begin
+                bist_finish(fail_map);
+                return;
+            end
             if ((flags & BIST_AFTER_FAULT) && !(fault_given && $realtime >= fault_ns))
                 fail("this run needs +macro_fault and a +macro_fault_ns that has passed");
 
@@ -839,6 +891,8 @@ module crw_tb;
                 ring_write_twice((ring_image | 64'h80000) << 1, update_edge);
             else
                 ring_write(ring_image | 64'h80000, update_edge);
+            bist_update_edge = update_edge;
+            ready_rise_edge  = -1;
             if (flags & BIST_AS_CONFIG) begin
                 ring_configured  = 1'b1;
                 ready_forbidden  = 1'b0;
@@ -894,11 +948,17 @@ module crw_tb;
                 bias_count = bias_count + 1;
             end
 
-            // Returns at once for a reset in the next edge. The ring side cannot
-            // have seen the run end, so the run counts as requested until the
-            // reload has repeated it.
-            if (flags & BIST_NO_POLL)
+            // Returns so that a gclk reset lands in the next edge, or in the
+            // second edge after settle_edges ring edges. Whether the ring side
+            // saw the run end before it is open, and bist_resume accepts either.
+            if (flags & BIST_NO_POLL) begin
+                repeat (settle_edges) @(posedge ring_clk);
+                if (settle_edges > 0)
+                    step();
+                $display("gclk reset %0d cycles after the end of a run", edge_count + 1 - rise_edge);
+                bist_state = BIST_ENDING;
                 return;
+            end
             bist_state = BIST_COMPLETE;
 
             // With the link idle, a second run would lower tri_ready again
@@ -917,6 +977,27 @@ module crw_tb;
                 fail($sformatf("tri_ready was low for %0d cycles, long enough for a second run",
                                rise_edge - update_edge));
             step();
+        end
+    endtask
+
+    // A reported result: the expected fail map, bist_pass exactly when it is
+    // 0, and the count of a full march
+    task automatic check_result;
+        input reg [63:0] status;
+        input reg [22:0] fail_map;
+        begin
+            if (!status[20])
+                fail("bist_done did not rise after the run");
+            if (status[44:22] != fail_map)
+                fail($sformatf("fail map %06h, expected %06h", status[44:22], fail_map));
+            if (status[21] != (status[44:22] == 23'd0))
+                fail($sformatf("bist_pass %0d with fail map %06h", status[21], status[44:22]));
+            if (status[60:45] >= BIST_CYCLE_LIMIT || status[60:45] < BIST_CYCLE_FLOOR)
+                fail($sformatf("BIST took %0d cycles", status[60:45]));
+            else if (status[20] && !march_cycles_known) begin
+                march_cycles       = status[60:45];
+                march_cycles_known = 1'b1;
+            end
         end
     endtask
 
@@ -939,31 +1020,26 @@ module crw_tb;
             $display("BIST run: fail map %06h, pass %0d, %0d cycles, tri_ready low for %0d cycles",
                      status[44:22], status[21], cycles, low_cycles);
             $display("FIGURE bist_cycles %0d", cycles);
-            if (!status[20])
-                fail("bist_done did not rise after the run");
-            if (status[44:22] != fail_map)
-                fail($sformatf("fail map %06h, expected %06h", status[44:22], fail_map));
-            if (status[21] != (status[44:22] == 23'd0))
-                fail($sformatf("bist_pass %0d with fail map %06h", status[21], status[44:22]));
-            if (cycles >= BIST_CYCLE_LIMIT || cycles < BIST_CYCLE_FLOOR)
-                fail($sformatf("BIST took %0d cycles", cycles));
+            check_result(status, fail_map);
             if (low_cycles < cycles + CLEAR_CYCLES)
                 fail($sformatf("tri_ready was low for %0d cycles, shorter than the march and clear",
                                low_cycles));
             bist_result       = status[60:20];
-            bist_result_known = 1'b1;
+            bist_result_known = status[20];
         end
     endtask
 
-    // After a gclk reset that cut a run, or came before the ring side saw it
-    // end, the reload repeats the run in full and bist_done rises at its end
+    // After a gclk reset that cut a run, the reload repeats the run in full
+    // and bist_done rises at its end
     task automatic bist_resume;
         input reg [22:0] fail_map;
-        integer rise_edge;
-        integer capture_edge;
-        integer cycles;
+        integer    capture_edge;
         reg [63:0] status;
         begin
+            if (bist_state == BIST_ENDING) begin
+                bist_resume_ending(fail_map);
+                return;
+            end
             if (bist_state != BIST_REQUESTED)
                 fail("no BIST run was outstanding at the reset");
             while (tri_ready !== 1'b1 && edge_count < release_edge + RELOAD_LIMIT)
@@ -980,6 +1056,17 @@ module crw_tb;
 
             // A capture inside the repeated run, then its end and result
             ring_read(status, capture_edge);
+            bist_repeated(fail_map, capture_edge);
+        end
+    endtask
+
+    // End and result of a run repeated after a gclk reset
+    task automatic bist_repeated;
+        input reg [22:0] fail_map;
+        input integer    capture_edge;
+        integer rise_edge;
+        integer cycles;
+        begin
             while (tri_ready !== 1'b1) begin
                 step();
                 if (edge_count > release_edge + RELOAD_LIMIT + 4 * BIST_CYCLE_LIMIT) begin
@@ -994,6 +1081,76 @@ module crw_tb;
                      rise_edge - release_edge);
             bist_state = BIST_COMPLETE;
             bist_report(fail_map, rise_edge - release_edge - CLEAR_CYCLES, cycles);
+            step();
+        end
+    endtask
+
+    // After a gclk reset in the ring cycles after a run ended, either the ring
+    // side had seen the run end and keeps its result with no run after the
+    // reload, or the reload repeats the run in full. tri_ready tells which,
+    // and every capture from the first one past the ring's synchronizer on
+    // must agree.
+    task automatic bist_resume_ending;
+        input reg [22:0] fail_map;
+        integer    capture_edge;
+        reg        kept;
+        reg [63:0] status;
+        begin
+            repeat (RING_SETTLE_EDGES) @(posedge ring_clk);
+            ring_read(status, capture_edge);
+            kept = status[20];
+            while (ready_rise_edge < 0 && edge_count <= release_edge + RELOAD_LIMIT)
+                step();
+
+            if (ready_rise_edge >= 0 && ready_rise_edge <= release_edge + RELOAD_LIMIT) begin
+                $display("result kept over the gclk reset: tri_ready high %0d cycles after the release, status %016h",
+                         ready_rise_edge - release_edge, status);
+                bist_state = BIST_COMPLETE;
+                if (!kept)
+                    fail($sformatf("no run followed the reload, but the capture %0d cycles after the reset shows no result: status %016h",
+                                   capture_edge - reset_edge, status));
+                else
+                    check_result(status, fail_map);
+
+                // No run may follow the reload of a kept result, and the link is idle
+                steps(SECOND_RUN_WINDOW);
+                if (ready_fall_edge >= 0)
+                    fail($sformatf("tri_ready fell %0d cycles after the release, so a run followed the kept result",
+                                   ready_fall_edge - release_edge));
+                ring_read(status, capture_edge);
+                step();
+            end else begin
+                $display("run repeated after the gclk reset: status %016h", status);
+                if (bist_result_known)
+                    fail($sformatf("bist_done was 1 after the reset, yet the reload repeats the run: result %011h",
+                                   bist_result));
+                if (ready_rise_edge >= 0)
+                    fail($sformatf("tri_ready rose %0d cycles after the release, late for a reload and early for a repeated run",
+                                   ready_rise_edge - release_edge));
+                bist_state        = BIST_REQUESTED;
+                bist_result_known = 1'b0;
+                ready_not_before  = release_edge + 2 * CLEAR_CYCLES + BIST_CYCLE_FLOOR;
+                bist_repeated(fail_map, capture_edge);
+            end
+        end
+    endtask
+
+    // End and result of a run that a ring reset did not stop
+    task automatic bist_finish;
+        input reg [22:0] fail_map;
+        integer cycles;
+        begin
+            if (bist_state != BIST_REQUESTED)
+                fail("no BIST run was outstanding");
+            while (ready_rise_edge < 0) begin
+                step();
+                if (edge_count > bist_update_edge + 4 * BIST_CYCLE_LIMIT) begin
+                    fail("the BIST run did not end");
+                    finish_run();
+                end
+            end
+            bist_state = BIST_COMPLETE;
+            bist_report(fail_map, ready_rise_edge - bist_update_edge, cycles);
             step();
         end
     endtask
@@ -1093,6 +1250,13 @@ module crw_tb;
         bist_result          = 41'd0;
         bist_result_known    = 1'b0;
         release_edge         = 0;
+        reset_edge           = 0;
+        ready_rise_edge      = -1;
+        ready_fall_edge      = -1;
+        ready_previous       = 1'b0;
+        march_cycles         = 16'd0;
+        march_cycles_known   = 1'b0;
+        bist_update_edge     = 0;
         drain_watch          = 1'b0;
         drain_segments       = 0;
         count_on             = 1'b0;
@@ -1205,8 +1369,8 @@ module crw_tb;
                     rop_at_data  = payload[47:0];
                 end
                 OP_GRST:       gclk_reset(a[15:0], a[23:16], b);
-                OP_RRST:       ring_reset(a, payload[63:0]);
-                OP_BIST:       bist_run(a, payload[22:0], payload[127:64]);
+                OP_RRST:       ring_reset(a[15:0], a[23:16], payload[63:0]);
+                OP_BIST:       bist_run(a, b, payload[22:0], payload[127:64]);
                 OP_STREAM: begin
                     stream_length = a;
                     stream_next   = 0;
