@@ -335,8 +335,10 @@ A ``grst_n`` reset alone does the following:
 - It abandons a BIST run in progress. The ring side still holds the
   request, so the reload carries it again and the run is performed in full,
   with its clear, before ``tri_ready`` rises.
-- It lowers ``bist_done``. The ``gclk`` side keeps the status of a finished
-  run until the ring side has seen ``bist_done`` low, so a capture never
+- It leaves a BIST result that the ring side has already copied, with
+  ``bist_done`` set, until the next requesting update or a ring reset. The
+  ``gclk`` side releases its own copy of the status only after the ring
+  side has taken its copy or seen the ``gclk`` done low, so a capture never
   returns ``bist_done`` set with a cleared fail map.
 - It leaves the ring register, the ring copy of the configuration and
   ``configured`` as they are. An update made during the reset changes the
@@ -396,19 +398,20 @@ flops have no asynchronous reset, which is why both resets are synchronous.
 The block has 16 chains of at most 600 flops: 15 on ``gclk`` and 1 on
 ``ring_clk``, so no chain mixes clocks and no lockup latch is needed.
 ``gclk`` may therefore carry at most 9,000 scan flops. The ``ring_clk``
-domain holds about 90, from the field counts of the crw Interface
-Specification, section 7, and the other planned flops give 15 chains of
-about 430.
+domain holds about 190 flops in the first synthesis (the ring register,
+the ring copies of the configuration and of the BIST result, and the
+handshake flops), so its single chain has ample margin. About 6,800
+``gclk`` flops give 15 chains of about 450.
 
 ``SDFHx1_ASAP7_75t_R`` and its larger sizes have only a QN output, so every
 stage of a chain inverts. A bit shifted through a chain of n flops leaves
 inverted when n is odd, and the shift simulation expects that parity on
 every chain.
 
-The scan ports are timed in the shift mode with 4 ns in and out, as for the
-ring. In func and bist, ``scan_en`` at 0 disables every path from
-``scan_in``, and ``scan_out`` carries no information, so its paths are
-excluded there with that reason written in the constraints.
+Each scan port is allowed 40% of its chain's clock period outside the
+block, 4 ns in shift at 100 MHz. In func and bist the scan ports carry no
+information, but they keep the same share of the period, so no path is
+left unconstrained.
 
 6.2 Memory BIST
 ---------------
@@ -416,8 +419,8 @@ excluded there with that reason written in the constraints.
 A BIST run is requested over the ring. The request drops ``tri_ready`` and
 the depth writes, waits until the input register, FIFO, span solver and
 segment pipeline are empty, at least two edges later, and only then
-switches the wrapper multiplexers. The run performs March C- on all 23 macros in parallel, first
-with an all-zero and then with an all-one background. The 64x64 wrappers
+switches the wrapper multiplexers. The run performs March C- on all 23
+macros in parallel, first with an all-zero and then with an all-one background. The 64x64 wrappers
 ignore operations on words 64 to 127, so every macro follows one address
 sequence. A clear follows the march.
 

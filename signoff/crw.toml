@@ -92,7 +92,7 @@ reason = "The configuration word is loaded only when a transfer starts and is he
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bist.pass_q*", "u_bist.fail_map_q*", "u_bist.cycles_q*"]
-reason = "The BIST result is held stable while BIST done is high. The ring captures it only under ring_done, which rises from the synchronized done after the run's start was seen"
+reason = "The BIST result is held stable while BIST done is high and until the ring side releases it. The ring copies it only after the synchronized done has been seen low and then read 1 at two ring edges in a row"
 
 # ------------------------------------------------------------------------------
 # Scan, inserted in the layout
