@@ -135,6 +135,11 @@ is ``BENCH PASS``. All eight take under 2 s of processor time on the RTL.
                                 tile corners, for engines 0, 3, 5 and 7. An
                                 engine change lands during a long walk, and a
                                 second update lands while the first crosses.
+                                Stepped intercepts within 4/128 of a column
+                                boundary on either side, for each edge, where
+                                a bound one column over would change a
+                                segment. Each such triangle is sent twice in a
+                                row, so that it walks from both triangle slots.
    ``test=zcull``               Culling against the clear depth, depth writes    DR-4, DR-5,
                                 and probes, two writes to one word, indices      DR-12, R2-1,
                                 4,080 to 4,095, stale epochs, the read and       R2-4
@@ -179,6 +184,11 @@ is ``BENCH PASS``. All eight take under 2 s of processor time on the RTL.
                                 a capture that shows neither configuration
                                 nor result, then the run's result at its end,
                                 kept through the plain update that follows.
+                                A ring reset after a finished run with no
+                                ``gclk`` reset since, and two captures after
+                                it, the second once the ring side's
+                                synchronizers have refilled, that show
+                                ``bist_done`` at 0.
    ============================ ================================================ ================
 
 The same-cycle case works from the timing of the crw Interface
@@ -257,3 +267,24 @@ The following items are not checked by the testbench.
 * The stored zmin, which no port reads.
 * An engine change in mid-walk for more than one triangle, and a clear
   depth change while a clear is queued.
+
+5. Surviving Mutants
+====================
+
+The following mutants of the RTL survive every run, because no port shows
+them.
+
+* Bit 2 of a slot's intercept inverted at the input of its row step in
+  ``crw_span``. The step adds eight times ``dx``, whose three low bits are 0,
+  so no carry leaves bit 2, and the bracket reads only bits 7 and up.
+* The reset value of ``fail_q`` in a macro wrapper inverted. Every march
+  clears ``fail_q`` at its start, and the fail map is loaded only at its end.
+* The reset value of ``wen_q`` in a macro wrapper inverted. The macro takes
+  ``wen_q`` only while ``active_q`` is 1, and ``active_q`` is 1 only after an
+  edge outside reset, which also loaded ``wen_q`` from the sequencer.
+* ``ren_q`` in a macro wrapper stuck at 1 during the march. The extra reads
+  change no word, ``fail_q`` compares only in the sequencer's read cycles,
+  and the walker reads afresh before it uses read data.
+* The saturation of the march cycle count in ``crw_bist`` lost. The count
+  restarts at each march, which lasts a fixed 2,560 cycles, so it never
+  reaches 65,535.

@@ -295,6 +295,27 @@ def grid_triangle(rng):
             return tri
 
 
+def stepped_rows_moved(tri, engine, k, shift):
+    """Owned rows after the first whose segments change when the intercept
+    of edge k moves by shift units of 1/128 column. The first owned row
+    takes its intercept from the load and every later one from a step."""
+    moved = model.Triangle.unpack(tri.pack())
+    moved.edges[k].x0 += shift
+
+    def by_row(segments):
+        rows = {}
+        for segment in segments:
+            fields = model.unpack_segment(segment)
+            rows.setdefault(fields["row"], []).append(segment)
+        return rows
+
+    first  = min(row for row in range(tri.row_min, tri.row_min + 8) if row % model.ENGINES == engine)
+    before = by_row(model.Walker(engine, 0xFFFF).walk(tri))
+    after  = by_row(model.Walker(engine, 0xFFFF).walk(moved))
+    return sorted(row for row in set(before) | set(after)
+                  if row != first and before.get(row) != after.get(row))
+
+
 def owned_rows(engine):
     return [row for row in range(model.LAST_ROW + 1) if row % model.ENGINES == engine]
 
@@ -481,6 +502,28 @@ def geometry():
     program.config(6, 0xFFFF, settle=60)
     program.tri(model.make_triangle(0, [(0, 0), (7680, 0), (0, 4320)], plane=plane_at(0.5)))
     program.fr_mode(FR_HIGH)
+    program.idle()
+
+    # Stepped intercepts within 4/128 of a column boundary, on either side,
+    # for each edge. The bound moves a column and changes a segment there.
+    # Each triangle goes twice in a row, so that it walks from both slots.
+    wanted = {(k, shift): 3 for k in range(3) for shift in (-4, 4)}
+    while any(wanted.values()):
+        tri = random_triangle(program.random, 12, 40, (0.2, 0.8))
+        hits = []
+        for (k, shift), count in wanted.items():
+            edge = tri.edges[k]
+            if count == 0 or edge.a == 0 or not model.X_MIN <= edge.x0 + shift <= model.X_MAX:
+                continue
+            if edge.dx == 0 and edge.x0 in (model.X_MIN, model.X_MAX):
+                continue
+            if stepped_rows_moved(tri, program.engine, k, shift):
+                hits.append((k, shift))
+        if hits:
+            for key in hits:
+                wanted[key] -= 1
+            program.tri(tri)
+            program.tri(tri)
     program.idle()
     program.write()
 
@@ -925,6 +968,14 @@ def resets():
     program.idle()
     program.record(OP_BIST, 0)
     program.status_config()
+
+    # A ring reset after a finished run, with no gclk reset since. The gclk
+    # side still shows its done, but no run has been requested since the
+    # reset, so every capture after it shows bist_done at 0. The second
+    # capture comes after the ring side's synchronizers have refilled.
+    program.ring_reset(2)
+    program.status_config(0)
+    program.status_config(0)
     program.write()
 
 
