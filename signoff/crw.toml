@@ -101,7 +101,7 @@ reason = "The BIST result is held stable while BIST done is high and until the r
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "Scan flops replace the plain flops after floorplanning and the 16 chains are stitched by location after global placement, so the synthesized netlist has neither the scan multiplexers nor the chains, and scan_out is tied low there"
+reason = "Scan flops replace the plain flops at the start of the floorplan step, before the core is sized, and the 16 chains are stitched by location after global placement, so the synthesized netlist has neither the scan multiplexers nor the chains, and scan_out is tied low there"
 
 # ------------------------------------------------------------------------------
 # Coverage exclusions

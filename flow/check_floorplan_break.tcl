@@ -1,0 +1,95 @@
+# =============================================================================
+# check_floorplan_break.tcl : faulty copy of a placed design
+# =============================================================================
+
+# Writes a copy with one fault for each item of the floorplan check, which
+# must then fail on every one of them
+read_db $::env(CRW_ODB)
+source $::env(CRW_FLOW)/plan.tcl
+
+set db [ord::get_db]
+
+# Macros: bank 0 turned so that its pins face the wrong way
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        lappend macros [$inst getName]
+    }
+}
+set bank [$block findInst [lindex [lsort -dictionary $macros] 0]]
+$bank setPlacementStatus PLACED
+$bank setOrient MY
+$bank setPlacementStatus FIRM
+
+# Keep-out: one cell moved into it
+lassign $keepout kx0 ky0 kx1 ky1
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setLocation [expr {round(($kx0 + 2.0) * $dbu)}] [expr {round(($ky0 + 2.0) * $dbu)}]
+        break
+    }
+}
+
+# Pins: tri_valid moved to the east edge
+set pin [lindex [[$block findBTerm tri_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set width  [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+set bottom [$box yMin]
+set layer  [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {round($die_x1 * $dbu) - $width}] $bottom \
+    [expr {round($die_x1 * $dbu)}] [expr {$bottom + $height}]
+
+# Density, utilization and supplies: the input region packed with decap
+# cells over what it holds, then more stacked over the span region until the
+# utilization is past its limit, none of them joined to the supply nets
+set decap [$db findMaster DECAPx10_ASAP7_75t_R]
+set count 0
+set area  0
+foreach inst [$block getInsts] {
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+}
+
+proc pack {region} {
+    foreach name {block dbu decap count area} {
+        upvar 1 $name $name
+    }
+    lassign $region name x0 y0 x1 y1
+    set step_x [$decap getWidth]
+    set step_y [$decap getHeight]
+    for {set y [expr {round($y0 * $dbu)}]} {$y + $step_y < round($y1 * $dbu)} {incr y $step_y} {
+        for {set x [expr {round($x0 * $dbu)}]} {$x + $step_x < round($x1 * $dbu)} {incr x $step_x} {
+            set inst [odb::dbInst_create $block $decap "broken_decap_$count"]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set area [expr {$area + $step_x * double($step_y)}]
+            incr count
+        }
+    }
+}
+
+pack [lsearch -inline -index 0 $regions input]
+set needed [expr {0.70 * $core_w * ($core_y1 - $core_y0) * $dbu * $dbu}]
+while {$area < $needed} {
+    pack [lsearch -inline -index 0 $regions span]
+}
+
+# Chains: the first flop of chain 0 clocked by ring_clk
+set net   [[$block findBTerm "scan_in\[0\]"] getNet]
+set first ""
+while {$first eq ""} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set first [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "A"} {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+set clock [$first findITerm CLK]
+$clock disconnect
+$clock connect [[$block findBTerm ring_clk] getNet]
+
+write_db $::env(CRW_BROKEN_ODB)
+puts "Wrote $::env(CRW_BROKEN_ODB) with $count decap cells and one fault of each other kind"
