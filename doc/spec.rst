@@ -19,8 +19,9 @@ tiles of a row per clock against the three edges and a coarse depth store,
 and sends every row segment with a covered tile to the fine raster. The ROP
 writes updated depth bounds back into the store. The block is one flat
 ASAP7 level, top module ``crw``, clocked by ``gclk`` at 1.0 GHz, and one GDS
-serves all eight engines. It holds about 48,800 standard cells and 23 SRAM
-macros in a trial core of about 220 x 110 um. Its ports, words, ring
+serves all eight engines. It was planned at about 48,800 standard cells,
+and its timing-closed synthesis holds 71,675 cells and 23 SRAM macros in a
+trial core of 241.650 x 120.960 um (run R2). Its ports, words, ring
 registers and ordering rules are those of the crw Interface Specification.
 
 Engine e owns the tile rows whose number modulo 8 equals e. A 3840 x 2160
@@ -104,27 +105,35 @@ directly, within its 400 ps budget.
 3.1 Units
 ---------
 
-Each unit is one module, listed below with its planned size. The area
-assumes 0.095 um2 per logic cell on average and 0.3645 um2 per scan flop
-(``SDFHx1_ASAP7_75t_R``). These are estimates for the floorplan, to be
-replaced by the first synthesis.
+Each unit is one module, listed below with its planned size and the size
+that the hierarchical synthesis of run R2 gave it. The planned area assumes
+0.095 um2 per logic cell on average and 0.3645 um2 per scan flop
+(``SDFHx1_ASAP7_75t_R``). The R2 counts include each unit's wrappers and
+synchronizers, and the hold buffers are added later by the flow.
 
 .. table:: Units
 
-   =================== ===================================================== ======= ====== ========
-   Module              Function                                              Cells   Flops  Area um2
-   =================== ===================================================== ======= ====== ========
-   ``crw_in``          Port register, FIFO write, ``tri_ready``              1,500   500    280
-   (hold buffers)      About one on each of the 3,300 macro inputs           3,300   0      310
-   ``crw_fifo``        64 entries in 7 macros, two-entry prefetch            2,500   900    480
-   ``crw_span``        First owned row, stepping, bracket, clamp, issue      6,000   900    810
-   ``crw_lane`` x 16   Edge tests, near depth, cull                          24,000  2,000  2,820
-   ``crw_zstore``      Bank wrappers, read addressing, depth writes, clear   6,000   600    730
-   ``crw_out``         Mask rotation, empty drop, output queue and register  2,500   900    480
-   ``crw_bist``        March C- sequencer                                    1,500   300    220
-   ``crw_ring``        Ring register, crossings to ``gclk``                  1,500   400    250
-   Total                                                                     48,800  6,500  6,380
-   =================== ===================================================== ======= ====== ========
+   =================== ===================================================== ======= ====== ======== ======== =======
+   Module              Function                                              Cells   Flops  Area um2 R2 cells R2 flops
+   =================== ===================================================== ======= ====== ======== ======== =======
+   ``crw_in``          Port register, FIFO write, ``tri_ready``              1,500   500    280      903      451
+   (hold buffers)      About one on each of the 3,300 macro inputs           3,300   0      310      --       --
+   ``crw_fifo``        64 entries in 7 macros, two-entry prefetch            2,500   900    480      4,481    1,066
+   ``crw_span``        First owned row, stepping, bracket, clamp, issue      6,000   900    810      28,936   3,144
+   ``crw_lane`` x 16   Edge tests, near depth, cull                          24,000  2,000  2,820    26,106   416
+   ``crw_zstore``      Bank wrappers, read addressing, depth writes, clear   6,000   600    730      6,168    652
+   ``crw_out``         Mask rotation, empty drop, output queue and register  2,500   900    480      3,560    1,006
+   ``crw_bist``        March C- sequencer                                    1,500   300    220      490      97
+   ``crw_ring``        Ring register, crossings to ``gclk``                  1,500   400    250      981      195
+   (top and gates)     Top-level glue and 29 clock gates                     --      --     --       50       1
+   Total                                                                     48,800  6,500  6,380    71,675   7,028
+   =================== ===================================================== ======= ====== ======== ======== =======
+
+The span solver holds most of the growth. Its two triangle slots carry the
+intercepts, edge and depth values at 25 to 36 bits with their row steps,
+and the segment base stage keeps group bases for two groups, so its flops
+are three and a half times the plan and its adders follow them. The lane flops fell
+below the plan because each lane registers signs and near depths only.
 
 3.2 Latency
 -----------
@@ -448,8 +457,15 @@ macro area at the starting utilization of 52%, counting cells and macros
 over the core. The macros take 7 x 8.36 x 28.0 = 1,639 um2 and
 16 x 8.36 x 33.6 = 4,494 um2, 6,133 um2 in all. With 6,380 um2 of cells the
 core needs (6,380 + 6,133) / 0.52 = 24,063 um2. At twice as wide as tall,
-this is about 219 x 110 um, and the trial outline is 220 x 110 um at 51.7%.
-The outline is fixed at RTL freeze from the synthesized area.
+this is about 219 x 110 um at 51.7%.
+
+The flow sizes the core the same way from the scan netlist that it places.
+The hierarchical synthesis of run R2 (see the run records) holds 9,045 um2
+of cells, so the core needs (9,045 + 6,133) / 0.52 = 29,188 um2, or
+241.650 x 120.960 um on the site and row grid with a 2.16 um margin to the
+die. This is the current trial outline. The outline is fixed at RTL freeze
+from the synthesized area, and the region coordinates of section 7.3 scale
+with it.
 
 7.2 Macro Rows and Channels
 ---------------------------
