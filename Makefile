@@ -15,7 +15,9 @@ REPORTS      := $(ORFS_HOME)/reports/asap7/crw/$(FLOW_VARIANT)
 # the variable.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is not safe under parallel make, so it always
+# runs serially, also when make ci runs its two halves side by side
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(ORFS_HOME) \
            FLOW_VARIANT=$(FLOW_VARIANT) \

@@ -60,12 +60,12 @@ Interface Specification. Bench runs are named by their ``test`` plusarg.
      - Lanes and bank wrappers, about 3,800 um2 of cells, were planned in a 4,494 um2 band, 85% full before scan, repair and hold buffers. The output region was at 77%.
      - Serious
      - Banks at a 16 um pitch and FIFO macros at 14 um leave channels for wrappers and hold buffers, and the lanes spread into them. No region is planned above 65%.
-     - Region density from the floorplan check after global placement, not yet run
+     - Region density from the floorplan check after placement, run R2 (at most 56.5%)
    * - DR-9
      - The locked ceiling of 100,000 cells is twice the plan, so a 140,000-cell netlist would pass a size check at 1.5 times the figure.
      - Serious
      - None to the ceiling, because synthesis settings alone move the count by half. The plan is held by the cell count of the first synthesis against 50,000.
-     - First-synthesis run record, not yet run
+     - First-synthesis run record R1 (55,941 cells) and R2 (71,675 cells, see its record)
    * - DR-10
      - ``TILES`` from 9 to 15 needs two macros per bank. At 12 a bank holds 340 tiles, and the block needs 31 macros.
      - Minor
