@@ -27,7 +27,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts grt route final
 .PHONY: check-floorplan check-floorplan-selftest report-place signoff-early
 .PHONY: ci ci-function ci-place
 
@@ -45,6 +45,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -114,3 +117,113 @@ ci-place:
 	$(OPENROAD) flow/legalize.tcl
 	$(MAKE) check-floorplan check-floorplan-selftest CHECK_ODB=$(CI)/legal.odb
 	signoff run signoff/crw.toml --early $(CI)/legal.odb --out $(CI)/early
+
+# -----------------------------------------------------------------------------
+# Simulation checks
+# -----------------------------------------------------------------------------
+# Icarus runs of the RTL and gate netlists, each ending on a PASS or FAIL line
+SIM          := $(BUILD)/sim
+SIM_CELLS    := $(SIM)/kit_cells.v
+SIM_MODELS    = $(sort $(wildcard tb/models/*.v))
+SIM_RTL       = $(sort $(wildcard rtl/*.v)) sim/ICGx2_ASAP7_75t_R.v
+SIM_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+SIMULATE     := sim/simulate.sh
+SCAN_ODB     ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST  = $(SIM)/scan/$(basename $(notdir $(SCAN_ODB))).v
+SCAN_CHAINS   = $(shell $(ORFS) print-CRW_SCAN_CHAINS | sed -n 's/^CRW_SCAN_CHAINS: //p')
+SCAN_LENGTH   = $(shell $(ORFS) print-CRW_SCAN_MAX_LENGTH | sed -n 's/^CRW_SCAN_MAX_LENGTH: //p')
+BIST_FAULT   := slice[6].u_rf,g_bank[5].u_bank
+BIST_MAP     := 001040
+
+.PHONY: check-xprop check-xprop-selftest scan-chains scan-netlist check-scan check-scan-selftest
+.PHONY: check-bist check-bist-selftest
+
+$(SIM_CELLS): sim/kit_models.sh
+	mkdir -p $(SIM)
+	sim/kit_models.sh $(FLOW_HOME) $@
+
+# Four-state reset check, on the RTL and on NETLIST when it is given
+check-xprop: $(SIM_CELLS)
+	$(SIMULATE) check-xprop-rtl $(SIM)/xprop/rtl 120 \
+	    -s crw_xprop_tb sim/crw_xprop_tb.v $(SIM_RTL) $(SIM_MODELS)
+	if [ -n "$(NETLIST)" ]; then \
+	    $(SIMULATE) check-xprop-netlist $(SIM)/xprop/$(basename $(notdir $(NETLIST))) 600 \
+	        -s crw_xprop_tb sim/crw_xprop_tb.v $(NETLIST) $(SIM_CELLS) $(SIM_MODELS) || exit 1; \
+	fi
+	@echo "check-xprop: PASS"
+
+# A copy of the RTL whose accept_q, which enables tri_ready, loses its reset
+check-xprop-selftest:
+	rm -rf $(SIM)/xprop-selftest
+	mkdir -p $(SIM)/xprop-selftest/rtl
+	cp rtl/*.v $(SIM)/xprop-selftest/rtl/
+	sed -i "0,/accept_q *<= 1'b0;/{//d}" $(SIM)/xprop-selftest/rtl/crw_bist.v
+	test "$$(diff rtl/crw_bist.v $(SIM)/xprop-selftest/rtl/crw_bist.v | grep -c '^<')" -eq 1
+	! $(SIMULATE) check-xprop-broken $(SIM)/xprop-selftest/run 120 \
+	    -s crw_xprop_tb sim/crw_xprop_tb.v $(SIM)/xprop-selftest/rtl/*.v sim/ICGx2_ASAP7_75t_R.v $(SIM_MODELS)
+	grep -q "^FAIL tri_ready" $(SIM)/xprop-selftest/run/sim.log
+	@echo "check-xprop-selftest: PASS (the broken copy failed)"
+
+# Chain table of the database, and its netlist unless NETLIST is given
+scan-chains:
+	mkdir -p $(SIM)/scan
+	CRW_ODB=$(SCAN_ODB) CRW_CHAINS=$(SIM)/chains.txt \
+	CRW_SCAN_CHAINS=$(SCAN_CHAINS) CRW_SCAN_MAX_LENGTH=$(SCAN_LENGTH) \
+	$(SIM_OPENROAD) sim/chains.tcl > $(SIM)/scan/chains.log 2>&1 || \
+	    { grep "FAIL\|ERROR" $(SIM)/scan/chains.log | head -20; echo "scan-chains: FAIL (chain trace)"; exit 1; }
+	grep "^chain\|scan flops on\|^PASS" $(SIM)/scan/chains.log
+
+check-scan check-scan-selftest scan-netlist: NETLIST ?= $(SCAN_NETLIST)
+
+scan-netlist:
+	mkdir -p $(SIM)/scan
+	if [ "$(NETLIST)" = "$(SCAN_NETLIST)" ]; then \
+	    CRW_ODB=$(SCAN_ODB) CRW_NETLIST=$(NETLIST) \
+	    $(SIM_OPENROAD) sim/write_netlist.tcl > $(SIM)/scan/netlist.log 2>&1 || \
+	        { echo "scan-netlist: FAIL (no netlist from $(SCAN_ODB))"; exit 1; }; \
+	fi
+
+# Shift through every chain of NETLIST, against the chain table
+check-scan: scan-chains scan-netlist $(SIM_CELLS)
+	$(SIMULATE) check-scan $(SIM)/scan/$(basename $(notdir $(NETLIST))) 600 \
+	    -s crw_scan_tb sim/crw_scan_tb.v $(NETLIST) $(SIM_CELLS) $(SIM_MODELS) -- +chains=$(SIM)/chains.txt
+
+# A netlist copy with two SI connections exchanged must fail the shift, and a
+# database copy with a cut chain and a chain on two clocks must fail the trace
+check-scan-selftest: scan-chains scan-netlist $(SIM_CELLS)
+	rm -rf $(SIM)/scan-selftest
+	mkdir -p $(SIM)/scan-selftest
+	awk -v first=1000 -v second=5000 -f sim/swap_scan_inputs.awk $(NETLIST) $(NETLIST) \
+	    > $(SIM)/scan-selftest/swapped.v
+	! $(SIMULATE) check-scan-broken $(SIM)/scan-selftest/run 600 \
+	    -s crw_scan_tb sim/crw_scan_tb.v $(SIM)/scan-selftest/swapped.v $(SIM_CELLS) $(SIM_MODELS) \
+	    -- +chains=$(SIM)/chains.txt
+	grep -q "^SCAN FAIL" $(SIM)/scan-selftest/run/sim.log
+	CRW_ODB=$(SCAN_ODB) CRW_BROKEN_ODB=$(SIM)/scan-selftest/broken.odb \
+	$(SIM_OPENROAD) sim/chains_break.tcl > $(SIM)/scan-selftest/break.log 2>&1
+	! CRW_ODB=$(SIM)/scan-selftest/broken.odb CRW_CHAINS=$(SIM)/scan-selftest/chains.txt \
+	CRW_SCAN_CHAINS=$(SCAN_CHAINS) CRW_SCAN_MAX_LENGTH=$(SCAN_LENGTH) \
+	$(SIM_OPENROAD) sim/chains.tcl > $(SIM)/scan-selftest/chains.log 2>&1
+	grep "^FAIL" $(SIM)/scan-selftest/chains.log
+	grep -q "^FAIL chain 4: cut" $(SIM)/scan-selftest/chains.log
+	grep -q "^FAIL chain 15: mixes clocks" $(SIM)/scan-selftest/chains.log
+	@echo "check-scan-selftest: PASS (the swapped netlist and the broken database failed)"
+
+# BIST over the ring on a gate netlist, clean and with two faulty macros
+check-bist check-bist-selftest: NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+check-bist: $(SIM_CELLS)
+	$(SIMULATE) check-bist-clean $(SIM)/bist/$(basename $(notdir $(NETLIST)))/clean 900 \
+	    -s crw_bist_tb sim/crw_bist_tb.v $(NETLIST) $(SIM_CELLS) $(SIM_MODELS)
+	$(SIMULATE) check-bist-fault $(SIM)/bist/$(basename $(notdir $(NETLIST)))/fault 900 \
+	    -s crw_bist_tb sim/crw_bist_tb.v $(NETLIST) $(SIM_CELLS) $(SIM_MODELS) \
+	    -- '+macro_fault=$(BIST_FAULT)' +expect_fail=$(BIST_MAP)
+	@echo "check-bist: PASS"
+
+# Faulty macros with a clean result expected must fail
+check-bist-selftest: $(SIM_CELLS)
+	! $(SIMULATE) check-bist-broken $(SIM)/bist-selftest 900 \
+	    -s crw_bist_tb sim/crw_bist_tb.v $(NETLIST) $(SIM_CELLS) $(SIM_MODELS) \
+	    -- '+macro_fault=$(BIST_FAULT)' +expect_fail=000000
+	grep -q "^FAIL fail map differs" $(SIM)/bist-selftest/sim.log
+	@echo "check-bist-selftest: PASS (the unexpected fail map was caught)"

@@ -288,3 +288,66 @@ them.
 * The saturation of the march cycle count in ``crw_bist`` lost. The count
   restarts at each march, which lasts a fixed 2,560 cycles, so it never
   reaches 65,535.
+
+6. Netlist Checks
+=================
+
+The project's own checks below run outside the bench, in Icarus, on the
+RTL and on gate netlists with the kit's cell models. Each ends on a line
+``NAME: PASS`` or ``NAME: FAIL`` with its reason and exits non-zero on a
+failure. A compile error, a crash, a time-out, or a missing file or
+database counts as a failure. Each has a self-test target that feeds it a
+broken input and requires the failure.
+
+The following table lists the checks and what each was last run on.
+
+.. table:: Netlist checks
+
+   ===================== =============================================== ====================================
+   Target                Check                                           Last run
+   ===================== =============================================== ====================================
+   ``check-xprop``       No control output unknown after reset           RTL, synthesized and placed netlists
+   ``check-scan``        Shift through every chain                       Placed netlist, and a clock tree trial
+   ``check-bist``        BIST over the ring, clean and with a fault      Synthesized and placed netlists
+   ===================== =============================================== ====================================
+
+6.1 Reset Check
+---------------
+
+Every flop and macro word starts unknown. ``ring_rst_n`` is held low for 8
+``ring_clk`` cycles and ``grst_n`` for 100 ``gclk`` cycles, with all other
+inputs at 0. ``tri_ready`` and ``fr_valid`` are sampled at every ``gclk``
+edge from the 21st after ``grst_n`` rises, and ``ring_out`` at every
+``ring_clk`` edge from the 5th after ``ring_rst_n`` rises, for 2,000
+``gclk`` cycles. An X or Z fails the run. The self-test removes the reset of
+the flop that enables ``tri_ready`` in a copy of the RTL. With all inputs at
+0 the ring is never written, so this check does not reach the post-reset
+clear. The BIST check does.
+
+6.2 Scan Shift Check
+--------------------
+
+A script follows each chain in the database from ``scan_in[k]`` through the
+SI pins to ``scan_out[k]``, and fails on a cut, forked or misrouted chain,
+a chain that mixes clocks or lies on the wrong clock, a chain over 600
+flops, or a scan flop off every chain. The netlist written from the same
+database is then shifted with ``test_mode`` and ``scan_en`` at 1 and both
+clocks at 100 MHz, with 32 alternating bits followed by random bits. Every
+``scan_out`` must return its input exactly one chain length later,
+inverted when the chain length plus the inverters on its path is odd. The
+self-test requires failures from a netlist with two SI connections swapped
+and from a database with one chain cut and one ``ring_clk`` flop moved to
+``gclk``. The check covers shifting only, not capture.
+
+6.3 BIST Check
+--------------
+
+Over the ring the bench sets engine 5 and clear depth 0xA5C3, waits for
+``tri_ready``, checks the status echo, requests BIST and polls
+``bist_done``. It requires ``bist_pass``, an empty fail map, a march count
+under 20,000 and ``tri_ready`` back within 20,000 cycles. A second run with
+a stuck bit in FIFO macro 6 and bank 5 must report the fail map 0x001040.
+On the synthesized and placed netlists the march took 2,560 cycles and
+``tri_ready`` returned 2,712 cycles after the request. The fault hook finds
+the macros by instance name, so a netlist that renames them fails this
+check rather than passing it.
