@@ -21,8 +21,9 @@ grey, and the keep-out outlined in red.
 **Status: not signed off.** The RTL, bench and placed database meet the
 targets below that have been measured. The clock tree, routing and the full
 sign-off run have not been completed yet, and RTL freeze has not been
-declared. Figures come from commit 4fa27ce for the bench and c126a3c for
-the flow.
+declared. The bench, coverage and mutant figures come from the `make ci`
+run on a clean clone of commit 236625e, the implementation figures from the
+runs in `runs/`, and the netlist checks from commit e360885.
 
 ## Targets and results
 
@@ -40,11 +41,12 @@ implementation run record in `runs/` that gave the figure.
 | Starting utilization | 52% | 51.9% at floorplan, 52.6% after placement | R2 |
 | Core outline | about twice as wide as tall | 241.650 x 120.960 um (trial) | R2 |
 | SLVT share | at most 35% of cells | 23.7% after placement, from a flow script that is not yet a committed check | R2 |
-| Scan | 16 chains of at most 600 flops | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation not yet run | R2 |
-| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz | 2,560 march cycles, about 2,700 from request to done, on RTL | `test=bist` |
+| Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation passes on the placed netlist | R2, `make check-scan` |
+| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the synthesized and placed netlists | `test=bist`, `make check-bist` |
+| No control output unknown after reset | none | none on the RTL, synthesized and placed netlists | `make check-xprop` |
 | Static IR drop | at most 2% per rail | not yet run | |
-| Bench coverage | 90% of lines and branches | 100% of 720 lines and 373 branches, 5 points excluded with reasons | `signoff --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | `signoff --only mutants` |
+| Bench coverage | 90% of lines and branches | 100% of lines and branches, 5 points excluded with reasons | `make ci` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | `make ci` |
 
 ## Open items
 
@@ -52,8 +54,8 @@ implementation run record in `runs/` that gave the figure.
   the full sign-off in all three modes have not run.
 - The timing-closed netlist is 1.43 times the planned 50,000 cells, mostly
   in the span solver (run R2, and the crw Specification, section 3.1).
-- The scan shift simulation, the BIST simulation on a gate netlist, the
-  four-state reset simulation and an SLVT check are not yet project scripts.
+- The netlist checks have run on the placed netlist, not yet on a final
+  one. The SLVT share is not yet a committed check.
 - A BIST update made in the last few `ring_clk` cycles of a running march
   can reach `gclk` after the march ends and start a second run whose
   result is not reported. The specification asks that no second run
@@ -91,6 +93,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | Flow stages, saved under `build/orfs` |
 | `make cts`, `make route`, `make final` | Later stages, not yet closed |
 | `make check-floorplan` | Floorplan and scan check on `3_place.odb` |
+| `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
 | `make report-place` | Slack by unit and the placement picture |
 | `model/gen_cases.py` | Regenerates the bench's inputs and expected results in `tests/cases` |
 
