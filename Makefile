@@ -80,6 +80,26 @@ check-floorplan-selftest:
 	@echo "check-floorplan-selftest: every fault was caught"
 
 # -----------------------------------------------------------------------------
+# Vt mix check
+# -----------------------------------------------------------------------------
+VT_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: check-vt check-vt-selftest
+
+check-vt:
+	CRW_ODB=$(VT_ODB) $(OPENROAD) flow/check_vt.tcl
+
+# An all-SLVT copy of the database must fail the check
+check-vt-selftest:
+	mkdir -p $(BUILD)/check-vt-selftest
+	CRW_ODB=$(VT_ODB) CRW_BROKEN_ODB=$(BUILD)/check-vt-selftest/broken.odb \
+	$(OPENROAD) flow/check_vt_break.tcl > $(BUILD)/check-vt-selftest/break.log
+	! CRW_ODB=$(BUILD)/check-vt-selftest/broken.odb $(OPENROAD) flow/check_vt.tcl \
+	    > $(BUILD)/check-vt-selftest/check.log
+	grep -q "^FAIL vt: .*SLVT" $(BUILD)/check-vt-selftest/check.log
+	@echo "check-vt-selftest: the all-SLVT copy failed"
+
+# -----------------------------------------------------------------------------
 # Placement report
 # -----------------------------------------------------------------------------
 SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')

@@ -65,7 +65,8 @@ as follows.
    output        47.3%
    ============= ========
 
-SLVT cells were 29.0% of the synthesized netlist and 23.7% after placement,
-counted by the flow engineer's script and not yet by a committed check.
+SLVT cells were 29.0% of the synthesized netlist. After placement
+``make check-vt`` counts 16,885 of 70,649 logic cells, 23.9%, against the
+limit of 35%.
 Early sign-off on the placed database passed lock, placement (taps), sdc,
 constrained and exceptions in every mode.

@@ -1,0 +1,41 @@
+# =============================================================================
+# check_vt.tcl : SLVT share of the standard cells
+# =============================================================================
+
+read_db $::env(CRW_ODB)
+
+set limit_pct 35.0
+set block     [ord::get_db_block]
+
+# Count by the library suffix of each logic cell
+set total 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    # Macros, taps and fill are not logic cells
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set name [$master getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+        puts "FAIL vt: cell $name of [$inst getName] has no known Vt suffix"
+        exit 1
+    }
+    incr total
+    if {$flavour eq "SL"} {
+        incr slvt
+    }
+}
+
+if {$total == 0} {
+    puts "FAIL vt: no standard cells in $::env(CRW_ODB)"
+    exit 1
+}
+
+set share [expr {100.0 * $slvt / $total}]
+set text  [format "%d of %d cells are SLVT, %.1f%%, limit %.0f%%" $slvt $total $share $limit_pct]
+if {$share > $limit_pct} {
+    puts "FAIL vt: $text"
+    exit 1
+}
+puts "PASS vt: $text"

@@ -40,7 +40,7 @@ implementation run record in `runs/` that gave the figure.
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
 | Starting utilization | 52% | 51.9% at floorplan, 52.6% after placement | R2 |
 | Core outline | about twice as wide as tall | 241.650 x 120.960 um (trial) | R2 |
-| SLVT share | at most 35% of cells | 23.7% after placement, from a flow script that is not yet a committed check | R2 |
+| SLVT share | at most 35% of cells | 23.9% of the 70,649 logic cells after placement | R2, `make check-vt` |
 | Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation passes on the placed netlist | R2, `make check-scan` |
 | BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the synthesized and placed netlists | `test=bist`, `make check-bist` |
 | No control output unknown after reset | none | none on the RTL, synthesized and placed netlists | `make check-xprop` |
@@ -54,8 +54,8 @@ implementation run record in `runs/` that gave the figure.
   the full sign-off in all three modes have not run.
 - The timing-closed netlist is 1.43 times the planned 50,000 cells, mostly
   in the span solver (run R2, and the crw Specification, section 3.1).
-- The netlist checks have run on the placed netlist, not yet on a final
-  one. The SLVT share is not yet a committed check.
+- The netlist checks and the Vt check have run on the placed design, not
+  yet on a final one.
 - A BIST update made in the last few `ring_clk` cycles of a running march
   can reach `gclk` after the march ends and start a second run whose
   result is not reported. The specification asks that no second run
