@@ -120,3 +120,11 @@ reason = "the count restarts at each march of 2,560 cycles and its clock gate st
 module = "crw_ring"
 text   = ["end else if (ring_shift) begin"]
 reason = "the clock gate passes an edge only with ring_shift, ring_capture or the ring reset, except under scan_en, which is 0 outside scan shift"
+
+# ------------------------------------------------------------------------------
+# Results of the flow
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/orfs/results/asap7/crw/base/1_2_yosys.v"
+odb   = "build/orfs/results/asap7/crw/base/6_final.odb"
+gds   = "build/orfs/results/asap7/crw/base/6_final.gds"
