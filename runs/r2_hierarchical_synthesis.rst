@@ -69,4 +69,11 @@ SLVT cells were 29.0% of the synthesized netlist. After placement
 ``make check-vt`` counts 16,885 of 70,649 logic cells, 23.9%, against the
 limit of 35%.
 Early sign-off on the placed database passed lock, placement (taps), sdc,
-constrained and exceptions in every mode.
+constrained and exceptions in every mode. A sign-off run of the structure,
+macros, grid and crossings checks on the same database, with a temporary
+configuration that named it as the final layout, passed all four::
+
+    PASS  grid         7 of 7 items passed, 41 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  macros       11 of 11 items passed, 44 s
+    PASS  crossings    8 of 8 items passed, 82 s
