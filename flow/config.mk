@@ -85,7 +85,13 @@ export CRW_SCAN_MAX_LENGTH           = 600
 # -----------------------------------------------------------------------------
 # Margins in ps, the unit of the ASAP7 libraries
 export HOLD_SLACK_MARGIN      = 20
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CRW_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(CRW_FLOW)/cts_post.tcl
 export CRW_SDC_FILE           = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(CRW_FLOW)/final_rc.tcl

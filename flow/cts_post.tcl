@@ -30,41 +30,87 @@ proc tree_leaves {root} {
     return $leaves
 }
 
+# Net that feeds the driver of a net, or the net itself at the root
+proc feeding_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $net
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
 # -----------------------------------------------------------------------------
 # Register file clocks
 # -----------------------------------------------------------------------------
-# Each clock pin joins the leaf net of its old clock whose driver is nearest,
-# so the macro is clocked slightly before the flops beside it
+# Each register file gets a buffer of its own beside its clock pins, fed from
+# the net that drives the tree buffer above its nearest leaf. The buffer
+# stands level with that tree buffer, so the register file is clocked about
+# one leaf buffer ahead of the flops beside it, which covers most of its 50 ps
+# input hold and adds as much to the read paths.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaves        [dict create]
+set index         0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
+    set clock_pins {}
+    set x          0
+    set y          0
     foreach pin {rclk wclk} {
         set property [odb::dbStringProperty_find $inst crw_$pin]
         if {$property eq "NULL"} {
             continue
         }
-        set root   [$block findNet [$property getValue]]
-        set iterm  [$inst findITerm $pin]
-        lassign [$iterm getAvgXY] found x y
-        set best   $root
-        set nearest 1e18
-        foreach leaf [tree_leaves $root] {
-            set driver [$leaf getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            lassign [$driver getAvgXY] found dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best    $leaf
-            }
-        }
-        $iterm connect $best
+        set root  [$block findNet [$property getValue]]
+        set iterm [$inst findITerm $pin]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend clock_pins $iterm
+        incr x $pin_x
+        incr y $pin_y
         odb::dbProperty_destroy $property
     }
+    if {[llength $clock_pins] == 0} {
+        continue
+    }
+    set x [expr {$x / [llength $clock_pins]}]
+    set y [expr {$y / [llength $clock_pins]}]
+
+    # Nearest leaf by its driver
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [tree_leaves $root]
+    }
+    set nearest_leaf $root
+    set nearest      1e18
+    foreach leaf [dict get $leaves $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest      $distance
+            set nearest_leaf $leaf
+        }
+    }
+    set source [feeding_net [feeding_net $nearest_leaf]]
+
+    # Buffer just west of the pin edge, legalized below
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_regfile_$index]
+    set net    [odb::dbNet_create $block clknet_regfile_$index]
+    $net    setSigType CLOCK
+    $buffer setSourceType TIMING
+    $buffer setLocation [expr {$x - 3000}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach iterm $clock_pins {
+        $iterm connect $net
+    }
+    incr index
 }
+global_connect
 
 # -----------------------------------------------------------------------------
 # Timing repair on the built tree
@@ -78,8 +124,18 @@ read_sdc $::env(CRW_SDC_FILE)
 # (flop to scan input) out of hold repair. Freed here, they are repaired in
 # the same pass, and their setup at 1 GHz is short.
 unset_case_analysis [get_ports scan_en]
+
+# The placement repair saw scan_en as a constant and left its 7,000 loads
+# on one net. Freed, it gets its buffer tree here, before global routing.
 estimate_parasitics -placement
-repair_timing_helper
+repair_design_helper
+repair_timing_helper -setup
+
+# The platform bars every cell named *xp*, the hold delay cells among them.
+# Hold repair alone may use them, since a delay cell gives several times the
+# delay of the smallest buffer in the same area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -17,8 +17,10 @@ with a hold margin of 20 ps::
     cts final report_tns   tns max -2627.06
     hold violation count 2548
 
-Hold was left at about -46 ps, mostly on scan inputs of the shift paths.
-The likely causes are chains that cross gated and free clock branches, and
-the platform's dont-use list, which bars the hold delay cells and the
-resizing of scan flops. This trial decided the next work, and its fixes are
-not yet in the flow.
+These lines were first read as the result, and they are not. RSZ-0032
+counts only the last pass of the repair, and the database holds 15,237
+hold buffers (BUFx2). The flow writes ``4_cts_final.rpt`` before its
+``POST_CTS_TCL`` step, so the -67.5 ps of setup is from before the repair,
+which brought setup to +0.1 ps. Hold stalled at -46.3 ps (TNS -1.09 ns),
+mostly on scan inputs of the shift paths. The causes, all in the clock
+tree, and their fixes are in the record of run R4.

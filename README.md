@@ -19,9 +19,9 @@ magenta, coarse-Z wrappers orange, input cyan, BIST red), other cells dark
 grey, and the keep-out outlined in red.
 
 **Status: not signed off.** The RTL, bench and placed database meet the
-targets below that have been measured. The clock tree, routing and the full
-sign-off run have not been completed yet, and RTL freeze has not been
-declared. The bench, coverage and mutant figures come from the `make ci`
+targets below that have been measured. The clock tree and global routing
+are done (run R4), detailed routing, GDS and the full sign-off run have not
+been completed yet, and RTL freeze has not been declared. The bench, coverage and mutant figures come from the `make ci`
 run on a clean clone of commit 236625e, the implementation figures from the
 runs in `runs/`, and the netlist checks from commit e360885.
 
@@ -34,7 +34,7 @@ implementation run record in `runs/` that gave the figure.
 |---|---|---|---|
 | Clock `gclk` | 1.0 GHz | met after placement at SS (-1.2 ps) | R2 |
 | Placed slack at SS before routing | no worse than -50 ps | -1.2 ps WNS, -3.6 ps TNS | R2 |
-| Setup and hold in func, shift, bist at SS and FF | 0 ps | not yet run; hold after the first clock tree trial -46 ps | R3 |
+| Setup and hold in func, shift, bist at SS and FF | 0 ps | sign-off not yet run; at global route setup -15.3 ps (16 endpoints), hold +19.1 ps in func and shift | R4 |
 | Cells | about 50,000 (ceiling 100,000) | 55,941 flat (first synthesis), 71,675 hierarchical | R1, R2 |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles | `test=latency` |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
@@ -50,8 +50,10 @@ implementation run record in `runs/` that gave the figure.
 
 ## Open items
 
-- Hold after the clock tree is not closed (run R3), and routing, GDS and
-  the full sign-off in all three modes have not run.
+- Detailed routing, GDS and the full sign-off in all three modes have not
+  run to the end. At global route, setup misses by 15.3 ps in the span
+  solver's load stage, and 420 loads of two constant nets and the
+  unbuffered `test_mode` port break the slew limit (run R4).
 - The timing-closed netlist is 1.43 times the planned 50,000 cells, mostly
   in the span solver (run R2, and the crw Specification, section 3.1).
 - The netlist checks and the Vt check have run on the placed design, not
@@ -91,7 +93,7 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages, saved under `build/orfs` |
-| `make cts`, `make route`, `make final` | Later stages, not yet closed |
+| `make cts`, `make grt`, `make route`, `make final` | Later stages, not yet closed |
 | `make check-floorplan` | Floorplan and scan check on `3_place.odb` |
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
 | `make report-place` | Slack by unit and the placement picture |
