@@ -126,13 +126,15 @@ when this record was written::
 
 Most markers are on M2 (eolKeepOut, end of line, shorts), with M5 and M7
 nearly empty. By its 16th pass the router had come down to 37 markers and
-had stayed at 37 for eight passes, so it was no longer converging; it was
+had stayed at 37 for eight passes, so it was no longer converging. It was
 still running when this record was committed::
 
     [INFO DRT-0199]   Number of violations = 37.
     [INFO DRT-0195] Start 16th stubborn tiles iteration.
-    Total number of vias = 812898. Detailed routing, the final stage and sign-off timing were
-not finished here, so the routed slack, the final DRC count and the
+    Total number of vias = 812898.
+
+Detailed routing, the final stage and sign-off timing were not finished
+here, so the routed slack, the final DRC count and the
 sign-off figures are still open.
 
 Left open
