@@ -51,8 +51,15 @@ module crw_ring (
     wire        reload_sync;
     wire        release_request_sync;
     wire        update_bist;
+    wire        bist_new;
+    reg         bist_outstanding;
 
     assign update_bist = ring_update && ring_q[19];
+
+    // A BIST update starts a run only when no run is outstanding. One made
+    // while a run is requested or marching starts no second run: the ring
+    // keeps waiting for the outstanding run and reports its result.
+    assign bist_new = update_bist && !bist_outstanding;
 
     // Status word
     wire        status_pass;
@@ -142,7 +149,7 @@ module crw_ring (
         end else begin
             done_previous <= done_sync;
 
-            if (update_bist) begin
+            if (bist_new) begin
                 done_low_seen <= 1'b0;
                 ring_done     <= 1'b0;
             end else begin
@@ -172,12 +179,11 @@ module crw_ring (
     // Outstanding BIST request
     // Kept until the result is copied, so a reload after a gclk reset carries
     // the request again for a run that was cut or not yet seen to end
-    reg bist_outstanding;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             bist_outstanding <= 1'b0;
-        end else if (update_bist) begin
+        end else if (bist_new) begin
             bist_outstanding <= 1'b1;
         end else if (copy_take) begin
             bist_outstanding <= 1'b0;
@@ -250,7 +256,7 @@ module crw_ring (
             pending_bist   <= 1'b0;
         end else if (ring_update) begin
             pending_update <= 1'b1;
-            pending_bist   <= ring_q[19] || (pending_bist && !transfer_start);
+            pending_bist   <= bist_new || (pending_bist && !transfer_start);
         end else if (transfer_start) begin
             pending_update <= 1'b0;
             pending_bist   <= 1'b0;
