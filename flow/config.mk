@@ -75,6 +75,7 @@ export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRW_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(CRW_FLOW)/place_ties.tcl
 export POST_RESIZE_TCL               = $(CRW_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(CRW_FLOW)/supply_connect.tcl
 export CRW_SCAN_CHAINS               = 16

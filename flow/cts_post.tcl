@@ -127,8 +127,31 @@ unset_case_analysis [get_ports scan_en]
 
 # The placement repair saw scan_en as a constant and left its 7,000 loads
 # on one net. Freed, it gets its buffer tree here, before global routing.
+# test_mode is freed for this repair alone: held at 0, its port drove 23
+# loads unbuffered and broke the slew limit (run R4). Its timing stays that
+# of the functional mode.
+unset_case_analysis [get_ports test_mode]
+
+# Port buffering skipped both ports under case analysis. Each gets one
+# buffer beside its pin, so that the port drives a single buffer input, and
+# repair_design below builds the tree behind it.
+foreach port {scan_en test_mode} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name crw_${port}_buf -net_name crw_${port}_buf \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    utl::report "Port $port buffered ([llength $loads] loads)"
+}
+
 estimate_parasitics -placement
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
 
 # The platform bars every cell named *xp*, the hold delay cells among them.

@@ -50,12 +50,34 @@ foreach {kind master} [list fifo $fifo_master bank $bank_master] {
 # x is on the site grid. place_macro moves a macro up by less than an M4
 # pitch (48 nm) to put its pins on the tracks, so the north row starts one
 # pitch low and stays inside the core.
+# The pin edge keeps clear of the M5 strap pairs of pdn.tcl (pitch 5.4 um
+# from the core edge, the pair from 0.24 to 0.552 um into each pitch). Their
+# M2 to M5 via stacks put M4 pads under each strap, and in run R4 a stack
+# 42 nm from the pin edge of FIFO slice 3 gave 37 M4 spacing and short
+# markers that detailed routing never cleared. A pin edge that falls less
+# than 0.5 um behind a pair moves east, to 1.08 um into the pitch.
+set strap_pitch  5.4
+set strap_first  0.24
+set strap_last   0.552
+set strap_clear  0.5
+
+proc crw_clear_straps {x core_x0 strap_pitch strap_first strap_last strap_clear} {
+    set phase [expr {fmod($x - $core_x0, $strap_pitch)}]
+    if {$phase >= $strap_first - $strap_clear && $phase < $strap_last + $strap_clear} {
+        set x [expr {$x - $phase + 1.08}]
+    } elseif {$phase >= $strap_pitch + $strap_first - $strap_clear} {
+        set x [expr {$x - $phase + $strap_pitch + 1.08}]
+    }
+    return $x
+}
+
 set fifo_slots {}
 for {set i 0} {$i < 7} {incr i} {
     set north  [expr {$i < $fifo_north}]
     set column [expr {$north ? $i : $i - $fifo_north}]
     set x      [expr {$fifo_x0 + $column * $fifo_pitch + $fifo_pitch - $fifo_w}]
-    set x      [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}]
+    set x      [crw_clear_straps [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}] \
+                    $core_x0 $strap_pitch $strap_first $strap_last $strap_clear]
     set y      [expr {$north ? $core_y1 - $fifo_h - 0.048 : $core_y0}]
     lappend fifo_slots [list $fifo_master $x $y [expr {$north ? "R0" : "MX"}]]
 }
@@ -64,7 +86,8 @@ for {set i 0} {$i < 16} {incr i} {
     set north  [expr {$i < $bank_north}]
     set column [expr {$north ? $i : $i - $bank_north}]
     set x      [expr {$bank_x0 + $column * $bank_pitch + $bank_pitch - $bank_w}]
-    set x      [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}]
+    set x      [crw_clear_straps [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}] \
+                    $core_x0 $strap_pitch $strap_first $strap_last $strap_clear]
     set y      [expr {$north ? $core_y1 - $bank_h - 0.048 : $core_y0}]
     lappend bank_slots [list $bank_master $x $y [expr {$north ? "R0" : "MX"}]]
 }
