@@ -101,7 +101,7 @@ The following rules are checked in every cycle of every run.
 =======
 
 The runs are listed in the following table. Each passes when its last line
-is ``BENCH PASS``. All eight take under 2 s of processor time on the RTL.
+is ``BENCH PASS``. All eight take under 4 s of processor time on the RTL.
 
 .. table:: Runs
 
@@ -159,7 +159,16 @@ is ``BENCH PASS``. All eight take under 2 s of processor time on the RTL.
                                 bit in bank 5 and FIFO macro 6 reports their
                                 fail map, and a capture in its drain shows
                                 ``bist_done`` at 0. Depth writes sent through
-                                both runs change nothing.
+                                both runs change nothing. Then, with the link
+                                idle, a second request with a new
+                                configuration is made in each of the last 30
+                                ring edges before ``tri_ready`` rises at the
+                                end of a run and in the 5 after it, one run
+                                each. Where a capture in that edge still shows
+                                ``bist_done`` at 0, ``tri_ready`` must fall
+                                only once and the result must equal that of a
+                                run alone, and otherwise the request runs in
+                                full.
    ``test=resets``              A ``gclk`` reset in mid-traffic with depth       DR-6, DR-7,
                                 writes outstanding and sent through the reset    DR-12, R2-5
                                 and reload, captures during it and after it

@@ -80,6 +80,11 @@ module crw_tb;
     // The capture that shows the outcome of such a reset comes after them.
     localparam RING_SETTLE_EDGES  = 4;
 
+    // Ring edges before and after the rise of tri_ready at the end of a run
+    // over which the bist run sweeps a second request
+    localparam LATE_EDGES_BEFORE  = 30;
+    localparam LATE_EDGES_AFTER   = 5;
+
     localparam PROGRAM_DEPTH      = 16384;
     localparam EXPECT_DEPTH       = 32768;
 
@@ -191,6 +196,7 @@ module crw_tb;
     integer      release_edge;
     integer      ready_rise_edge;
     integer      ready_fall_edge;
+    integer      ready_falls;
     reg          ready_previous;
     reg          ready_forbidden;
 
@@ -244,6 +250,7 @@ module crw_tb;
     integer      bist_state;
     reg  [40:0]  bist_result;
     reg          bist_result_known;
+    reg  [22:0]  expected_fail_map;
     reg  [15:0]  march_cycles;
     reg          march_cycles_known;
     integer      bist_update_edge;
@@ -411,6 +418,8 @@ module crw_tb;
                     ready_rise_edge = n;
                 if (ready_now !== 1'b1 && ready_previous === 1'b1 && ready_fall_edge < 0)
                     ready_fall_edge = n;
+                if (ready_now !== 1'b1 && ready_previous === 1'b1)
+                    ready_falls = ready_falls + 1;
                 if (ready_now === 1'b1) begin
                     ready_deadline = -1;
                 end else if (ready_deadline >= 0 && n > ready_deadline) begin
@@ -880,6 +889,7 @@ module crw_tb;
             end
             if ((flags & BIST_AFTER_FAULT) && !(fault_given && $realtime >= fault_ns))
                 fail("this run needs +macro_fault and a +macro_fault_ns that has passed");
+            expected_fail_map = fail_map;
 
             // Request, and check the status while the walker drains. A request
             // that is also the first configuration after a reset carries it.
@@ -1155,6 +1165,219 @@ module crw_tb;
         end
     endtask
 
+    // A run requested over the ring, with a second update that also requests
+    // BIST second_delay ring edges after the request, or none for 0. The
+    // second update carries its own configuration and comes with a capture,
+    // whose bist_done tells whether the ring side had reported the run before
+    // that edge. Only then may the second update start a run of its own.
+    task automatic late_request;
+        input integer    second_delay;
+        input reg [18:0] configuration;
+        input reg [40:0] reference_result;
+        input integer    reference_low;
+        output integer   run_edges;
+        output integer   rise_distance;
+        output reg       second_run;
+        integer    update_edge;
+        integer    second_edge;
+        integer    first_rise_edge;
+        integer    low_cycles;
+        integer    falls_seen;
+        integer    edges;
+        integer    cycles;
+        integer    i;
+        reg [63:0] request;
+        reg [63:0] second;
+        reg [63:0] status;
+        begin
+            request       = ring_image | 64'h80000;
+            second        = {44'd0, 1'b1, configuration};
+            second_edge   = 0;
+            second_run    = 1'b0;
+            run_edges     = 0;
+            rise_distance = 0;
+            status        = 64'd0;
+
+            // Request
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, request[i]);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            update_edge       = edge_count;
+            bist_update_edge  = update_edge;
+            bist_state        = BIST_REQUESTED;
+            bist_result_known = 1'b0;
+            ready_rise_edge   = -1;
+            ready_fall_edge   = -1;
+            ready_falls       = 0;
+            edges             = 0;
+
+            // The update set in call k of ring_controls acts k ring edges after
+            // the request, so run_edges counts to the first call that finds
+            // tri_ready high again
+            if (second_delay == 0) begin
+                while (ready_falls == 0 || tri_ready !== 1'b1) begin
+                    ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                    edges = edges + 1;
+                    if (edge_count > update_edge + 4 * BIST_CYCLE_LIMIT) begin
+                        fail("the BIST run did not end");
+                        finish_run();
+                    end
+                end
+                run_edges = edges;
+            end
+
+            // Second word shifted in while the run goes on, then the update
+            // with a capture
+            if (second_delay > 0) begin
+                for (i = 0; i < 64; i = i + 1)
+                    ring_controls(1'b0, 1'b1, 1'b0, second[i]);
+                for (edges = 64; edges < second_delay - 1; edges = edges + 1)
+                    ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                ring_controls(1'b1, 1'b0, 1'b1, 1'b0);
+                @(posedge ring_clk);
+                second_edge     = edge_count;
+                first_rise_edge = ready_rise_edge;
+                ready_fall_edge = -1;
+                ring_image      = {45'd0, 1'b0, configuration};
+                for (i = 0; i < 64; i = i + 1) begin
+                    @(negedge ring_clk);
+                    status[i]    = ring_out;
+                    ring_capture = 1'b0;
+                    ring_update  = 1'b0;
+                    ring_shift   = 1'b1;
+                    ring_in      = ring_image[i];
+                end
+                ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            end
+            ring_busy = 1'b0;
+
+            // The capture at the second update
+            if (second_delay > 0) begin
+                if ($isunknown(status) || status[63:61] != 3'd0)
+                    fail($sformatf("capture at the second request: status %016h", status));
+                if (status[20]) begin
+                    if (first_rise_edge < 0)
+                        fail($sformatf("bist_done was 1 at the second request, before tri_ready rose at the end of the run: status %016h",
+                                       status));
+                    if (status[60:20] != reference_result)
+                        fail($sformatf("result %011h at the second request, the run alone gave %011h",
+                                       status[60:20], reference_result));
+                    second_run = 1'b1;
+                end else if (status[60:21] != 40'd0) begin
+                    fail($sformatf("BIST fields %010h while bist_done is 0 at the second request", status[60:21]));
+                end
+            end
+
+            // No second run: tri_ready rises once and stays high, and
+            // bist_done rises with the result of the run
+            if (!second_run) begin
+                while (ready_rise_edge < 0) begin
+                    step();
+                    if (edge_count > update_edge + 4 * BIST_CYCLE_LIMIT) begin
+                        fail("the BIST run did not end");
+                        finish_run();
+                    end
+                end
+                first_rise_edge = ready_rise_edge;
+                low_cycles      = first_rise_edge - update_edge;
+                rise_distance   = first_rise_edge - second_edge;
+                while (edge_count < first_rise_edge + SECOND_RUN_WINDOW || edge_count < second_edge + SECOND_RUN_WINDOW)
+                    step();
+                if (ready_falls != 1 || tri_ready !== 1'b1)
+                    fail($sformatf("tri_ready fell %0d times and is %b %0d cycles after the second request, so it started a second run",
+                                   ready_falls, tri_ready, edge_count - second_edge));
+                falls_seen = ready_falls;
+                bist_state = BIST_COMPLETE;
+                bist_report(expected_fail_map, low_cycles, cycles);
+                if (ready_falls != falls_seen || (falls_seen == 1 && tri_ready !== 1'b1))
+                    fail("tri_ready fell while the result was read, so the second request started a second run");
+                if (second_delay > 0 && low_cycles >= reference_low + BIST_CYCLE_FLOOR)
+                    fail($sformatf("tri_ready was low for %0d cycles, the run alone for %0d, so a second run followed",
+                                   low_cycles, reference_low));
+                if (second_delay > 0 && bist_result != reference_result)
+                    fail($sformatf("result %011h after the second request, the run alone gave %011h",
+                                   bist_result, reference_result));
+            end
+
+            // A request after the report is a run of its own
+            if (second_run) begin
+                rise_distance     = first_rise_edge - second_edge;
+                bist_state        = BIST_REQUESTED;
+                bist_result_known = 1'b0;
+                bist_update_edge  = second_edge;
+                if (ready_fall_edge < 0 || ready_fall_edge > second_edge + BIST_FALL_WINDOW || tri_ready !== 1'b0)
+                    fail("tri_ready did not fall after a request made once the run had been reported");
+                ready_rise_edge = -1;
+                while (tri_ready !== 1'b1) begin
+                    step();
+                    if (edge_count > second_edge + 4 * BIST_CYCLE_LIMIT) begin
+                        fail("the BIST run of the second request did not end");
+                        finish_run();
+                    end
+                end
+                low_cycles = edge_count - second_edge;
+                repeat (RING_SETTLE_EDGES) @(posedge ring_clk);
+                bist_state = BIST_COMPLETE;
+                bist_report(expected_fail_map, low_cycles, cycles);
+                if (ready_falls != 2 || tri_ready !== 1'b1)
+                    fail($sformatf("tri_ready fell %0d times for two requests", ready_falls));
+            end
+            step();
+        end
+    endtask
+
+    // A second request in each of the last ring edges of a run and a few
+    // after its end, one run for each. A run with no second request gives the
+    // ring edge at which tri_ready rises, its low time and its result.
+    task automatic late_request_sweep;
+        integer    run_edges;
+        integer    unused_edges;
+        integer    reference_low;
+        reg [40:0] reference_result;
+        integer    offset;
+        integer    distance;
+        integer    absorbed;
+        integer    started;
+        integer    errors_before;
+        reg        second_run;
+        begin
+            if (!(fault_given && $realtime >= fault_ns))
+                fail("the late request sweep needs the macro fault on");
+            late_request(0, ring_image[18:0], 41'd0, 0, run_edges, distance, second_run);
+            reference_low    = ready_rise_edge - bist_update_edge;
+            reference_result = bist_result;
+            if (run_edges <= 65 + LATE_EDGES_BEFORE)
+                fail($sformatf("the run ended %0d ring edges after its request, too early to shift in the second word",
+                               run_edges));
+
+            absorbed = 0;
+            started  = 0;
+            for (offset = LATE_EDGES_BEFORE; offset >= -LATE_EDGES_AFTER; offset = offset - 1) begin
+                errors_before = errors;
+                late_request(run_edges - offset, {16'hC000 + 16'(offset + LATE_EDGES_AFTER), 3'(offset)},
+                             reference_result, reference_low, unused_edges, distance, second_run);
+                if (second_run) begin
+                    $display("second request %0d cycles before tri_ready rose, after the report", distance);
+                    started = started + 1;
+                end else begin
+                    $display("second request %0d cycles before tri_ready rose, before the report", distance);
+                    absorbed = absorbed + 1;
+                end
+
+                // Later requests would only repeat a failure
+                if (errors > errors_before) begin
+                    $display("late request sweep stopped at %0d ring edges before the end of the run", offset);
+                    finish_run();
+                end
+            end
+            $display("late BIST requests: %0d without a second run, %0d after the report", absorbed, started);
+            if (started == 0)
+                fail("no late request came after the ring side had reported the run, so the sweep ended too early");
+        end
+    endtask
+
     task automatic count_window;
         input integer cycles;
         input integer minimum;
@@ -1253,7 +1476,9 @@ module crw_tb;
         reset_edge           = 0;
         ready_rise_edge      = -1;
         ready_fall_edge      = -1;
+        ready_falls          = 0;
         ready_previous       = 1'b0;
+        expected_fail_map    = 23'd0;
         march_cycles         = 16'd0;
         march_cycles_known   = 1'b0;
         bist_update_edge     = 0;
@@ -1331,6 +1556,10 @@ module crw_tb;
             case (op)
                 OP_END: begin
                     wait_idle(a, 200);
+
+                    // The bist run ends with the late request sweep
+                    if (test_name == "bist")
+                        late_request_sweep();
                     if (latency_probes > 0) begin
                         $display("FIGURE latency_cycles %0d", latency_worst);
                         if (latency_worst > LATENCY_LIMIT)
