@@ -51,10 +51,11 @@ export SYNTH_SCRIPT            = $(CRW_FLOW)/synth.tcl
 # -----------------------------------------------------------------------------
 # The core is sized from the scan netlist at this utilization (cells and
 # macros over the core), twice as wide as tall, unless CRW_CORE_SIZE gives
-# a fixed width and height in um (such as 220x110)
+# a fixed width and height in um. Since RTL freeze it holds the outline
+# that sizing gave for the frozen netlist (crw Specification, section 7.1).
 export CRW_UTILIZATION  = 52
 export CRW_ASPECT       = 2.0
-export CRW_CORE_SIZE   ?=
+export CRW_CORE_SIZE   ?= 241.650x120.960
 export CRW_CORE_MARGIN  = 2.16
 
 export PRE_FLOORPLAN_TCL   = $(CRW_FLOW)/floorplan.tcl
@@ -76,6 +77,11 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRW_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(CRW_FLOW)/place_ties.tcl
+# The flow clears its floorplan variables before placement, so the tie
+# cells reach place_ties.tcl under names of their own
+export CRW_TIELO                     = $(TIELO_CELL_AND_PORT)
+export CRW_TIEHI                     = $(TIEHI_CELL_AND_PORT)
+export CRW_TIE_SEPARATION            = $(TIE_SEPARATION)
 export POST_RESIZE_TCL               = $(CRW_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(CRW_FLOW)/supply_connect.tcl
 export CRW_SCAN_CHAINS               = 16

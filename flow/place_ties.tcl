@@ -8,20 +8,20 @@
 # tie cell behind them then drives up to 192 loads. Timing repair leaves
 # constant nets alone, so such a net broke the slew limit (run R4). Here an
 # inverter driven by a tie becomes a tie of the other value, and every tie
-# net is split to one tie cell per load, placed beside it.
+# net is split to one tie cell per load, placed beside it. The flow sources
+# this file inside a procedure, so the table of tie cells is global.
 
 set block [ord::get_db_block]
-set tie_masters [dict create \
-    [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 1] \
-    [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 1]]
-set tie_lo [lindex $::env(TIELO_CELL_AND_PORT) 0]
-set tie_hi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
+set ::crw_tie_masters [dict create \
+    [lindex $::env(CRW_TIELO) 0] [lindex $::env(CRW_TIELO) 1] \
+    [lindex $::env(CRW_TIEHI) 0] [lindex $::env(CRW_TIEHI) 1]]
+set tie_lo [lindex $::env(CRW_TIELO) 0]
+set tie_hi [lindex $::env(CRW_TIEHI) 0]
 
 proc crw_tie_driver {net} {
-    global tie_masters
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[dict exists $tie_masters [$master getName]] && [$iterm isOutputSignal]} {
+        if {[dict exists $::crw_tie_masters [$master getName]] && [$iterm isOutputSignal]} {
             return [$master getName]
         }
     }
@@ -56,7 +56,7 @@ while {$round < 8} {
         lassign [$inst getLocation] x y
         $new setLocation $x $y
         $new setPlacementStatus PLACED
-        [$new findITerm [dict get $tie_masters $other]] connect $out_net
+        [$new findITerm [dict get $::crw_tie_masters $other]] connect $out_net
         foreach iterm [$inst getITerms] {
             $iterm disconnect
         }
@@ -72,9 +72,9 @@ while {$round < 8} {
 utl::report "Inverters behind tie cells replaced by ties: $replaced"
 
 # Every tie net of more than one load gets one tie per load
-foreach {cell port} [dict get $tie_masters] {
+foreach {cell port} $::crw_tie_masters {
     set lib_name [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-    repair_tie_fanout -separation $::env(TIE_SEPARATION) $lib_name/$cell/$port
+    repair_tie_fanout -separation $::env(CRW_TIE_SEPARATION) $lib_name/$cell/$port
 }
 global_connect
 
