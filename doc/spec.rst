@@ -20,8 +20,8 @@ and sends every row segment with a covered tile to the fine raster. The ROP
 writes updated depth bounds back into the store. The block is one flat
 ASAP7 level, top module ``crw``, clocked by ``gclk`` at 1.0 GHz, and one GDS
 serves all eight engines. It was planned at about 48,800 standard cells,
-and its timing-closed synthesis holds 71,675 cells and 23 SRAM macros in a
-trial core of 241.650 x 120.960 um (run R2). Its ports, words, ring
+and its synthesis holds 71,457 cells and 23 SRAM macros in a core of
+241.650 x 120.960 um and a die of 245.970 x 125.280 um (run R5). Its ports, words, ring
 registers and ordering rules are those of the crw Interface Specification.
 
 Engine e owns the tile rows whose number modulo 8 equals e. A 3840 x 2160
@@ -29,7 +29,10 @@ screen has 240 x 135 tiles of 16 x 16 pixels, so engines 0 to 6 own 17 rows
 and engine 7 owns 16. One engine therefore holds at most 17 x 240 = 4,080
 tiles, which the coarse-Z store keeps in 4,096 entries.
 
-RTL freeze: not yet declared.
+RTL freeze: declared with run R5, at the commit that fixed the BIST
+update made during a running march. The outline is fixed from that RTL's
+synthesized area (section 7.1). A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 1.2 Size Parameter
 ------------------
@@ -459,13 +462,30 @@ over the core. The macros take 7 x 8.36 x 28.0 = 1,639 um2 and
 core needs (6,380 + 6,133) / 0.52 = 24,063 um2. At twice as wide as tall,
 this is about 219 x 110 um at 51.7%.
 
-The flow sizes the core the same way from the scan netlist that it places.
-The hierarchical synthesis of run R2 (see the run records) holds 9,045 um2
-of cells, so the core needs (9,045 + 6,133) / 0.52 = 29,188 um2, or
-241.650 x 120.960 um on the site and row grid with a 2.16 um margin to the
-die. This is the current trial outline. The outline is fixed at RTL freeze
-from the synthesized area, and the region coordinates of section 7.3 scale
-with it.
+The outline was fixed at RTL freeze from the synthesized area of the
+frozen RTL (run R5). The flow swaps in the scan flops first, so the core is
+sized from the scan netlist, which holds 9,047 um2 of cells beside the
+6,133 um2 of macros, 15,180 um2 in all. At 52%, counting cells and macros
+over the core, the core needs 15,180 / 0.52 = 29,192 um2. At twice as wide
+as tall, that is 120.81 um high and 241.63 um wide. The height is rounded
+up to whole steps of eight rows (8 x 0.27 = 2.16 um), 56 steps or
+120.960 um, so that the north edge stays on the M4 track grid of the macro
+pins. The width is rounded up to the 0.054 um site, 4,475 sites or
+241.650 um.
+
+.. table:: Outline
+
+   =============== ============================ ================
+   Item            Size (um)                    Area (um2)
+   =============== ============================ ================
+   Core            241.650 x 120.960            29,230 (51.9%)
+   Margin          2.160 on each side
+   Die             245.970 x 125.280            30,815
+   =============== ============================ ================
+
+The die area, ``die_area_um2``, is 245.970 x 125.280 = 30,815 um2. The flow
+holds this core size (``CRW_CORE_SIZE``) since RTL freeze, and the region
+coordinates of section 7.3 scale with it.
 
 7.2 Macro Rows and Channels
 ---------------------------
@@ -475,7 +495,10 @@ north and south core edges. The north row is placed in orientation R0 and
 the south row in MX, so every pin edge faces west and the read data pins of
 both rows lie next to the middle band. Each macro has a channel on its west
 side, 5.64 um wide for the FIFO macros at a 14 um pitch and 7.64 um for the
-banks at a 16 um pitch. A channel holds the wrapper, its BIST multiplexers
+banks at a 16 um pitch. A macro whose pin edge would fall less than 0.5 um
+behind a pair of M5 supply straps moves east by up to 1.1 um, so that the
+straps' via stacks keep clear of its M4 pins, and its channel widens by
+as much. A channel holds the wrapper, its BIST multiplexers
 and the hold buffers, and the lanes spread into the bank channels. FIFO
 macros 0 to 3 are in the north row and 4 to 6 in the south row, following
 the bit order of the triangle word. Banks 0 to 7 are in the north row and 8
@@ -485,7 +508,7 @@ bank b.
 7.3 Regions
 -----------
 
-The regions of the trial outline are placed as follows, with x from the
+The regions of the outline are placed as follows, with x from the
 west edge and y from the south edge.
 
 .. table:: Regions
