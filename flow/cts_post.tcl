@@ -134,20 +134,31 @@ unset_case_analysis [get_ports test_mode]
 
 # Port buffering skipped both ports under case analysis. Each gets one
 # buffer beside its pin, so that the port drives a single buffer input, and
-# repair_design below builds the tree behind it.
+# repair_design below builds the tree behind it. The buffer is made in the
+# database, since insert_buffer stops here on the parasitics that the tree
+# step estimated (EST-0104).
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach port {scan_en test_mode} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set loads [[$bterm getNet] getITerms]
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
-    set box [$bterm getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-        -buffer_name crw_${port}_buf -net_name crw_${port}_buf \
-        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set buffer [odb::dbInst_create $block $buffer_master crw_${port}_buf]
+    set output [odb::dbNet_create $block crw_${port}_buf]
+    set box    [$bterm getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
     utl::report "Port $port buffered ([llength $loads] loads)"
 }
+global_connect
 
 estimate_parasitics -placement
 repair_design_helper
