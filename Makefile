@@ -77,12 +77,15 @@ check-floorplan-selftest:
 	for item in utilization keepout pins macros density supplies routing chains; do \
 	    grep -q "^FAIL $$item" $(SELFTEST)/check.log || { echo "no $$item failure"; exit 1; }; \
 	done
+	grep -q "^FAIL routing: .* signal wires above" $(SELFTEST)/check.log
+	grep -q "^FAIL keepout: .* signal wires on" $(SELFTEST)/check.log
 	@echo "check-floorplan-selftest: every fault was caught"
 
 # -----------------------------------------------------------------------------
 # Vt mix check
 # -----------------------------------------------------------------------------
-VT_ODB ?= $(RESULTS)/3_place.odb
+VT_ODB      ?= $(RESULTS)/3_place.odb
+VT_SELFTEST := $(BUILD)/check-vt-selftest
 
 .PHONY: check-vt check-vt-selftest
 
@@ -91,12 +94,12 @@ check-vt:
 
 # An all-SLVT copy of the database must fail the check
 check-vt-selftest:
-	mkdir -p $(BUILD)/check-vt-selftest
-	CRW_ODB=$(VT_ODB) CRW_BROKEN_ODB=$(BUILD)/check-vt-selftest/broken.odb \
-	$(OPENROAD) flow/check_vt_break.tcl > $(BUILD)/check-vt-selftest/break.log
-	! CRW_ODB=$(BUILD)/check-vt-selftest/broken.odb $(OPENROAD) flow/check_vt.tcl \
-	    > $(BUILD)/check-vt-selftest/check.log
-	grep -q "^FAIL vt: .*SLVT" $(BUILD)/check-vt-selftest/check.log
+	mkdir -p $(VT_SELFTEST)
+	CRW_ODB=$(VT_ODB) CRW_BROKEN_ODB=$(VT_SELFTEST)/broken.odb \
+	$(OPENROAD) flow/check_vt_break.tcl > $(VT_SELFTEST)/break.log
+	! CRW_ODB=$(VT_SELFTEST)/broken.odb $(OPENROAD) flow/check_vt.tcl \
+	    > $(VT_SELFTEST)/check.log
+	grep -q "^FAIL vt: .*SLVT" $(VT_SELFTEST)/check.log
 	@echo "check-vt-selftest: the all-SLVT copy failed"
 
 # -----------------------------------------------------------------------------
@@ -247,3 +250,122 @@ check-bist-selftest: $(SIM_CELLS)
 	    -- '+macro_fault=$(BIST_FAULT)' +expect_fail=000000
 	grep -q "^FAIL fail map differs" $(SIM)/bist-selftest/sim.log
 	@echo "check-bist-selftest: PASS (the unexpected fail map was caught)"
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every step runs after a failed one, except that nothing is judged when the
+# flow fails, since its results would be stale. The target fails if any step
+# failed.
+FINAL_ODB       = $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST   = $(ECO_RESULTS)/6_final.v
+SIGNOFF_OUT    := $(BUILD)/signoff
+SIGNOFF_CHECKS := $(BUILD)/signoff-checks
+SIGNOFF_STEPS  := flow signoff-run \
+                  check-scan check-scan-selftest check-bist check-bist-selftest \
+                  check-xprop check-xprop-selftest check-vt check-vt-selftest \
+                  check-floorplan check-floorplan-selftest
+
+# Own folders, so that a sign-off run leaves the working ones alone
+SIGNOFF_FOLDERS  = SIM=$(SIGNOFF_CHECKS)/sim \
+                   SELFTEST=$(SIGNOFF_CHECKS)/floorplan-selftest \
+                   VT_SELFTEST=$(SIGNOFF_CHECKS)/vt-selftest
+
+# Steps
+# The handed-over results are those of the ECO variant, built from the base
+# variant's routed database, and the sign-off configuration names them. The
+# scan shift runs on a netlist written from the final database, from which
+# the chain table is traced, and BIST and the four-state run on the flow's
+# final netlist, the one handed over.
+step_flow                     = $(MAKE) eco && ls $(FINAL_ODB) $(FINAL_NETLIST) $(ECO_RESULTS)/6_final.gds && \
+                                echo "flow: final database, netlist and GDS in $(ECO_RESULTS)"
+step_signoff-run              = signoff run signoff/crw.toml --out $(SIGNOFF_OUT)
+step_check-scan               = $(MAKE) check-scan $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
+step_check-scan-selftest      = $(MAKE) check-scan-selftest $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
+step_check-bist               = $(MAKE) check-bist $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
+step_check-bist-selftest      = $(MAKE) check-bist-selftest $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
+step_check-xprop              = $(MAKE) check-xprop $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
+step_check-xprop-selftest     = $(MAKE) check-xprop-selftest $(SIGNOFF_FOLDERS)
+step_check-vt                 = $(MAKE) check-vt $(SIGNOFF_FOLDERS) VT_ODB=$(FINAL_ODB)
+step_check-vt-selftest        = $(MAKE) check-vt-selftest $(SIGNOFF_FOLDERS) VT_ODB=$(FINAL_ODB)
+step_check-floorplan          = $(MAKE) check-floorplan $(SIGNOFF_FOLDERS) CHECK_ODB=$(FINAL_ODB)
+step_check-floorplan-selftest = $(MAKE) check-floorplan-selftest $(SIGNOFF_FOLDERS) CHECK_ODB=$(FINAL_ODB)
+
+# Log line quoted in the summary, the last verdict unless given
+quote_signoff-run             = ^SIGNOFF
+quote_check-scan              = ^(SCAN |[a-z-]+: FAIL)
+quote_check-bist              = ^(BIST |[a-z-]+: FAIL)
+quote_check-xprop             = ^(XPROP |[a-z-]+: FAIL)
+quote_check-vt                = ^(PASS|FAIL) vt:
+quote_check-floorplan         = ^check_floorplan:
+quote                         = $(or $(quote_$(1)),^[a-z-]+: )
+
+define signoff_step
+	@echo "$(1): log in $(SIGNOFF_CHECKS)/$(1).log"
+	@if [ -s $(SIGNOFF_CHECKS)/flow.status ] && [ "$$(cat $(SIGNOFF_CHECKS)/flow.status)" != 0 ]; then \
+	    echo "not run, since the flow failed" > $(SIGNOFF_CHECKS)/$(1).log; \
+	    echo 1 > $(SIGNOFF_CHECKS)/$(1).status; \
+	else \
+	    ( $(step_$(1)) ) > $(SIGNOFF_CHECKS)/$(1).log 2>&1; \
+	    echo $$? > $(SIGNOFF_CHECKS)/$(1).status; \
+	fi
+
+endef
+
+define signoff_line
+	@verdict=$$([ "$$(cat $(SIGNOFF_CHECKS)/$(1).status)" = 0 ] && echo PASS || echo FAIL); \
+	line=$$(grep -E '$(call quote,$(1))' $(SIGNOFF_CHECKS)/$(1).log | tail -1); \
+	[ -n "$$line" ] || line=$$(tail -1 $(SIGNOFF_CHECKS)/$(1).log); \
+	printf '%-4s  %-26s  %s\n' $$verdict $(1) "$$line" | tee -a $(SIGNOFF_CHECKS)/summary.txt
+
+endef
+
+.PHONY: signoff
+
+signoff:
+	rm -rf $(SIGNOFF_CHECKS)
+	mkdir -p $(SIGNOFF_CHECKS)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	@echo "Sign-off of crw, variant $(FLOW_VARIANT)"
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_line,$(step)))
+	@failed=$$(grep -c "^FAIL" $(SIGNOFF_CHECKS)/summary.txt); \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# ECO on the routed database
+# -----------------------------------------------------------------------------
+# The variant eco starts from a copy of the base variant's routed database,
+# repairs slew and timing on extracted parasitics, routes the touched nets
+# again, and runs the flow's final stage and GDS on the result. The flow's
+# own makefile would rebuild the variant from synthesis, so its steps are
+# called directly.
+# Four threads keep the ECO's router within memory beside a sign-off run.
+BASE_RESULTS := $(ORFS_HOME)/results/asap7/crw/base
+ECO_RESULTS  := $(ORFS_HOME)/results/asap7/crw/eco
+ECO_CORES    := 4
+ORFS_ECO      = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                    WORK_HOME=$(ORFS_HOME) \
+                    FLOW_VARIANT=eco \
+                    NUM_CORES=$(ECO_CORES) \
+                    DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco
+
+eco:
+	$(MAKE) route FLOW_VARIANT=base
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
+	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_* $(ORFS_HOME)/logs/asap7/crw/eco/6_*
+	$(ORFS_ECO) do-finish do-gds
+	test -s $@

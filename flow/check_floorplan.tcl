@@ -1,5 +1,5 @@
 # =============================================================================
-# check_floorplan.tcl : placed design against the floorplan and scan plan
+# check_floorplan.tcl : placed or routed design against the floorplan
 # =============================================================================
 
 read_db $::env(CRW_ODB)
@@ -24,6 +24,10 @@ proc result {item ok text} {
         puts "FAIL $item: $text"
         incr failures
     }
+}
+
+proc not_checked {item text} {
+    puts "N/A $item: $text"
 }
 
 proc microns {value} {
@@ -61,7 +65,8 @@ proc source_of {net} {
     return ""
 }
 
-# Scan inputs and ports a net reaches, through buffers
+# Scan inputs and ports a net reaches, through buffers, hold buffers and
+# inverters
 proc scan_loads {net} {
     set found {}
     set nets  [list $net]
@@ -77,7 +82,7 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {$pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
@@ -88,17 +93,31 @@ proc scan_loads {net} {
 # -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
-set area 0.0
+# Filler and decap cells close the rows after detailed routing. They are left
+# out of the utilization and the densities, and counted in the report.
+proc is_fill {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+set area       0.0
+set fill_count 0
+set fill_area  0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area   [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set master    [$inst getMaster]
+    set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[is_fill $inst]} {
+        incr fill_count
+        set fill_area [expr {$fill_area + $cell_area}]
+    } else {
+        set area [expr {$area + $cell_area}]
+    }
 }
 set utilization [expr {100.0 * $area / ($core_w * ($core_y1 - $core_y0))}]
 set low         [expr {$target_utilization - 1}]
 set high        [expr {$target_utilization + $utilization_growth}]
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of the core, %d%% planned before repair (%d to %d allowed)" \
-         $utilization $target_utilization $low $high]
+    [format "%.1f%% of the core, %d%% planned before repair (%d to %d allowed), %d fill cells of %.0f um2 left out" \
+         $utilization $target_utilization $low $high $fill_count $fill_area]
 
 # -----------------------------------------------------------------------------
 # Keep-out
@@ -227,8 +246,8 @@ foreach {master slots} [list $fifo_master $fifo_slots $bank_master $bank_slots] 
         set ok [expr {[$inst getOrient] eq $orient && $fixed
                       && $flush >= -0.001 && $flush < 0.1
                       && abs($pin_x - $x) < 0.1 && $channel >= 5.0}]
-        result macros $ok [format "%s %s at %.3f %.3f, %.3f um from the core edge, channel %.2f um" \
-                               $name [$inst getOrient] $pin_x [microns [$box yMin]] $flush $channel]
+        result macros $ok [format "%s %s at %.3f %.3f (slot %s at %.3f), %.3f um from the core edge, channel %.2f um" \
+                               $name [$inst getOrient] $pin_x [microns [$box yMin]] $orient $x $flush $channel]
     }
 }
 
@@ -248,6 +267,9 @@ foreach region $regions {
     set free  [expr {($x1 - $x0) * ($y1 - $y0)}]
     set cells 0.0
     foreach inst [$block getInsts] {
+        if {[is_fill $inst]} {
+            continue
+        }
         set box  [$inst getBBox]
         set part [inside_area $box $x0 $y0 $x1 $y1]
         if {[[$inst getMaster] isBlock]} {
@@ -289,6 +311,54 @@ result supplies [expr {[llength $open_supplies] == 0}] \
 # -----------------------------------------------------------------------------
 result routing [expr {$::env(CRW_MAX_ROUTING_LAYER) eq $top_layer}] \
     "MAX_ROUTING_LAYER is $::env(CRW_MAX_ROUTING_LAYER), signals end at $top_layer"
+
+# Signal wires of a detailed route, each segment and via taken with its
+# layers. A via to M5 inside the keep-out counts, since its M4 pad lies there.
+set top_level    [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set iterator     [odb::dbWirePathItr]
+set path         [odb::dbWirePath]
+set path_shape   [odb::dbWirePathShape]
+set routed_nets  0
+set high_nets    [dict create]
+set keepout_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr routed_nets
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            foreach layer $layers {
+                if {[$layer getRoutingLevel] > $top_level} {
+                    dict incr high_nets [$net getName]
+                }
+                if {[$layer getName] in $keepout_layers && [overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
+                    dict incr keepout_nets [$net getName]
+                }
+            }
+        }
+    }
+}
+
+if {$routed_nets == 0} {
+    not_checked routing "no detailed route in the database, so no signal wire was checked against $top_layer and the keep-out"
+} else {
+    result routing [expr {[dict size $high_nets] == 0}] \
+        "[dict size $high_nets] of $routed_nets routed nets have signal wires above $top_layer [lrange [dict keys $high_nets] 0 4]"
+    result keepout [expr {[dict size $keepout_nets] == 0}] \
+        "[dict size $keepout_nets] routed nets have signal wires on M1 to M4 inside the keep-out [lrange [dict keys $keepout_nets] 0 4]"
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

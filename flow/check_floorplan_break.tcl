@@ -1,5 +1,5 @@
 # =============================================================================
-# check_floorplan_break.tcl : faulty copy of a placed design
+# check_floorplan_break.tcl : faulty copy of a placed or routed design
 # =============================================================================
 
 # Writes a copy with one fault for each item of the floorplan check, which
@@ -21,10 +21,11 @@ $bank setPlacementStatus PLACED
 $bank setOrient MY
 $bank setPlacementStatus FIRM
 
-# Keep-out: one cell moved into it
+# Keep-out: one logic cell moved into it
 lassign $keepout kx0 ky0 kx1 ky1
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setLocation [expr {round(($kx0 + 2.0) * $dbu)}] [expr {round(($ky0 + 2.0) * $dbu)}]
         break
     }
@@ -41,26 +42,29 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {round($die_x1 * $dbu) - $width}] $bottom \
     [expr {round($die_x1 * $dbu)}] [expr {$bottom + $height}]
 
-# Density, utilization and supplies: the input region packed with decap
-# cells over what it holds, then more stacked over the span region until the
-# utilization is past its limit, none of them joined to the supply nets
-set decap [$db findMaster DECAPx10_ASAP7_75t_R]
+# Density, utilization and supplies: the input region packed with buffers
+# over what it holds, then more stacked over the span region until the
+# utilization is past its limit, none of them joined to the supply nets.
+# Buffers stand in for decap cells, which the check counts as fill.
+set buffer [$db findMaster BUFx16f_ASAP7_75t_R]
 set count 0
 set area  0
 foreach inst [$block getInsts] {
-    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
 }
 
 proc pack {region} {
-    foreach name {block dbu decap count area} {
+    foreach name {block dbu buffer count area} {
         upvar 1 $name $name
     }
     lassign $region name x0 y0 x1 y1
-    set step_x [$decap getWidth]
-    set step_y [$decap getHeight]
+    set step_x [$buffer getWidth]
+    set step_y [$buffer getHeight]
     for {set y [expr {round($y0 * $dbu)}]} {$y + $step_y < round($y1 * $dbu)} {incr y $step_y} {
         for {set x [expr {round($x0 * $dbu)}]} {$x + $step_x < round($x1 * $dbu)} {incr x $step_x} {
-            set inst [odb::dbInst_create $block $decap "broken_decap_$count"]
+            set inst [odb::dbInst_create $block $buffer "broken_buffer_$count"]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             set area [expr {$area + $step_x * double($step_y)}]
@@ -91,5 +95,20 @@ set clock [$first findITerm CLK]
 $clock disconnect
 $clock connect [[$block findBTerm ring_clk] getNet]
 
+# Routing: a net routed on M3 across the keep-out and on M8
+set tech  [ord::get_db_tech]
+set net   [odb::dbNet_create $block broken_route]
+set wire  [odb::dbWire_create $net]
+set route [odb::dbWireEncoder]
+set x     [expr {round(($kx0 + $kx1) / 2 * $dbu)}]
+$route begin $wire
+$route newPath [$tech findLayer M3] ROUTED
+$route addPoint $x [expr {round(($ky0 - 1.0) * $dbu)}]
+$route addPoint $x [expr {round(($ky1 + 1.0) * $dbu)}]
+$route newPath [$tech findLayer M8] ROUTED
+$route addPoint $x [expr {round(($ky1 + 2.0) * $dbu)}]
+$route addPoint [expr {$x + round(10.0 * $dbu)}] [expr {round(($ky1 + 2.0) * $dbu)}]
+$route end
+
 write_db $::env(CRW_BROKEN_ODB)
-puts "Wrote $::env(CRW_BROKEN_ODB) with $count decap cells and one fault of each other kind"
+puts "Wrote $::env(CRW_BROKEN_ODB) with $count buffers and one fault of each other kind"
