@@ -257,8 +257,8 @@ check-bist-selftest: $(SIM_CELLS)
 # Every step runs after a failed one, except that nothing is judged when the
 # flow fails, since its results would be stale. The target fails if any step
 # failed.
-FINAL_ODB       = $(ECO_RESULTS)/6_final.odb
-FINAL_NETLIST   = $(ECO_RESULTS)/6_final.v
+FINAL_ODB       = $(RESULTS)/6_final.odb
+FINAL_NETLIST   = $(RESULTS)/6_final.v
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_CHECKS := $(BUILD)/signoff-checks
 SIGNOFF_STEPS  := flow signoff-run \
@@ -272,13 +272,12 @@ SIGNOFF_FOLDERS  = SIM=$(SIGNOFF_CHECKS)/sim \
                    VT_SELFTEST=$(SIGNOFF_CHECKS)/vt-selftest
 
 # Steps
-# The handed-over results are those of the ECO variant, built from the base
-# variant's routed database, and the sign-off configuration names them. The
-# scan shift runs on a netlist written from the final database, from which
-# the chain table is traced, and BIST and the four-state run on the flow's
-# final netlist, the one handed over.
-step_flow                     = $(MAKE) eco && ls $(FINAL_ODB) $(FINAL_NETLIST) $(ECO_RESULTS)/6_final.gds && \
-                                echo "flow: final database, netlist and GDS in $(ECO_RESULTS)"
+# The sign-off configuration names the results of the base variant. The scan
+# shift runs on a netlist written from the final database, from which the
+# chain table is traced, and BIST and the four-state run on the flow's final
+# netlist, the one handed over.
+step_flow                     = $(MAKE) final && ls $(FINAL_ODB) $(FINAL_NETLIST) $(RESULTS)/6_final.gds && \
+                                echo "flow: final database, netlist and GDS in $(RESULTS)"
 step_signoff-run              = signoff run signoff/crw.toml --out $(SIGNOFF_OUT)
 step_check-scan               = $(MAKE) check-scan $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
 step_check-scan-selftest      = $(MAKE) check-scan-selftest $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
@@ -339,7 +338,8 @@ signoff:
 # repairs slew and timing on extracted parasitics, routes the touched nets
 # again, and runs the flow's final stage and GDS on the result. The flow's
 # own makefile would rebuild the variant from synthesis, so its steps are
-# called directly.
+# called directly. Its first run on R5 (run R6) was stopped in detailed
+# routing with 888,815 markers, so make signoff does not use it yet.
 # Four threads keep the ECO's router within memory beside a sign-off run.
 BASE_RESULTS := $(ORFS_HOME)/results/asap7/crw/base
 ECO_RESULTS  := $(ORFS_HOME)/results/asap7/crw/eco
@@ -369,3 +369,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_* $(ORFS_HOME)/logs/asap7/crw/eco/6_*
 	$(ORFS_ECO) do-finish do-gds
 	test -s $@
+
+# -----------------------------------------------------------------------------
+# Routed layout picture
+# -----------------------------------------------------------------------------
+LAYOUT_IMAGE ?= $(BUILD)/layout.png
+
+.PHONY: image-layout
+
+image-layout:
+	CRW_GDS=$(RESULTS)/6_final.gds CRW_IMAGE=$(LAYOUT_IMAGE) \
+	$${PYTHON_EXE:-python3} flow/image_layout.py
