@@ -9,8 +9,10 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. No run has finished detailed
-routing, so the DRC count is that of the router's last completed pass.
+Hold before the clock tree is not judged. For R5 the slack is sign-off's,
+the worst over the three modes with extracted parasitics, and the DRC
+count is the router's and sign-off's. For R4 it is the router's count at
+its last completed pass.
 
 .. table:: Runs
 
@@ -24,10 +26,18 @@ routing, so the DRC count is that of the router's last completed pass.
    R4    Clock wires on M5, register     Global route -15.3      -0.082     +19.1       0          37      5,669 HB cells,
          file clock buffers, HB cells                                                                      area +3.7%
          for hold
+   R5    Frozen RTL, strap clearance,    Sign-off     +4.6       0          +12.0       0          0       78,991 cells,
+         one tie a load, port buffers                                                                      55.8% of core
+   R6    ECO on R5: slew repair          Detailed     not run    not run    not run     not read   888,815 8 buffers, stopped
+                                         route                                                     (30%)
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
-``r3_clock_tree_trial.rst`` and ``r4_clock_tree_and_route.rst``. The DRC
+``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
+``r5_first_full_pass.rst`` and ``r6_eco_trial.rst``. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
-``placement.png``.
+``placement.png``, and ``layout.png`` shows M2 to M5 of the R5 GDS
+(``make image-layout``). ``signoff.csv`` holds the main sign-off figures of
+R5, written by ``signoff run --record``, against which every later
+sign-off run is compared.

@@ -11,19 +11,22 @@ seven 64x64 macros and sixteen 128x64 coarse-Z banks), March C- memory
 BIST, full scan in 16 chains, and a configuration ring on its own 100 MHz
 clock. One GDS serves all eight engines.
 
-![Placement of run R2](runs/placement.png)
+![Routed layout of run R5](runs/layout.png)
 
-The picture shows run R2 after detailed placement: macros grey, flops
-coloured by unit (span solver green, lanes blue, output yellow, FIFO
-magenta, coarse-Z wrappers orange, input cyan, BIST red), other cells dark
-grey, and the keep-out outlined in red.
+The picture shows the GDS of run R5, M2 blue, M3 green, M4 yellow and M5
+red. The register files are the dark columns along the north and south
+edges, and the keep-out is the dark square west of centre. The placement
+picture of run R2 is `runs/placement.png`.
 
-**Status: not signed off.** The RTL, bench and placed database meet the
-targets below that have been measured. The clock tree and global routing
-are done (run R4), detailed routing, GDS and the full sign-off run have not
-been completed yet, and RTL freeze has not been declared. The bench, coverage and mutant figures come from the `make ci`
-run on a clean clone of commit 236625e, the implementation figures from the
-runs in `runs/`, and the netlist checks from commit e360885.
+**Status: not signed off.** RTL freeze is declared (crw Specification,
+section 1.1), and the outline is fixed at a core of 241.650 x 120.960 um
+and a die of 245.970 x 125.280 um (section 7.1). Run R5 took the frozen
+RTL to GDS, and `signoff run` passed setup and hold in all three modes at
+SS and FF, DRC, LVS, equivalence and the RTL comparison, and failed two
+checks, which stand in `signoff/pending`: the slew limit at 15 pins and
+the static IR drop. The implementation figures come from the run records
+in `runs/`, and the bench, coverage and mutant figures from sign-off's run
+on R5.
 
 ## Targets and results
 
@@ -32,36 +35,46 @@ implementation run record in `runs/` that gave the figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `gclk` | 1.0 GHz | met after placement at SS (-1.2 ps) | R2 |
-| Placed slack at SS before routing | no worse than -50 ps | -1.2 ps WNS, -3.6 ps TNS | R2 |
-| Setup and hold in func, shift, bist at SS and FF | 0 ps | sign-off not yet run; at global route setup -15.3 ps (16 endpoints), hold +19.1 ps in func and shift | R4 |
-| Cells | about 50,000 (ceiling 100,000) | 55,941 flat (first synthesis), 71,675 hierarchical | R1, R2 |
+| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | R5 |
+| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +4.6 ps (func and bist at SS), hold +12.0 ps (FF) | R5 |
+| Clock slew, port register skew | 60 ps, 30 ps | 37.6 ps, 29.5 ps | R5 |
+| Slew | 320 ps | 15 pins over, worst 367.9 ps at SS (pending) | R5 |
+| Static IR drop | at most 2% per rail | 3.98% VDD, 3.68% VSS (pending) | R5 |
+| DRC and LVS | clean | 0 markers, pass | R5 |
+| Cells | about 50,000 (ceiling 100,000) | 71,434 synthesized, 66,735 logic cells (size check passes at 1.5 times the plan) | R5 |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles | `test=latency` |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
-| Starting utilization | 52% | 51.9% at floorplan, 52.6% after placement | R2 |
-| Core outline | about twice as wide as tall | 241.650 x 120.960 um (trial) | R2 |
-| SLVT share | at most 35% of cells | 23.9% of the 70,649 logic cells after placement | R2, `make check-vt` |
-| Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation passes on the placed netlist | R2, `make check-scan` |
-| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the synthesized and placed netlists | `test=bist`, `make check-bist` |
-| No control output unknown after reset | none | none on the RTL, synthesized and placed netlists | `make check-xprop` |
-| Static IR drop | at most 2% per rail | not yet run | |
-| Bench coverage | 90% of lines and branches | 100% of lines and branches, 5 points excluded with reasons | `make ci` |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | `make ci` |
+| Starting utilization | 52% | 51.9% at floorplan, 55.8% routed | R5 |
+| Core outline | about twice as wide as tall | core 241.650 x 120.960 um, die 245.970 x 125.280 um, die_area_um2 30,815 | R5 |
+| SLVT share | at most 35% of cells | 22.6% of 78,156 cells in the final database | R5, `make check-vt` |
+| Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation of the final netlist passes | R5, `make check-scan` |
+| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the final netlist | `test=bist`, R5, `make check-bist` |
+| No control output unknown after reset | none | none on the RTL and the final netlist | R5, `make check-xprop` |
+| Power | none given | 190.1 mW at 1.0 GHz, 157.9 mW of it in the register files | R5 |
+| Bench coverage | 90% of lines and branches | 100% of lines and branches, 5 points excluded with reasons | R5 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R5 |
+
+The netlist checks of R5 (scan, BIST, four-state, Vt, floorplan) are
+those of `make signoff` on the final results. Sign-off itself judges the
+clock skew and insertion delay at the port registers (the clocks check,
+passed), so the project keeps no check of its own for them.
 
 ## Open items
 
-- Detailed routing, GDS and the full sign-off in all three modes have not
-  run to the end. At global route, setup misses by 15.3 ps in the span
-  solver's load stage, and 420 loads of two constant nets and the
-  unbuffered `test_mode` port break the slew limit (run R4).
-- The timing-closed netlist is 1.43 times the planned 50,000 cells, mostly
-  in the span solver (run R2, and the crw Specification, section 3.1).
-- The netlist checks and the Vt check have run on the placed design, not
-  yet on a final one.
-- A BIST update made in the last few `ring_clk` cycles of a running march
-  can reach `gclk` after the march ends and start a second run whose
-  result is not reported. The specification asks that no second run
-  starts. No bench run reaches this window.
+- Slew: 15 pins over the limit at SS (`signoff/pending`). Eleven are BIST
+  multiplexer inputs behind the `test_mode` buffer, which no repair after
+  the clock tree saw, since the functional constraints hold `test_mode`
+  at 0. The ECO stage (`make eco`, `flow/eco.tcl`) buffers them, but its
+  first run stopped in detailed routing with 888,815 markers after 30% of
+  the first pass, for a reason not yet traced (run R6).
+- IR drop: 3.98% against 2% (`signoff/pending`), worst over the register
+  files, which draw most of the power. The grid over the macro rows needs
+  more straps, which means a new floorplan stage and a full run.
+- The rtl check compares 453 of 25,026 points over random cycles only,
+  those fed by the 167 registers that synthesis removed
+  (`[[retimed]]` in `signoff/crw.toml`).
+- The netlist is 1.43 times the planned 50,000 cells, mostly in the span
+  solver (run R2, and the crw Specification, section 3.1).
 - Five mutants survive without a port-visible difference. The crw
   Verification Plan, section 5, gives the reason for each.
 
@@ -76,6 +89,7 @@ The project needs these installed tools and nothing else:
   and Yosys
 - Verilator and Icarus Verilog
 - Python 3, standard library only, for the reference model
+- KLayout's Python module (`$PYTHON_EXE`), for the routed layout picture
 
 ## Use
 
@@ -88,15 +102,26 @@ beside the flow through global placement, then checks a legalized copy of
 the placement against the floorplan and scan targets, shows that check
 failing on a deliberately broken copy, and runs `signoff run --early` on it.
 
+The full run from a clean checkout, about two hours on 8 threads:
+
+    make signoff
+
+It builds the flow to GDS, runs `signoff run signoff/crw.toml` in full,
+then the project's own checks on the final database and netlist, each with
+the self-test that shows it failing on a broken copy, and prints one line
+a step. Its summary is in `build/signoff-checks/summary.txt`.
+
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages, saved under `build/orfs` |
-| `make cts`, `make grt`, `make route`, `make final` | Later stages, not yet closed |
-| `make check-floorplan` | Floorplan and scan check on `3_place.odb` |
+| `make cts`, `make grt`, `make route`, `make final` | Later stages, to the GDS |
+| `make eco` | ECO variant on the routed database (not yet routing clean, run R6) |
+| `make check-floorplan` | Utilization, keep-out, pins, macros, region density, supplies, routing layers and scan chains |
+| `make check-vt` | SLVT share of the cells |
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
-| `make report-place` | Slack by unit and the placement picture |
+| `make report-place`, `make image-layout` | Slack by unit and the placement picture, the routed layout picture |
 | `model/gen_cases.py` | Regenerates the bench's inputs and expected results in `tests/cases` |
 
 ## Contents
@@ -111,4 +136,4 @@ Other targets:
 | `flow/` | Flow settings and scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `doc/` | Specification, interface, design review and test plan |
-| `runs/` | Run table, run records and the layout picture |
+| `runs/` | Run table, run records, sign-off figures and the layout pictures |
