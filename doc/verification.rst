@@ -309,15 +309,17 @@ database counts as a failure. Each has a self-test target that feeds it a
 broken input and requires the failure.
 
 The following table lists the checks and what each was last run on.
+``make signoff`` runs all three on the final results, with their
+self-tests.
 
 .. table:: Netlist checks
 
    ===================== =============================================== ====================================
    Target                Check                                           Last run
    ===================== =============================================== ====================================
-   ``check-xprop``       No control output unknown after reset           RTL, synthesized and placed netlists
-   ``check-scan``        Shift through every chain                       Placed netlist, and a clock tree trial
-   ``check-bist``        BIST over the ring, clean and with a fault      Synthesized and placed netlists
+   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R5
+   ``check-scan``        Shift through every chain                       Final netlist and database of run R5
+   ``check-bist``        BIST over the ring, clean and with a fault      Final netlist of run R5
    ===================== =============================================== ====================================
 
 6.1 Reset Check
@@ -356,7 +358,8 @@ Over the ring the bench sets engine 5 and clear depth 0xA5C3, waits for
 ``bist_done``. It requires ``bist_pass``, an empty fail map, a march count
 under 20,000 and ``tri_ready`` back within 20,000 cycles. A second run with
 a stuck bit in FIFO macro 6 and bank 5 must report the fail map 0x001040.
-On the synthesized and placed netlists the march took 2,560 cycles and
-``tri_ready`` returned 2,712 cycles after the request. The fault hook finds
+On the synthesized, placed and final netlists the march took 2,560 cycles.
+On the synthesized and placed netlists ``tri_ready`` returned 2,712 cycles
+after the request. The fault hook finds
 the macros by instance name, so a netlist that renames them fails this
 check rather than passing it.

@@ -134,3 +134,23 @@ wrote ``runs/signoff.csv``. The electrical and ir failures stand in
     PASS  rtl          7 of 7 items passed
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL crw (not signed off): 26 passed; failed: ir, electrical
+
+make signoff
+============
+
+``make signoff`` in the same clone (commit ed5439e) found the flow's
+results up to date, ran ``signoff run`` in full and the project's own
+checks on the final database and netlist, each with its self-test::
+
+    PASS  signoff-run       SIGNOFF OPEN crw (not signed off): 27 passed; open: ir, electrical
+    PASS  check-scan        SCAN PASS: 16 chains, 586 shift edges, 2370 bits compared
+    PASS  check-bist        BIST PASS: fail map 001040 as expected, march 2560 cycles
+    PASS  check-xprop       XPROP PASS: tri_ready, fr_valid and ring_out known at every sample
+    PASS  check-vt          PASS vt: 17631 of 78156 cells are SLVT, 22.6%, limit 35%
+    PASS  check-floorplan   check_floorplan: every item passed
+    0 of 12 steps failed
+
+The floorplan check read 55.8% utilization with the fill cells left out,
+region densities of 20.7 to 62.1% against 70%, no signal wire above M7 or
+on M1 to M4 inside the keep-out, and 15 chains of 457 or 458 flops on
+``gclk`` and one of 161 on ``ring_clk``.

@@ -24,9 +24,12 @@ and a die of 245.970 x 125.280 um (section 7.1). Run R5 took the frozen
 RTL to GDS, and `signoff run` passed setup and hold in all three modes at
 SS and FF, DRC, LVS, equivalence and the RTL comparison, and failed two
 checks, which stand in `signoff/pending`: the slew limit at 15 pins and
-the static IR drop. The implementation figures come from the run records
-in `runs/`, and the bench, coverage and mutant figures from sign-off's run
-on R5.
+the static IR drop. Its verdict is SIGNOFF OPEN. `make signoff` in the
+clean clone of run R5 ran that sign-off and every check of the project's
+own on the final results, with none failing. Run R5 was resumed three
+times at the commits that fixed its stops, and its record names them. The
+implementation figures come from the run records in `runs/`, and the
+bench, coverage and mutant figures from sign-off's run on R5.
 
 ## Targets and results
 
