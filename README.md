@@ -78,6 +78,16 @@ passed), so the project keeps no check of its own for them.
   (`[[retimed]]` in `signoff/crw.toml`).
 - The netlist is 1.43 times the planned 50,000 cells, mostly in the span
   solver (run R2, and the crw Specification, section 3.1).
+- A ring reset clears the ring's record of an outstanding BIST run. A BIST
+  update made after a ring reset, while a march started before it is
+  still running, can therefore still reach `gclk` after that march ends
+  and start a second run. The specification does not cover a ring reset
+  during BIST, and no bench run makes one.
+- The flow places filler cells but runs no metal density fill. Sign-off's
+  DRC judged no rule that a stock block passes, and left 28,385 markers in
+  20 rules that stock blocks break too (run R5).
+- Setup slack (+4.6 ps) and port register skew (29.5 ps against 30 ps)
+  pass with little margin (run R5).
 - Five mutants survive without a port-visible difference. The crw
   Verification Plan, section 5, gives the reason for each.
 
