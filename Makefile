@@ -335,11 +335,12 @@ signoff:
 # ECO on the routed database
 # -----------------------------------------------------------------------------
 # The variant eco starts from a copy of the base variant's routed database,
-# repairs slew and timing on extracted parasitics, routes the touched nets
-# again, and runs the flow's final stage and GDS on the result. The flow's
-# own makefile would rebuild the variant from synthesis, so its steps are
-# called directly. Its first run on R5 (run R6) was stopped in detailed
-# routing with 888,815 markers, so make signoff does not use it yet.
+# repairs slew and timing on the base variant's final parasitics, routes the
+# touched nets again, and runs the flow's final stage and GDS on the result.
+# The flow's own makefile would rebuild the variant from synthesis, so its
+# steps are called directly. Its first run on R5 (run R6) extracted
+# parasitics before routing and was stopped in detailed routing with 888,815
+# markers, so make signoff does not use it yet.
 # Four threads keep the ECO's router within memory beside a sign-off run.
 BASE_RESULTS := $(ORFS_HOME)/results/asap7/crw/base
 ECO_RESULTS  := $(ORFS_HOME)/results/asap7/crw/eco
@@ -354,13 +355,14 @@ ORFS_ECO      = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 .PHONY: eco
 
 eco:
-	$(MAKE) route FLOW_VARIANT=base
+	$(MAKE) final FLOW_VARIANT=base
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/5_route.odb flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/6_final.spef flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
+	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_before.spef
 	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@

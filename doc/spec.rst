@@ -586,10 +586,53 @@ them use M5 to M7.
 8. Power Grid and IR Budget
 ===========================
 
-The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps over
-the logic and the macros, and an M8 and M9 mesh with the supply pins of the
-block on M9. The supply pins of the macros are on M4, and at least one M5
-strap of each supply crosses every macro.
+The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps every
+5.4 um over the logic, M7 straps every 5.4 um, and an M8 and M9 mesh every
+10.8 um with the supply pins of the block on M9. The supply pins of the
+macros are M4 bars across the macro. A macro grid puts M5 pairs every
+1.08 um over each macro in place of the core's, from 2 um east of its pin
+edge, and joins them to the core's M6 straps.
+
+.. table:: Power grid
+
+   ====== ======== ========== ======== ===================================
+   Layer  Width    Pitch      Extent   Connects to
+   ====== ======== ========== ======== ===================================
+   M1, M2 0.018 um 0.54 um    rows     M5 by via stacks
+   M5     0.12 um  5.4 um     core     M2 rails, M6
+   M5     0.12 um  1.08 um    macros   macro M4 bars, M6
+   M6     0.288 um 5.4 um     core     M5, M7
+   M7     0.544 um 5.4 um     core     M6, M8
+   M8     1.6 um   10.8 um    core     M7, M9
+   M9     1.6 um   10.8 um    core     M8, supply pins
+   ====== ======== ========== ======== ===================================
+
+Run R5 had M7, M8 and M9 every 21.6 um and no macro grid straps. Its
+static drop was 3.98% on VDD, worst at the centres of the register files,
+which drew 157.9 of the 190.1 mW that sign-off's power check estimated.
+Each register file is 8.36 um wide, so one or two core M5 pairs crossed
+it, and its current ran up to 10.8 um along M6 to the nearest M7 pair. The
+grid above was chosen by static solves of the R5 database with the R5
+power, made with OpenROAD's ``analyze_power_grid`` outside the flow and
+fed from the M9 straps, which gave these worst drops on VDD:
+
+.. table:: Static drop of grid choices on the R5 database and power
+
+   ================================================= ==========
+   Grid                                              VDD drop
+   ================================================= ==========
+   R5 grid                                           3.98%
+   Macro M5 pairs at 1.08 um                         3.56%
+   M7 at 5.4 um                                      2.74%
+   M7 at 5.4 um, M8 and M9 at 10.8 um                2.22%
+   Macro M5 pairs, M7 at 5.4 um                      1.50%
+   Macro M5 pairs, M7 at 5.4 um, M8 and M9 at 10.8   0.94%
+   Same, with M6 at 2.7 um                           0.82%
+   ================================================= ==========
+
+The last row was not taken, since M6 carries a fifth of the signal demand
+and the gain is small. The M7 straps take 30% of its tracks, where global
+routing of R5 used 0.6% of them.
 
 Static IR drop is held to 2% per rail, 12.6 mV of the 0.63 V supply on VDD
 and on VSS alike. The limit applies from the M9 supply pins of the block to
@@ -608,9 +651,11 @@ is given below.
    Total                          12.6       2.0%
    ============================== ========== ==========
 
-The analysis assumes 1.5 mW per 128x64 macro and 1 mW per 64x64 macro,
-estimates from abstract models, so the 23 macros draw 31 mW, about 49 mA
-at 0.63 V. Cell power comes from the activity of the workload bench run.
+The plan assumed 1.5 mW per 128x64 macro and 1 mW per 64x64 macro,
+estimates from abstract models, so that the 23 macros would draw 31 mW,
+about 49 mA at 0.63 V. Sign-off's power check of run R5 put 7.0 mW on each
+register file, 157.9 mW in all, and the grid above is sized for that.
+Cell power comes from the activity of the workload bench run.
 
 9. Timing Budgets
 =================

@@ -15,11 +15,12 @@ set block [ord::get_db_block]
 # every net
 source $::env(CRW_FLOW)/final_rc.tcl
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires, from the base variant's final stage. They
+# are read, not extracted here: run R6 extracted in this session before
+# routing, and its router then stopped with 888,815 markers at 30% of its
+# first pass, where reroutes of the same database without that extraction
+# counted 110.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
@@ -53,7 +54,23 @@ repair_timing -setup -skip_pin_swap
 # the repairs above bring under 5 ps of hold get delay cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
+
+# Only new and resized cells move in legalization. The others are locked
+# for it and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of every added, resized or moved cell lose their wires
@@ -89,15 +106,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Timing after the repair, on new parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-
+# Timing after the repair is the final stage's, on new parasitics
 # The flow SDC is written back unchanged, with scan_en held again
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route_base.sdc $::env(RESULTS_DIR)/5_route.sdc

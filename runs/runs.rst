@@ -30,11 +30,13 @@ its last completed pass.
          one tie a load, port buffers                                                                      55.8% of core
    R6    ECO on R5: slew repair          Detailed     not run    not run    not run     not read   888,815 8 buffers, stopped
                                          route                                                     (30%)
+   R8    ECO on R5, final SPEF read,     Detailed     not run    not run    not run     not read   179     8 buffers, stopped
+         no extraction                   route                                                     (3rd pass)
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
-``r5_first_full_pass.rst`` and ``r6_eco_trial.rst``. The DRC
+``r5_first_full_pass.rst``, ``r6_eco_trial.rst`` and ``r8_eco_spef.rst``. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
 ``placement.png``, and ``layout.png`` shows M2 to M5 of the R5 GDS
