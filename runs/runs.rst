@@ -31,7 +31,7 @@ its last completed pass.
    R6    ECO on R5: slew repair          Detailed     not run    not run    not run     not read   888,815 8 buffers, stopped
                                          route                                                     (30%)
    R8    ECO on R5, final SPEF read,     Detailed     not run    not run    not run     not read   179     8 buffers, stopped
-         no extraction                   route                                                     (3rd pass)
+         no extraction                   route                                                             in 3rd pass
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
