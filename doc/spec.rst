@@ -688,31 +688,32 @@ at SS and FF with 8 ps of uncertainty. The macro paths follow section 4.2.
 10. Targets
 ===========
 
-The targets of the block are listed below with their values. No run has
-been made yet, so every measured figure is still open.
+The targets of the block are listed below with their values. The measured
+figures, each with the run that gave it, are kept in the targets table of
+the project overview, section Targets and results.
 
 .. table:: Targets
 
-   ============================ ============================================================ ============
-   Target                       Value                                                        Measured
-   ============================ ============================================================ ============
-   Clock                        ``gclk`` 1.0 GHz, ``ring_clk`` 100 MHz                       not yet run
-   Corner                       SS 0.63 V 100 C, 5% OCV, hold also at FF                     not yet run
-   Uncertainty                  Setup 30 ps on ``gclk`` and 300 ps on the ring, hold 8 ps    not yet run
-   Port budgets                 Triangle link 350 ps, fine raster link 400 ps, depth         not yet run
+   ============================ ============================================================
+   Target                       Value
+   ============================ ============================================================
+   Clock                        ``gclk`` 1.0 GHz, ``ring_clk`` 100 MHz
+   Corner                       SS 0.63 V 100 C, 5% OCV, hold also at FF
+   Uncertainty                  Setup 30 ps on ``gclk`` and 300 ps on the ring, hold 8 ps
+   Port budgets                 Triangle link 350 ps, fine raster link 400 ps, depth
                                 feedback 550 ps in, ring 4 ns in and out
-   Latency                      At most 13 cycles (10 planned)                               not yet run
-   Throughput                   One segment per clock, at least 0.99 in the workload run     not yet run
-   Size                         About 50,000 cells and 23 SRAM macros                        not yet run
-   Vt mix                       SLVT at most 35% of cells                                    not yet run
-   Starting utilization         52%                                                          not yet run
-   Region density               At most 65% planned, 70% in the CI check                     not yet run
-   Placed slack before routing  No worse than -50 ps at SS                                   not yet run
-   Static IR drop               At most 2% per rail, macro power estimated                   not yet run
-   Scan                         16 chains of at most 600 flops, shift simulation passes      not yet run
-   BIST                         March C- on 23 macros under 20,000 cycles, result on ring    not yet run
-   BIST in functional mode      No timing exception, macro paths meet ``gclk``               not yet run
-   Keep-out                     15 x 15 um, no cells, no routing below M5                    not yet run
-   Pins and layers              Sides as section 7.5, signals M1 to M7, power M8 and M9      not yet run
-   Sign-off                     All three modes, BIST and scan simulation on final netlist   not yet run
-   ============================ ============================================================ ============
+   Latency                      At most 13 cycles (10 planned)
+   Throughput                   One segment per clock, at least 0.99 in the workload run
+   Size                         About 50,000 cells and 23 SRAM macros
+   Vt mix                       SLVT at most 35% of cells
+   Starting utilization         52%
+   Region density               At most 65% planned, 70% in the CI check
+   Placed slack before routing  No worse than -50 ps at SS
+   Static IR drop               At most 2% per rail, macro power estimated
+   Scan                         16 chains of at most 600 flops, shift simulation passes
+   BIST                         March C- on 23 macros under 20,000 cycles, result on ring
+   BIST in functional mode      No timing exception, macro paths meet ``gclk``
+   Keep-out                     15 x 15 um, no cells, no routing below M5
+   Pins and layers              Sides as section 7.5, signals M1 to M7, power M8 and M9
+   Sign-off                     All three modes, BIST and scan simulation on final netlist
+   ============================ ============================================================
