@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5 and R7 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass.
@@ -30,16 +30,20 @@ its last completed pass.
          one tie a load, port buffers                                                                      55.8% of core
    R6    ECO on R5: slew repair          Detailed     not run    not run    not run     not read   888,815 8 buffers, stopped
                                          route                                                     (30%)
+   R7    Denser grid over the register   Sign-off     +5.9       0          +15.1       0          0       79,052 cells,
+         files, slew repair after                                                                          55.8% of core
+         global route
    R8    ECO on R5, final SPEF read,     Detailed     not run    not run    not run     not read   179     8 buffers, stopped
          no extraction                   route                                                             in 3rd pass
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
-``r5_first_full_pass.rst``, ``r6_eco_trial.rst`` and ``r8_eco_spef.rst``. The DRC
+``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst`` and
+``r8_eco_spef.rst``. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
-``placement.png``, and ``layout.png`` shows M2 to M5 of the R5 GDS
+``placement.png``, and ``layout.png`` shows M2 to M5 of the R7 GDS
 (``make image-layout``). ``signoff.csv`` holds the main sign-off figures of
-R5, written by ``signoff run --record``, against which every later
+R7, written by ``signoff run --record``, against which every later
 sign-off run is compared.

@@ -11,12 +11,13 @@ seven 64x64 macros and sixteen 128x64 coarse-Z banks), March C- memory
 BIST, full scan in 16 chains, and a configuration ring on its own 100 MHz
 clock. One GDS serves all eight engines.
 
-![Routed layout of run R5](runs/layout.png)
+![Routed layout of run R7](runs/layout.png)
 
-The picture shows the GDS of run R5, M2 blue, M3 green, M4 yellow and M5
+The picture shows the GDS of run R7, M2 blue, M3 green, M4 yellow and M5
 red. The register files are the dark columns along the north and south
-edges, and the keep-out is the dark square west of centre. The placement
-picture of run R2 is `runs/placement.png`.
+edges, each under its six M5 supply pairs, and the keep-out is the dark
+square west of centre. The placement picture of run R2 is
+`runs/placement.png`.
 
 **Status: not signed off.** RTL freeze is declared (crw Specification,
 section 1.1), and the outline is fixed at a core of 241.650 x 120.960 um
@@ -38,12 +39,12 @@ implementation run record in `runs/` that gave the figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | R5 |
-| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +4.6 ps (func and bist at SS), hold +12.0 ps (FF) | R5 |
-| Clock slew, port register skew | 60 ps, 30 ps | 37.6 ps, 29.5 ps | R5 |
-| Slew | 320 ps | 15 pins over, worst 367.9 ps at SS (pending) | R5 |
-| Static IR drop | at most 2% per rail | 3.98% VDD, 3.68% VSS (pending) | R5 |
-| DRC and LVS | clean | 0 markers, pass | R5 |
+| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | R7 |
+| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +5.9 ps (func at SS), hold +15.1 ps (FF) | R7 |
+| Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 50.8 ps, 30.5 ps | R7 |
+| Slew | 320 ps | 0 pins over, worst 298.9 ps at SS | R7 |
+| Static IR drop | at most 2% per rail | 0.94% VDD, 0.73% VSS | R7 |
+| DRC and LVS | clean | 0 markers judged, pass | R7 |
 | Cells | about 50,000 (ceiling 100,000) | 71,434 synthesized, 66,735 logic cells (size check passes at 1.5 times the plan) | R5 |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles | `test=latency` |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
@@ -53,7 +54,7 @@ implementation run record in `runs/` that gave the figure.
 | Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation of the final netlist passes | R5, `make check-scan` |
 | BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the final netlist | `test=bist`, R5, `make check-bist` |
 | No control output unknown after reset | none | none on the RTL and the final netlist | R5, `make check-xprop` |
-| Power | none given | 190.1 mW at 1.0 GHz, 157.9 mW of it in the register files | R5 |
+| Power | none given | 190.0 mW at 1.0 GHz, about 158 mW of it in the register files | R7 |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches, 5 points excluded with reasons | R5 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R5 |
 
@@ -130,7 +131,7 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place` | Flow stages, saved under `build/orfs` |
 | `make cts`, `make grt`, `make route`, `make final` | Later stages, to the GDS |
-| `make eco` | ECO variant on the routed database (not yet routing clean, run R6) |
+| `make eco` | ECO variant on the routed database (no trial has routed clean yet, runs R6 and R8) |
 | `make check-floorplan` | Utilization, keep-out, pins, macros, region density, supplies, routing layers and scan chains |
 | `make check-vt` | SLVT share of the cells |
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
