@@ -632,7 +632,8 @@ fed from the M9 straps, which gave these worst drops on VDD:
 
 The last row was not taken, since M6 carries a fifth of the signal demand
 and the gain is small. The M7 straps take 30% of its tracks, where global
-routing of R5 used 0.6% of them.
+routing of R5 used 0.6% of them. Run R7, the first with this grid, read
+0.94% on VDD and 0.73% on VSS in sign-off.
 
 Static IR drop is held to 2% per rail, 12.6 mV of the 0.63 V supply on VDD
 and on VSS alike. The limit applies from the M9 supply pins of the block to

@@ -317,9 +317,9 @@ self-tests.
    ===================== =============================================== ====================================
    Target                Check                                           Last run
    ===================== =============================================== ====================================
-   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R5
-   ``check-scan``        Shift through every chain                       Final netlist and database of run R5
-   ``check-bist``        BIST over the ring, clean and with a fault      Final netlist of run R5
+   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R7
+   ``check-scan``        Shift through every chain                       Final netlist and database of run R7
+   ``check-bist``        BIST over the ring, clean and with a fault      Final netlist of run R7
    ===================== =============================================== ====================================
 
 6.1 Reset Check

@@ -91,7 +91,12 @@ their pending rows no longer covered a failure::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF FAIL crw (not signed off): 27 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The rows were removed from ``signoff/pending`` after this run.
+The rows were removed from ``signoff/pending`` after this run (commit
+bccdcf3). ``signoff run signoff/crw.toml --record`` on the same results
+then passed and wrote ``runs/signoff.csv``::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS crw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. table:: Sign-off figures of R7 against R5
 

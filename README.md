@@ -19,18 +19,19 @@ edges, each under its six M5 supply pairs, and the keep-out is the dark
 square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
-**Status: not signed off.** RTL freeze is declared (crw Specification,
-section 1.1), and the outline is fixed at a core of 241.650 x 120.960 um
-and a die of 245.970 x 125.280 um (section 7.1). Run R5 took the frozen
-RTL to GDS, and `signoff run` passed setup and hold in all three modes at
-SS and FF, DRC, LVS, equivalence and the RTL comparison, and failed two
-checks, which stand in `signoff/pending`: the slew limit at 15 pins and
-the static IR drop. Its verdict is SIGNOFF OPEN. `make signoff` in the
-clean clone of run R5 ran that sign-off and every check of the project's
-own on the final results, with none failing. Run R5 was resumed three
-times at the commits that fixed its stops, and its record names them. The
-implementation figures come from the run records in `runs/`, and the
-bench, coverage and mutant figures from sign-off's run on R5.
+**Status: signed off (SIGNOFF PASS, run R7).** RTL freeze is declared (crw
+Specification, section 1.1), and the outline is fixed at a core of 241.650
+x 120.960 um and a die of 245.970 x 125.280 um (section 7.1). Run R7 took
+the frozen RTL to GDS in a clean clone with `make signoff`, in one run
+without a stop. Its `signoff run` passed every check, in all three modes
+at SS and FF, but for two pending rows that no longer covered a failure,
+since R7 met the slew limit and the static IR drop that R5 had missed. The
+rows were then removed, and `signoff/pending` is empty. `signoff run
+--record` on the same results then gave SIGNOFF PASS (28 passed, 6 not
+applicable) and wrote `runs/signoff.csv`. Every check of the project's own
+passed on the final results of R7. The implementation figures come from
+the run records in `runs/`, and the bench, coverage and mutant figures
+from sign-off's run on R7.
 
 ## Targets and results
 
@@ -45,36 +46,32 @@ implementation run record in `runs/` that gave the figure.
 | Slew | 320 ps | 0 pins over, worst 298.9 ps at SS | R7 |
 | Static IR drop | at most 2% per rail | 0.94% VDD, 0.73% VSS | R7 |
 | DRC and LVS | clean | 0 markers judged, pass | R7 |
-| Cells | about 50,000 (ceiling 100,000) | 71,434 synthesized, 66,735 logic cells (size check passes at 1.5 times the plan) | R5 |
+| Cells | about 50,000 (ceiling 100,000) | 71,434 synthesized, 66,735 logic cells (size check passes at 1.5 times the plan) | R7 |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles | `test=latency` |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
-| Starting utilization | 52% | 51.9% at floorplan, 55.8% routed | R5 |
-| Core outline | about twice as wide as tall | core 241.650 x 120.960 um, die 245.970 x 125.280 um, die_area_um2 30,815 | R5 |
-| SLVT share | at most 35% of cells | 22.6% of 78,156 cells in the final database | R5, `make check-vt` |
-| Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation of the final netlist passes | R5, `make check-scan` |
-| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the final netlist | `test=bist`, R5, `make check-bist` |
-| No control output unknown after reset | none | none on the RTL and the final netlist | R5, `make check-xprop` |
+| Starting utilization | 52% | 51.9% at floorplan, 55.8% routed | R7 |
+| Core outline | about twice as wide as tall | core 241.650 x 120.960 um, die 245.970 x 125.280 um, die_area_um2 30,815 | R7 |
+| SLVT share | at most 35% of cells | 22.7% of 78,217 cells in the final database | R7, `make check-vt` |
+| Scan | 16 chains of at most 600 flops, verified by shift simulation | 15 chains of 457 or 458 on `gclk`, 1 of 161 on `ring_clk`; shift simulation of the final netlist passes | R7, `make check-scan` |
+| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles, 2,712 from request to `tri_ready`; pass, and the planted fault's fail map, on the final netlist | `test=bist`, R7, `make check-bist` |
+| No control output unknown after reset | none | none on the RTL and the final netlist | R7, `make check-xprop` |
 | Power | none given | 190.0 mW at 1.0 GHz, about 158 mW of it in the register files | R7 |
-| Bench coverage | 90% of lines and branches | 100% of lines and branches, 5 points excluded with reasons | R5 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R5 |
+| Bench coverage | 90% of lines and branches | 100% of lines and branches, 5 points excluded with reasons | R7 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R7 |
 
-The netlist checks of R5 (scan, BIST, four-state, Vt, floorplan) are
+The netlist checks of R7 (scan, BIST, four-state, Vt, floorplan) are
 those of `make signoff` on the final results. Sign-off itself judges the
 clock skew and insertion delay at the port registers (the clocks check,
 passed), so the project keeps no check of its own for them.
 
 ## Open items
 
-- Slew: 15 pins over the limit at SS (`signoff/pending`). Eleven are BIST
-  multiplexer inputs behind the `test_mode` buffer, which no repair after
-  the clock tree saw, since the functional constraints hold `test_mode`
-  at 0. The ECO stage (`make eco`, `flow/eco.tcl`) buffers them, but its
-  first run stopped in detailed routing with 888,815 markers after 30% of
-  the first pass, for a reason not yet traced (run R6).
-- IR drop: 3.98% against 2% (`signoff/pending`), worst over the register
-  files, which draw most of the power. The grid over the macro rows needs
-  more straps, which means a new floorplan stage and a full run.
-- The rtl check compares 453 of 25,026 points over random cycles only,
+- The ECO stage (`make eco`, `flow/eco.tcl`) has not yet given a routed
+  database. Its trial on R5 with the final parasitics read (run R8) fell
+  from 319 markers after the first routing pass to 179 in the third, and
+  was stopped for memory. R7 needed no ECO, so `make signoff` signs off
+  the base variant.
+- The rtl check compares 454 of 25,026 points over random cycles only,
   those fed by the 167 registers that synthesis removed
   (`[[retimed]]` in `signoff/crw.toml`).
 - The netlist is 1.43 times the planned 50,000 cells, mostly in the span
@@ -85,10 +82,13 @@ passed), so the project keeps no check of its own for them.
   and start a second run. The specification does not cover a ring reset
   during BIST, and no bench run makes one.
 - The flow places filler cells but runs no metal density fill. Sign-off's
-  DRC judged no rule that a stock block passes, and left 28,385 markers in
-  20 rules that stock blocks break too (run R5).
-- Setup slack (+4.6 ps) and port register skew (29.5 ps against 30 ps)
-  pass with little margin (run R5).
+  DRC judged no rule that a stock block passes, and left 66,298 markers in
+  19 rules that stock blocks break too (run R7). Most are via rules of the
+  grid, which the denser M7 and M8 straps of R7 multiplied. The deck ran
+  on 65 of the die's 325 windows.
+- Setup slack (+5.9 ps) and hold slack (+15.1 ps) pass with little margin,
+  and clock slew (50.8 ps against 60 ps) rose from R5's 37.6 ps for a
+  reason not traced (run R7).
 - Five mutants survive without a port-visible difference. The crw
   Verification Plan, section 5, gives the reason for each.
 
