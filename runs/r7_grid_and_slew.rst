@@ -98,6 +98,26 @@ then passed and wrote ``runs/signoff.csv``::
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS crw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+make signoff
+============
+
+``make signoff`` in the same clone at commit fc1f5f8 found the flow's
+results up to date, ran ``signoff run`` in full, now with the record
+compared, and the project's own checks on the final database and netlist,
+each with its self-test::
+
+    PASS  signoff-run       SIGNOFF PASS crw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  check-scan        SCAN PASS: 16 chains, 586 shift edges, 2370 bits compared
+    PASS  check-bist        BIST PASS: fail map 001040 as expected, march 2560 cycles
+    PASS  check-xprop       XPROP PASS: tri_ready, fr_valid and ring_out known at every sample
+    PASS  check-vt          PASS vt: 17727 of 78217 cells are SLVT, 22.7%, limit 35%
+    PASS  check-floorplan   check_floorplan: every item passed
+    0 of 12 steps failed
+
+The floorplan check read 55.8% utilization with the fill cells left out,
+region densities of 20.9 to 62.0% against 70%, and 15 chains of 457 or 458
+flops on ``gclk`` and one of 161 on ``ring_clk``.
+
 .. table:: Sign-off figures of R7 against R5
 
    ============================== ==================== ====================

@@ -28,10 +28,12 @@ at SS and FF, but for two pending rows that no longer covered a failure,
 since R7 met the slew limit and the static IR drop that R5 had missed. The
 rows were then removed, and `signoff/pending` is empty. `signoff run
 --record` on the same results then gave SIGNOFF PASS (28 passed, 6 not
-applicable) and wrote `runs/signoff.csv`. Every check of the project's own
-passed on the final results of R7. The implementation figures come from
-the run records in `runs/`, and the bench, coverage and mutant figures
-from sign-off's run on R7.
+applicable) and wrote `runs/signoff.csv`. `make signoff` in the same clone
+at commit fc1f5f8 then gave SIGNOFF PASS with the record compared (29
+passed) and passed every check of the project's own on the final results
+of R7, 0 of 12 steps failing. The implementation figures come from the run
+records in `runs/`, and the bench, coverage and mutant figures from sign-
+off's run on R7.
 
 ## Targets and results
 
