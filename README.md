@@ -32,8 +32,8 @@ applicable) and wrote `runs/signoff.csv`. `make signoff` in the same clone
 at commit fc1f5f8 then gave SIGNOFF PASS with the record compared (29
 passed) and passed every check of the project's own on the final results
 of R7, 0 of 12 steps failing. The implementation figures come from the run
-records in `runs/`, and the bench, coverage and mutant figures from sign-
-off's run on R7.
+records in `runs/`, and the bench, coverage and mutant figures from
+sign-off's run on R7.
 
 ## Targets and results
 
