@@ -156,7 +156,7 @@ Causes of the changes
   pair above it, and the drop fell as the trial solve had shown.
 * Clock slew and skew rose (37.6 to 50.8 ps, 64.9 to 86.0 ps) and stay
   within their limits. The worst clock pin, FIFO head register 223, hangs
-  in R7 on a net of 13 loads over a 45 x 4 um box, driven straight from
+  in R7 on a net of 13 loads over a 45 x 20 um box, driven straight from
   the buffer ``clkbuf_2_3_0_u_fifo.head_clock`` above the leaves. In R5 it
   was on a leaf net of 12 loads over 14 x 4 um. The tree builder shaped
   the gated FIFO head clock differently on the new placement. Why it left

@@ -90,8 +90,8 @@ passed), so the project keeps no check of its own for them.
   on 65 of the die's 325 windows.
 - Setup slack (+5.9 ps) and hold slack (+15.1 ps) pass with little margin,
   and clock slew (50.8 ps against 60 ps) rose from R5's 37.6 ps. Its worst
-  pin hangs on a tree net of 13 loads over 45 um that the tree builder left
-  without a leaf buffer (run R7).
+  pin hangs on a tree net of 13 loads over 45 x 20 um that the tree
+  builder left without a leaf buffer (run R7).
 - Five mutants survive without a port-visible difference. The crw
   Verification Plan, section 5, gives the reason for each.
 
