@@ -114,6 +114,11 @@ each with its self-test::
     PASS  check-floorplan   check_floorplan: every item passed
     0 of 12 steps failed
 
+``signoff run signoff/crw.toml --release`` on the same results at commit
+2d05625, which fails on any open item, passed as well::
+
+    SIGNOFF PASS crw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The floorplan check read 55.8% utilization with the fill cells left out,
 region densities of 20.9 to 62.0% against 70%, and 15 chains of 457 or 458
 flops on ``gclk`` and one of 161 on ``ring_clk``.

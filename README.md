@@ -31,9 +31,10 @@ rows were then removed, and `signoff/pending` is empty. `signoff run
 applicable) and wrote `runs/signoff.csv`. `make signoff` in the same clone
 at commit fc1f5f8 then gave SIGNOFF PASS with the record compared (29
 passed) and passed every check of the project's own on the final results
-of R7, 0 of 12 steps failing. The implementation figures come from the run
-records in `runs/`, and the bench, coverage and mutant figures from
-sign-off's run on R7.
+of R7, 0 of 12 steps failing. `signoff run --release`, which fails on any
+open item, also gave SIGNOFF PASS on R7. The implementation figures come
+from the run records in `runs/`, and the bench, coverage and mutant
+figures from sign-off's run on R7.
 
 ## Targets and results
 
