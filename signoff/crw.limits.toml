@@ -105,3 +105,11 @@ min    = 0.99
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 13
+
+# Die of the outline fixed at RTL freeze: a core of 241.650 x 120.960 um,
+# twice as wide as tall, from the frozen netlist's cells and macros at the
+# 52% starting utilization, with a 2.16 um margin on each side, gives a die
+# of 245.970 x 125.280 um (30,815.1 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 30816
