@@ -159,6 +159,23 @@ module crw_span (
         end
     end
 
+    // Row offset and column part copies, one per edge
+    // Each select drives several hundred multiplexer inputs of the first-row
+    // sums, so every edge gets its own copy and the originals serve the depth.
+    // The copies load whenever the stage is free, which gives them the same
+    // value while load_valid is set and keeps them apart from the originals.
+    // Keep stops synthesis from merging the copies with each other.
+    reg  [8:0]   load_edge_offset;
+    reg  [11:0]  load_edge_column;
+
+    (* keep *)
+    always @(posedge gclk) begin
+        if (load_ready) begin
+            load_edge_offset <= {3{entry_offset}};
+            load_edge_column <= {3{entry_col_min[3:0]}};
+        end
+    end
+
     // Edge fields
     wire [47:0]     load_a;
     wire [53:0]     load_a3;
@@ -269,11 +286,12 @@ module crw_span (
             wire [EW-1:0] b1 = {{(EW-20){load_b[k*16+15]}}, load_b[k*16 +: 16], 4'd0};
             wire [EW-1:0] b3 = {{(EW-22){load_b3[k*18+17]}}, load_b3[k*18 +: 18], 4'd0};
 
-            wire [EW-1:0] row_low   = (load_offset[1:0] == 2'd0) ? {EW{1'b0}}
-                                    : (load_offset[1:0] == 2'd1) ? b1
-                                    : (load_offset[1:0] == 2'd2) ? (b1 << 1)
-                                    :                              b3;
-            wire [EW-1:0] row_high  = load_offset[2] ? (b1 << 2) : {EW{1'b0}};
+            wire [2:0]    row_part  = load_edge_offset[k*3 +: 3];
+            wire [EW-1:0] row_low   = (row_part[1:0] == 2'd0) ? {EW{1'b0}}
+                                    : (row_part[1:0] == 2'd1) ? b1
+                                    : (row_part[1:0] == 2'd2) ? (b1 << 1)
+                                    :                           b3;
+            wire [EW-1:0] row_high  = row_part[2] ? (b1 << 2) : {EW{1'b0}};
 
             wire [EW-1:0] c   = {{(EW-30){load_c[k*30+29]}}, load_c[k*30 +: 30]};
 
@@ -284,14 +302,15 @@ module crw_span (
             wire [CW-1:0] a1 = {{(CW-20){load_a[k*16+15]}}, load_a[k*16 +: 16], 4'd0};
             wire [CW-1:0] a3 = {{(CW-22){load_a3[k*18+17]}}, load_a3[k*18 +: 18], 4'd0};
 
-            wire [CW-1:0] col_low   = (load_col_part[1:0] == 2'd0) ? {CW{1'b0}}
-                                    : (load_col_part[1:0] == 2'd1) ? a1
-                                    : (load_col_part[1:0] == 2'd2) ? (a1 << 1)
-                                    :                                a3;
-            wire [CW-1:0] col_high  = (load_col_part[3:2] == 2'd0) ? {CW{1'b0}}
-                                    : (load_col_part[3:2] == 2'd1) ? (a1 << 2)
-                                    : (load_col_part[3:2] == 2'd2) ? (a1 << 3)
-                                    :                                (a3 << 2);
+            wire [3:0]    col_part  = load_edge_column[k*4 +: 4];
+            wire [CW-1:0] col_low   = (col_part[1:0] == 2'd0) ? {CW{1'b0}}
+                                    : (col_part[1:0] == 2'd1) ? a1
+                                    : (col_part[1:0] == 2'd2) ? (a1 << 1)
+                                    :                           a3;
+            wire [CW-1:0] col_high  = (col_part[3:2] == 2'd0) ? {CW{1'b0}}
+                                    : (col_part[3:2] == 2'd1) ? (a1 << 2)
+                                    : (col_part[3:2] == 2'd2) ? (a1 << 3)
+                                    :                           (a3 << 2);
 
             // Both subtractions take their plus one from the free carry bit and
             // from the bias of the largest corner. The smallest corner stays
@@ -336,6 +355,16 @@ module crw_span (
     // =========================================================================
     reg          active;
     reg          load_slot;
+
+    // Slot select copies by destination
+    // The select drives several hundred multiplexer inputs, so the control,
+    // the bracket of each edge, the box and the row values of each edge get
+    // their own copy, and active serves the issue registers. Every copy
+    // toggles with active, and keep stops synthesis from merging them.
+    reg          active_control;
+    reg  [2:0]   active_bound;
+    reg          active_box;
+    reg  [2:0]   active_row;
 
     wire [1:0]   slot_rows;
     wire [1:0]   slot_last;
@@ -393,7 +422,7 @@ module crw_span (
             reg             clear;
 
             wire            slot_load = load_move && slot_fill && (load_slot == s);
-            wire            slot_step = take_row && (active == s);
+            wire            slot_step = take_row && (active_control == s);
 
             // Row step of eight tile rows
             wire [3*XW-1:0] intercept_next;
@@ -460,7 +489,7 @@ module crw_span (
                         rows <= !last;
                         last <= (row_next + 9'd8) > {1'b0, row_max};
                     end
-                    if (clear_done && (active == s)) begin
+                    if (clear_done && (active_control == s)) begin
                         clear <= 1'b0;
                     end
                 end
@@ -496,22 +525,36 @@ module crw_span (
         end
     end
 
+    wire active_flip = (take_row && (active_control ? slot_last[1] : slot_last[0])) || clear_done;
+
     always @(posedge gclk) begin
         if (!rst_n) begin
             active <= 1'b0;
-        end else if ((take_row && (active ? slot_last[1] : slot_last[0])) || clear_done) begin
+        end else if (active_flip) begin
             active <= !active;
+        end
+    end
+
+    (* keep *)
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            active_control <= 1'b0;
+            active_bound   <= 3'b000;
+            active_box     <= 1'b0;
+            active_row     <= 3'b000;
+        end else if (active_flip) begin
+            active_control <= !active_control;
+            active_bound   <= ~active_bound;
+            active_box     <= !active_box;
+            active_row     <= ~active_row;
         end
     end
 
     // =========================================================================
     // Bracket of the active slot's next row
     // =========================================================================
-    wire [3*XW-1:0] act_intercept = slot_intercept_bus[active*3*XW +: 3*XW];
-    wire [2:0]      act_left      = slot_left_bus[active*3 +: 3];
-    wire [2:0]      act_right     = slot_right_bus[active*3 +: 3];
-    wire [7:0]      act_col_min   = slot_col_min_bus[active*8 +: 8];
-    wire [7:0]      act_col_max   = slot_col_max_bus[active*8 +: 8];
+    wire [7:0]      act_col_min   = slot_col_min_bus[active_box*8 +: 8];
+    wire [7:0]      act_col_max   = slot_col_max_bus[active_box*8 +: 8];
 
     wire [31:0]     left_bound;
     wire [31:0]     right_bound;
@@ -519,14 +562,17 @@ module crw_span (
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_bound
-            wire [XW-1:0] x        = act_intercept[k*XW +: XW];
+            wire          select   = active_bound[k];
+            wire [XW-1:0] x        = select ? slot_intercept_bus[(3+k)*XW +: XW] : slot_intercept_bus[k*XW +: XW];
+            wire          left     = select ? slot_left_bus[3+k] : slot_left_bus[k];
+            wire          right    = select ? slot_right_bus[3+k] : slot_right_bus[k];
             wire          negative = x[XW-1];
             wire          beyond   = !negative && (|x[XW-2:15]);
             wire [7:0]    column   = negative ? 8'h00 : (beyond ? 8'hFF : x[14:7]);
 
-            assign left_bound[8*k+8 +: 8]  = act_left[k]  ? column : 8'h00;
-            assign right_bound[8*k+8 +: 8] = act_right[k] ? column : 8'hFF;
-            assign right_negative[k]       = act_right[k] && negative;
+            assign left_bound[8*k+8 +: 8]  = left  ? column : 8'h00;
+            assign right_bound[8*k+8 +: 8] = right ? column : 8'hFF;
+            assign right_negative[k]       = right && negative;
         end
     endgenerate
 
@@ -611,7 +657,7 @@ module crw_span (
     reg  [3:0]      credits;
     reg             empty_return;
 
-    wire act_rows  = active ? slot_rows[1] : slot_rows[0];
+    wire act_rows  = active_control ? slot_rows[1] : slot_rows[0];
     wire cont      = ({1'b0, issue_col} + 9'd16) <= {1'b0, issue_end};
     wire credit_ok = credits != 4'd0;
 
@@ -644,10 +690,50 @@ module crw_span (
         end
     end
 
+    // Group copies, one per edge
+    // Each group selects the step multiples of every edge and of the depth,
+    // several hundred multiplexer inputs, so every edge gets its own copy and
+    // issue_group and issue_group_next serve the depth. Keep stops synthesis
+    // from merging the copies.
+    wire [11:0] issue_edge_group;
+    wire [11:0] issue_edge_group_next;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_edge_group
+            reg  [3:0] group;
+            reg  [3:0] group_next;
+
+            (* keep *)
+            always @(posedge gclk) begin
+                if (step_cont) begin
+                    group      <= group + 4'd1;
+                    group_next <= group_next + 4'd1;
+                end else if (take_row) begin
+                    group      <= bracket_group;
+                    group_next <= bracket_group + 4'd1;
+                end
+            end
+
+            assign issue_edge_group[k*4 +: 4]      = group;
+            assign issue_edge_group_next[k*4 +: 4] = group_next;
+        end
+    endgenerate
+
     // Row values with the corner constants folded in
-    wire [3*EW-1:0] act_edge   = slot_edge_bus[active*3*EW +: 3*EW];
-    wire [3*CW-1:0] act_max    = slot_corner_max_bus[active*3*CW +: 3*CW];
-    wire [3*CW-1:0] act_min    = slot_corner_min_bus[active*3*CW +: 3*CW];
+    wire [3*EW-1:0] act_edge;
+    wire [3*CW-1:0] act_max;
+    wire [3*CW-1:0] act_min;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_row_select
+            wire select = active_row[k];
+
+            assign act_edge[k*EW +: EW] = select ? slot_edge_bus[(3+k)*EW +: EW] : slot_edge_bus[k*EW +: EW];
+            assign act_max[k*CW +: CW]  = select ? slot_corner_max_bus[(3+k)*CW +: CW] : slot_corner_max_bus[k*CW +: CW];
+            assign act_min[k*CW +: CW]  = select ? slot_corner_min_bus[(3+k)*CW +: CW] : slot_corner_min_bus[k*CW +: CW];
+        end
+    endgenerate
+
     wire [47:0]     act_a      = slot_a_bus[active*48 +: 48];
     wire [29:0]     act_dzdx   = slot_dzdx_bus[active*30 +: 30];
     wire [3*EW-1:0] row_edge_max;
@@ -702,7 +788,7 @@ module crw_span (
     // =========================================================================
     reg  clear_launched;
 
-    wire act_clear   = active ? slot_clear[1] : slot_clear[0];
+    wire act_clear   = active_control ? slot_clear[1] : slot_clear[0];
     wire pipe_empty  = !cont && !issue_valid && !base_valid && !test_valid && !mask_valid;
     wire clear_ready = act_clear && !clear_launched && pipe_empty;
 
@@ -749,17 +835,18 @@ module crw_span (
             wire [3:0] group = i ? issue_group_next : issue_group;
 
             for (k = 0; k < 3; k = k + 1) begin : g_group
+                wire [3:0]    edge_group = i ? issue_edge_group_next[k*4 +: 4] : issue_edge_group[k*4 +: 4];
                 wire [EW-1:0] a1 = {{(EW-24){issue_a[k*16+15]}}, issue_a[k*16 +: 16], 8'd0};
                 wire [EW-1:0] a3 = {{(EW-26){issue_a3[k*18+17]}}, issue_a3[k*18 +: 18], 8'd0};
 
-                wire [EW-1:0] low  = (group[1:0] == 2'd0) ? {EW{1'b0}}
-                                   : (group[1:0] == 2'd1) ? a1
-                                   : (group[1:0] == 2'd2) ? (a1 << 1)
-                                   :                        a3;
-                wire [EW-1:0] high = (group[3:2] == 2'd0) ? {EW{1'b0}}
-                                   : (group[3:2] == 2'd1) ? (a1 << 2)
-                                   : (group[3:2] == 2'd2) ? (a1 << 3)
-                                   :                        (a3 << 2);
+                wire [EW-1:0] low  = (edge_group[1:0] == 2'd0) ? {EW{1'b0}}
+                                   : (edge_group[1:0] == 2'd1) ? a1
+                                   : (edge_group[1:0] == 2'd2) ? (a1 << 1)
+                                   :                             a3;
+                wire [EW-1:0] high = (edge_group[3:2] == 2'd0) ? {EW{1'b0}}
+                                   : (edge_group[3:2] == 2'd1) ? (a1 << 2)
+                                   : (edge_group[3:2] == 2'd2) ? (a1 << 3)
+                                   :                             (a3 << 2);
 
                 wire [EW-1:0] row_max = issue_edge_max[k*EW +: EW];
                 wire [EW-1:0] row_min = issue_edge_min[k*EW +: EW];
