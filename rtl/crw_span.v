@@ -159,20 +159,19 @@ module crw_span (
         end
     end
 
-    // Row offset and column part copies, one per edge
+    // Row offset and column part copies for the edges
     // Each select drives several hundred multiplexer inputs of the first-row
-    // sums, so every edge gets its own copy and the originals serve the depth.
+    // sums, so the edges get their own copy and the originals serve the depth.
     // The copies load whenever the stage is free, which gives them the same
-    // value while load_valid is set and keeps them apart from the originals.
-    // Keep stops synthesis from merging the copies with each other.
-    reg  [8:0]   load_edge_offset;
-    reg  [11:0]  load_edge_column;
+    // value while load_valid is set and keeps synthesis from merging them
+    // with the originals.
+    reg  [2:0]   load_edge_offset;
+    reg  [3:0]   load_edge_column;
 
-    (* keep *)
     always @(posedge gclk) begin
         if (load_ready) begin
-            load_edge_offset <= {3{entry_offset}};
-            load_edge_column <= {3{entry_col_min[3:0]}};
+            load_edge_offset <= entry_offset;
+            load_edge_column <= entry_col_min[3:0];
         end
     end
 
@@ -286,12 +285,11 @@ module crw_span (
             wire [EW-1:0] b1 = {{(EW-20){load_b[k*16+15]}}, load_b[k*16 +: 16], 4'd0};
             wire [EW-1:0] b3 = {{(EW-22){load_b3[k*18+17]}}, load_b3[k*18 +: 18], 4'd0};
 
-            wire [2:0]    row_part  = load_edge_offset[k*3 +: 3];
-            wire [EW-1:0] row_low   = (row_part[1:0] == 2'd0) ? {EW{1'b0}}
-                                    : (row_part[1:0] == 2'd1) ? b1
-                                    : (row_part[1:0] == 2'd2) ? (b1 << 1)
-                                    :                           b3;
-            wire [EW-1:0] row_high  = row_part[2] ? (b1 << 2) : {EW{1'b0}};
+            wire [EW-1:0] row_low   = (load_edge_offset[1:0] == 2'd0) ? {EW{1'b0}}
+                                    : (load_edge_offset[1:0] == 2'd1) ? b1
+                                    : (load_edge_offset[1:0] == 2'd2) ? (b1 << 1)
+                                    :                                   b3;
+            wire [EW-1:0] row_high  = load_edge_offset[2] ? (b1 << 2) : {EW{1'b0}};
 
             wire [EW-1:0] c   = {{(EW-30){load_c[k*30+29]}}, load_c[k*30 +: 30]};
 
@@ -302,15 +300,14 @@ module crw_span (
             wire [CW-1:0] a1 = {{(CW-20){load_a[k*16+15]}}, load_a[k*16 +: 16], 4'd0};
             wire [CW-1:0] a3 = {{(CW-22){load_a3[k*18+17]}}, load_a3[k*18 +: 18], 4'd0};
 
-            wire [3:0]    col_part  = load_edge_column[k*4 +: 4];
-            wire [CW-1:0] col_low   = (col_part[1:0] == 2'd0) ? {CW{1'b0}}
-                                    : (col_part[1:0] == 2'd1) ? a1
-                                    : (col_part[1:0] == 2'd2) ? (a1 << 1)
-                                    :                           a3;
-            wire [CW-1:0] col_high  = (col_part[3:2] == 2'd0) ? {CW{1'b0}}
-                                    : (col_part[3:2] == 2'd1) ? (a1 << 2)
-                                    : (col_part[3:2] == 2'd2) ? (a1 << 3)
-                                    :                           (a3 << 2);
+            wire [CW-1:0] col_low   = (load_edge_column[1:0] == 2'd0) ? {CW{1'b0}}
+                                    : (load_edge_column[1:0] == 2'd1) ? a1
+                                    : (load_edge_column[1:0] == 2'd2) ? (a1 << 1)
+                                    :                                   a3;
+            wire [CW-1:0] col_high  = (load_edge_column[3:2] == 2'd0) ? {CW{1'b0}}
+                                    : (load_edge_column[3:2] == 2'd1) ? (a1 << 2)
+                                    : (load_edge_column[3:2] == 2'd2) ? (a1 << 3)
+                                    :                                   (a3 << 2);
 
             // Both subtractions take their plus one from the free carry bit and
             // from the bias of the largest corner. The smallest corner stays
@@ -360,7 +357,7 @@ module crw_span (
     // The select drives several hundred multiplexer inputs, so the control,
     // the bracket of each edge, the box and the row values of each edge get
     // their own copy, and active serves the issue registers. Every copy
-    // toggles with active, and keep stops synthesis from merging them.
+    // toggles from its own value, so synthesis keeps it apart.
     reg          active_control;
     reg  [2:0]   active_bound;
     reg          active_box;
@@ -535,7 +532,6 @@ module crw_span (
         end
     end
 
-    (* keep *)
     always @(posedge gclk) begin
         if (!rst_n) begin
             active_control <= 1'b0;
@@ -693,8 +689,8 @@ module crw_span (
     // Group copies, one per edge
     // Each group selects the step multiples of every edge and of the depth,
     // several hundred multiplexer inputs, so every edge gets its own copy and
-    // issue_group and issue_group_next serve the depth. Keep stops synthesis
-    // from merging the copies.
+    // issue_group and issue_group_next serve the depth. Every copy counts from
+    // its own value, so synthesis keeps it apart.
     wire [11:0] issue_edge_group;
     wire [11:0] issue_edge_group_next;
 
@@ -703,7 +699,6 @@ module crw_span (
             reg  [3:0] group;
             reg  [3:0] group_next;
 
-            (* keep *)
             always @(posedge gclk) begin
                 if (step_cont) begin
                     group      <= group + 4'd1;
