@@ -117,6 +117,31 @@ report-place:
 	openroad -python -no_splash flow/image_place.py
 
 # -----------------------------------------------------------------------------
+# Clock report of the final database
+# -----------------------------------------------------------------------------
+# Insertion delay, spread and slew of gclk and ring_clk in each mode at SS
+# and FF, one session a corner
+FAST_LIBS     = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+CLOCK_REPORTS = $(BUILD)/clocks
+CLOCK_RUNS    = $(foreach mode,func shift bist,$(foreach corner,SS FF,$(mode)_$(corner)))
+
+.PHONY: report-clocks $(addprefix report-clocks-,$(CLOCK_RUNS))
+
+report-clocks:
+	rm -rf $(CLOCK_REPORTS)
+	mkdir -p $(CLOCK_REPORTS)
+	$(MAKE) -j3 $(addprefix report-clocks-,$(CLOCK_RUNS)) NUM_CORES=2
+	cat $(addprefix $(CLOCK_REPORTS)/,$(addsuffix .rpt,$(CLOCK_RUNS))) | grep -E "^(CLOCK|SLEW) " | tee $(CLOCK_REPORTS)/summary.txt
+	test $$(grep -c "^CLOCK " $(CLOCK_REPORTS)/summary.txt) -eq 12
+
+$(addprefix report-clocks-,$(CLOCK_RUNS)): report-clocks-%:
+	CRW_ODB=$(FINAL_ODB) CRW_SPEF=$(RESULTS)/6_final.spef \
+	CRW_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	CRW_MODE=$(word 1,$(subst _, ,$*)) CRW_CORNER=$(word 2,$(subst _, ,$*)) \
+	CRW_LIBS='$(if $(filter FF,$(word 2,$(subst _, ,$*))),$(FAST_LIBS),$(SLOW_LIBS))' \
+	$(OPENROAD) flow/report_clocks.tcl > $(CLOCK_REPORTS)/$*.rpt 2>&1
+
+# -----------------------------------------------------------------------------
 # Early sign-off on the placed design
 # -----------------------------------------------------------------------------
 signoff-early:
