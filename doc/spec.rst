@@ -587,11 +587,12 @@ them use M5 to M7.
 ===========================
 
 The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps every
-5.4 um over the logic, M7 straps every 5.4 um, and an M8 and M9 mesh every
-10.8 um with the supply pins of the block on M9. The supply pins of the
-macros are M4 bars across the macro. A macro grid puts M5 pairs every
-1.08 um over each macro in place of the core's, from 2 um east of its pin
-edge, and joins them to the core's M6 straps.
+5.4 um over the logic, M7 straps every 21.6 um over the logic, and an M8
+and M9 mesh every 10.8 um with the supply pins of the block on M9. The
+supply pins of the macros are M4 bars across the macro. A macro grid puts
+M5 pairs every 1.08 um over each macro in place of the core's, from 2 um
+east of its pin edge, and two M7 pairs 5.4 um apart, centred on the macro.
+It joins them to the core's M6 and M8 straps.
 
 .. table:: Power grid
 
@@ -602,7 +603,8 @@ edge, and joins them to the core's M6 straps.
    M5     0.12 um  5.4 um     core     M2 rails, M6
    M5     0.12 um  1.08 um    macros   macro M4 bars, M6
    M6     0.288 um 5.4 um     core     M5, M7
-   M7     0.544 um 5.4 um     core     M6, M8
+   M7     0.544 um 21.6 um    core     M6, M8
+   M7     0.544 um 5.4 um     macros   M6, M8
    M8     1.6 um   10.8 um    core     M7, M9
    M9     1.6 um   10.8 um    core     M8, supply pins
    ====== ======== ========== ======== ===================================
@@ -612,7 +614,7 @@ static drop was 3.98% on VDD, worst at the centres of the register files,
 which drew 157.9 of the 190.1 mW that sign-off's power check estimated.
 Each register file is 8.36 um wide, so one or two core M5 pairs crossed
 it, and its current ran up to 10.8 um along M6 to the nearest M7 pair. The
-grid above was chosen by static solves of the R5 database with the R5
+grid of run R7 was chosen by static solves of the R5 database with the R5
 power, made with OpenROAD's ``analyze_power_grid`` outside the flow and
 fed from the M9 straps, which gave these worst drops on VDD:
 
@@ -631,9 +633,60 @@ fed from the M9 straps, which gave these worst drops on VDD:
    ================================================= ==========
 
 The last row was not taken, since M6 carries a fifth of the signal demand
-and the gain is small. The M7 straps take 30% of its tracks, where global
-routing of R5 used 0.6% of them. Run R7, the first with this grid, read
-0.94% on VDD and 0.73% on VSS in sign-off.
+and the gain is small. Run R7, the first with M7 every 5.4 um over the
+whole core, read 0.94% on VDD and 0.73% on VSS in sign-off. Its layout
+check set aside 66,298 markers under the rules that stock blocks break too,
+against 28,385 in run R5. Most were V7.M8.AUX.2 (31,316, from 4,466) and
+V6.M7.AUX.2 (11,962, from 3,224), which the deck reports at grid cuts that
+are narrower than the M8 or M7 strap over them, and 70% of both lay in the
+logic band between the macro rows. Global routing of R7 found 16% fewer M7
+resources than with M7 every 21.6 um.
+
+The M7 pitch was therefore chosen again by static solves of the final R7
+database with the R7 power. Each solve removes the signal wires and the
+grid, builds the grid choice with the flow's grid script, and feeds each
+rail over its M9 supply pins at 0.7 V, the supply of the typical corner, as
+sign-off's check does. Instance power is that of sign-off's power check of
+R7, 159.0 mW, with the assumed 1.5 mW per 128x64 macro and 1 mW per 64x64
+macro added, 190.0 mW in all, and the layer resistances are those of
+sign-off's check. The same solve of the R7 grid gave sign-off's figures
+exactly. The table gives the worst drop per rail, the share of the M7 track
+length in the core that lies under a strap or within one spacing of it, and
+the V6 and V7 cuts of the grid, which stand for the markers above. The M7
+track share counts the core's area, macros included.
+
+.. table:: Static drop of grid choices on the R7 database and power
+
+   ========================================== ======= ======= ======== ======= =======
+   Grid (M8 and M9 at 10.8 um unless noted)   VDD     VSS     M7 track V6 cuts V7 cuts
+   ========================================== ======= ======= ======== ======= =======
+   R7 grid, M7 at 5.4 um                      0.94%   0.73%   23.4%    57,960  152,145
+   M7 at 10.8 um                              1.45%   1.15%   11.8%    29,624  77,763
+   M7 at 21.6 um                              2.74%   2.33%   6.3%     15,456  40,572
+   M7 at 10.8 um, macro M7 pairs at 5.4 um    1.04%   0.77%   14.7%    37,758  100,191
+   M7 at 21.6 um, macro M7 pairs at 5.4 um    1.04%   0.83%   11.0%    28,161  75,075
+   M7 at 43.2 um, macro M7 pairs at 5.4 um    1.15%   1.11%   8.7%     22,554  60,396
+   M7 at 21.6 um, macro M7 pairs at 2.7 um    0.87%   0.83%   14.1%    36,330  97,125
+   Fifth row, M8 at 21.6 um                   1.58%   1.47%   10.7%    28,161  40,278
+   Fifth row, M8 and M9 at 21.6 um            1.97%   1.90%   10.7%    28,161  40,278
+   ========================================== ======= ======= ======== ======= =======
+
+The dense M7 is needed over the register files only. With M7 pairs at
+5.4 um over each macro, the worst VDD drop is 1.04% with the core's M7 at
+10.8 um and at 21.6 um alike, and the worst drop in the logic band stays at
+0.65% on VDD and 0.83% on VSS with M7 at 21.6 um. The fifth row was taken.
+It holds both rails under 1.2% with half the V6 and V7 cuts of the R7 grid
+and half its M7 track share. Its worst VDD drop, 7.3 mV, is at a clock
+buffer in the pin channel between FIFO macros 2 and 3 at the north edge,
+and its worst VSS drop, 5.8 mV, is in the logic band east of the keep-out.
+Both are well inside the 12.6 mV limit below. The pin channels take no
+dense M7 of their own, since the worst VDD drop of the R7 grid, whose M7
+covered them, lay in such a channel too and was only 0.1 points lower. M8
+and M9 stay at 10.8 um, since the last two rows pass 1.2%. Global routing
+with the flow's layer settings on the R7 database found 508,407 M7
+resources for this grid, against 444,767 for the R7 grid and 532,744 with
+M7 every 21.6 um and no macro pairs. The marker counts of this grid come
+from the layout check of the next full run.
 
 Static IR drop is held to 2% per rail, 12.6 mV of the 0.63 V supply on VDD
 and on VSS alike. The limit applies from the M9 supply pins of the block to
@@ -654,8 +707,9 @@ is given below.
 
 The plan assumed 1.5 mW per 128x64 macro and 1 mW per 64x64 macro,
 estimates from abstract models, so that the 23 macros would draw 31 mW,
-about 49 mA at 0.63 V. Sign-off's power check of run R5 put 7.0 mW on each
-register file, 157.9 mW in all, and the grid above is sized for that.
+about 49 mA at 0.63 V. Sign-off's power checks of runs R5 and R7 put
+about 7 mW on each register file, 157.9 mW in all, and the grid above is
+sized for that.
 Cell power comes from the activity of the workload bench run.
 
 9. Timing Budgets
