@@ -639,8 +639,8 @@ check set aside 66,298 markers under the rules that stock blocks break too,
 against 28,385 in run R5. Most were V7.M8.AUX.2 (31,316, from 4,466) and
 V6.M7.AUX.2 (11,962, from 3,224), which the deck reports at grid cuts that
 are narrower than the M8 or M7 strap over them, and 70% of both lay in the
-logic band between the macro rows. Global routing of R7 found 16% fewer M7
-resources than with M7 every 21.6 um.
+logic band between the macro rows. Global routing found 16% fewer M7
+resources with the R7 grid than with M7 every 21.6 um.
 
 The M7 pitch was therefore chosen again by static solves of the final R7
 database with the R7 power. Each solve removes the signal wires and the
