@@ -34,6 +34,8 @@ OP_WAIT_READY = 0x10
 OP_COUNT      = 0x11
 OP_WAIT_FAULT = 0x12
 OP_DRAIN      = 0x13
+OP_QUIET      = 0x14
+OP_RING_LOAD  = 0x15
 
 # fr_ready patterns
 FR_HIGH   = 0
@@ -57,10 +59,12 @@ BIST_WHILE_ACTIVE  = 64
 BIST_NO_POLL       = 128
 BIST_RESUME        = 256
 BIST_REPORT        = 512
+BIST_JOIN          = 1024
 
 # GRST and RRST operation flags
-GRST_CAPTURE = 1
-RRST_IN_RUN  = 1
+GRST_CAPTURE     = 1
+GRST_RING_UPDATE = 2
+RRST_IN_RUN      = 1
 
 # Status fields checked by OP_STATUS
 STATUS_CONFIG = (1 << 20) - 1
@@ -168,6 +172,14 @@ class Program:
 
     def ring_reset(self, cycles=3, junk=0, flags=0):
         self.record(OP_RRST, cycles | flags << 16, 0, junk)
+
+    def ring_load(self, engine, depth):
+        """Shift a configuration in with no update, for a timed update."""
+        self.record(OP_RING_LOAD, 0, 0, model.ring_update(engine, depth))
+
+    def quiet(self, cycles=1000):
+        """With the link idle, tri_ready stays high: no run starts."""
+        self.record(OP_QUIET, cycles)
 
     def status(self, expected, mask=STATUS_CONFIG):
         self.record(OP_STATUS, 0, 0, (mask << 64) | expected)
@@ -751,7 +763,8 @@ def zcull():
 
 
 def bist():
-    """BIST under full traffic, then a second run with a macro fault."""
+    """BIST under full traffic, a second run with a macro fault, then resets
+    inside a march."""
     program = Program("bist", 16)
     engine = 1
     program.start(engine, 0xFFFF)
@@ -804,6 +817,88 @@ def bist():
         program.stream_stop()
         probe()
         program.idle()
+
+    # Resets inside a march, with the fault still on so that every result
+    # carries its fail map. Each request is made with the link idle, and
+    # each reset lands a few hundred cycles into the march.
+    def walk(count):
+        for _ in range(count):
+            program.tri(random_triangle(rng, 20, 20, (0.2, 0.8)))
+
+    # A ring reset, then a request with a new engine shifted in from the
+    # first ring edge after it, whose update lands in the same march. It
+    # starts no run, and bist_done rises with the result of the run under way.
+    engine = 3
+    program.record(OP_BIST, BIST_NO_WAIT, 0, FAULT_MAP)
+    program.wait(300)
+    program.ring_reset(3, model.ring_update(6, 0x1111, 1), flags=RRST_IN_RUN)
+    program.record(OP_BIST, BIST_JOIN, 0, FAULT_MAP | model.ring_update(engine, 0xFFFF) << 64)
+    program.engine = engine
+    program.walker.configure(engine)
+    program.walker.bist()
+    program.open_window()
+    walk(30)
+    program.idle()
+    program.status_config()
+    program.quiet()
+
+    # The same with the update landing in the post-BIST clear, after the
+    # march and before tri_ready rises, while the run is still in progress
+    program.record(OP_BIST, BIST_NO_WAIT, 0, FAULT_MAP)
+    program.wait(1990)
+    program.ring_reset(3, model.ring_update(6, 0x1111, 1), flags=RRST_IN_RUN)
+    program.record(OP_BIST, BIST_JOIN, 0, FAULT_MAP | model.ring_update(engine, 0xFFFF) << 64)
+    program.walker.bist()
+    program.open_window()
+    walk(10)
+    program.idle()
+    program.quiet()
+
+    # A ring reset, then a capture at the first ring edge after it, which
+    # shows neither configuration nor result. The result arrives at the end
+    # of the run with no update, and the walker goes on with its own copy.
+    program.record(OP_BIST, BIST_NO_WAIT, 0, FAULT_MAP)
+    program.wait(300)
+    program.ring_reset(3, model.ring_update(6, 0x1111, 1), flags=RRST_IN_RUN)
+    program.status_config(0)
+    program.record(OP_BIST, BIST_REPORT, 0, FAULT_MAP)
+    program.walker.bist()
+    program.open_window()
+    walk(30)
+    program.idle()
+    program.status(model.ring_status(0, 0, 0, 1, 0, FAULT_MAP), STATUS_CONFIG | ((1 << 25) - 1) << 20)
+    program.config(engine, 0xFFFF)
+    program.status_config()
+    program.quiet()
+
+    # A gclk reset inside a march, with an update of a new engine at the
+    # first ring edge after it. The run is performed in full after the
+    # reload and reported once, and the walker takes the new engine.
+    engine = 6
+    program.record(OP_BIST, BIST_NO_WAIT, 0, FAULT_MAP)
+    program.wait(200)
+    program.ring_load(engine, 0xFFFF)
+    program.engine = engine
+    program.grst(6, GRST_RING_UPDATE)
+    program.record(OP_BIST, BIST_RESUME, 0, FAULT_MAP)
+    walk(30)
+    program.idle()
+    program.status_config()
+    program.quiet()
+
+    # The same with an update that also requests BIST. It starts no second
+    # run, and exactly one run follows the reload.
+    engine = 2
+    program.record(OP_BIST, BIST_NO_WAIT, 0, FAULT_MAP)
+    program.wait(200)
+    program.record(OP_RING_LOAD, 0, 0, model.ring_update(engine, 0xFFFF, 1))
+    program.engine = engine
+    program.grst(6, GRST_RING_UPDATE)
+    program.record(OP_BIST, BIST_RESUME, 0, FAULT_MAP)
+    walk(30)
+    program.idle()
+    program.status_config()
+    program.quiet()
     program.write()
 
 

@@ -27,6 +27,8 @@ module crw_tb;
     localparam [7:0] OP_COUNT      = 8'h11;
     localparam [7:0] OP_WAIT_FAULT = 8'h12;
     localparam [7:0] OP_DRAIN      = 8'h13;
+    localparam [7:0] OP_QUIET      = 8'h14;
+    localparam [7:0] OP_RING_LOAD  = 8'h15;
 
     // fr_ready and tri_valid patterns
     localparam FR_HIGH    = 0;
@@ -48,7 +50,9 @@ module crw_tb;
     localparam BIST_NO_POLL       = 128;
     localparam BIST_RESUME        = 256;
     localparam BIST_REPORT        = 512;
+    localparam BIST_JOIN          = 1024;
     localparam GRST_CAPTURE       = 1;
+    localparam GRST_RING_UPDATE   = 2;
     localparam RRST_IN_RUN        = 1;
 
     // Limits from the specification
@@ -246,6 +250,8 @@ module crw_tb;
     reg          ring_configured;
     reg          ring_busy;
     reg          ring_release_pending;
+    reg  [63:0]  ring_loaded;
+    reg          ring_load_given;
     integer      ring_reads;
     integer      bist_state;
     reg  [40:0]  bist_result;
@@ -654,6 +660,22 @@ module crw_tb;
         end
     endtask
 
+    // Shift a word in with no update, for an update that a gclk reset times
+    task automatic ring_load;
+        input reg [63:0] word;
+        integer i;
+        begin
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, word[i]);
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy       = 1'b0;
+            ring_loaded     = word;
+            ring_load_given = 1'b1;
+            step();
+        end
+    endtask
+
     // Rules that hold for every capture
     task automatic check_status;
         input reg [63:0] status;
@@ -790,6 +812,7 @@ module crw_tb;
         input integer cycles;
         input integer flags;
         input integer next_index;
+        integer end_edge;
         begin
             grst_n = 1'b0;
             reset_edge     = edge_count + 1;
@@ -805,7 +828,37 @@ module crw_tb;
             latency_waiting = 1'b0;
             rop_at_armed    = 1'b0;
             steps(cycles - 1);
-            grst_n = 1'b1;
+
+            // An update of the loaded word at the first ring edge after the
+            // edge that samples grst_n high, which lies within 2 ns of a
+            // falling ring edge and 3 ns before the next rising one
+            if (flags & GRST_RING_UPDATE) begin
+                if (!ring_load_given)
+                    fail("a timed update needs a word loaded beforehand");
+                ring_lock();
+                @(negedge ring_clk);
+                ring_update = 1'b1;
+                step();
+                grst_n   = 1'b1;
+                end_edge = edge_count + 1;
+                @(posedge ring_clk);
+                if (grst_at_edge !== 1'b1)
+                    fail("the timed update came before the gclk reset had ended");
+                $display("ring update at the first ring edge after the gclk reset, %0d cycles after it ended",
+                         edge_count - end_edge);
+                ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                ring_busy       = 1'b0;
+                ring_image      = {45'd0, 1'b0, ring_loaded[18:0]};
+                ring_load_given = 1'b0;
+
+                // A request lowers bist_done until the run that answers it ends
+                if (ring_loaded[19]) begin
+                    bist_state        = BIST_REQUESTED;
+                    bist_result_known = 1'b0;
+                end
+            end else begin
+                grst_n = 1'b1;
+            end
             step();
             release_edge     = edge_count;
             ready_rise_edge  = -1;
@@ -885,6 +938,10 @@ module crw_tb;
             end
             if (flags & BIST_REPORT) begin
                 bist_finish(fail_map);
+                return;
+            end
+            if (flags & BIST_JOIN) begin
+                bist_join(fail_map, configuration);
                 return;
             end
             if ((flags & BIST_AFTER_FAULT) && !(fault_given && $realtime >= fault_ns))
@@ -1075,6 +1132,7 @@ module crw_tb;
         input reg [22:0] fail_map;
         input integer    capture_edge;
         integer rise_edge;
+        integer march;
         integer cycles;
         begin
             while (tri_ready !== 1'b1) begin
@@ -1089,6 +1147,12 @@ module crw_tb;
                 fail("the capture during the repeated run came after it");
             $display("repeated BIST run after the reset: tri_ready low for %0d cycles after the release",
                      rise_edge - release_edge);
+            march = march_cycles_known ? march_cycles : BIST_CYCLE_FLOOR;
+            if (rise_edge - release_edge >= 2 * march + CLEAR_CYCLES)
+                fail($sformatf("tri_ready was low for %0d cycles after the release, long enough for two runs",
+                               rise_edge - release_edge));
+            if (tri_queue.size() == 0)
+                quiet_window(SECOND_RUN_WINDOW, "after the end of the repeated run");
             bist_state = BIST_COMPLETE;
             bist_report(fail_map, rise_edge - release_edge - CLEAR_CYCLES, cycles);
             step();
@@ -1145,6 +1209,38 @@ module crw_tb;
         end
     endtask
 
+    // With the link idle, tri_ready stays high for a window, which a run
+    // that no update asked for would break
+    task automatic quiet_window;
+        input integer cycles;
+        input string  after;
+        integer i;
+        begin
+            if (tri_queue.size() != 0)
+                fail("a quiet window needs the link idle");
+            for (i = 0; i < cycles && tri_ready === 1'b1; i = i + 1)
+                step();
+            if (tri_ready !== 1'b1)
+                fail($sformatf("tri_ready fell %0d cycles %s with the link idle, so a run started that no update asked for",
+                               i, after));
+        end
+    endtask
+
+    // A run that ends once after its request and starts no other: tri_ready
+    // rose too early for a second march, and stays high with the link idle
+    task automatic check_one_run;
+        input integer rise_edge;
+        integer march;
+        begin
+            march = march_cycles_known ? march_cycles : BIST_CYCLE_FLOOR;
+            if (rise_edge - bist_update_edge >= 2 * march + CLEAR_CYCLES)
+                fail($sformatf("tri_ready was low for %0d cycles after the request, long enough for a second run",
+                               rise_edge - bist_update_edge));
+            if (tri_queue.size() == 0)
+                quiet_window(SECOND_RUN_WINDOW, "after the end of the run");
+        end
+    endtask
+
     // End and result of a run that a ring reset did not stop
     task automatic bist_finish;
         input reg [22:0] fail_map;
@@ -1159,8 +1255,56 @@ module crw_tb;
                     finish_run();
                 end
             end
+            check_one_run(ready_rise_edge);
             bist_state = BIST_COMPLETE;
             bist_report(fail_map, ready_rise_edge - bist_update_edge, cycles);
+            step();
+        end
+    endtask
+
+    // A request after a ring reset while the run goes on, with its own
+    // configuration. It starts no run and applies otherwise, and bist_done
+    // rises with the result of the run under way.
+    task automatic bist_join;
+        input reg [22:0] fail_map;
+        input reg [63:0] configuration;
+        integer    update_edge;
+        integer    capture_edge;
+        integer    rise_edge;
+        integer    march;
+        integer    cycles;
+        reg [63:0] status;
+        begin
+            if (bist_state != BIST_REQUESTED || ring_configured)
+                fail("no BIST run went on through a ring reset");
+            ring_image = {45'd0, 1'b0, configuration[18:0]};
+            ring_write(ring_image | 64'h80000, update_edge);
+            ring_configured = 1'b1;
+            $display("BIST request after the ring reset, %0d cycles after the request of the run",
+                     update_edge - bist_update_edge);
+            if (ready_rise_edge >= 0 || tri_ready !== 1'b0)
+                fail("the run had ended before the request after the ring reset");
+
+            // A capture while the run goes on shows the new configuration and no result
+            ring_read(status, capture_edge);
+
+            while (ready_rise_edge < 0) begin
+                step();
+                if (edge_count > update_edge + 4 * BIST_CYCLE_LIMIT) begin
+                    fail("the BIST run did not end");
+                    finish_run();
+                end
+            end
+            rise_edge = ready_rise_edge;
+            march     = march_cycles_known ? march_cycles : BIST_CYCLE_FLOOR;
+            $display("tri_ready high %0d cycles after the request after the ring reset, %0d after the run's own",
+                     rise_edge - update_edge, rise_edge - bist_update_edge);
+            if (rise_edge - update_edge >= march + CLEAR_CYCLES)
+                fail($sformatf("tri_ready rose %0d cycles after the request after the ring reset, so it started a run",
+                               rise_edge - update_edge));
+            check_one_run(rise_edge);
+            bist_state = BIST_COMPLETE;
+            bist_report(fail_map, rise_edge - bist_update_edge, cycles);
             step();
         end
     endtask
@@ -1468,6 +1612,8 @@ module crw_tb;
         ring_configured      = 1'b0;
         ring_busy            = 1'b0;
         ring_release_pending = 1'b0;
+        ring_loaded          = 64'd0;
+        ring_load_given      = 1'b0;
         ring_reads           = 0;
         bist_state           = BIST_NONE;
         bist_result          = 41'd0;
@@ -1617,6 +1763,8 @@ module crw_tb;
                 end
                 OP_WAIT_READY: wait_ready();
                 OP_DRAIN:      wait_drain(a, b);
+                OP_QUIET:      quiet_window(a, "into a quiet window");
+                OP_RING_LOAD:  ring_load(payload[63:0]);
                 OP_COUNT:      count_window(a, b);
                 OP_WAIT_FAULT: begin
                     if (!fault_given)
