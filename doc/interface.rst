@@ -298,7 +298,7 @@ ROP together hold at most 6 segments whose depth writes are still to come.
 -----------------
 
 ``tri_ready`` is the AND of a flop and the registered ``grst_n``. It is low
-in reset, until the reset sequence of section 7.3 has finished, from the
+in reset, until the reset sequence of section 7.4 has finished, from the
 second edge after a BIST request reaches ``gclk`` until the post-BIST clear
 has finished, and whenever the FIFO cannot take another word.
 
@@ -346,7 +346,9 @@ address or resource.
    BIST requested while a run is active  No second run starts. The update is
                                          applied otherwise, and ``bist_done``
                                          rises when the active run ends, with
-                                         its result.
+                                         its result. This holds for a run
+                                         started before a ring reset too
+                                         (section 7.4).
    ===================================== =========================================
 
 7. Configuration Ring
@@ -394,7 +396,10 @@ An update applies the following fields and sets the ``configured`` bit.
 
 The values cross to ``gclk`` by a four-phase request and acknowledge. An
 update during a transfer is sent when that transfer ends, so the last update
-always reaches ``gclk``.
+always reaches ``gclk``. After a ``gclk`` reset the ``gclk`` side applies
+only a transfer that the ring side started after it had seen the reload
+request (section 7.4). An earlier one is acknowledged and discarded, and
+the reload that follows carries the same ring copy.
 
 7.3 Status Fields
 -----------------
@@ -422,8 +427,8 @@ Macros 0 to 6 are the FIFO macros, macro j holding bits 64j+63 to 64j of
 the triangle word. Macros 7 to 22 are coarse-Z banks 0 to 15.
 
 ``bist_done`` falls at the update that requests a run, and rises again only
-after the ``gclk`` side has been seen to start and then finish that run, so a
-capture never returns the result of an earlier run. When the ring side sees
+after the ``gclk`` side has been seen to finish the run that answers it
+(section 7.4), so a capture never returns the result of an earlier run. When the ring side sees
 a run finish, it copies the result into its own registers and keeps it, with
 ``bist_done`` set, until the next update that requests a run or a ring
 reset. A later ``gclk`` reset changes neither.
@@ -432,31 +437,89 @@ reset. A later ``gclk`` reset changes neither.
 -----------------------------
 
 A ``ring_rst_n`` reset alone clears the ring register, the ring copy of the
-configuration, ``configured`` and ``bist_done``. The ``gclk`` side keeps its
-copy of the configuration and goes on walking. No configuration transfer
-starts until the next update.
+configuration, ``configured`` and ``bist_done``, and shifts, captures and
+updates are ignored while it is low. An update that has not yet been sent
+to ``gclk`` is dropped, with any BIST request in it. A transfer under way is
+withdrawn with its word held, so the ``gclk`` side applies either the whole
+word or nothing. The ``gclk`` side keeps its copy of the configuration and
+goes on walking, and triangles, segments and depth writes pass as usual. No
+configuration transfer starts until the next update.
 
 A ``grst_n`` reset alone discards every triangle, segment and depth write
 held in the ``gclk`` domain, sets the epoch to 0 and marks the ``gclk`` copy
-of the configuration invalid. After ``grst_n`` rises, the ``gclk`` side
-requests the configuration again. Once it has arrived, with ``configured``
-set on the ring side, the walker runs a clear and then raises ``tri_ready``.
-While ``configured`` is 0, ``tri_ready`` stays low.
+of the configuration invalid. The ring goes on shifting, capturing and
+updating. After ``grst_n`` rises, the ``gclk`` side requests the
+configuration again. Once it has arrived, with ``configured`` set on the
+ring side, the walker runs a clear and then raises ``tri_ready``. While
+``configured`` is 0, ``tri_ready`` stays low. A transfer that the ring side
+started before it saw the reload request, such as one for an update made
+during the reset or just after it, is discarded (section 7.2), and the
+reload carries its values.
 
-A ``grst_n`` reset during a BIST run abandons the run. The ring side still
-holds the request, so the reload carries it again, and the run is performed
-in full after the reload, followed by its clear. ``bist_done`` rises when it
-ends, and ``tri_ready`` rises after it. A reset in the few ``ring_clk``
-cycles after a run ends has one of two outcomes, depending on whether the
-ring side has already seen the run finish. If it has, the result is kept
-and reported and no run follows the reload. If it has not, the run is
-performed again in full as above. Either way ``bist_done`` rises with the
-result of one complete run.
+The ring side follows a BIST busy level of the ``gclk`` side. The level
+rises one ``gclk`` edge after the ``gclk`` side takes a BIST request, and
+falls at the end of the run, at the edge at which ``tri_ready`` rises after
+the post-BIST clear. Only ``grst_n`` clears it. The ring side reads it through a synchronizer
+that ``ring_rst_n`` does not clear, two or three ``ring_clk`` cycles late.
+A run is outstanding on the ring side from an update that requests a run
+until the ring side has copied the result that answers it. An update that
+requests a run starts one only when no run is outstanding and the busy level
+is seen low. Otherwise it starts no run, and ``bist_done`` rises when the
+run in progress ends, with that run's result.
+
+A ``grst_n`` reset during a BIST run abandons the run. When the run is
+outstanding on the ring side, the reload carries the request again, and the
+run is performed in full after the post-reset clear, followed by its own
+clear. ``bist_done`` rises when it ends, and ``tri_ready`` rises after it. A
+reset in the few ``ring_clk`` cycles after a run ends has one of two
+outcomes, depending on whether the ring side has already seen the run
+finish. If it has, the result is kept and reported and no run follows the
+reload. If it has not, the run is performed again in full as above. Either
+way ``bist_done`` rises with the result of one complete run. A run that no
+update has requested since the last ring reset is not outstanding, so a
+``grst_n`` reset ends it with no result, and no run follows the reload.
 
 A ``ring_rst_n`` reset during a BIST run does not stop the run. It clears
 ``bist_done``, and the run's result is reported when the run ends, because
 the ring side then sees the ``gclk`` done low and then high. ``tri_ready``
-rises after the post-BIST clear as usual.
+rises after the post-BIST clear as usual. An update made after the reset
+that requests a run while this run is in progress starts no run, and
+``bist_done`` rises at the end of this run with its result. The ring side
+sees the end of the run late, so an update in the first three ``ring_clk``
+cycles after ``tri_ready`` rises at the end of the run may also be taken as
+made during the run, and then reports the result of the run that has just
+ended instead of starting a new one. A BIST request in a transfer withdrawn
+by the reset runs if the ``gclk`` side had taken the word, and that run is
+then treated as a run in progress at the reset. Therefore every update that
+requests a run after a ring reset is answered by exactly one rise of
+``bist_done``, with the result of one complete run, and no run starts that
+no update has requested.
+
+A ring access in the first ``ring_clk`` cycle after a reset ends acts as
+follows.
+
+.. table:: Ring access in the first cycle after a reset
+
+   =================== =============================== ===============================
+   Access              After ``ring_rst_n`` rises      After ``grst_n`` rises
+   =================== =============================== ===============================
+   Capture             Loads 0 into every field,       Loads the ring copies and the
+                       whatever the ``gclk`` side      ring side's BIST status, which
+                       holds                           the reset does not change
+   Update without a    Applies. It is sent to          Applies. Its values reach
+   BIST request        ``gclk`` once the ring side's   ``gclk`` with the reload.
+                       synchronizers have refilled,
+                       within five ``ring_clk`` cycles
+   Update with a BIST  Starts no run while a run is    During a march abandoned by
+   request             in progress on ``gclk`` and     the reset, starts no second
+                       reports that run's result.      run. Exactly one run is then
+                       Otherwise starts one, as any    performed in full after the
+                       update does                     post-reset clear, and its
+                                                       result is reported. After a
+                                                       march whose result the ring
+                                                       side holds, starts a new run
+                                                       after the post-reset clear.
+   =================== =============================== ===============================
 
 The fine raster and ROP must be reset with the walker, or must discard
 every segment and depth write from before the reset until ``grst_n`` is
