@@ -62,6 +62,7 @@ module crw (
     wire         bist_start;
     wire         status_clear_ok;
     wire         bist_done;
+    wire         bist_busy;
     wire         bist_pass;
     wire [22:0]  bist_fail_map;
     wire [15:0]  bist_cycles;
@@ -309,6 +310,7 @@ module crw (
         .bist_expect     (bist_expect),
         .bist_clear_fail (bist_clear_fail),
         .bist_done       (bist_done),
+        .bist_busy       (bist_busy),
         .bist_pass       (bist_pass),
         .bist_fail_map   (bist_fail_map),
         .bist_cycles     (bist_cycles)
@@ -326,6 +328,7 @@ module crw (
         .gclk            (gclk),
         .grst_n          (grst_n),
         .bist_done       (bist_done),
+        .bist_busy       (bist_busy),
         .bist_pass       (bist_pass),
         .bist_fail_map   (bist_fail_map),
         .bist_cycles     (bist_cycles),

@@ -30,6 +30,7 @@ module crw_bist (
     output wire         bist_clear_fail,
 
     output wire         bist_done,
+    output wire         bist_busy,
     output wire         bist_pass,
     output wire [22:0]  bist_fail_map,
     output wire [15:0]  bist_cycles
@@ -60,6 +61,7 @@ module crw_bist (
     reg  [1:0]  tail_count;
     reg         clear_fail_q;
     reg         done_q;
+    reg         busy_q;
     reg         pass_q;
     reg  [22:0] fail_map_q;
     reg  [15:0] cycles_q;
@@ -86,12 +88,19 @@ module crw_bist (
             tail_count      <= 2'd0;
             clear_fail_q    <= 1'b0;
             done_q          <= 1'b0;
+            busy_q          <= 1'b0;
         end else begin
             clear_request_q <= 1'b0;
             clear_fail_q    <= 1'b0;
 
             if (clear_busy) begin
                 clear_seen <= 1'b1;
+            end
+
+            // Every taken request leads to a run, and one taken during a
+            // run is ignored, so busy spans request to done
+            if (bist_start) begin
+                busy_q <= 1'b1;
             end
 
             case (state)
@@ -157,6 +166,7 @@ module crw_bist (
                 BIST_CLEAR: begin
                     if (clear_finished) begin
                         done_q   <= 1'b1;
+                        busy_q   <= 1'b0;
                         accept_q <= 1'b1;
                         rop_q    <= 1'b1;
                         state    <= RUN;
@@ -316,6 +326,7 @@ module crw_bist (
     assign bist_expect     = expect_q;
     assign bist_clear_fail = clear_fail_q;
     assign bist_done       = done_q;
+    assign bist_busy       = busy_q;
     assign bist_pass       = pass_q;
     assign bist_fail_map   = fail_map_q;
     assign bist_cycles     = cycles_q;

@@ -15,6 +15,7 @@ module crw_ring (
     input  wire         gclk,
     input  wire         grst_n,
     input  wire         bist_done,
+    input  wire         bist_busy,
     input  wire         bist_pass,
     input  wire [22:0]  bist_fail_map,
     input  wire [15:0]  bist_cycles,
@@ -47,19 +48,23 @@ module crw_ring (
     reg         release_request_q;
 
     wire        done_sync;
+    wire        busy_sync;
     wire        ack_sync;
     wire        reload_sync;
     wire        release_request_sync;
     wire        update_bist;
     wire        bist_new;
+    wire        bist_join;
     reg         bist_outstanding;
 
     assign update_bist = ring_update && ring_q[19];
 
-    // A BIST update starts a run only when no run is outstanding. One made
-    // while a run is requested or marching starts no second run: the ring
-    // keeps waiting for the outstanding run and reports its result.
-    assign bist_new = update_bist && !bist_outstanding;
+    // A BIST update starts a run only when no run is outstanding and gclk
+    // shows no run in progress. One made while a run is requested or
+    // marching starts no second run, and waits for that run's result. After
+    // a ring reset only the gclk busy level still tells of a running march.
+    assign bist_new  = update_bist && !bist_outstanding && !busy_sync;
+    assign bist_join = update_bist && !bist_outstanding && busy_sync;
 
     // Status word
     wire        status_pass;
@@ -136,7 +141,10 @@ module crw_ring (
     // Ring side done
     // Falls at a BIST update and rises only after the gclk done was seen low
     // and then high. It then holds the ring copy of the result until the next
-    // BIST update or ring reset, whatever the gclk side does.
+    // BIST update or ring reset, whatever the gclk side does. A joined run may
+    // have just ended with done high, so its low is not awaited. Busy and done
+    // change at one gclk edge, so a done still high from before a start is
+    // seen low at the next ring edge and is never copied.
     wire        copy_take;
 
     assign copy_take = done_low_seen && done_previous && done_sync && !ring_done;
@@ -149,8 +157,8 @@ module crw_ring (
         end else begin
             done_previous <= done_sync;
 
-            if (bist_new) begin
-                done_low_seen <= 1'b0;
+            if (bist_new || bist_join) begin
+                done_low_seen <= bist_join;
                 ring_done     <= 1'b0;
             end else begin
                 if (settled && !done_sync) begin
@@ -179,11 +187,10 @@ module crw_ring (
     // Outstanding BIST request
     // Kept until the result is copied, so a reload after a gclk reset carries
     // the request again for a run that was cut or not yet seen to end
-
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             bist_outstanding <= 1'b0;
-        end else if (bist_new) begin
+        end else if (bist_new || bist_join) begin
             bist_outstanding <= 1'b1;
         end else if (copy_take) begin
             bist_outstanding <= 1'b0;
@@ -214,7 +221,7 @@ module crw_ring (
     reg         request_q;
     reg         pending_update;
     reg         pending_bist;
-    reg  [19:0] transfer_data;
+    reg  [20:0] transfer_data;
 
     wire        transfer_start;
 
@@ -265,10 +272,16 @@ module crw_ring (
 
     // Transfer data
     // Loaded only when a transfer starts and never reset, so a ring reset in the
-    // middle of a transfer cannot change a word that gclk may be capturing
+    // middle of a transfer cannot change a word that gclk may be capturing. Bit
+    // 20 marks a word started after the reload request was seen. A result
+    // copied at this edge answers the request, so the reload does not repeat it.
+    wire reload_bist;
+
+    assign reload_bist = reload_sync && bist_outstanding && !copy_take;
+
     always @(posedge ring_clk) begin
         if (ring_rst_n && transfer_start) begin
-            transfer_data <= {pending_bist || (reload_sync && bist_outstanding), depth_copy, engine_copy};
+            transfer_data <= {reload_sync, pending_bist || reload_bist, depth_copy, engine_copy};
         end
     end
 
@@ -278,6 +291,15 @@ module crw_ring (
         .rst_n    (ring_rst_n),
         .async_in (bist_done),
         .sync_out (done_sync)
+    );
+
+    // Not reset by ring_rst_n, so a march that began before a ring reset is
+    // still seen after it
+    crw_sync u_busy_sync (
+        .clk      (ring_clk),
+        .rst_n    (1'b1),
+        .async_in (bist_busy),
+        .sync_out (busy_sync)
     );
 
     crw_sync u_ack_sync (
@@ -324,7 +346,9 @@ module crw_ring (
 
     // Configuration capture
     // A request still open at a gclk reset is taken again after it. Its BIST run,
-    // if any, was stopped by the reset, so the run then happens once.
+    // if any, was stopped by the reset, so the run then happens once. While the
+    // reload is wanted, a word started before the ring saw that is acknowledged
+    // and dropped, because it may lack the request for a run the reset cut.
     reg         valid_q;
     reg  [2:0]  engine_q;
     reg  [15:0] depth_q;
@@ -337,16 +361,18 @@ module crw_ring (
             engine_q <= 3'd0;
             depth_q  <= 16'd0;
             start_q  <= 1'b0;
-            reload_q <= 1'b0;
+            reload_q <= 1'b1;
         end else begin
-            start_q  <= 1'b0;
-            reload_q <= !valid_q;
+            start_q <= 1'b0;
             if (request_sync && !ack_q) begin
-                ack_q    <= 1'b1;
-                valid_q  <= 1'b1;
-                engine_q <= transfer_data[2:0];
-                depth_q  <= transfer_data[18:3];
-                start_q  <= transfer_data[19];
+                ack_q <= 1'b1;
+                if (!reload_q || transfer_data[20]) begin
+                    valid_q  <= 1'b1;
+                    engine_q <= transfer_data[2:0];
+                    depth_q  <= transfer_data[18:3];
+                    start_q  <= transfer_data[19];
+                    reload_q <= 1'b0;
+                end
             end else if (!request_sync && ack_q) begin
                 ack_q <= 1'b0;
             end
