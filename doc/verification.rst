@@ -168,7 +168,10 @@ is ``BENCH PASS``. All eight take under 4 s of processor time on the RTL.
                                 ``bist_done`` at 0, ``tri_ready`` must fall
                                 only once and the result must equal that of a
                                 run alone, and otherwise the request runs in
-                                full.
+                                full. Before the sweep, five ring or ``gclk``
+                                resets inside a march, each followed by an
+                                access in the first ring cycle after it
+                                (section 2.2).
    ``test=resets``              A ``gclk`` reset in mid-traffic with depth       DR-6, DR-7,
                                 writes outstanding and sent through the reset    DR-12, R2-5
                                 and reload, captures during it and after it
@@ -230,6 +233,59 @@ counted capture therefore comes at least four ``ring_clk`` edges after the
 reset. A capture forked at the reset itself may show ``bist_done`` at 0 or
 1, but a 1 must then last, and must not be followed by a repeated run. The
 outcome of each reset is printed.
+
+2.2 BIST Requests Across a Reset Inside a March
+-----------------------------------------------
+
+The ``bist`` run ends with the cases in the following table, made with the
+link idle and the macro fault on, so that every result must carry the fail
+map 0x001040. Each follows the crw Interface Specification, section 7.4,
+and its table of ring accesses in the first cycle after a reset. A ring
+reset clears the ring register, so a BIST request after one is shifted in
+from the first ring edge after the reset and its update lands 65 ring edges
+later. A ``gclk`` reset leaves the register alone, so there the word is
+shifted in during the march and updated at the first ring edge after the
+edge that samples ``grst_n`` high.
+
+.. table:: BIST requests across a reset
+
+   ===================================== ================================================
+   Case                                  Expected outcome
+   ===================================== ================================================
+   Ring reset 300 cycles after the       The request starts no run. A capture in the
+   request, then a request with a new    march shows the new configuration and
+   engine. Its update lands about        ``bist_done`` at 0. ``tri_ready`` rises once,
+   1,000 cycles into the run             less than a march and a clear after the
+                                         update, and ``bist_done`` rises with the
+                                         result of the run under way.
+   As above, with the update 11 cycles   As above. The run is still in progress until
+   before ``tri_ready`` rises, in the    ``tri_ready`` rises.
+   post-BIST clear
+   Ring reset 300 cycles after the       The capture shows every field at 0. With no
+   request, then a capture at the first  update, ``bist_done`` rises at the end of the
+   ring edge after it                    run with its result, and the walker goes on
+                                         with its own copy of the configuration. A
+                                         capture then shows ``configured`` at 0 with
+                                         the result. A plain update follows.
+   ``gclk`` reset about 860 cycles       The run is performed in full after the reload
+   after the request, with a plain       and the post-reset clear, and reported once.
+   update of a new engine at the first   The walker takes the new engine.
+   ring edge after it
+   As above, with an update that also    No second run starts, and exactly one run
+   requests BIST                         follows the reload.
+   ===================================== ================================================
+
+After each case, the traffic that follows must give the model's segments,
+and ``tri_ready`` must stay high for 500 cycles with the link idle, so that
+no run starts that no update asked for. The same quiet window follows every
+run reported after a ring reset or repeated after a ``gclk`` reset in the
+``resets`` run. A run repeated after a ``gclk`` reset must also end less
+than two marches and a clear after the release.
+
+On the RTL before the busy level of section 7.4 was added, the case with
+the update in the post-BIST clear started a second run after the first
+ended, and both ``gclk`` reset cases lost the repeated run. ``tri_ready``
+rose 139 cycles after the release and no later request was answered.
 
 3. Macro Fault Injection
 ========================
@@ -358,6 +414,12 @@ Over the ring the bench sets engine 5 and clear depth 0xA5C3, waits for
 ``bist_done``. It requires ``bist_pass``, an empty fail map, a march count
 under 20,000 and ``tri_ready`` back within 20,000 cycles. A second run with
 a stuck bit in FIFO macro 6 and bank 5 must report the fail map 0x001040.
+In each of the two, a second run then gets a ring reset 300 cycles after
+its request, and a BIST request shifted in from the first ring edge after
+the reset, whose update lands about 990 cycles into the run. That request
+must start no run. ``bist_done`` rises with the same result and march count
+as the first run, ``tri_ready`` rises less than a march and a clear after
+the update, and it stays high for 500 cycles after it has risen.
 On the synthesized, placed and final netlists the march took 2,560 cycles.
 On the synthesized and placed netlists ``tri_ready`` returned 2,712 cycles
 after the request. The fault hook finds

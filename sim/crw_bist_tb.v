@@ -96,6 +96,11 @@ module crw_bist_tb;
         end
     endtask
 
+    // A ring reset ends at the first control edge of the next access
+    reg release_pending;
+
+    initial release_pending = 1'b0;
+
     task ring_controls;
         input capture;
         input shift;
@@ -103,6 +108,10 @@ module crw_bist_tb;
         input data;
         begin
             @(negedge ring_clk);
+            if (release_pending) begin
+                ring_rst_n      = 1'b1;
+                release_pending = 1'b0;
+            end
             ring_capture = capture;
             ring_shift   = shift;
             ring_update  = update;
@@ -149,12 +158,16 @@ module crw_bist_tb;
     // seen high again after it has fallen
     reg     watch;
     reg     ready_fell;
+    reg     ready_last;
     integer ready_edge;
+    integer ready_falls;
 
     initial begin
-        watch      = 1'b0;
-        ready_fell = 1'b0;
-        ready_edge = 0;
+        watch       = 1'b0;
+        ready_fell  = 1'b0;
+        ready_last  = 1'b0;
+        ready_edge  = 0;
+        ready_falls = 0;
     end
 
     always @(posedge gclk) begin
@@ -162,6 +175,9 @@ module crw_bist_tb;
             ready_fell = 1'b1;
         if (watch && ready_fell && tri_ready === 1'b1 && ready_edge == 0)
             ready_edge = gclk_edges;
+        if (watch && ready_last === 1'b1 && tri_ready === 1'b0)
+            ready_falls = ready_falls + 1;
+        ready_last = tri_ready;
     end
 
     // -------------------------------------------------------------------------
@@ -174,6 +190,57 @@ module crw_bist_tb;
     integer      not_done_edge;
     integer      polls;
     integer      start;
+    integer      request_edge;
+    integer      first_cycles;
+
+    // Capture until bist_done is 1, then read the whole status
+    task poll_result;
+        begin
+            done_edge     = 0;
+            not_done_edge = update_edge;
+            polls         = 0;
+            while (done_edge == 0 && faults == 0 && gclk_edges - update_edge < DONE_TIMEOUT) begin
+                ring_read(20, status);
+                polls = polls + 1;
+                if (^status[20:0] === 1'bx)
+                    fail("status holds unknown bits");
+                else if (status[20])
+                    done_edge = capture_edge;
+                else
+                    not_done_edge = capture_edge;
+            end
+            if (done_edge == 0 && faults == 0)
+                fail("bist_done not seen within the time-out");
+            repeat (20) @(negedge gclk);
+            ring_read(63, status);
+            if (^status === 1'bx)
+                fail("status holds unknown bits");
+        end
+    endtask
+
+    // Reported result of a run and the link after it
+    task check_result;
+        begin
+            if (status[19:0] !== {1'b1, CLEAR_DEPTH, ENGINE})
+                fail("configuration fields changed by the run");
+            if (status[20] !== 1'b1)
+                fail("bist_done is not 1");
+            if (status[21] !== (expected_fail == 23'd0))
+                fail("bist_pass is wrong");
+            if (status[44:22] !== expected_fail)
+                fail("fail map differs from the expected one");
+            if (status[60:45] == 16'd0 || status[60:45] >= CYCLE_LIMIT)
+                fail("march cycle count outside 1 to 19,999");
+            if (status[63:61] !== 3'd0)
+                fail("status bits 63:61 not 0");
+            if (ready_edge == 0)
+                fail("tri_ready did not fall and rise again around the run");
+            else if (ready_edge - request_edge >= CYCLE_LIMIT)
+                fail("run from request to tri_ready takes 20,000 cycles or more");
+            if (tri_ready !== 1'b1 || fr_valid !== 1'b0)
+                fail("link outputs not idle after the run");
+        end
+    endtask
 
     initial begin
         faults       = 0;
@@ -214,55 +281,55 @@ module crw_bist_tb;
         // BIST request
         watch = 1'b1;
         ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
+        request_edge = update_edge;
         $display("BIST requested at gclk edge %0d", update_edge);
 
         // Poll bist_done by capture, then read the whole status
-        done_edge     = 0;
-        not_done_edge = update_edge;
-        polls         = 0;
-        while (done_edge == 0 && faults == 0 && gclk_edges - update_edge < DONE_TIMEOUT) begin
-            ring_read(20, status);
-            polls = polls + 1;
-            if (^status[20:0] === 1'bx)
-                fail("status holds unknown bits");
-            else if (status[20])
-                done_edge = capture_edge;
-            else
-                not_done_edge = capture_edge;
-        end
-        if (done_edge == 0 && faults == 0)
-            fail("bist_done not seen within the time-out");
-        repeat (20) @(negedge gclk);
-        ring_read(63, status);
-        if (^status === 1'bx)
-            fail("status holds unknown bits");
-
-        // Result
+        poll_result;
         $display("status %016h after %0d captures", status, polls);
         $display("bist_done %b  bist_pass %b  fail map %06h  march %0d gclk cycles",
                  status[20], status[21], status[44:22], status[60:45]);
         $display("request to tri_ready high again: %0d gclk cycles", ready_edge - update_edge);
         $display("request to bist_done: between %0d and %0d gclk cycles, by the last two captures",
                  not_done_edge - update_edge, done_edge - update_edge);
+        check_result;
+        first_cycles = status[60:45];
 
-        if (status[19:0] !== {1'b1, CLEAR_DEPTH, ENGINE})
-            fail("configuration fields changed by the run");
-        if (status[20] !== 1'b1)
-            fail("bist_done is not 1");
-        if (status[21] !== (expected_fail == 23'd0))
-            fail("bist_pass is wrong");
-        if (status[44:22] !== expected_fail)
-            fail("fail map differs from the expected one");
-        if (status[60:45] == 16'd0 || status[60:45] >= CYCLE_LIMIT)
-            fail("march cycle count outside 1 to 19,999");
-        if (status[63:61] !== 3'd0)
-            fail("status bits 63:61 not 0");
-        if (ready_edge == 0)
-            fail("tri_ready did not fall and rise again around the run");
-        else if (ready_edge - update_edge >= CYCLE_LIMIT)
-            fail("run from request to tri_ready takes 20,000 cycles or more");
-        if (tri_ready !== 1'b1 || fr_valid !== 1'b0)
-            fail("link outputs not idle after the run");
+        // Second run with a ring reset 300 cycles into it, then a request
+        // shifted in from the first ring edge after the reset, whose update
+        // lands in the march. It starts no run, and bist_done rises once with
+        // the result of the march under way.
+        ready_fell  = 1'b0;
+        ready_edge  = 0;
+        ready_falls = 0;
+        ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
+        request_edge = update_edge;
+        repeat (300) @(negedge gclk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (3) @(negedge ring_clk);
+        release_pending = 1'b1;
+        ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
+        $display("ring reset in the second run, request after it %0d gclk cycles into the run",
+                 update_edge - request_edge);
+        if (tri_ready !== 1'b0 || ready_edge != 0)
+            fail("the second run ended before the request after the ring reset");
+
+        poll_result;
+        $display("status %016h after %0d captures", status, polls);
+        $display("bist_done %b  bist_pass %b  fail map %06h  march %0d gclk cycles",
+                 status[20], status[21], status[44:22], status[60:45]);
+        $display("request after the ring reset to tri_ready high again: %0d gclk cycles", ready_edge - update_edge);
+        check_result;
+        if (status[60:45] !== first_cycles[15:0])
+            fail("march cycle count differs from the first run's");
+        if (ready_edge != 0 && ready_edge - update_edge >= first_cycles + 128)
+            fail("tri_ready rose a full run after the request after the ring reset");
+
+        // No run that no update asked for: tri_ready falls once and stays high
+        repeat (500) @(negedge gclk);
+        if (ready_falls != 1 || tri_ready !== 1'b1)
+            fail("tri_ready fell again after the second run, so a run started that no update asked for");
 
         if (faults > 0)
             $display("BIST FAIL: %0d faults", faults);

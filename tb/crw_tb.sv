@@ -816,6 +816,8 @@ module crw_tb;
         begin
             grst_n = 1'b0;
             reset_edge     = edge_count + 1;
+            if (bist_state == BIST_REQUESTED && (flags & GRST_RING_UPDATE))
+                $display("gclk reset %0d cycles after the BIST request", reset_edge - bist_update_edge);
             expected_index = next_index;
             bias_count     = 0;
             if (flags & GRST_CAPTURE)
