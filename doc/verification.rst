@@ -275,17 +275,21 @@ edge that samples ``grst_n`` high.
    requests BIST                         follows the reload.
    ===================================== ================================================
 
-After each case, the traffic that follows must give the model's segments,
-and ``tri_ready`` must stay high for 500 cycles with the link idle, so that
-no run starts that no update asked for. The same quiet window follows every
-run reported after a ring reset or repeated after a ``gclk`` reset in the
-``resets`` run. A run repeated after a ``gclk`` reset must also end less
-than two marches and a clear after the release.
+After each case, the traffic that follows must give the model's segments.
+With the link idle, ``tri_ready`` must stay high for 500 cycles after it
+rises at the end of the run, and for 1,000 cycles after the traffic, so that
+no run starts that no update asked for. The 500-cycle window also follows
+every run reported after a ring reset or repeated after a ``gclk`` reset in
+the ``resets`` run. A run repeated after a ``gclk`` reset must end less than
+two marches and a clear after the release. The stuck bit sets ``nocull`` in
+every triangle read from FIFO macro 6, so these cases keep a clear depth of
+0xFFFF, at which the model culls no tile either.
 
-On the RTL before the busy level of section 7.4 was added, the case with
-the update in the post-BIST clear started a second run after the first
-ended, and both ``gclk`` reset cases lost the repeated run. ``tri_ready``
-rose 139 cycles after the release and no later request was answered.
+On the RTL before the BIST busy level of the crw Interface Specification,
+section 7.4, was added, the case with the update in the post-BIST clear
+started a second run after the first ended, and both ``gclk`` reset cases
+lost the repeated run. ``tri_ready`` rose 139 cycles after the release, and
+no later request was answered.
 
 3. Macro Fault Injection
 ========================
@@ -323,6 +327,9 @@ The following items are not checked by the testbench.
 * A ``gclk`` reset while a BIST request is still crossing from the ring.
 * A ring reset while a BIST request is still crossing, or in the few
   ``ring_clk`` cycles around the end of a run.
+* A BIST request after a ring reset whose update lands in the first three
+  ``ring_clk`` cycles after ``tri_ready`` rises at the end of the run, where
+  either outcome is allowed.
 * Depth writes between the end of a post-reset or post-BIST clear and the
   rise of ``tri_ready``, whose outcome the specification leaves open. The
   writes sent around those clears stop before the clear can have ended, or
@@ -375,7 +382,9 @@ self-tests.
    ===================== =============================================== ====================================
    ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R7
    ``check-scan``        Shift through every chain                       Final netlist and database of run R7
-   ``check-bist``        BIST over the ring, clean and with a fault      Final netlist of run R7
+   ``check-bist``        BIST over the ring, clean and with a fault,     RTL and synthesized netlist with the
+                         and with ring resets inside a run               BIST busy level. Final netlist of run
+                                                                         R7 before the ring resets were added
    ===================== =============================================== ====================================
 
 6.1 Reset Check
@@ -414,12 +423,19 @@ Over the ring the bench sets engine 5 and clear depth 0xA5C3, waits for
 ``bist_done``. It requires ``bist_pass``, an empty fail map, a march count
 under 20,000 and ``tri_ready`` back within 20,000 cycles. A second run with
 a stuck bit in FIFO macro 6 and bank 5 must report the fail map 0x001040.
-In each of the two, a second run then gets a ring reset 300 cycles after
-its request, and a BIST request shifted in from the first ring edge after
-the reset, whose update lands about 990 cycles into the run. That request
-must start no run. ``bist_done`` rises with the same result and march count
-as the first run, ``tri_ready`` rises less than a march and a clear after
-the update, and it stays high for 500 cycles after it has risen.
+In each of the two, two more runs follow, each with a ring reset inside
+it and a BIST request shifted in from the first ring edge after the reset.
+The reset comes 300 cycles after the run's request in the first, so that
+the update lands 990 cycles into the run, in the march. It comes 2,010
+cycles after it in the second, so that the update lands 2,700 cycles into
+the run, in the post-BIST clear 12 cycles before ``tri_ready`` rises. Such a
+request must start no run. ``bist_done`` rises with the same result and
+march count as the first run, ``tri_ready`` rises less than a march and a
+clear after the update, and it stays high for 500 cycles after it has
+risen. On the RTL before the BIST busy level of the crw Interface
+Specification, section 7.4, was added, and on the synthesized netlist of
+run R7, the second of these runs fails because a run follows that no
+update asked for.
 On the synthesized, placed and final netlists the march took 2,560 cycles.
 On the synthesized and placed netlists ``tri_ready`` returned 2,712 cycles
 after the request. The fault hook finds

@@ -218,6 +218,48 @@ module crw_bist_tb;
         end
     endtask
 
+    // A run with a ring reset delay cycles into it, then a request shifted in
+    // from the first ring edge after the reset. Its update lands while the
+    // run is in progress, so it starts no run, and bist_done rises once with
+    // the result of the run under way.
+    task ring_reset_run;
+        input integer delay;
+        begin
+            ready_fell  = 1'b0;
+            ready_edge  = 0;
+            ready_falls = 0;
+            ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
+            request_edge = update_edge;
+            repeat (delay) @(negedge gclk);
+            @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            repeat (3) @(negedge ring_clk);
+            release_pending = 1'b1;
+            ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
+            $display("ring reset %0d gclk cycles into a run, request after it %0d cycles into the run",
+                     delay, update_edge - request_edge);
+            if (tri_ready !== 1'b0 || ready_edge != 0)
+                fail("the run ended before the request after the ring reset");
+
+            poll_result;
+            $display("status %016h after %0d captures", status, polls);
+            $display("bist_done %b  bist_pass %b  fail map %06h  march %0d gclk cycles",
+                     status[20], status[21], status[44:22], status[60:45]);
+            $display("request after the ring reset to tri_ready high again: %0d gclk cycles",
+                     ready_edge - update_edge);
+            check_result;
+            if (status[60:45] !== first_cycles[15:0])
+                fail("march cycle count differs from the first run's");
+            if (ready_edge != 0 && ready_edge - update_edge >= first_cycles + 128)
+                fail("tri_ready rose a full run after the request after the ring reset");
+
+            // No run that no update asked for: tri_ready falls once and stays high
+            repeat (500) @(negedge gclk);
+            if (ready_falls != 1 || tri_ready !== 1'b1)
+                fail("tri_ready fell again after the run, so a run started that no update asked for");
+        end
+    endtask
+
     // Reported result of a run and the link after it
     task check_result;
         begin
@@ -295,41 +337,10 @@ module crw_bist_tb;
         check_result;
         first_cycles = status[60:45];
 
-        // Second run with a ring reset 300 cycles into it, then a request
-        // shifted in from the first ring edge after the reset, whose update
-        // lands in the march. It starts no run, and bist_done rises once with
-        // the result of the march under way.
-        ready_fell  = 1'b0;
-        ready_edge  = 0;
-        ready_falls = 0;
-        ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
-        request_edge = update_edge;
-        repeat (300) @(negedge gclk);
-        @(negedge ring_clk);
-        ring_rst_n = 1'b0;
-        repeat (3) @(negedge ring_clk);
-        release_pending = 1'b1;
-        ring_write({44'd0, 1'b1, CLEAR_DEPTH, ENGINE});
-        $display("ring reset in the second run, request after it %0d gclk cycles into the run",
-                 update_edge - request_edge);
-        if (tri_ready !== 1'b0 || ready_edge != 0)
-            fail("the second run ended before the request after the ring reset");
-
-        poll_result;
-        $display("status %016h after %0d captures", status, polls);
-        $display("bist_done %b  bist_pass %b  fail map %06h  march %0d gclk cycles",
-                 status[20], status[21], status[44:22], status[60:45]);
-        $display("request after the ring reset to tri_ready high again: %0d gclk cycles", ready_edge - update_edge);
-        check_result;
-        if (status[60:45] !== first_cycles[15:0])
-            fail("march cycle count differs from the first run's");
-        if (ready_edge != 0 && ready_edge - update_edge >= first_cycles + 128)
-            fail("tri_ready rose a full run after the request after the ring reset");
-
-        // No run that no update asked for: tri_ready falls once and stays high
-        repeat (500) @(negedge gclk);
-        if (ready_falls != 1 || tri_ready !== 1'b1)
-            fail("tri_ready fell again after the second run, so a run started that no update asked for");
+        // Ring reset inside a run, with the request after it landing in
+        // the march and then in the post-BIST clear
+        ring_reset_run(300);
+        ring_reset_run(2010);
 
         if (faults > 0)
             $display("BIST FAIL: %0d faults", faults);

@@ -832,8 +832,8 @@ module crw_tb;
             steps(cycles - 1);
 
             // An update of the loaded word at the first ring edge after the
-            // edge that samples grst_n high, which lies within 2 ns of a
-            // falling ring edge and 3 ns before the next rising one
+            // reset. The gclk edge that samples grst_n high comes within 2 ns
+            // of a falling ring edge, so the next rising one is the first.
             if (flags & GRST_RING_UPDATE) begin
                 if (!ring_load_given)
                     fail("a timed update needs a word loaded beforehand");
@@ -855,6 +855,8 @@ module crw_tb;
 
                 // A request lowers bist_done until the run that answers it ends
                 if (ring_loaded[19]) begin
+                    if (bist_state != BIST_REQUESTED)
+                        bist_update_edge = edge_count;
                     bist_state        = BIST_REQUESTED;
                     bist_result_known = 1'b0;
                 end
