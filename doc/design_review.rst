@@ -10,7 +10,9 @@ The plan was reviewed by readers who had no part in it, working concrete
 cases through it step by step and reporting only faults that they could
 show. Rows DR-1 to DR-12 come from that review. Rows R2-1 to R2-5 come from
 a further reading of the fixed plan, and their fixes are decided in the crw
-Interface Specification. Bench runs are named by their ``test`` plusarg.
+Interface Specification. Rows R3-1 and R3-2 come from a reading of the
+reset rules against the ring RTL, and are decided in section 7.4 of that
+specification. Bench runs are named by their ``test`` plusarg.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -106,3 +108,13 @@ Interface Specification. Bench runs are named by their ``test`` plusarg.
      - Serious
      - The fine raster and ROP are reset with the walker, or discard those write-backs before ``grst_n`` is released.
      - ``test=resets``, with write-backs outstanding at the reset
+   * - R3-1
+     - A ring reset clears the ring's record of an outstanding BIST run. An update that requests a run, made after the reset while a march begun before it is still running, reaches ``gclk`` after that march ends and starts a second run that no update asked for.
+     - Serious
+     - The BIST sequencer drives a busy level from the taken request until done rises, read on the ring side through a synchronizer that a ring reset does not clear. A request made while it is high starts no run and reports the run in progress.
+     - ``test=resets`` and ``test=bist``, with a ring reset inside a march and a request after it, and ``make check-bist``
+   * - R3-2
+     - An update made during a ``gclk`` reset that abandons a march, or in the first ring cycles after it, is sent before the ring sees the reload request, so it carries no BIST request. The run is never repeated and ``bist_done`` never rises.
+     - Serious
+     - After a ``gclk`` reset the ``gclk`` side applies only a transfer that the ring started after it saw the reload request, and drops an earlier one, so the reload carries the outstanding request.
+     - ``test=resets``, with an update during a ``gclk`` reset inside a march, and ``make check-bist``

@@ -506,19 +506,19 @@ follows.
    Capture             Loads 0 into every field,       Loads the ring copies and the
                        whatever the ``gclk`` side      ring side's BIST status, which
                        holds                           the reset does not change
-   Update without a    Applies. It is sent to          Applies. Its values reach
-   BIST request        ``gclk`` once the ring side's   ``gclk`` with the reload.
-                       synchronizers have refilled,
-                       within five ``ring_clk`` cycles
-   Update with a BIST  Starts no run while a run is    During a march abandoned by
-   request             in progress on ``gclk`` and     the reset, starts no second
-                       reports that run's result.      run. Exactly one run is then
-                       Otherwise starts one, as any    performed in full after the
-                       update does                     post-reset clear, and its
-                                                       result is reported. After a
-                                                       march whose result the ring
-                                                       side holds, starts a new run
-                                                       after the post-reset clear.
+   Update              Applies the cleared register,   Applies, and its values reach
+                       so it sets engine 0, clear      ``gclk`` with the reload. With
+                       depth 0 and ``configured``,     a BIST request during a march
+                       with no BIST request. It is     abandoned by the reset, it
+                       sent to ``gclk`` once the ring  starts no second run. Exactly
+                       side's synchronizers have       one run is then performed in
+                       refilled, within five           full after the post-reset
+                       ``ring_clk`` cycles             clear, and its result is
+                                                       reported. With a BIST request
+                                                       after a march whose result
+                                                       the ring side holds, it starts
+                                                       a new run after the post-reset
+                                                       clear.
    =================== =============================== ===============================
 
 The fine raster and ROP must be reset with the walker, or must discard

@@ -85,6 +85,11 @@ from   = ["u_bist.done_q*", "u_ring.ack_q*", "u_ring.reload_q*", "u_ring.release
 reason = "BIST done, the acknowledge of a configuration transfer, the reload request after a gclk reset and the status release request are single levels, each held until the ring side answers, and cross into ring_clk through crw_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.busy_q*"]
+reason = "BIST busy is a single level, high from a taken request until done rises, and crosses into ring_clk through crw_sync, whose stages a ring reset leaves as they are so that a march begun before the reset is still seen"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring.transfer_data*"]
 reason = "The configuration word is loaded only when a transfer starts and is held until the acknowledge returns. The gclk side captures it only at the rise of its synchronized request"
