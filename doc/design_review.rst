@@ -112,9 +112,9 @@ specification. Bench runs are named by their ``test`` plusarg.
      - A ring reset clears the ring's record of an outstanding BIST run. An update that requests a run, made after the reset while a march begun before it is still running, reaches ``gclk`` after that march ends and starts a second run that no update asked for.
      - Serious
      - The BIST sequencer drives a busy level from the taken request until done rises, read on the ring side through a synchronizer that a ring reset does not clear. A request made while it is high starts no run and reports the run in progress.
-     - ``test=resets`` and ``test=bist``, with a ring reset inside a march and a request after it, and ``make check-bist``
+     - ``test=bist``, with a ring reset inside a march and a request after it whose update lands in the march or in the post-BIST clear, and ``make check-bist`` with the same two
    * - R3-2
      - An update made during a ``gclk`` reset that abandons a march, or in the first ring cycles after it, is sent before the ring sees the reload request, so it carries no BIST request. The run is never repeated and ``bist_done`` never rises.
      - Serious
      - After a ``gclk`` reset the ``gclk`` side applies only a transfer that the ring started after it saw the reload request, and drops an earlier one, so the reload carries the outstanding request.
-     - ``test=resets``, with an update during a ``gclk`` reset inside a march, and ``make check-bist``
+     - ``test=bist``, with a plain update and with a BIST update at the first ring edge after a ``gclk`` reset inside a march

@@ -154,7 +154,8 @@ is ``BENCH PASS``. All eight take under 4 s of processor time on the RTL.
                                 ``fr_ready`` rising. Then 16 clears with one
                                 advance, the epoch wrap, and a new clear
                                 depth.
-   ``test=bist``                BIST under full traffic that passes in fewer     DR-6, R2-3
+   ``test=bist``                BIST under full traffic that passes in fewer     DR-6, R2-3,
+                                                                                 R3-1, R3-2
                                 than 20,000 cycles. A second run with a stuck
                                 bit in bank 5 and FIFO macro 6 reports their
                                 fail map, and a capture in its drain shows
