@@ -39,6 +39,64 @@ proc feeding_net {net} {
     return [[[$driver getInst] findITerm A] getNet]
 }
 
+# Clock pin of a flop, not of a clock gate or a macro
+proc register_clock {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# -----------------------------------------------------------------------------
+# Registers left on a tree branch
+# -----------------------------------------------------------------------------
+# The tree builder gives a sink cluster of one register no leaf buffer, so
+# that register stays on the branch net above the leaves, which spans the
+# whole sub-region of the branch. In run R7 one FIFO head register was left
+# so on a net of 13 loads over 45 x 20 um and had the worst clock slew of
+# the block. Each such register is moved to the nearest leaf below its
+# branch, where its neighbours are clocked.
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set leaves    {}
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[tree_leaves $output]
+            }
+        } elseif {[register_clock $iterm]} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $registers] == 0 || [llength $leaves] == 0} {
+        continue
+    }
+
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set nearest_leaf NULL
+        set nearest      1e18
+        foreach leaf $leaves {
+            lassign [[$leaf getFirstOutput] getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest      $distance
+                set nearest_leaf $leaf
+            }
+        }
+        $iterm disconnect
+        $iterm connect $nearest_leaf
+        utl::report "Clock pin [[$iterm getInst] getName] moved from [$net getName] to [$nearest_leaf getName]"
+        incr moved
+    }
+}
+utl::report "Registers moved from tree branches to leaves: $moved"
+
 # -----------------------------------------------------------------------------
 # Register file clocks
 # -----------------------------------------------------------------------------
