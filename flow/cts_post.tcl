@@ -48,12 +48,11 @@ proc register_clock {iterm} {
 # -----------------------------------------------------------------------------
 # Registers left on a tree branch
 # -----------------------------------------------------------------------------
-# The tree builder gives a sink cluster of one register no leaf buffer, so
-# that register stays on the branch net above the leaves, which spans the
-# whole sub-region of the branch. In run R7 one FIFO head register was left
-# so on a net of 13 loads over 45 x 20 um and had the worst clock slew of
-# the block. Each such register is moved to the nearest leaf below its
-# branch, where its neighbours are clocked.
+# The tree builder gives a sink cluster of one register no leaf buffer, and
+# leaves the register on the branch net above the leaves. In run R7 one FIFO
+# head register sat so on a net over 45 x 20 um, with the worst clock slew
+# and the earliest arrival. Each such register is moved to the nearest leaf
+# below its branch.
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {

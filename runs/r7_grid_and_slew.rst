@@ -163,6 +163,7 @@ Causes of the changes
   within their limits. The worst clock pin, FIFO head register 223, hangs
   in R7 on a net of 13 loads over a 45 x 20 um box, driven straight from
   the buffer ``clkbuf_2_3_0_u_fifo.head_clock`` above the leaves. In R5 it
-  was on a leaf net of 12 loads over 14 x 4 um. The tree builder shaped
-  the gated FIFO head clock differently on the new placement. Why it left
-  that net without a leaf buffer was not traced.
+  was on a leaf net of 12 loads over 14 x 4 um. The tree builder gives a
+  sink cluster of one register no leaf buffer, and register 223 was such a
+  cluster. It was also the earliest gclk pin, which set the skew. The
+  trace and the fix are in ``r7_clock_branch_register.rst``.

@@ -40,7 +40,8 @@ its last completed pass.
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst`` and
-``r8_eco_spef.rst``. The DRC
+``r8_eco_spef.rst``. ``r7_clock_branch_register.rst`` records a rerun of
+R7's clock tree stage from its placement, with the fix for its clock slew. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
 ``placement.png``, and ``layout.png`` shows M2 to M5 of the R7 GDS
