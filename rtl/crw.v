@@ -95,11 +95,11 @@ module crw (
     wire [4:0]   issue_local_row;
     wire [7:0]   issue_col;
     wire         base_valid;
-    wire [191:0] base_edge_max;
-    wire [191:0] base_edge_min;
+    wire [167:0] base_edge_max;
+    wire [167:0] base_edge_min;
     wire [47:0]  base_edge_step;
     wire [53:0]  base_edge_step3;
-    wire [71:0]  base_depth;
+    wire [63:0]  base_depth;
     wire [29:0]  base_depth_step;
     wire [31:0]  base_depth_step3;
     wire [15:0]  base_wrap;

@@ -10,11 +10,11 @@ module crw_lane #(
     input  wire         base_valid,
     input  wire         test_valid,
 
-    input  wire [191:0] edge_max,
-    input  wire [191:0] edge_min,
+    input  wire [167:0] edge_max,
+    input  wire [167:0] edge_min,
     input  wire [47:0]  edge_step,
     input  wire [53:0]  edge_step3,
-    input  wire [71:0]  depth,
+    input  wire [63:0]  depth,
     input  wire [29:0]  depth_step,
     input  wire [31:0]  depth_step3,
     input  wire         wrap,
@@ -77,8 +77,10 @@ module crw_lane #(
                               : (LOW == 2)  ? (step1 << 1)
                               :               step3;
 
-            wire [31:0] largest  = wrap ? edge_max[(3+k)*32 +: 32] : edge_max[k*32 +: 32];
-            wire [31:0] smallest = wrap ? edge_min[(3+k)*32 +: 32] : edge_min[k*32 +: 32];
+            // Edge values come without their four low bits, which no sign
+            // depends on since the steps added here end in four zero bits
+            wire [31:0] largest  = {(wrap ? edge_max[(3+k)*28 +: 28] : edge_max[k*28 +: 28]), 4'd0};
+            wire [31:0] smallest = {(wrap ? edge_min[(3+k)*28 +: 28] : edge_min[k*28 +: 28]), 4'd0};
 
             wire [31:0] largest_sum    = largest ^ high ^ low;
             wire [31:0] largest_carry  = majority_e(largest, high, low) << 1;
@@ -104,7 +106,7 @@ module crw_lane #(
                            : (LOW == 1)  ? depth1
                            : (LOW == 2)  ? (depth1 << 1)
                            :               depth3;
-    wire [35:0] depth_base = wrap ? depth[71:36] : depth[35:0];
+    wire [35:0] depth_base = {(wrap ? depth[63:32] : depth[31:0]), 4'd0};
     wire [35:0] near_sum   = depth_base ^ depth_high ^ depth_low;
     wire [35:0] near_carry = majority_z(depth_base, depth_high, depth_low) << 1;
     wire [35:0] near       = near_sum + near_carry;

@@ -24,11 +24,11 @@ module crw_span (
     output reg  [7:0]   issue_col,
 
     output reg          base_valid,
-    output reg  [191:0] base_edge_max,
-    output reg  [191:0] base_edge_min,
+    output reg  [167:0] base_edge_max,
+    output reg  [167:0] base_edge_min,
     output reg  [47:0]  base_edge_step,
     output reg  [53:0]  base_edge_step3,
-    output reg  [71:0]  base_depth,
+    output reg  [63:0]  base_depth,
     output reg  [29:0]  base_depth_step,
     output reg  [31:0]  base_depth_step3,
     output reg  [15:0]  base_wrap,
@@ -112,12 +112,12 @@ module crw_span (
     reg  [7:0]   load_row_max;
     reg  [8:0]   load_row;
     reg  [2:0]   load_offset;
-    reg  [33:0]  load_z0;
+    reg  [33:4]  load_z0;
     reg  [29:0]  load_dzdx;
     reg  [29:0]  load_dzdy;
     reg  [31:0]  load_dzdx3;
     reg  [31:0]  load_dzdy3;
-    reg  [ZW-1:0] load_depth_corner;
+    reg  [ZW-1:4] load_depth_corner;
 
     wire         load_move;
     wire         load_ready = !load_valid || load_move;
@@ -148,14 +148,13 @@ module crw_span (
             load_row_max      <= entry_row_end;
             load_row          <= entry_row;
             load_offset       <= entry_offset;
-            load_z0           <= entry_data[385:352];
+            load_z0           <= entry_data[385:356];
             load_dzdx         <= entry_dzdx;
             load_dzdy         <= entry_dzdy;
             load_dzdx3        <= {{2{entry_dzdx[29]}}, entry_dzdx} + {entry_dzdx[29], entry_dzdx, 1'b0};
             load_dzdy3        <= {{2{entry_dzdy[29]}}, entry_dzdy} + {entry_dzdy[29], entry_dzdy, 1'b0};
-            load_depth_corner <= (entry_dzdx[29] ? entry_dzdx16 : {ZW{1'b0}})
-                               + (entry_dzdy[29] ? entry_dzdy16 : {ZW{1'b0}})
-                               + {{(ZW-1){1'b0}}, 1'b1};
+            load_depth_corner <= (entry_dzdx[29] ? entry_dzdx16[ZW-1:4] : {(ZW-4){1'b0}})
+                               + (entry_dzdy[29] ? entry_dzdy16[ZW-1:4] : {(ZW-4){1'b0}});
         end
     end
 
@@ -199,8 +198,8 @@ module crw_span (
             reg  [3:0]    factor_q;
             reg           left_q;
             reg           right_q;
-            reg  [CW-1:0] high_q;
-            reg  [CW-1:0] low_q;
+            reg  [CW-1:4] high_q;
+            reg  [CW-1:4] low_q;
 
             always @(posedge gclk) begin
                 if (entry_load) begin
@@ -215,8 +214,8 @@ module crw_span (
                     factor_q <= {1'b0, entry_offset} + {3'd0, widen};
                     left_q   <= left;
                     right_q  <= right;
-                    high_q   <= (a[15] ? {CW{1'b0}} : a16) + (b[15] ? {CW{1'b0}} : b16) + {{(CW-1){1'b0}}, 1'b1};
-                    low_q    <= (a[15] ? a16 : {CW{1'b0}}) + (b[15] ? b16 : {CW{1'b0}});
+                    high_q   <= (a[15] ? {(CW-4){1'b0}} : a16[CW-1:4]) + (b[15] ? {(CW-4){1'b0}} : b16[CW-1:4]);
+                    low_q    <= (a[15] ? a16[CW-1:4] : {(CW-4){1'b0}}) + (b[15] ? b16[CW-1:4] : {(CW-4){1'b0}});
                 end
             end
 
@@ -231,8 +230,10 @@ module crw_span (
             assign load_factor[k*4 +: 4]         = factor_q;
             assign load_left[k]                  = left_q;
             assign load_right[k]                 = right_q;
-            assign load_corner_high[k*CW +: CW]  = high_q;
-            assign load_corner_low[k*CW +: CW]   = low_q;
+            // The corner sums end in 0001 and 0000, since a16 and b16 end in
+            // four zero bits, so only their upper bits are held
+            assign load_corner_high[k*CW +: CW]  = {high_q, 4'b0001};
+            assign load_corner_low[k*CW +: CW]   = {low_q, 4'b0000};
         end
     endgenerate
 
@@ -242,10 +243,10 @@ module crw_span (
     // Products by 0 to 15 are two picks from 0, x, 2x and 3x, so no sum here
     // has more than three operands
     wire [3:0]      load_col_part = load_col_min[3:0];
-    wire [3*XW-1:0] first_intercept;
-    wire [3*EW-1:0] first_edge;
-    wire [3*CW-1:0] first_corner_max;
-    wire [3*CW-1:0] first_corner_min;
+    wire [3*(XW-3)-1:0] first_intercept;
+    wire [3*EW-1:0]     first_edge;
+    wire [3*(CW-4)-1:0] first_corner_max;
+    wire [3*(CW-4)-1:0] first_corner_min;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_edge_first
@@ -263,8 +264,12 @@ module crw_span (
 
             wire [XW-1:0] x0  = {{(XW-17){load_x0[k*17+16]}}, load_x0[k*17 +: 17]};
 
-            assign first_intercept[k*XW +: XW] = (x0 ^ step_low ^ step_high)
-                                               + (majority_x(x0, step_low, step_high) << 1);
+            wire [XW-1:0] intercept = (x0 ^ step_low ^ step_high)
+                                    + (majority_x(x0, step_low, step_high) << 1);
+
+            // The three low bits of an intercept never reach its column, since
+            // the row step adds eight times dx, so the slots do not hold them
+            assign first_intercept[k*(XW-3) +: XW-3] = intercept[XW-1:3];
 
             wire [EW-1:0] b1 = {{(EW-20){load_b[k*16+15]}}, load_b[k*16 +: 16], 4'd0};
             wire [EW-1:0] b3 = {{(EW-22){load_b3[k*18+17]}}, load_b3[k*18 +: 18], 4'd0};
@@ -299,10 +304,15 @@ module crw_span (
             wire [CW-1:0] high = load_corner_high[k*CW +: CW];
             wire [CW-1:0] low  = load_corner_low[k*CW +: CW];
 
-            assign first_corner_max[k*CW +: CW] = (high ^ ~col_low ^ ~col_high)
-                                                + ((majority_c(high, ~col_low, ~col_high) << 1) | {{(CW-1){1'b0}}, 1'b1});
-            assign first_corner_min[k*CW +: CW] = (low ^ ~col_low ^ ~col_high)
-                                                + ((majority_c(low, ~col_low, ~col_high) << 1) | {{(CW-1){1'b0}}, 1'b1});
+            wire [CW-1:0] corner_max = (high ^ ~col_low ^ ~col_high)
+                                     + ((majority_c(high, ~col_low, ~col_high) << 1) | {{(CW-1){1'b0}}, 1'b1});
+            wire [CW-1:0] corner_min = (low ^ ~col_low ^ ~col_high)
+                                     + ((majority_c(low, ~col_low, ~col_high) << 1) | {{(CW-1){1'b0}}, 1'b1});
+
+            // Low four bits are constant, 0000 for the largest corner and 1111
+            // for the smallest, so the slots hold only the rest
+            assign first_corner_max[k*(CW-4) +: CW-4] = corner_max[CW-1:4];
+            assign first_corner_min[k*(CW-4) +: CW-4] = corner_min[CW-1:4];
         end
     endgenerate
 
@@ -325,11 +335,15 @@ module crw_span (
                                  : (load_col_part[3:2] == 2'd2) ? (dzdx1 << 3)
                                  :                                (dzdx3 << 2);
 
-    wire [ZW-1:0] depth_origin       = {{(ZW-34){load_z0[33]}}, load_z0};
+    // Every depth step ends in four zero bits, so the four low bits of z0
+    // never reach the near depth and are not loaded. The corner offset ends
+    // in 0001 for the same reason.
+    wire [ZW-1:0] depth_origin       = {{(ZW-34){load_z0[33]}}, load_z0, 4'd0};
+    wire [ZW-1:0] depth_corner_start = {load_depth_corner, 4'b0001};
     wire [ZW-1:0] first_depth        = (depth_origin ^ depth_row_low ^ depth_row_high)
                                      + (majority_z(depth_origin, depth_row_low, depth_row_high) << 1);
-    wire [ZW-1:0] first_depth_corner = (load_depth_corner ^ ~depth_col_low ^ ~depth_col_high)
-                                     + ((majority_z(load_depth_corner, ~depth_col_low, ~depth_col_high) << 1) | {{(ZW-1){1'b0}}, 1'b1});
+    wire [ZW-1:0] first_depth_corner = (depth_corner_start ^ ~depth_col_low ^ ~depth_col_high)
+                                     + ((majority_z(depth_corner_start, ~depth_col_low, ~depth_col_high) << 1) | {{(ZW-1){1'b0}}, 1'b1});
 
     // =========================================================================
     // Triangle slots
@@ -361,11 +375,11 @@ module crw_span (
     wire [2*30-1:0]     slot_dzdx_bus;
     wire [2*3*CW-1:0]   slot_corner_max_bus;
     wire [2*3*CW-1:0]   slot_corner_min_bus;
-    wire [2*ZW-1:0]     slot_depth_corner_bus;
+    wire [2*(ZW-4)-1:0] slot_depth_corner_bus;
     wire [2*9-1:0]      slot_row_bus;
     wire [2*3*XW-1:0]   slot_intercept_bus;
     wire [2*3*EW-1:0]   slot_edge_bus;
-    wire [2*ZW-1:0]     slot_depth_bus;
+    wire [2*(ZW-4)-1:0] slot_depth_bus;
 
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_slot
@@ -381,13 +395,13 @@ module crw_span (
             reg  [50:0]     dx;
             reg  [29:0]     dzdx;
             reg  [29:0]     dzdy;
-            reg  [3*CW-1:0] corner_max;
-            reg  [3*CW-1:0] corner_min;
-            reg  [ZW-1:0]   depth_corner;
-            reg  [8:0]      row;
-            reg  [3*XW-1:0] intercept;
-            reg  [3*EW-1:0] edge_value;
-            reg  [ZW-1:0]   depth;
+            reg  [3*(CW-4)-1:0] corner_max;
+            reg  [3*(CW-4)-1:0] corner_min;
+            reg  [ZW-1:4]       depth_corner;
+            reg  [8:0]          row;
+            reg  [3*(XW-3)-1:0] intercept;
+            reg  [3*EW-1:0]     edge_value;
+            reg  [ZW-1:4]       depth;
             reg             rows;
             reg             last;
             reg             clear;
@@ -396,17 +410,22 @@ module crw_span (
             wire            slot_step = take_row && (active == s);
 
             // Row step of eight tile rows
-            wire [3*XW-1:0] intercept_next;
-            wire [3*EW-1:0] edge_next;
+            wire [3*(XW-3)-1:0] intercept_next;
+            wire [3*EW-1:0]     edge_next;
             genvar m;
             for (m = 0; m < 3; m = m + 1) begin : g_step
-                wire [XW-1:0] dx_ext = {{(XW-17){dx[m*17+16]}}, dx[m*17 +: 17]};
+                wire [XW-4:0] dx_ext = {{(XW-20){dx[m*17+16]}}, dx[m*17 +: 17]};
                 wire [EW-1:0] b_ext  = {{(EW-16){b[m*16+15]}}, b[m*16 +: 16]};
-                assign intercept_next[m*XW +: XW] = intercept[m*XW +: XW] + (dx_ext << 3);
-                assign edge_next[m*EW +: EW]      = edge_value[m*EW +: EW] + (b_ext << 7);
+                assign intercept_next[m*(XW-3) +: XW-3] = intercept[m*(XW-3) +: XW-3] + dx_ext;
+                assign edge_next[m*EW +: EW]            = edge_value[m*EW +: EW] + (b_ext << 7);
+
+                // Bus values, low bits padded
+                assign slot_intercept_bus[(s*3+m)*XW +: XW]  = {intercept[m*(XW-3) +: XW-3], 3'b000};
+                assign slot_corner_max_bus[(s*3+m)*CW +: CW] = {corner_max[m*(CW-4) +: CW-4], 4'b0000};
+                assign slot_corner_min_bus[(s*3+m)*CW +: CW] = {corner_min[m*(CW-4) +: CW-4], 4'b1111};
             end
-            wire [ZW-1:0]   depth_step = {{(ZW-30){dzdy[29]}}, dzdy};
-            wire [ZW-1:0]   depth_next = depth + (depth_step << 7);
+            wire [ZW-5:0]   depth_step = {{(ZW-34){dzdy[29]}}, dzdy};
+            wire [ZW-1:4]   depth_next = depth + (depth_step << 3);
             wire [8:0]      row_next   = row + 9'd8;
 
             // Triangle constants
@@ -426,7 +445,7 @@ module crw_span (
                     dzdy         <= load_dzdy;
                     corner_max   <= first_corner_max;
                     corner_min   <= first_corner_min;
-                    depth_corner <= first_depth_corner;
+                    depth_corner <= first_depth_corner[ZW-1:4];
                 end
             end
 
@@ -436,7 +455,7 @@ module crw_span (
                     row        <= load_row;
                     intercept  <= first_intercept;
                     edge_value <= first_edge;
-                    depth      <= first_depth;
+                    depth      <= first_depth[ZW-1:4];
                 end else if (slot_step) begin
                     row        <= row_next;
                     intercept  <= intercept_next;
@@ -477,13 +496,10 @@ module crw_span (
             assign slot_col_max_bus[s*8 +: 8]          = col_max;
             assign slot_a_bus[s*48 +: 48]              = a;
             assign slot_dzdx_bus[s*30 +: 30]           = dzdx;
-            assign slot_corner_max_bus[s*3*CW +: 3*CW] = corner_max;
-            assign slot_corner_min_bus[s*3*CW +: 3*CW] = corner_min;
-            assign slot_depth_corner_bus[s*ZW +: ZW]   = depth_corner;
-            assign slot_row_bus[s*9 +: 9]              = row;
-            assign slot_intercept_bus[s*3*XW +: 3*XW]  = intercept;
-            assign slot_edge_bus[s*3*EW +: 3*EW]       = edge_value;
-            assign slot_depth_bus[s*ZW +: ZW]          = depth;
+            assign slot_depth_corner_bus[s*(ZW-4) +: ZW-4] = depth_corner;
+            assign slot_row_bus[s*9 +: 9]                  = row;
+            assign slot_edge_bus[s*3*EW +: 3*EW]           = edge_value;
+            assign slot_depth_bus[s*(ZW-4) +: ZW-4]        = depth;
         end
     endgenerate
 
@@ -599,9 +615,9 @@ module crw_span (
     reg  [7:0]      issue_end;
     reg  [3:0]      issue_group;
     reg  [3:0]      issue_group_next;
-    reg  [3*EW-1:0] issue_edge_max;
-    reg  [3*EW-1:0] issue_edge_min;
-    reg  [ZW-1:0]   issue_depth;
+    reg  [3*(EW-4)-1:0] issue_edge_max;
+    reg  [3*(EW-4)-1:0] issue_edge_min;
+    reg  [ZW-1:4]       issue_depth;
     reg  [31:0]     issue_id;
     reg             issue_nocull;
     reg  [47:0]     issue_a;
@@ -650,18 +666,23 @@ module crw_span (
     wire [3*CW-1:0] act_min    = slot_corner_min_bus[active*3*CW +: 3*CW];
     wire [47:0]     act_a      = slot_a_bus[active*48 +: 48];
     wire [29:0]     act_dzdx   = slot_dzdx_bus[active*30 +: 30];
-    wire [3*EW-1:0] row_edge_max;
-    wire [3*EW-1:0] row_edge_min;
-    wire [53:0]     act_a3;
+    wire [3*(EW-4)-1:0] row_edge_max;
+    wire [3*(EW-4)-1:0] row_edge_min;
+    wire [53:0]         act_a3;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_row_edge
             wire [15:0] a = act_a[k*16 +: 16];
 
-            assign row_edge_max[k*EW +: EW] = act_edge[k*EW +: EW]
-                                            + {{(EW-CW){act_max[k*CW+CW-1]}}, act_max[k*CW +: CW]};
-            assign row_edge_min[k*EW +: EW] = act_edge[k*EW +: EW]
-                                            + {{(EW-CW){act_min[k*CW+CW-1]}}, act_min[k*CW +: CW]};
+            wire [EW-1:0] edge_max = act_edge[k*EW +: EW]
+                                   + {{(EW-CW){act_max[k*CW+CW-1]}}, act_max[k*CW +: CW]};
+            wire [EW-1:0] edge_min = act_edge[k*EW +: EW]
+                                   + {{(EW-CW){act_min[k*CW+CW-1]}}, act_min[k*CW +: CW]};
+
+            // Lanes add steps with four zero low bits and test only the sign,
+            // so the low four bits of the row values go no further
+            assign row_edge_max[k*(EW-4) +: EW-4] = edge_max[EW-1:4];
+            assign row_edge_min[k*(EW-4) +: EW-4] = edge_min[EW-1:4];
             assign act_a3[k*18 +: 18]       = {{2{a[15]}}, a} + {a[15], a, 1'b0};
         end
     endgenerate
@@ -671,7 +692,7 @@ module crw_span (
             issue_row      <= slot_row_bus[active*9 +: 8];
             issue_edge_max <= row_edge_max;
             issue_edge_min <= row_edge_min;
-            issue_depth    <= slot_depth_bus[active*ZW +: ZW] + slot_depth_corner_bus[active*ZW +: ZW];
+            issue_depth    <= slot_depth_bus[active*(ZW-4) +: ZW-4] + slot_depth_corner_bus[active*(ZW-4) +: ZW-4];
             issue_id       <= slot_id_bus[active*32 +: 32];
             issue_nocull   <= slot_nocull_bus[active];
             issue_a        <= act_a;
@@ -740,9 +761,9 @@ module crw_span (
     end
 
     // Two versions of each base, for lanes at the group and for wrapped lanes
-    wire [2*3*EW-1:0] group_edge_max;
-    wire [2*3*EW-1:0] group_edge_min;
-    wire [2*ZW-1:0]   group_depth;
+    wire [2*3*(EW-4)-1:0] group_edge_max;
+    wire [2*3*(EW-4)-1:0] group_edge_min;
+    wire [2*(ZW-4)-1:0]   group_depth;
 
     generate
         for (i = 0; i < 2; i = i + 1) begin : g_version
@@ -761,13 +782,16 @@ module crw_span (
                                    : (group[3:2] == 2'd2) ? (a1 << 3)
                                    :                        (a3 << 2);
 
-                wire [EW-1:0] row_max = issue_edge_max[k*EW +: EW];
-                wire [EW-1:0] row_min = issue_edge_min[k*EW +: EW];
+                wire [EW-1:0] row_max = {issue_edge_max[k*(EW-4) +: EW-4], 4'd0};
+                wire [EW-1:0] row_min = {issue_edge_min[k*(EW-4) +: EW-4], 4'd0};
 
-                assign group_edge_max[(3*i+k)*EW +: EW] = (row_max ^ low ^ high)
-                                                        + (majority_e(row_max, low, high) << 1);
-                assign group_edge_min[(3*i+k)*EW +: EW] = (row_min ^ low ^ high)
-                                                        + (majority_e(row_min, low, high) << 1);
+                wire [EW-1:0] edge_max = (row_max ^ low ^ high)
+                                       + (majority_e(row_max, low, high) << 1);
+                wire [EW-1:0] edge_min = (row_min ^ low ^ high)
+                                       + (majority_e(row_min, low, high) << 1);
+
+                assign group_edge_max[(3*i+k)*(EW-4) +: EW-4] = edge_max[EW-1:4];
+                assign group_edge_min[(3*i+k)*(EW-4) +: EW-4] = edge_min[EW-1:4];
             end
 
             wire [ZW-1:0] z1 = {issue_dzdx[ZW-9:0], 8'd0};
@@ -782,8 +806,11 @@ module crw_span (
                                      : (group[3:2] == 2'd2) ? (z1 << 3)
                                      :                        (z3 << 2);
 
-            assign group_depth[i*ZW +: ZW] = (issue_depth ^ depth_low ^ depth_high)
-                                           + (majority_z(issue_depth, depth_low, depth_high) << 1);
+            wire [ZW-1:0] depth_row = {issue_depth, 4'd0};
+            wire [ZW-1:0] depth     = (depth_row ^ depth_low ^ depth_high)
+                                    + (majority_z(depth_row, depth_low, depth_high) << 1);
+
+            assign group_depth[i*(ZW-4) +: ZW-4] = depth[ZW-1:4];
         end
     endgenerate
 
