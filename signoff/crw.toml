@@ -104,188 +104,6 @@ stage  = "layout"
 reason = "Scan flops replace the plain flops at the start of the floorplan step, before the core is sized, and the 16 chains are stitched by location after global placement, so the synthesized netlist has neither the scan multiplexers nor the chains, and scan_out is tied low there"
 
 # ------------------------------------------------------------------------------
-# RTL registers that synthesis removed
-# ------------------------------------------------------------------------------
-# The 167 registers that the rtl check of run R5 found in the RTL with no flop
-# in the netlist. They are low bits of the edge, corner, intercept and depth
-# values of the span solver, a sign bit of the first edge, and four low bits
-# of the z0 field in the FIFO head and the triangle load. Yosys removes a flop
-# only when its value is a constant or a copy of another flop, or when no
-# output depends on it. Which of these applies to each bit was not traced.
-# What they feed is compared over the check's random runs.
-[[retimed]]
-registers = [
-    "u_span.load_depth_corner[0]",
-    "u_span.depth_origin[3]",
-    "u_span.depth_origin[2]",
-    "u_span.depth_origin[1]",
-    "u_span.depth_origin[0]",
-    "u_span.g_version[0].g_group[2].row_min[3]",
-    "u_span.g_version[0].g_group[2].row_min[2]",
-    "u_span.g_version[0].g_group[2].row_min[1]",
-    "u_span.g_version[0].g_group[2].row_min[0]",
-    "u_span.g_version[0].g_group[1].row_min[3]",
-    "u_span.g_version[0].g_group[1].row_min[2]",
-    "u_span.g_version[0].g_group[1].row_min[1]",
-    "u_span.g_version[0].g_group[1].row_min[0]",
-    "u_span.g_version[0].g_group[0].row_min[3]",
-    "u_span.g_version[0].g_group[0].row_min[2]",
-    "u_span.g_version[0].g_group[0].row_min[1]",
-    "u_span.g_version[0].g_group[0].row_min[0]",
-    "u_span.g_version[0].g_group[2].row_max[3]",
-    "u_span.g_version[0].g_group[2].row_max[2]",
-    "u_span.g_version[0].g_group[2].row_max[1]",
-    "u_span.g_version[0].g_group[2].row_max[0]",
-    "u_span.g_version[0].g_group[1].row_max[3]",
-    "u_span.g_version[0].g_group[1].row_max[2]",
-    "u_span.g_version[0].g_group[1].row_max[1]",
-    "u_span.g_version[0].g_group[1].row_max[0]",
-    "u_span.g_version[0].g_group[0].row_max[3]",
-    "u_span.g_version[0].g_group[0].row_max[2]",
-    "u_span.g_version[0].g_group[0].row_max[1]",
-    "u_span.g_version[0].g_group[0].row_max[0]",
-    "base_edge_min[163]",
-    "base_edge_min[162]",
-    "base_edge_min[161]",
-    "base_edge_min[160]",
-    "base_edge_min[131]",
-    "base_edge_min[130]",
-    "base_edge_min[129]",
-    "base_edge_min[128]",
-    "base_edge_min[99]",
-    "base_edge_min[98]",
-    "base_edge_min[97]",
-    "base_edge_min[96]",
-    "base_edge_min[67]",
-    "base_edge_min[66]",
-    "base_edge_min[65]",
-    "base_edge_min[64]",
-    "base_edge_min[35]",
-    "base_edge_min[34]",
-    "base_edge_min[33]",
-    "base_edge_min[32]",
-    "base_edge_min[3]",
-    "base_edge_min[2]",
-    "base_edge_min[1]",
-    "base_edge_min[0]",
-    "base_edge_max[163]",
-    "base_edge_max[162]",
-    "base_edge_max[161]",
-    "base_edge_max[160]",
-    "base_edge_max[131]",
-    "base_edge_max[130]",
-    "base_edge_max[129]",
-    "base_edge_max[128]",
-    "base_edge_max[99]",
-    "base_edge_max[98]",
-    "base_edge_max[97]",
-    "base_edge_max[96]",
-    "base_edge_max[67]",
-    "base_edge_max[66]",
-    "base_edge_max[65]",
-    "base_edge_max[64]",
-    "base_edge_max[35]",
-    "base_edge_max[34]",
-    "base_edge_max[33]",
-    "base_edge_max[32]",
-    "base_edge_max[3]",
-    "base_edge_max[2]",
-    "base_edge_max[1]",
-    "base_edge_max[0]",
-    "u_span.g_edge_first[0].high[0]",
-    "u_span.g_edge_first[1].high[0]",
-    "u_span.g_edge_first[2].high[0]",
-    "u_span.g_slot[0].depth_corner[3]",
-    "u_span.g_slot[0].depth_corner[2]",
-    "u_span.g_slot[0].depth_corner[1]",
-    "u_span.g_slot[0].depth_corner[0]",
-    "u_span.g_slot[0].corner_min[55]",
-    "u_span.g_slot[0].corner_min[54]",
-    "u_span.g_slot[0].corner_min[53]",
-    "u_span.g_slot[0].corner_min[52]",
-    "u_span.g_slot[0].corner_min[29]",
-    "u_span.g_slot[0].corner_min[28]",
-    "u_span.g_slot[0].corner_min[27]",
-    "u_span.g_slot[0].corner_min[26]",
-    "u_span.g_slot[0].corner_min[3]",
-    "u_span.g_slot[0].corner_min[2]",
-    "u_span.g_slot[0].corner_min[1]",
-    "u_span.g_slot[0].corner_min[0]",
-    "u_span.g_slot[0].corner_max[55]",
-    "u_span.g_slot[0].corner_max[54]",
-    "u_span.g_slot[0].corner_max[53]",
-    "u_span.g_slot[0].corner_max[52]",
-    "u_span.g_slot[0].corner_max[29]",
-    "u_span.g_slot[0].corner_max[28]",
-    "u_span.g_slot[0].corner_max[27]",
-    "u_span.g_slot[0].corner_max[26]",
-    "u_span.g_slot[0].corner_max[3]",
-    "u_span.g_slot[0].corner_max[2]",
-    "u_span.g_slot[0].corner_max[1]",
-    "u_span.g_slot[0].corner_max[0]",
-    "u_span.g_slot[0].depth[3]",
-    "u_span.g_slot[0].depth[2]",
-    "u_span.g_slot[0].depth[1]",
-    "u_span.g_slot[0].depth[0]",
-    "u_span.g_slot[0].intercept[52]",
-    "u_span.g_slot[0].intercept[51]",
-    "u_span.g_slot[0].intercept[50]",
-    "u_span.g_slot[0].intercept[27]",
-    "u_span.g_slot[0].intercept[26]",
-    "u_span.g_slot[0].intercept[25]",
-    "u_span.g_slot[1].depth_corner[3]",
-    "u_span.g_slot[1].depth_corner[2]",
-    "u_span.g_slot[1].depth_corner[1]",
-    "u_span.g_slot[1].depth_corner[0]",
-    "u_span.g_slot[1].corner_min[55]",
-    "u_span.g_slot[1].corner_min[54]",
-    "u_span.g_slot[1].corner_min[53]",
-    "u_span.g_slot[1].corner_min[52]",
-    "u_span.g_slot[1].corner_min[29]",
-    "u_span.g_slot[1].corner_min[28]",
-    "u_span.g_slot[1].corner_min[27]",
-    "u_span.g_slot[1].corner_min[26]",
-    "u_span.g_slot[1].corner_min[3]",
-    "u_span.g_slot[1].corner_min[2]",
-    "u_span.g_slot[1].corner_min[1]",
-    "u_span.g_slot[1].corner_min[0]",
-    "u_span.g_slot[1].corner_max[55]",
-    "u_span.g_slot[1].corner_max[54]",
-    "u_span.g_slot[1].corner_max[53]",
-    "u_span.g_slot[1].corner_max[52]",
-    "u_span.g_slot[1].corner_max[29]",
-    "u_span.g_slot[1].corner_max[28]",
-    "u_span.g_slot[1].corner_max[27]",
-    "u_span.g_slot[1].corner_max[26]",
-    "u_span.g_slot[1].corner_max[3]",
-    "u_span.g_slot[1].corner_max[2]",
-    "u_span.g_slot[1].corner_max[1]",
-    "u_span.g_slot[1].corner_max[0]",
-    "u_span.g_slot[1].intercept[52]",
-    "u_span.g_slot[1].intercept[51]",
-    "u_span.g_slot[1].intercept[50]",
-    "u_span.g_slot[1].intercept[27]",
-    "u_span.g_slot[1].intercept[26]",
-    "u_span.g_slot[1].intercept[25]",
-    "u_span.g_slot[1].intercept[2]",
-    "u_span.g_slot[1].intercept[1]",
-    "u_span.g_slot[1].intercept[0]",
-    "u_span.g_slot[1].depth[3]",
-    "u_span.g_slot[1].depth[2]",
-    "u_span.g_slot[1].depth[1]",
-    "u_span.g_slot[1].depth[0]",
-    "u_fifo.tail_data[355]",
-    "u_fifo.tail_data[354]",
-    "u_fifo.tail_data[353]",
-    "u_fifo.tail_data[352]",
-    "entry_data[355]",
-    "entry_data[354]",
-    "entry_data[353]",
-    "entry_data[352]",
-]
-reason = "Synthesis removed these RTL registers: Yosys removes a flop only when its value is a constant or a copy of another flop, or when no output depends on it, and the edge and depth offsets added to these low bits end in zero bits"
-
-# ------------------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------------------
 [[coverage.exclude]]

@@ -74,9 +74,12 @@ passed), so the project keeps no check of its own for them.
   from 319 markers after the first routing pass to 179 in the third, and
   was stopped for memory. R7 needed no ECO, so `make signoff` signs off
   the base variant.
-- The rtl check compares 454 of 25,026 points over random cycles only,
-  those fed by the 167 registers that synthesis removed
-  (`[[retimed]]` in `signoff/crw.toml`).
+- The rtl check of R7 compared 454 of 25,026 points over random cycles
+  only, those fed by 167 registers that synthesis removed. They were low
+  bits of edge, corner, intercept and depth values, each constant or read
+  by no output. The span solver no longer holds them, and
+  `signoff/crw.toml` lists no retimed register, so the next full run
+  judges the change.
 - The netlist is 1.43 times the planned 50,000 cells, mostly in the span
   solver (run R2, and the crw Specification, section 3.1).
 - A ring reset clears the ring's record of an outstanding BIST run. A BIST
