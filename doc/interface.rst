@@ -399,7 +399,7 @@ update during a transfer is sent when that transfer ends, so the last update
 always reaches ``gclk``. After a ``gclk`` reset the ``gclk`` side applies
 only a transfer that the ring side started after it had seen the reload
 request (section 7.4). An earlier one is acknowledged and discarded, and
-the reload that follows carries the same ring copy.
+the reload that follows carries the ring copy.
 
 7.3 Status Fields
 -----------------

@@ -295,9 +295,11 @@ module crw_ring (
 
     // Not reset by ring_rst_n, so a march that began before a ring reset is
     // still seen after it
-    crw_sync u_busy_sync (
+    crw_sync #(
+        .RESET    (0)
+    ) u_busy_sync (
         .clk      (ring_clk),
-        .rst_n    (1'b1),
+        .rst_n    (ring_rst_n),
         .async_in (bist_busy),
         .sync_out (busy_sync)
     );

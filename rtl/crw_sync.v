@@ -2,7 +2,9 @@
 // crw_sync.v : two-stage level synchronizer
 // =============================================================================
 
-module crw_sync (
+module crw_sync #(
+    parameter RESET = 1
+) (
     input  wire clk,
     input  wire rst_n,
     input  wire async_in,
@@ -14,7 +16,7 @@ module crw_sync (
 
     // Scan stitching skips meta_q, so no chain ends on a first stage
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (RESET && !rst_n) begin
             meta_q <= 1'b0;
             sync_q <= 1'b0;
         end else begin
