@@ -428,10 +428,10 @@ the triangle word. Macros 7 to 22 are coarse-Z banks 0 to 15.
 
 ``bist_done`` falls at the update that requests a run, and rises again only
 after the ``gclk`` side has been seen to finish the run that answers it
-(section 7.4), so a capture never returns the result of an earlier run. When the ring side sees
-a run finish, it copies the result into its own registers and keeps it, with
-``bist_done`` set, until the next update that requests a run or a ring
-reset. A later ``gclk`` reset changes neither.
+(section 7.4), so a capture never returns the result of an earlier run.
+When the ring side sees a run finish, it copies the result into its own
+registers and keeps it, with ``bist_done`` set, until the next update that
+requests a run or a ring reset. A later ``gclk`` reset changes neither.
 
 7.4 Resets and Reset Sequence
 -----------------------------
