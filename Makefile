@@ -252,6 +252,118 @@ check-bist-selftest: $(SIM_CELLS)
 	@echo "check-bist-selftest: PASS (the unexpected fail map was caught)"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Views of the final database of the base variant, the one signed off. The
+# flow's results must exist: this target builds none of them.
+VIEWS          := $(BUILD)/views
+VIEWS_WORK     := $(BUILD)/views-work
+VIEWS_RESULTS  := $(ORFS_HOME)/results/asap7/crw/base
+VIEWS_INPUTS   := $(addprefix $(VIEWS_RESULTS)/,6_final.odb 6_final.gds 6_final.spef)
+VIEWS_SDC      := $(VIEWS_WORK)/view_func.sdc
+FAST_LIBS       = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+VIEWS_SESSION   = CRW_ODB=$(VIEWS_RESULTS)/6_final.odb CRW_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+                  CRW_VIEW_SDC=$(VIEWS_SDC)
+
+.PHONY: views views-check views-check-selftest
+
+views:
+	@for file in $(VIEWS_INPUTS); do \
+	    [ -s $$file ] || { echo "views: FAIL ($$file is missing; make final builds it)"; exit 1; }; \
+	done
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+
+# View SDC, the functional SDC without its driving cell
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_SDC)
+	test $$(diff constraints/func.sdc $(VIEWS_SDC) | grep -c '^<') -eq 1
+
+# Liberty, one session a corner
+	$(VIEWS_SESSION) CRW_CORNER=SS CRW_LIBS='$(SLOW_LIBS)' CRW_LIBERTY=$(VIEWS)/crw_ss.lib \
+	$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_ss.log 2>&1
+	$(VIEWS_SESSION) CRW_CORNER=FF CRW_LIBS='$(FAST_LIBS)' CRW_LIBERTY=$(VIEWS)/crw_ff.lib \
+	$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_ff.log 2>&1
+	mv $(VIEWS)/crw_ss.lib.arrival $(VIEWS)/crw_ff.lib.arrival $(VIEWS_WORK)/
+
+# LEF and netlists
+	CRW_ODB=$(VIEWS_RESULTS)/6_final.odb CRW_LEF=$(VIEWS)/crw.lef \
+	CRW_NETLIST=$(VIEWS)/crw.v CRW_NETLIST_PHYSICAL=$(VIEWS)/crw_physical.v \
+	$(OPENROAD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1
+	grep "^Keep-out\|^LEF\|^Physical-only" $(VIEWS_WORK)/abstract.log
+
+# GDS and parasitics. ASAP7 has one set of extraction rules, so both
+# corners get the flow's one extraction.
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/crw.gds
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/crw_ss.spef
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/crw_ff.spef
+
+# Integration SDC by mode
+	for mode in func shift bist; do \
+	    tclsh flow/views_sdc.tcl constraints/$$mode.sdc $(VIEWS)/crw_$$mode.sdc \
+	        $(VIEWS_WORK)/crw_ss.lib.arrival $(VIEWS_WORK)/crw_ff.lib.arrival || exit 1; \
+	done
+	ls -l $(VIEWS)
+	@echo "views: written to $(VIEWS)"
+
+# Port timing of the block at each corner, then the check of the views
+VIEWS_CHECK    := $(BUILD)/views-check
+
+views-check:
+	@[ -s $(VIEWS)/crw_ss.lib ] || { echo "views-check: FAIL (no views; run make views)"; exit 1; }
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_SESSION) CRW_CORNER=SS CRW_LIBS='$(SLOW_LIBS)' CRW_PORTS=$(VIEWS_CHECK)/ports_ss.txt \
+	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ss.log 2>&1
+	$(VIEWS_SESSION) CRW_CORNER=FF CRW_LIBS='$(FAST_LIBS)' CRW_PORTS=$(VIEWS_CHECK)/ports_ff.txt \
+	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ff.log 2>&1
+	python3 flow/check_views.py --views $(VIEWS) --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
+	    --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt
+
+# Broken copies of the views, each of which must fail the check: a port
+# dropped from the LEF, a bus narrowed in the SS Liberty, a bus narrowed in
+# the netlist, the LEF outline grown, an M1 obstruction over the keep-out
+# and a setup value moved by 50 ps
+VIEWS_SELFTEST := $(BUILD)/views-check-selftest
+VIEWS_BREAKS   := lef-ports:crw.lef liberty-ports-ss:crw_ss.lib netlist-ports:crw.v \
+                  lef-size:crw.lef lef-obs:crw.lef liberty-timing-ss:crw_ss.lib
+
+views-check-selftest:
+	@[ -s $(VIEWS_CHECK)/ports_ff.txt ] || { echo "views-check-selftest: FAIL (no port timing; run make views-check)"; exit 1; }
+	rm -rf $(VIEWS_SELFTEST)
+	for item in $(VIEWS_BREAKS); do \
+	    mkdir -p $(VIEWS_SELFTEST)/$${item%%:*}; \
+	    for file in $(VIEWS)/*; do \
+	        [ "$$(basename $$file)" = "$${item#*:}" ] || ln -s $$file $(VIEWS_SELFTEST)/$${item%%:*}/; \
+	    done; \
+	done
+	sed '/^  PIN ring_out$$/,/^  END ring_out$$/d' \
+	    $(VIEWS)/crw.lef > $(VIEWS_SELFTEST)/lef-ports/crw.lef
+	sed '/type ("tri_data")/,/}/{s/bit_width : 448/bit_width : 447/;s/bit_from : 447/bit_from : 446/}' \
+	    $(VIEWS)/crw_ss.lib | sed '/pin("tri_data\[447\]")/,/^    }$$/d' > $(VIEWS_SELFTEST)/liberty-ports-ss/crw_ss.lib
+	sed 's/^ input \[47:0\] rop_data;/ input [46:0] rop_data;/' \
+	    $(VIEWS)/crw.v > $(VIEWS_SELFTEST)/netlist-ports/crw.v
+	sed 's/^  SIZE [0-9.]* BY/  SIZE 250 BY/' \
+	    $(VIEWS)/crw.lef > $(VIEWS_SELFTEST)/lef-size/crw.lef
+	sed '/^    LAYER M1 ;$$/a\      RECT 0 0 245.97 125.28 ;' \
+	    $(VIEWS)/crw.lef > $(VIEWS_SELFTEST)/lef-obs/crw.lef
+	awk '/pin\("fr_ready"\)/ { inside = 1 } inside && /setup_rising/ { setup = 1 } \
+	     setup && /values/ { match($$0, /[-0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
+	                         sub(value, sprintf("%.5f", value + 50)); setup = 0; inside = 0 } { print }' \
+	    $(VIEWS)/crw_ss.lib > $(VIEWS_SELFTEST)/liberty-timing-ss/crw_ss.lib
+	for item in $(VIEWS_BREAKS); do \
+	    break=$${item%%:*}; file=$${item#*:}; \
+	    ! cmp -s $(VIEWS)/$$file $(VIEWS_SELFTEST)/$$break/$$file || \
+	        { echo "views-check-selftest: FAIL ($$break left $$file unchanged)"; exit 1; }; \
+	    if python3 flow/check_views.py --views $(VIEWS_SELFTEST)/$$break --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
+	        --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt > $(VIEWS_SELFTEST)/$$break.log; then \
+	        echo "views-check-selftest: FAIL (the copy with a broken $$break passed)"; exit 1; \
+	    fi; \
+	    grep "^FAIL $$break" $(VIEWS_SELFTEST)/$$break.log || \
+	        { echo "views-check-selftest: FAIL (no $$break failure)"; exit 1; }; \
+	done
+	@echo "views-check-selftest: PASS (each broken copy failed)"
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every step runs after a failed one, except that nothing is judged when the
@@ -261,7 +373,7 @@ FINAL_ODB       = $(RESULTS)/6_final.odb
 FINAL_NETLIST   = $(RESULTS)/6_final.v
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_CHECKS := $(BUILD)/signoff-checks
-SIGNOFF_STEPS  := flow signoff-run \
+SIGNOFF_STEPS  := flow signoff-run views views-check views-check-selftest \
                   check-scan check-scan-selftest check-bist check-bist-selftest \
                   check-xprop check-xprop-selftest check-vt check-vt-selftest \
                   check-floorplan check-floorplan-selftest
@@ -269,16 +381,22 @@ SIGNOFF_STEPS  := flow signoff-run \
 # Own folders, so that a sign-off run leaves the working ones alone
 SIGNOFF_FOLDERS  = SIM=$(SIGNOFF_CHECKS)/sim \
                    SELFTEST=$(SIGNOFF_CHECKS)/floorplan-selftest \
-                   VT_SELFTEST=$(SIGNOFF_CHECKS)/vt-selftest
+                   VT_SELFTEST=$(SIGNOFF_CHECKS)/vt-selftest \
+                   VIEWS_CHECK=$(SIGNOFF_CHECKS)/views-check \
+                   VIEWS_SELFTEST=$(SIGNOFF_CHECKS)/views-check-selftest
 
 # Steps
 # The sign-off configuration names the results of the base variant. The scan
 # shift runs on a netlist written from the final database, from which the
 # chain table is traced, and BIST and the four-state run on the flow's final
-# netlist, the one handed over.
+# netlist. The hand-off views are written from the final database into
+# build/views and checked there.
 step_flow                     = $(MAKE) final && ls $(FINAL_ODB) $(FINAL_NETLIST) $(RESULTS)/6_final.gds && \
                                 echo "flow: final database, netlist and GDS in $(RESULTS)"
 step_signoff-run              = signoff run signoff/crw.toml --out $(SIGNOFF_OUT)
+step_views                    = $(MAKE) views $(SIGNOFF_FOLDERS)
+step_views-check              = $(MAKE) views-check $(SIGNOFF_FOLDERS)
+step_views-check-selftest     = $(MAKE) views-check-selftest $(SIGNOFF_FOLDERS)
 step_check-scan               = $(MAKE) check-scan $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
 step_check-scan-selftest      = $(MAKE) check-scan-selftest $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
 step_check-bist               = $(MAKE) check-bist $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
@@ -292,6 +410,8 @@ step_check-floorplan-selftest = $(MAKE) check-floorplan-selftest $(SIGNOFF_FOLDE
 
 # Log line quoted in the summary, the last verdict unless given
 quote_signoff-run             = ^SIGNOFF
+quote_views                   = ^views:
+quote_views-check             = ^check_views:
 quote_check-scan              = ^(SCAN |[a-z-]+: FAIL)
 quote_check-bist              = ^(BIST |[a-z-]+: FAIL)
 quote_check-xprop             = ^(XPROP |[a-z-]+: FAIL)

@@ -125,9 +125,9 @@ The full run from a clean checkout, about two hours on 8 threads:
     make signoff
 
 It builds the flow to GDS, runs `signoff run signoff/crw.toml` in full,
-then the project's own checks on the final database and netlist, each with
-the self-test that shows it failing on a broken copy, and prints one line
-a step. Its summary is in `build/signoff-checks/summary.txt`.
+then writes the hand-off views and runs the project's own checks on the
+views, the final database and the netlist, each with the self-test that
+shows it failing on a broken copy, and prints one line a step. Its summary is in `build/signoff-checks/summary.txt`.
 
 Other targets:
 
@@ -139,6 +139,8 @@ Other targets:
 | `make check-floorplan` | Utilization, keep-out, pins, macros, region density, supplies, routing layers and scan chains |
 | `make check-vt` | SLVT share of the cells |
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
+| `make views` | Hand-off views of the signed-off final database in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlists with and without physical-only cells, SPEF at SS and FF, and SDC for func, shift and bist |
+| `make views-check`, `views-check-selftest` | The views against the RTL ports, the die and the block's own port timing, and the check failing on broken copies |
 | `make report-place`, `make image-layout` | Slack by unit and the placement picture, the routed layout picture |
 | `model/gen_cases.py` | Regenerates the bench's inputs and expected results in `tests/cases` |
 
