@@ -335,8 +335,9 @@ def check_lef(lef, reference):
             for pin_layer, rect in pin["shapes"]:
                 if pin_layer == layer and any(overlaps(rect, obs) for obs in rects):
                     problems.append(f"OBS over pin {name} on {layer}")
-    if "M8" in lef["obs"] and any(overlaps(rect, keepout) and rect[0] <= x0 + 1 and rect[2] >= x1 - 1
-                                  and rect[1] <= y0 + 1 and rect[3] >= y1 - 1 for rect in lef["obs"]["M8"]):
+    # M8 keeps room between its straps for the top's routes
+    if any(rect[0] <= x0 and rect[1] <= y0 and rect[2] >= x1 and rect[3] >= y1
+           for rect in lef["obs"].get("M8", [])):
         problems.append("OBS over the whole die on M8")
     if SUPPLY_LAYER in lef["obs"]:
         problems.append(f"OBS on {SUPPLY_LAYER}")

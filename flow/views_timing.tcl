@@ -2,8 +2,8 @@
 # views_timing.tcl : Liberty timing model of crw at one corner
 # =============================================================================
 
-# One corner per session. With both corners loaded, the fast model takes
-# the slow corner's clock-to-output and hides hold misses at the top.
+# One corner per session, so that the fast model cannot take the slow
+# corner's clock to output and hide hold misses at the top
 set corner $::env(CRW_CORNER)
 set output $::env(CRW_LIBERTY)
 
@@ -29,7 +29,7 @@ report_worst_slack -min
 
 # Mean register clock arrivals, from which the port budgets count
 set arrivals [open $output.arrival w]
-foreach clock {gclk ring_clk} {
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set mean [mean_clock_arrival $clock]
     puts $arrivals [format "%-8s %-3s %8.1f" $clock $corner $mean]
     utl::report [format "Mean clock arrival of %s at %s: %.1f ps" $clock $corner $mean]
