@@ -280,15 +280,18 @@ views:
 
 # Liberty, one session a corner
 	$(VIEWS_SESSION) CRW_CORNER=SS CRW_LIBS='$(SLOW_LIBS)' CRW_LIBERTY=$(VIEWS)/crw_ss.lib \
-	$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_ss.log 2>&1
+	$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_ss.log 2>&1 || \
+	    { tail -3 $(VIEWS_WORK)/timing_ss.log; echo "views: FAIL (Liberty at SS)"; exit 1; }
 	$(VIEWS_SESSION) CRW_CORNER=FF CRW_LIBS='$(FAST_LIBS)' CRW_LIBERTY=$(VIEWS)/crw_ff.lib \
-	$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_ff.log 2>&1
+	$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_ff.log 2>&1 || \
+	    { tail -3 $(VIEWS_WORK)/timing_ff.log; echo "views: FAIL (Liberty at FF)"; exit 1; }
 	mv $(VIEWS)/crw_ss.lib.arrival $(VIEWS)/crw_ff.lib.arrival $(VIEWS_WORK)/
 
 # LEF and netlists
 	CRW_ODB=$(VIEWS_RESULTS)/6_final.odb CRW_LEF=$(VIEWS)/crw.lef \
 	CRW_NETLIST=$(VIEWS)/crw.v CRW_NETLIST_PHYSICAL=$(VIEWS)/crw_physical.v \
-	$(OPENROAD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1
+	$(OPENROAD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || \
+	    { tail -3 $(VIEWS_WORK)/abstract.log; echo "views: FAIL (LEF and netlists)"; exit 1; }
 	grep "^Keep-out\|^LEF\|^Physical-only" $(VIEWS_WORK)/abstract.log
 
 # GDS and parasitics. ASAP7 has one set of extraction rules, so both
@@ -313,9 +316,11 @@ views-check:
 	rm -rf $(VIEWS_CHECK)
 	mkdir -p $(VIEWS_CHECK)
 	$(VIEWS_SESSION) CRW_CORNER=SS CRW_LIBS='$(SLOW_LIBS)' CRW_PORTS=$(VIEWS_CHECK)/ports_ss.txt \
-	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ss.log 2>&1
+	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ss.log 2>&1 || \
+	    { tail -3 $(VIEWS_CHECK)/ports_ss.log; echo "check_views: FAIL (block port timing at SS)"; exit 1; }
 	$(VIEWS_SESSION) CRW_CORNER=FF CRW_LIBS='$(FAST_LIBS)' CRW_PORTS=$(VIEWS_CHECK)/ports_ff.txt \
-	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ff.log 2>&1
+	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ff.log 2>&1 || \
+	    { tail -3 $(VIEWS_CHECK)/ports_ff.log; echo "check_views: FAIL (block port timing at FF)"; exit 1; }
 	python3 flow/check_views.py --views $(VIEWS) --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
 	    --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt
 
