@@ -403,7 +403,7 @@ FINAL_ODB       = $(RESULTS)/6_final.odb
 FINAL_NETLIST   = $(RESULTS)/6_final.v
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_CHECKS := $(BUILD)/signoff-checks
-SIGNOFF_STEPS  := flow signoff-run views views-check views-check-selftest \
+SIGNOFF_STEPS  := flow signoff-run views views-check views-check-selftest report-clocks \
                   check-scan check-scan-selftest check-bist check-bist-selftest \
                   check-xprop check-xprop-selftest check-vt check-vt-selftest \
                   check-floorplan check-floorplan-selftest
@@ -427,6 +427,7 @@ step_signoff-run              = signoff run signoff/crw.toml --out $(SIGNOFF_OUT
 step_views                    = $(MAKE) views $(SIGNOFF_FOLDERS)
 step_views-check              = $(MAKE) views-check $(SIGNOFF_FOLDERS)
 step_views-check-selftest     = $(MAKE) views-check-selftest $(SIGNOFF_FOLDERS)
+step_report-clocks            = $(MAKE) report-clocks CLOCK_REPORTS=$(SIGNOFF_CHECKS)/clocks
 step_check-scan               = $(MAKE) check-scan $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
 step_check-scan-selftest      = $(MAKE) check-scan-selftest $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
 step_check-bist               = $(MAKE) check-bist $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
@@ -442,6 +443,7 @@ step_check-floorplan-selftest = $(MAKE) check-floorplan-selftest $(SIGNOFF_FOLDE
 quote_signoff-run             = ^SIGNOFF
 quote_views                   = ^views:
 quote_views-check             = ^check_views:
+quote_report-clocks           = ^CLOCK gclk +mode func +corner SS
 quote_check-scan              = ^(SCAN |[a-z-]+: FAIL)
 quote_check-bist              = ^(BIST |[a-z-]+: FAIL)
 quote_check-xprop             = ^(XPROP |[a-z-]+: FAIL)
