@@ -1,0 +1,318 @@
+.. ============================================================================
+.. integration.rst : crw as an instance in the graphics cluster
+.. ============================================================================
+
+=======================
+crw Integration Note
+=======================
+
+1. Block
+========
+
+1.1 Summary
+-----------
+
+The coarse raster walker ``crw`` is one hard block, cell ``crw``, placed
+eight times in the raster stage of the GPU, once per raster engine, from
+one GDS. Each instance takes triangles from setup on its west edge, sends
+row segments to the fine raster from its east edge, takes depth write-backs
+from the ROP on its south edge, and has its clocks, resets, configuration
+ring and test ports on its north edge. The instances differ only in the
+engine number written over the ring.
+
+Figures that depend on the layout name the run that gave them. Those of
+run R7 will be replaced by those of run R9.
+
+1.2 Outline and Orientation
+---------------------------
+
+The outline was fixed at RTL freeze (crw Specification, section 7.1). The
+die origin is its lower left corner, and the boxes are listed below.
+
+.. table:: Outline
+
+   ============ ================================= ==================== ==========
+   Box          Lower left to upper right (um)    Size (um)            Area (um2)
+   ============ ================================= ==================== ==========
+   Die          (0, 0) to (245.970, 125.280)      245.970 x 125.280    30,815
+   Core         (2.160, 2.160) to                 241.650 x 120.960    29,230
+                (243.810, 123.120)
+   Keep-out     (74.490, 55.140) to               15.000 x 15.000      225
+                (89.490, 70.140)
+   ============ ================================= ==================== ==========
+
+The block is built in orientation R0 with the sides of section 2. Its
+routing follows the preferred directions of the layers, and its M9 supply
+pins run north to south. It is therefore placed in R0, MX, MY or R180,
+which keep the M9 pins vertical. A rotation by 90 degrees would turn every
+layer across its preferred direction.
+
+2. Pins
+=======
+
+2.1 Signal Pins
+---------------
+
+The 640 signal pins are placed by ``flow/pins.tcl`` at the floorplan. The
+script computes every position from the outline, the macro slots and the
+track grid alone, so the positions do not change between runs while the
+outline is fixed. Each pin is a 0.032 x 0.24 um rectangle on the die edge,
+reaching 0.24 um into the die, and neighbouring pins alternate between the
+two layers of their side. The groups below were read from the DEF of run
+R7. The LEF of ``make views`` gives every pin exactly.
+
+.. table:: Signal pins
+
+   ====== =========================================== ============= ========================== ========================================
+   Side   Ports, in order along the edge              Layers        Span along the edge (um)   Order
+   ====== =========================================== ============= ========================== ========================================
+   West   ``tri_data[0]`` to ``tri_data[223]``        M6, M4        y 122.960 to 63.036        Bit 0 at the north end
+   West   ``tri_valid``, ``tri_ready``                M6, M4        y 62.800, 62.508
+   West   ``tri_data[224]`` to ``tri_data[447]``      M6, M4        y 62.224 to 2.316          Bit 447 at the south end
+   East   ``fr_data[0]`` to ``fr_data[47]``           M6, M4        y 89.232 to 63.468         Bit 0 at the north end
+   East   ``fr_valid``, ``fr_ready``                  M6, M4        y 62.928, 62.364
+   East   ``fr_data[48]`` to ``fr_data[95]``          M6, M4        y 61.840 to 36.012         Bit 95 at the south end
+   South  ``rop_valid``, ``rop_data[0]`` to           M5, M7        x 73.500 to 98.556         West to east
+          ``rop_data[47]``
+   North  ``gclk``, ``grst_n``, ``ring_clk``,         M5, M7        x 115.644 to 121.596       West to east, ``gclk`` on M5
+          ``ring_rst_n``, ``ring_in``,
+          ``ring_shift``, ``ring_capture``,
+          ``ring_update``, ``ring_out``
+   North  ``test_mode``, ``scan_en``, then            M5, M7        x 131.436 to 137.872       West to east, ``scan_in`` on M5 and
+          ``scan_in[k]``, ``scan_out[k]`` for k = 0                                            ``scan_out`` on M7
+          to 15
+   ====== =========================================== ============= ========================== ========================================
+
+The north pins stand over the channels west of banks 1 and 2, between the
+macros of the north row. The west pins run in bit order from the north
+end, so the upper half of the edge faces FIFO macros 0 to 3 in the north
+row.
+
+2.2 Supply Pins
+---------------
+
+The supply pins are the block's M9 straps, 1.6 um wide, running north to
+south over the core height from y = 2.15 um. They stand in pairs at a
+10.8 um pitch, VSS 2.4 um west of VDD, as listed below.
+
+.. table:: Supply pins
+
+   ====== ======== ==================================== ==========
+   Net    Straps   Centre x (um)                        Layer
+   ====== ======== ==================================== ==========
+   VDD    22       6.56 + 10.8 k, k = 0 to 21           M9
+   VSS    23       4.16 + 10.8 k, k = 0 to 22           M9
+   ====== ======== ==================================== ==========
+
+3. Keep-Out
+===========
+
+The 15 x 15 um keep-out for the GPU's thermal and process monitor is
+centred a third of the way in from the west edge of the die and halfway
+up, at (81.990, 62.640) um. Inside it the block has no cells and no
+routing below M5. The floorplan puts a placement blockage over it for
+every cell and a routing obstruction on each of M1 to M4, and the M1 and
+M2 rails stop at its edges, so M1 to M4 there are free for the monitor.
+The LEF of ``make views`` leaves M1 to M4 open over the keep-out.
+
+The block's own wires on M5 to M7 may cross above it, and the block
+reserves no track for the monitor on M5 to M9. In run R7, 93 signal nets
+passed over the keep-out (82 on M6, 30 on M5 and 1 on M7, some on more
+than one layer), and the supply straps of M5 to M9 crossed it at their
+usual pitch.
+
+4. Power
+========
+
+4.1 Chip Grid
+-------------
+
+The block's grid (crw Specification, section 8, and ``flow/pdn.tcl``) runs
+from the M1 and M2 rails through M5, M6 and M7 straps every 5.4 um to an
+M8 and M9 mesh every 10.8 um. The M9 straps are the supply pins of
+section 2.2, and M8 and M9 carry no signal. The chip grid must connect to
+every one of the 45 M9 straps. The block's static drop was judged with the
+supply held ideal on each of these pin shapes along its whole length, so
+any drop from the chip's supply to the pins, along the straps included,
+belongs to the levels above.
+
+4.2 Static Drop
+---------------
+
+The specification's limit is 2% per rail. Drops of the levels of a
+hierarchy add, so the limit is shared out between the block and the grids
+above it. The block's own drop, from its M9 pins to every cell and macro
+pin, and the share that remains for the levels above are given below. The
+static analysis of sign-off used the workload's power at the typical
+corner and a supply of 0.70 V.
+
+.. table:: Static drop of run R7 (to be replaced by run R9)
+
+   ====== ================== ================ ====================================
+   Rail   Block, run R7      Left above       Worst point in the block
+   ====== ================== ================ ====================================
+   VDD    0.94% (6.55 mV)    1.06%            Register file clock buffer beside
+                                              FIFO macro 1, (47.844, 120.69) um
+   VSS    0.73% (5.12 mV)    1.27%            FIFO macro 0, (40.522, 109.008) um
+   ====== ================== ================ ====================================
+
+These drops are estimates, because they rest on the register files'
+abstract power (section 9).
+
+5. Clocks
+=========
+
+``gclk`` and ``ring_clk`` enter on the north edge (section 2.1), each
+through one buffer tree of its own. The port budgets of the crw
+Specification, section 9, count from the mean arrival of each clock at the
+registers, so the chip's tree balances each instance's clock pins against
+the blocks on the other side of its links with the insertion delays below.
+Every mode has the same tree, and sign-off gave the same arrivals in func,
+shift and bist.
+
+.. table:: Clock arrival at the registers, run R7 (to be replaced by run R9)
+
+   ============ ======== =========== ========== ========== ========== =================
+   Clock        Corner   Mean (ps)   Earliest   Latest     Skew       Port register
+                                     (ps)       (ps)       (ps)       skew (ps)
+   ============ ======== =========== ========== ========== ========== =================
+   ``gclk``     SS       334.4       276.4      362.4      86.0       30.5
+   ``gclk``     FF       197.7       167.6      217.8      50.3       19.4
+   ``ring_clk`` SS       174.8       167.9      183.5      15.6       8.6
+   ``ring_clk`` FF       102.6       98.4       107.3      8.9        4.7
+   ============ ======== =========== ========== ========== ========== =================
+
+The mean is taken over the 6,863 ``gclk`` and 165 ``ring_clk`` register
+clock pins, from the clock pin of the block. Skew is the latest arrival
+less the earliest. Port register skew is the largest distance of a port
+register from the mean, over the 824 ``gclk`` and 127 ``ring_clk``
+registers behind the ports, against sign-off's limit of 5% of the period.
+The register file clock pins are taken from the tree about 20 ps ahead of
+the registers (crw Specification, section 5.1) and are not in the table.
+
+6. Resets and Configuration
+===========================
+
+6.1 Resets
+----------
+
+``grst_n`` and ``ring_rst_n`` are synchronous and active low, and the
+cluster synchronizes each to its own clock (crw Interface Specification,
+section 2). After a ``gclk`` reset the walker restarts its depth epoch at
+0. The fine raster and the ROP are therefore reset with the walker, or
+discard every segment and depth write from before the reset until
+``grst_n`` is released (crw Interface Specification, section 7.4).
+``tri_ready`` stays low after the resets until the ring has been written.
+
+6.2 Engine Numbers
+------------------
+
+Each instance owns the tile rows whose number modulo 8 equals its engine
+number, which the ring writes into update bits 2:0 (crw Interface
+Specification, section 7.2). Every update must carry it (crw BIST and Scan
+Protocol, section 2.2). The eight instances take the values below, which
+for a 3840 x 2160 screen of 135 tile rows give these rows.
+
+.. table:: Engine numbers
+
+   ========= =============== ================ =========== ==========
+   Engine    Update bits     Rows owned       Row count   Tiles
+             2:0
+   ========= =============== ================ =========== ==========
+   0         000             0, 8, ... 128    17          4,080
+   1         001             1, 9, ... 129    17          4,080
+   2         010             2, 10, ... 130   17          4,080
+   3         011             3, 11, ... 131   17          4,080
+   4         100             4, 12, ... 132   17          4,080
+   5         101             5, 13, ... 133   17          4,080
+   6         110             6, 14, ... 134   17          4,080
+   7         111             7, 15, ... 127   16          3,840
+   ========= =============== ================ =========== ==========
+
+6.3 Ring Chain
+--------------
+
+Where the eight instances share ``ring_clk``, ``ring_shift``,
+``ring_capture`` and ``ring_update`` and are chained from ``ring_out`` to
+the next ``ring_in``, one frame of 512 bits serves all eight. The first 64
+bits shifted in end in the instance at the far end of the chain, whose
+``ring_out`` returns to the controller, and the last 64 in the instance
+next to the controller's output. After a capture, the first 64 bits out
+come from the far instance as well. Each instance's 64 bits travel least
+significant bit first (crw BIST and Scan Protocol, section 2.1).
+
+The ring budgets of the crw Specification, section 9, give the outside 4 ns
+at each ring port of a 10 ns period. A path from one instance's
+``ring_out`` to the next one's ``ring_in`` is timed at chip level with the
+Liberty views. In run R7 ``ring_out`` met its own budget with 5.48 ns to
+spare at SS.
+
+7. Test Access
+==============
+
+Memory BIST is requested and read over the ring, and full scan shifts on
+16 chains through ``scan_in`` and ``scan_out`` with ``test_mode`` and
+``scan_en`` held by the tester. Their sequences are given in the crw BIST
+and Scan Protocol. ``test_mode`` and ``scan_en`` are held at 0 in
+functional operation and change only with both clocks stopped.
+
+8. Metal Fill
+=============
+
+The block holds no metal fill. Its rows are closed with filler and
+decoupling cells, 102,189 of them in run R7, but no density fill was
+drawn on any layer. Sign-off's layout check judged no rule that a stock
+block passes and ran on 65 of the die's 325 windows. Chip-level fill must
+therefore meet the kit's density rules over the block's area. Fill added
+over the block adds coupling that the block's SPEF does not hold.
+
+9. Estimates
+============
+
+The register files have abstract models with a typical corner only. The
+constraints derate their Liberty timing by 10% each way at every corner,
+and their power is the Liberty's own, with the specification's assumed
+macro power added by sign-off's power check: 1.5 mW per 128x64 macro and
+1 mW per 64x64 macro. Every figure that rests on these models is an
+estimate, as listed below.
+
+.. table:: Estimates, run R7 (to be replaced by run R9)
+
+   ================================ ========================================== ==========================================
+   Figure                           Value, run R7                              Model it rests on
+   ================================ ========================================== ==========================================
+   Power at 1.0 GHz, workload       190.0 mW                                   Register file Liberty power and the
+                                                                               assumed macro power
+   Register file power              157.9 mW, about 7.0 mW per 128x64 and      Same
+                                    6.5 mW per 64x64 macro
+   Static drop                      0.94% VDD, 0.73% VSS                       Register file currents from that power
+   Macro path setup slack at SS     +44.6 ps out of a macro (bank 3 read       Typical clock-to-output, derated 10%
+                                    data), +178.1 ps into a macro
+   Macro path hold slack at FF      +15.1 ps into a macro (FIFO macro 3        Typical hold, derated 10%
+                                    write data), the block's worst hold
+   Macro path hold slack at SS      +84.8 ps into a macro, +142.6 ps out of    Same
+                                    a macro
+   ================================ ========================================== ==========================================
+
+10. Hand-off Views
+==================
+
+``make views`` writes the views for chip integration from the final
+database of the flow, as listed below.
+
+.. table:: Hand-off views
+
+   =========================== ================================================================
+   View                        Content
+   =========================== ================================================================
+   GDS                         Layout of cell ``crw``. The register file cells are empty,
+                               since the kit has no layout for them
+   LEF                         Abstract: outline, signal and supply pins, obstructions
+   Liberty, SS and FF          Timing model of the func mode at each corner, with the area of
+                               the die
+   Netlist                     Final netlist with the physical-only cells (fill, decoupling,
+                               tap and tie cells)
+   Netlist, logic only         The same without the physical-only cells
+   SPEF                        Extracted parasitics, one file per corner
+   SDC                         Constraints of the func, shift and bist modes
+   =========================== ================================================================
