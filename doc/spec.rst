@@ -19,9 +19,10 @@ tiles of a row per clock against the three edges and a coarse depth store,
 and sends every row segment with a covered tile to the fine raster. The ROP
 writes updated depth bounds back into the store. The block is one flat
 ASAP7 level, top module ``crw``, clocked by ``gclk`` at 1.0 GHz, and one GDS
-serves all eight engines. It was planned at about 48,800 standard cells,
-and its synthesis holds 71,457 cells and 23 SRAM macros in a core of
-241.650 x 120.960 um and a die of 245.970 x 125.280 um (run R5). Its ports, words, ring
+serves all eight engines. It was planned at about 48,800 standard cells.
+Its synthesis in run R7 holds 71,434 standard cells, 1.46 times the plan
+(section 3.1), and 23 SRAM macros, in a core of 241.650 x 120.960 um and a
+die of 245.970 x 125.280 um (section 7.1). Its ports, words, ring
 registers and ordering rules are those of the crw Interface Specification.
 
 Engine e owns the tile rows whose number modulo 8 equals e. A 3840 x 2160
@@ -33,6 +34,19 @@ RTL freeze: declared with run R5, at the commit that fixed the BIST
 update made during a running march. The outline is fixed from that RTL's
 synthesized area (section 7.1). A later RTL change needs a reason from a
 report, a review finding or a failing test.
+
+Release 1.0 rests on this RTL freeze. Its record is the table below, and
+the commit is entered when the release is made.
+
+.. table:: Release
+
+   ============ ==================================================
+   Field        Value
+   ============ ==================================================
+   Release      1.0
+   RTL          Frozen with run R5, as above
+   Commit       (entered at release)
+   ============ ==================================================
 
 1.2 Size Parameter
 ------------------
@@ -50,7 +64,9 @@ which breaks the count of 23. At 12, for example, a bank holds 340 tiles in
 170 words, and the block needs 31 macros.
 
 The value 8 is the fallback if the first synthesis lands far above 50,000
-cells. The crw Interface Specification describes the block at 16.
+cells. The first synthesis (run R1) gave 55,941 cells, so ``TILES`` stayed
+at 16 (section 3.1). The crw Interface Specification describes the block at
+16.
 
 2. Function
 ===========
@@ -109,34 +125,84 @@ directly, within its 400 ps budget.
 ---------
 
 Each unit is one module, listed below with its planned size and the size
-that the hierarchical synthesis of run R2 gave it. The planned area assumes
-0.095 um2 per logic cell on average and 0.3645 um2 per scan flop
-(``SDFHx1_ASAP7_75t_R``). The R2 counts include each unit's wrappers and
-synchronizers, and the hold buffers are added later by the flow.
+that the synthesis of run R7 gave it. The planned area assumes 0.095 um2
+per logic cell on average and 0.3645 um2 per scan flop
+(``SDFHx1_ASAP7_75t_R``). The R7 counts are taken per module before the
+netlist is flattened. They include each unit's register file wrappers,
+macros and synchronizers, and the clock gates are counted under the top.
 
 .. table:: Units
 
    =================== ===================================================== ======= ====== ======== ======== =======
-   Module              Function                                              Cells   Flops  Area um2 R2 cells R2 flops
+   Module              Function                                              Cells   Flops  Area um2 R7 cells R7 flops
    =================== ===================================================== ======= ====== ======== ======== =======
    ``crw_in``          Port register, FIFO write, ``tri_ready``              1,500   500    280      903      451
    (hold buffers)      About one on each of the 3,300 macro inputs           3,300   0      310      --       --
-   ``crw_fifo``        64 entries in 7 macros, two-entry prefetch            2,500   900    480      4,481    1,066
-   ``crw_span``        First owned row, stepping, bracket, clamp, issue      6,000   900    810      28,936   3,144
+   ``crw_fifo``        64 entries in 7 macros, two-entry prefetch            2,500   900    480      4,481    1,074
+   ``crw_span``        First owned row, stepping, bracket, clamp, issue      6,000   900    810      28,936   3,212
    ``crw_lane`` x 16   Edge tests, near depth, cull                          24,000  2,000  2,820    26,106   416
    ``crw_zstore``      Bank wrappers, read addressing, depth writes, clear   6,000   600    730      6,168    652
    ``crw_out``         Mask rotation, empty drop, output queue and register  2,500   900    480      3,560    1,006
    ``crw_bist``        March C- sequencer                                    1,500   300    220      490      97
-   ``crw_ring``        Ring register, crossings to ``gclk``                  1,500   400    250      981      195
+   ``crw_ring``        Ring register, crossings to ``gclk``                  1,500   400    250      982      195
    (top and gates)     Top-level glue and 29 clock gates                     --      --     --       50       1
-   Total                                                                     48,800  6,500  6,380    71,675   7,028
+   Total                                                                     48,800  6,500  6,380    71,676   7,104
    =================== ===================================================== ======= ====== ======== ======== =======
 
-The span solver holds most of the growth. Its two triangle slots carry the
-intercepts, edge and depth values at 25 to 36 bits with their row steps,
-and the segment base stage keeps group bases for two groups, so its flops
-are three and a half times the plan and its adders follow them. The lane flops fell
-below the plan because each lane registers signs and near depths only.
+After the hierarchy is flattened, synthesis removes a further 219 cells,
+76 of them flops. The netlist of run R7 therefore holds 71,434 standard
+cells, 7,028 of them flops, and the 23 macros. This is 1.46 times the
+planned 48,800 cells and 1.43 times the 50,000 of the target, within the
+specification's ceiling of 100,000. The hold buffers are added by the flow
+and are not in these counts. The final netlist of run R7 holds 6,014 of
+them.
+
+The first synthesis (run R1) was flat and gave 55,941 cells, 1.15 times
+the plan. ``TILES`` = 16 was kept then (section 1.2). At 8 the lanes would
+lose about 13,000 cells and the block would land about as far below the
+plan as it lay above, with half the tiles tested per clock. The growth
+since then lies mostly in the span solver, whose triangle slots and
+intercept stepping do not depend on ``TILES``. Its worst placed slack was
+-187 ps, on paths of about 33 gate levels from the segment base registers
+into the lanes. The pipeline was therefore re-cut in run R2, so that no
+stage holds more than a three-operand add, and synthesis keeps the module
+hierarchy until mapping, which brought the worst placed slack to -1.2 ps
+and the count to 71,675 cells. The frozen RTL gives the counts above. The
+cause of each unit's size against the plan is given below.
+
+.. table:: Size against the plan
+
+   =================== ======= ==================================================================
+   Module              R7 /    Cause
+                       plan
+   =================== ======= ==================================================================
+   ``crw_span``        4.82    Its two triangle slots hold the intercepts, edge and depth values
+                               at 25 to 36 bits with their row steps, so the second triangle
+                               loads while the first walks. The segment base keeps group bases
+                               in two versions, for the lanes at the group and for the wrapped
+                               lanes. Every three-operand sum is a carry-save step and one adder
+                               with no shared partial sum, and a load register with small
+                               multiples of a, b and ``dx`` stands ahead of the slots. Its flops
+                               are 3.6 times the plan, and the adders follow them.
+   ``crw_fifo``        1.79    Its own logic, the 896 prefetch flops and the pointers, matches
+                               the plan (2,486 cells). The seven wrappers add 1,995 cells for
+                               their BIST multiplexers and compares. The plan counted the
+                               compares under ``crw_bist`` and left the FIFO wrappers out.
+   ``crw_out``         1.42    The 8-entry queue is built of flops, with an 8-to-1 read
+                               multiplexer on 96 bits and a bypass from the empty queue into
+                               the output register, beside the rotation of two 16-bit masks.
+   ``crw_lane`` x 16   1.09    Each lane adds its offset of 16 b columns as at most two shifted
+                               copies of the step or its triple, so the lanes range from 153
+                               cells (lane 0, no offset) to 2,167. A lane registers only signs
+                               and near depths, 26 flops against the 125 planned.
+   ``crw_zstore``      1.03    As planned. The 16 bank wrappers hold 4,640 of its cells.
+   ``crw_ring``        0.65    195 flops against 400: the ring register, the ring copies of the
+                               configuration and of the BIST result, and the handshakes.
+   ``crw_in``          0.60    The 448-bit port register and three control flops. The FIFO
+                               write pointer and the space count that gates ``tri_ready`` sit in
+                               ``crw_fifo``.
+   ``crw_bist``        0.33    The sequencer only. The per-macro compares sit in the wrappers.
+   =================== ======= ==================================================================
 
 3.2 Latency
 -----------
@@ -657,6 +723,17 @@ estimates from abstract models, so that the 23 macros would draw 31 mW,
 about 49 mA at 0.63 V. Sign-off's power check of run R5 put 7.0 mW on each
 register file, 157.9 mW in all, and the grid above is sized for that.
 Cell power comes from the activity of the workload bench run.
+
+Every power and drop figure of this section is an estimate, and so is the
+macro path timing of sections 4.2 and 9, because they rest on the register
+files' abstract models, which have a typical view only. Sign-off's power
+check adds the specification's assumed macro power, 1.5 mW per 128x64
+macro and 1 mW per 64x64 macro, to each instance's own Liberty power of
+about 5.5 mW at 1.0 GHz. The drop was therefore judged at about 7.0 mW per
+bank and 6.5 mW per FIFO macro, about 7 mW per register file, 157.9 mW
+for the 23 of them out of 190.0 mW for the block in run R7. The static
+analysis takes that power at the typical corner with a 0.70 V supply, so
+its percentages are of 0.70 V. The 0.94% of run R7 on VDD is 6.55 mV.
 
 9. Timing Budgets
 =================
