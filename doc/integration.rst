@@ -307,7 +307,8 @@ database of the flow, as listed below.
    =========================== ================================================================
    GDS                         Layout of cell ``crw``. The register file cells are empty,
                                since the kit has no layout for them
-   LEF                         Abstract: outline, signal and supply pins, obstructions
+   LEF                         Abstract with the outline, the signal and supply pins and the
+                               obstructions
    Liberty, SS and FF          Timing model of the func mode at each corner, with the area of
                                the die
    Netlist                     Final netlist with the physical-only cells (fill, decoupling,

@@ -28,7 +28,7 @@ run R7 will be replaced by those of run R9.
 
 Each instance holds one 64-bit ring register between ``ring_in`` and
 ``ring_out`` (crw Interface Specification, section 7.1). A frame is 64 bits
-and travels least significant bit first: bit 0 of a written word is the
+and travels least significant bit first. Bit 0 of a written word is the
 first bit driven on ``ring_in``, and after a capture bit 0 is the first bit
 seen on ``ring_out``. The register keeps its content between accesses, so
 a frame may be shifted in several pieces.
@@ -38,7 +38,7 @@ a frame may be shifted in several pieces.
 
 The update fields and the status fields share the register (crw Interface
 Specification, sections 7.2 and 7.3). Bits 2:0 (``engine``) and 18:3
-(``clear_depth``) are read-write: an update writes them, and a capture
+(``clear_depth``) are read-write. An update writes them, and a capture
 returns the ring copy that the last update wrote. Bit 19 is ``bist_start``
 when written and ``configured`` when read. Bits 63:20 are read-only. A
 capture loads ``bist_done``, ``bist_pass``, the fail map, the march cycle
@@ -128,7 +128,7 @@ completed or repeated after it, as follows.
 In every case the ``gclk`` side resumes with the last update, and a
 requested BIST run is performed once, in full (crw Interface
 Specification, section 7.4). This follows from the design of ``crw_ring``.
-The bench makes ``gclk`` resets around transfers and inside BIST runs, but
+The bench makes ``gclk`` resets in mid-traffic and inside BIST runs, but
 none while a BIST request is still crossing (crw Verification Plan,
 section 4).
 
@@ -145,8 +145,9 @@ already accepted and sends its segments, switches the register files to
 the sequencer once the pipeline is empty, runs the march, clears the
 coarse-Z store, and raises ``bist_done`` and ``tri_ready`` (crw Interface
 Specification, sections 6.1 and 7.5). Depth writes are dropped from the
-request until the clear ends, and a second request during a run starts no
-second run (crw Interface Specification, section 6.3).
+request's arrival at ``gclk`` until the clear ends, and a second request
+during a run starts no second run (crw Interface Specification, section
+6.3).
 
 The march starts only after the segments ahead of it have left, so the
 fine raster must go on taking segments. BIST runs with ``test_mode`` and
@@ -235,8 +236,7 @@ A ``grst_n`` reset alone during a run abandons it. The reload after the
 reset carries the request again, and the run is then performed in full,
 with a clear before and after it, so ``tri_ready`` stays low after the
 reload for two clears and the march (crw Interface Specification, section
-7.4).
-A reset in the few ``ring_clk`` cycles after a run ends has one of two
+7.4). A reset in the few ``ring_clk`` cycles after a run ends has one of two
 outcomes, both of which report the result of one complete run (crw
 Verification Plan, section 2.1).
 
@@ -278,7 +278,7 @@ and its clear (crw Interface Specification, section 7.4).
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
 ``gclk`` flops and chain 15 the ``ring_clk`` flops, so no chain mixes
 clocks (crw Specification, section 6.1). The chains are stitched after
-global placement: the ``gclk`` flops are sorted from west to east and cut
+global placement. The ``gclk`` flops are sorted from west to east and cut
 into 15 stripes of equal count, chain 0 the westmost, and each chain runs
 south down the west half of its stripe and north up the east half. Chain
 15 runs the same way through the ring flops. Lengths and membership
@@ -322,8 +322,9 @@ section 6.1).
 4.3 Capture
 -----------
 
-A capture lowers ``scan_en`` with the clocks stopped and gives one clock a
-single pulse. ``gclk`` and ``ring_clk`` are pulsed in separate captures,
+A capture lowers ``scan_en`` with the clocks stopped, gives one clock a
+single pulse, and raises ``scan_en`` again before the next shift.
+``gclk`` and ``ring_clk`` are pulsed in separate captures,
 never together, because hold between the two clocks is not checked in any
 mode. With one clock stopped, the crossings into the pulsed domain see
 stable data. In capture the 29 clock gates follow their functional
