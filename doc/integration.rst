@@ -131,10 +131,9 @@ The block's grid (crw Specification, section 8, and ``flow/pdn.tcl``) runs
 from the M1 and M2 rails through M5, M6 and M7 straps every 5.4 um to an
 M8 and M9 mesh every 10.8 um. The M9 straps are the supply pins of
 section 2.2, and M8 and M9 carry no signal. The chip grid must connect to
-every one of the 45 M9 straps. The block's static drop was judged with the
-supply held ideal on each of these pin shapes along its whole length, so
-any drop from the chip's supply to the pins, along the straps included,
-belongs to the levels above.
+every one of the 45 M9 straps. The block's static drop was judged with an
+ideal supply on every one of these pin shapes, so any drop from the chip's
+supply to the pins belongs to the levels above.
 
 4.2 Static Drop
 ---------------
@@ -202,7 +201,7 @@ section 2). After a ``gclk`` reset the walker restarts its depth epoch at
 0. The fine raster and the ROP are therefore reset with the walker, or
 discard every segment and depth write from before the reset until
 ``grst_n`` is released (crw Interface Specification, section 7.4).
-``tri_ready`` stays low after the resets until the ring has been written.
+After both resets ``tri_ready`` stays low until the ring has been written.
 
 6.2 Engine Numbers
 ------------------
@@ -281,7 +280,7 @@ estimate, as listed below.
    ================================ ========================================== ==========================================
    Figure                           Value, run R7                              Model it rests on
    ================================ ========================================== ==========================================
-   Power at 1.0 GHz, workload       190.0 mW                                   Register file Liberty power and the
+   Power, workload at 1.0 GHz, TT   190.0 mW                                   Register file Liberty power and the
                                                                                assumed macro power
    Register file power              157.9 mW, about 7.0 mW per 128x64 and      Same
                                     6.5 mW per 64x64 macro
