@@ -111,26 +111,15 @@ update after both resets raised ``tri_ready`` 140 ``gclk`` cycles later in
 ``make check-bist`` on the final netlist of run R7, 128 of them in the
 post-reset clear.
 
-While ``grst_n`` is low the ring acts as usual (crw Interface
-Specification, section 5.2). A transfer that meets a ``gclk`` reset is
-completed or repeated after it, as follows.
-
-* The ring side holds its word and its request until the ``gclk`` side
-  acknowledges. A request still open at the reset is therefore taken when
-  the reset ends.
-* A word that the ``gclk`` side had already taken is lost with its copy of
-  the configuration. The ``gclk`` side then requests a reload, which
-  carries the current ring copy and the BIST request of any run that the
-  ring side has not yet seen finish.
-* An update made while ``grst_n`` is low is held by the ring side and taken
-  when the reset ends.
-
-In every case the ``gclk`` side resumes with the last update, and a
-requested BIST run is performed once, in full (crw Interface
-Specification, section 7.4). This follows from the design of ``crw_ring``.
-The bench makes ``gclk`` resets in mid-traffic and inside BIST runs, but
-none while a BIST request is still crossing (crw Verification Plan,
-section 4).
+While ``grst_n`` is low the ring shifts, captures and updates as usual
+(crw Interface Specification, section 5.2). A transfer never reaches the
+``gclk`` side in part. After a ``gclk`` reset that side applies only a
+transfer that the ring side started after it had seen the reload request,
+and the reload carries the current ring copy, so the ``gclk`` side resumes
+with the last update (crw Interface Specification, sections 7.2 and 7.4).
+A ring reset withdraws a transfer under way with its word held, so the
+``gclk`` side applies the whole word or nothing (crw Interface
+Specification, section 7.4).
 
 3. Memory BIST
 ==============
@@ -232,15 +221,19 @@ march is fixed, and every run so far has reported 2,560.
 3.4 Resets During a Run
 -----------------------
 
-A ``grst_n`` reset alone during a run abandons it. The reload after the
-reset carries the request again, and the run is then performed in full,
-with a clear before and after it, so ``tri_ready`` stays low after the
-reload for two clears and the march (crw Interface Specification, section
-7.4). A reset in the few ``ring_clk`` cycles after a run ends has one of two
-outcomes, both of which report the result of one complete run (crw
-Verification Plan, section 2.1).
+A ``grst_n`` reset alone during a run abandons it. When the run is still
+outstanding on the ring side, the reload carries the request again, and
+the run is performed in full after the post-reset clear, so ``tri_ready``
+stays low for two clears and the march. A reset in the few ``ring_clk``
+cycles after a run ends has one of two outcomes, both of which report the
+result of one complete run (crw Interface Specification, section 7.4, and
+crw Verification Plan, section 2.1).
 
-A ``ring_rst_n`` reset alone during a run follows the crw Interface
+A ``ring_rst_n`` reset alone during a run does not stop it. It clears
+``bist_done``, and the run's result is reported when the run ends. An
+update that requests a run while that run is still in progress starts no
+second run and is answered with its result. The rule, with the first
+``ring_clk`` cycles after the run ends, is given in the crw Interface
 Specification, section 7.4.
 
 4. Scan
