@@ -11,8 +11,9 @@ crw BIST and Scan Protocol
 
 The coarse raster walker ``crw`` has two test paths. Memory BIST runs
 March C- at ``gclk`` speed over all 23 register files, and is requested and
-read over the configuration ring on ``ring_clk``. Full scan puts 7,022 of
-the block's 7,028 flops on 16 chains that shift at 100 MHz. This note gives
+read over the configuration ring on ``ring_clk``. Full scan puts every flop
+but the synchronizers' first stages on 16 chains that shift at 100 MHz,
+7,022 of the 7,028 flops in run R7. This note gives
 the sequences that the cluster's ring controller and the tester drive, with
 their timing. Ports, ring fields, ordering and reset rules are those of the
 crw Interface Specification, which is cited by section.
@@ -303,10 +304,10 @@ flops. A chain of odd length returns its input inverted.
    15         [15]                       ``ring_clk`` 161       yes
    ========== ========================== ============ ========= ==========
 
-The 15 ``gclk`` chains hold 6,861 flops and chain 15 holds 161. The six
-first stages of the synchronizers (``meta_q`` in ``crw_sync``), four on
-``ring_clk`` and two on ``gclk``, are on no chain. They are neither loaded
-nor observed, and pattern generation must take them as unknown.
+The 15 ``gclk`` chains hold 6,861 flops and chain 15 holds 161. The first
+stages of the synchronizers (``meta_q`` in ``crw_sync``), six in run R7,
+four on ``ring_clk`` and two on ``gclk``, are on no chain. They are neither
+loaded nor observed, and pattern generation must take them as unknown.
 
 A full load takes 458 shift edges. The scan ports keep 40% of their
 chain's clock period outside the block, 4 ns in shift (crw Specification,
