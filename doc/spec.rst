@@ -731,9 +731,7 @@ check adds the specification's assumed macro power, 1.5 mW per 128x64
 macro and 1 mW per 64x64 macro, to each instance's own Liberty power of
 about 5.5 mW at 1.0 GHz. The drop was therefore judged at about 7.0 mW per
 bank and 6.5 mW per FIFO macro, about 7 mW per register file, 157.9 mW
-for the 23 of them out of 190.0 mW for the block in run R7. The static
-analysis takes that power at the typical corner with a 0.70 V supply, so
-its percentages are of 0.70 V. The 0.94% of run R7 on VDD is 6.55 mV.
+for the 23 of them out of 190.0 mW for the block in run R7.
 
 9. Timing Budgets
 =================
