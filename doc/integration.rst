@@ -128,9 +128,9 @@ usual pitch.
 -------------
 
 The block's grid (crw Specification, section 8, and ``flow/pdn.tcl``) runs
-from the M1 and M2 rails through M5, M6 and M7 straps every 5.4 um to an
-M8 and M9 mesh every 10.8 um. The M9 straps are the supply pins of
-section 2.2, and M8 and M9 carry no signal. The chip grid must connect to
+from the M1 and M2 rails through M5, M6 and M7 straps to an M8 and M9 mesh
+every 10.8 um. The M9 straps are the supply pins of section 2.2, and M8
+and M9 carry no signal. The chip grid must connect to
 every one of the 45 M9 straps. The block's static drop was judged with an
 ideal supply on every one of these pin shapes, so any drop from the chip's
 supply to the pins belongs to the levels above.
