@@ -162,9 +162,10 @@ the plan. ``TILES`` = 16 was kept then (section 1.2). At 8 the lanes would
 lose about 13,000 cells and the block would land about as far below the
 plan as it lay above, with half the tiles tested per clock. The growth
 since then lies mostly in the span solver, whose triangle slots and
-intercept stepping do not depend on ``TILES``. Its worst placed slack was
--187 ps, on paths of about 33 gate levels from the segment base registers
-into the lanes. The pipeline was therefore re-cut in run R2, so that no
+intercept stepping do not depend on ``TILES``. Run R1 missed the placed
+slack target by far, at -187 ps on paths of about 33 gate levels from the
+segment base registers into the lanes. The pipeline was therefore re-cut
+in run R2, so that no
 stage holds more than a three-operand add, and synthesis keeps the module
 hierarchy until mapping, which brought the worst placed slack to -1.2 ps
 and the count to 71,675 cells. The frozen RTL gives the counts above. The
@@ -196,8 +197,9 @@ cause of each unit's size against the plan is given below.
                                cells (lane 0, no offset) to 2,167. A lane registers only signs
                                and near depths, 26 flops against the 125 planned.
    ``crw_zstore``      1.03    As planned. The 16 bank wrappers hold 4,640 of its cells.
-   ``crw_ring``        0.65    195 flops against 400: the ring register, the ring copies of the
-                               configuration and of the BIST result, and the handshakes.
+   ``crw_ring``        0.65    It holds 195 flops against the 400 planned, for the ring
+                               register, the ring copies of the configuration and of the BIST
+                               result, and the handshakes.
    ``crw_in``          0.60    The 448-bit port register and three control flops. The FIFO
                                write pointer and the space count that gates ``tri_ready`` sit in
                                ``crw_fifo``.
