@@ -165,11 +165,11 @@ since then lies mostly in the span solver, whose triangle slots and
 intercept stepping do not depend on ``TILES``. Run R1 missed the placed
 slack target by far, at -187 ps on paths of about 33 gate levels from the
 segment base registers into the lanes. The pipeline was therefore re-cut
-in run R2, so that no
-stage holds more than a three-operand add, and synthesis keeps the module
-hierarchy until mapping, which brought the worst placed slack to -1.2 ps
-and the count to 71,675 cells. The frozen RTL gives the counts above. The
-cause of each unit's size against the plan is given below.
+in run R2, so that no stage holds more than a three-operand add, and
+synthesis keeps the module hierarchy until mapping, which brought the
+worst placed slack to -1.2 ps and the count to 71,675 cells. The frozen
+RTL gives the counts above. The cause of each unit's size against the plan
+is given below.
 
 .. table:: Size against the plan
 
