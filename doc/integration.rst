@@ -113,7 +113,8 @@ up, at (81.990, 62.640) um. Inside it the block has no cells and no
 routing below M5. The floorplan puts a placement blockage over it for
 every cell and a routing obstruction on each of M1 to M4, and the M1 and
 M2 rails stop at its edges, so M1 to M4 there are free for the monitor.
-The LEF of ``make views`` leaves M1 to M4 open over the keep-out.
+The LEF of ``make views`` leaves M1 to M4 open over the keep-out and
+obstructs M5 to M7 there as over the rest of the die.
 
 The block's own wires on M5 to M7 may cross above it, and the block
 reserves no track for the monitor on M5 to M9. In run R7, 93 signal nets
@@ -296,23 +297,31 @@ estimate, as listed below.
 10. Hand-off Views
 ==================
 
-``make views`` writes the views for chip integration from the final
-database of the flow, as listed below.
+``make views`` writes the views for chip integration into ``build/views``
+from the final database of the flow, the one signed off, and ``make
+views-check`` holds them against the RTL ports, the die and the block's
+own port timing. The views are listed below.
 
 .. table:: Hand-off views
 
-   =========================== ================================================================
-   View                        Content
-   =========================== ================================================================
-   GDS                         Layout of cell ``crw``. The register file cells are empty,
-                               since the kit has no layout for them
-   LEF                         Abstract with the outline, the signal and supply pins and the
-                               obstructions
-   Liberty, SS and FF          Timing model of the func mode at each corner, with the area of
-                               the die
-   Netlist                     Final netlist with the physical-only cells (fill, decoupling,
-                               tap and tie cells)
-   Netlist, logic only         The same without the physical-only cells
-   SPEF                        Extracted parasitics, one file per corner
-   SDC                         Constraints of the func, shift and bist modes
-   =========================== ================================================================
+   ============================== ================================================================
+   File                           Content
+   ============================== ================================================================
+   ``crw.gds``                    Layout of cell ``crw``. The register file cells are empty,
+                                  since the kit has no layout for them
+   ``crw.lef``                    Abstract with the outline and the signal and supply pins. M1
+                                  to M7 are obstructed over the die but for the keep-out on M1
+                                  to M4 and a clearance of one spacing around each signal pin,
+                                  and M8 only by the block's supply straps
+   ``crw_ss.lib``, ``crw_ff.lib`` Timing model of the func mode at SS and at FF, with the die as
+                                  its area
+   ``crw_physical.v``             Final netlist with the physical-only cells (fill, decoupling,
+                                  tap and tie cells)
+   ``crw.v``                      The same without the physical-only cells, so the nets of the
+                                  tie cells are left undriven
+   ``crw_ss.spef``,               Parasitics of the flow's one extraction, since the kit has one
+   ``crw_ff.spef``                set of extraction rules
+   ``crw_func.sdc``,              Clocks, uncertainty, case analysis, port budgets and
+   ``crw_shift.sdc``,             exceptions of each mode. Port drivers, loads and derates are
+   ``crw_bist.sdc``               left to the chip and the Liberty models
+   ============================== ================================================================
