@@ -621,8 +621,10 @@ region after global placement and fails above 70%.
 ------------
 
 The 15 x 15 um keep-out for the thermal and process monitor of the GPU is
-centered at (73.3, 55.0), a third of the width in from the west edge and
-halfway up. It carries a placement blockage for every cell and a routing
+centered a third of the width in from the west edge and halfway up. That
+is (73.3, 55.0) on the trial outline, and (81.99, 62.64) from the die
+origin on the outline fixed at RTL freeze, where it spans x 74.49 to
+89.49 um and y 55.14 to 70.14 um. It carries a placement blockage for every cell and a routing
 blockage on M1 to M4, so nothing is placed in it and nothing below M5
 routes through it. The M1 and M2 rails are cut at its edges, and the M5 and
 M6 straps may cross it.
