@@ -140,7 +140,7 @@ supply to the pins belongs to the levels above.
 ---------------
 
 The specification's limit is 2% per rail. Drops of the levels of a
-hierarchy add, so the limit is shared out between the block and the grids
+hierarchy add, so the limit is divided between the block and the grids
 above it. The block's own drop, from its M9 pins to every cell and macro
 pin, and the share that remains for the levels above are given below. The
 static analysis of sign-off used the workload's power at the typical

@@ -182,7 +182,7 @@ is given below.
                                loads while the first walks. The segment base keeps group bases
                                in two versions, for the lanes at the group and for the wrapped
                                lanes. Every three-operand sum is a carry-save step and one adder
-                               with no shared partial sum, and a load register with small
+                               with no partial sum in common, and a load register with small
                                multiples of a, b and ``dx`` stands ahead of the slots. Its flops
                                are 3.6 times the plan, and the adders follow them.
    ``crw_fifo``        1.79    Its own logic, the 896 prefetch flops and the pointers, matches
