@@ -108,14 +108,13 @@ which these margins cover.
 An update reaches the ``gclk`` side by a four-phase request and
 acknowledge that carries the engine number, the clear depth and the BIST
 start bit (crw Specification, section 5.1, and crw Interface
-Specification, section 7.2). The first
-update after both resets raised ``tri_ready`` 140 ``gclk`` cycles later in
-``make check-bist`` on the final netlist of run R7, 128 of them in the
-post-reset clear.
+Specification, section 7.2). The first update after both resets raised
+``tri_ready`` 140 ``gclk`` cycles later in ``make check-bist`` on the final
+netlist of run R7, 128 of them in the post-reset clear.
 
 While ``grst_n`` is low the ring shifts, captures and updates as usual
-(crw Specification, section 5.2). A transfer never reaches the
-``gclk`` side in part. After a ``gclk`` reset that side applies only a
+(crw Specification, section 5.2). A transfer never reaches the ``gclk``
+side in part. After a ``gclk`` reset that side applies only a
 transfer that the ring side started after it had seen the reload request,
 and the reload carries the current ring copy, so the ``gclk`` side resumes
 with the last update (crw Interface Specification, sections 7.2 and 7.4).
