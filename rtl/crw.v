@@ -62,6 +62,7 @@ module crw (
     wire         bist_start;
     wire         status_clear_ok;
     wire         bist_done;
+    wire         bist_busy;
     wire         bist_pass;
     wire [22:0]  bist_fail_map;
     wire [15:0]  bist_cycles;
@@ -95,11 +96,11 @@ module crw (
     wire [4:0]   issue_local_row;
     wire [7:0]   issue_col;
     wire         base_valid;
-    wire [191:0] base_edge_max;
-    wire [191:0] base_edge_min;
+    wire [167:0] base_edge_max;
+    wire [167:0] base_edge_min;
     wire [47:0]  base_edge_step;
     wire [53:0]  base_edge_step3;
-    wire [71:0]  base_depth;
+    wire [63:0]  base_depth;
     wire [29:0]  base_depth_step;
     wire [31:0]  base_depth_step3;
     wire [15:0]  base_wrap;
@@ -309,6 +310,7 @@ module crw (
         .bist_expect     (bist_expect),
         .bist_clear_fail (bist_clear_fail),
         .bist_done       (bist_done),
+        .bist_busy       (bist_busy),
         .bist_pass       (bist_pass),
         .bist_fail_map   (bist_fail_map),
         .bist_cycles     (bist_cycles)
@@ -326,6 +328,7 @@ module crw (
         .gclk            (gclk),
         .grst_n          (grst_n),
         .bist_done       (bist_done),
+        .bist_busy       (bist_busy),
         .bist_pass       (bist_pass),
         .bist_fail_map   (bist_fail_map),
         .bist_cycles     (bist_cycles),
