@@ -12,7 +12,9 @@ show. Rows DR-1 to DR-12 come from that review. Rows R2-1 to R2-5 come from
 a further reading of the fixed plan, and their fixes are decided in the crw
 Interface Specification. Rows R3-1 and R3-2 come from a reading of the
 reset rules against the ring RTL, and are decided in section 7.4 of that
-specification. Bench runs are named by their ``test`` plusarg.
+specification. Rows R3-3 and R3-4 come from a reading of the synthesized
+netlist and of the worst placed paths of run R7, and change the RTL after
+its freeze. Bench runs are named by their ``test`` plusarg.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -118,3 +120,13 @@ specification. Bench runs are named by their ``test`` plusarg.
      - Serious
      - After a ``gclk`` reset the ``gclk`` side applies only a transfer that the ring started after it saw the reload request, and drops an earlier one, so the reload carries the outstanding request.
      - ``test=bist``, with a plain update and with a BIST update at the first ring edge after a ``gclk`` reset inside a march
+   * - R3-3
+     - 167 RTL registers have no flop in the netlist, so the rtl check compares what they feed over random cycles only. They are low bits of the span solver's edge, corner, intercept and depth values that are constant or that no output reads.
+     - Minor
+     - The constant bits are wires and the unread bits are neither loaded nor stored. The lanes append the four zero bits to each edge and depth value.
+     - rtl check of run R9 (every point proved, no register listed as removed), ``test=geometry`` and ``test=zcull``
+   * - R3-4
+     - The slot select ``active``, the load-stage row offset and column part, and the group count each drive several hundred multiplexer inputs through buffer trees, and limit the worst setup paths of run R7 (``u_span.active`` starts 7 of the 20 worst, at +5.9 ps routed).
+     - Minor
+     - Each is copied by destination group (control, bracket, box and row values of each edge, and the edge sums of the load stage), and the original serves what remains.
+     - All bench runs, the rtl check and the setup slack of run R9

@@ -428,7 +428,11 @@ A ``ring_rst_n`` reset alone clears the ring register, the ring copy of the
 configuration, ``configured`` and the ring-side ``bist_done``. The ``gclk``
 side keeps its copy of the configuration and goes on walking, and no
 transfer starts until the next update. A later ``gclk`` reset then holds
-``tri_ready`` low until the ring is written again.
+``tri_ready`` low until the ring is written again. A BIST run in progress
+goes on. The ring side still sees it through the BIST busy level, which
+only ``grst_n`` clears, so a request made during that run starts no second
+run and reports the run in progress. The crw Interface Specification,
+section 7.4, gives the exact rules for a request on either side of a reset.
 
 Each port group behaves as follows while one reset is low.
 
@@ -759,10 +763,13 @@ M7 every 21.6 um and no macro pairs. The marker counts of this grid come
 from the layout check of the next full run.
 
 Static IR drop is held to 2% per rail, 12.6 mV of the 0.63 V supply on VDD
-and on VSS alike. The limit applies from the M9 supply pins of the block to
-every cell and macro pin, so it is the share of this level, and the cluster
-grid above it has its own. The planned split between the layers of the grid
-is given below.
+and on VSS alike. The limit covers the whole path from the chip's supply to
+every cell and macro pin, and the drops of the levels add, so it is shared
+out between them. The block's own drop, from its M9 supply pins, is judged
+against the whole limit, and what it leaves is the share of the levels
+above (crw Integration Notes, section 4.2). Sign-off states the drop as a
+share of its 0.7 V analysis supply. The planned split between the layers
+of the block's grid is given below.
 
 .. table:: IR budget per rail
 

@@ -338,6 +338,11 @@ The following items are not checked by the testbench.
 * The edge at which a clear starts, which no port shows. Writes are sent in
   every cycle across its start instead.
 * The stored zmin, which no port reads.
+* Depth writes sent during the second BIST run of ``test=bist``. From 15 us
+  that run holds bit 62 of FIFO macro 6 at 1, and that bit is ``nocull`` of
+  every triangle read through it, so the probe that should show those writes
+  dropped can never see a culled tile. The first run's probe is not
+  affected.
 * An engine change in mid-walk for more than one triangle, and a clear
   depth change while a clear is queued.
 
