@@ -767,7 +767,7 @@ and on VSS alike. The limit covers the whole path from the chip's supply to
 every cell and macro pin, and the drops of the levels add, so it is shared
 out between them. The block's own drop, from its M9 supply pins, is judged
 against the whole limit, and what it leaves is the share of the levels
-above (crw Integration Notes, section 4.2). Sign-off states the drop as a
+above (crw Integration Note, section 4.2). Sign-off states the drop as a
 share of its 0.7 V analysis supply. The planned split between the layers
 of the block's grid is given below.
 
