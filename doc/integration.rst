@@ -332,5 +332,5 @@ clock-to-output tables are moved to the block's own latest arrival at SS
 and earliest at FF, but their input setup and hold values stay nominal.
 Against the block's derated timing they were up to 36.2 ps optimistic at
 SS and 22.3 ps at FF in the development run of the views on run R7, both
-at ``fr_ready``. The chip's timing must therefore apply its own derates to
-the instance's arcs, or keep that margin at the block's inputs.
+at ``fr_ready``. Chip-level timing must therefore keep that margin at the
+block's inputs.
