@@ -644,18 +644,23 @@ order along each edge follows the data flow, as listed below.
    ====== ======================================================= ========================== =======
    Edge   Ports                                                   Position um                Layers
    ====== ======================================================= ========================== =======
-   West   ``tri_data[255:0]`` in bit order, facing FIFO macros 0  y 55 to 110                M4, M6
-          to 3
-   West   ``tri_data[447:256]``, ``tri_valid``, ``tri_ready``     y 0 to 55                  M4, M6
-   East   ``fr_valid``, ``fr_data``, ``fr_ready``                 y 33.6 to 76.4             M4, M6
-   South  ``rop_valid``, ``rop_data``                             x 68 to 88                 M5, M7
-   North  ``gclk``, ``grst_n``, ring, test and scan ports         x 104 to 111, 120 to 127   M5, M7
+   West   ``tri_data[223:0]``, bit 0 at the north end, facing     y 63.0 to 123.0            M4, M6
+          FIFO macros 0 to 3
+   West   ``tri_valid``, ``tri_ready``                            y 62.5 to 62.8             M4, M6
+   West   ``tri_data[447:224]``, bit 447 at the south end         y 2.3 to 62.2              M4, M6
+   East   ``fr_data[47:0]``, ``fr_valid``, ``fr_ready``,          y 36.0 to 89.2             M4, M6
+          ``fr_data[95:48]``
+   South  ``rop_valid``, ``rop_data``                             x 73.5 to 98.6             M5, M7
+   North  ``gclk``, ``grst_n`` and the ring ports                 x 115.6 to 121.6           M5, M7
+   North  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``   x 131.4 to 137.9           M5, M7
    ====== ======================================================= ========================== =======
 
-The north pins sit above the channels of banks 1 and 2, so their nets reach
-the cell rows without crossing a macro below M5. Signals route on M1 to M7,
-and M8 and M9 carry power only. The macros obstruct M1 to M4, so routes over
-them use M5 to M7.
+The positions are those of the fixed outline, read from the layout of run
+R7, and the crw Integration Note, section 2.1, gives the order within each
+group. The north pins sit above the channels of banks 1 and 2, so their
+nets reach the cell rows without crossing a macro below M5. Signals route
+on M1 to M7, and M8 and M9 carry power only. The macros obstruct M1 to M4,
+so routes over them use M5 to M7.
 
 8. Power Grid and IR Budget
 ===========================
