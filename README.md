@@ -123,14 +123,15 @@ beside the flow through global placement, then checks a legalized copy of
 the placement against the floorplan and scan targets, shows that check
 failing on a deliberately broken copy, and runs `signoff run --early` on it.
 
-The full run from a clean checkout, about two hours on 8 threads:
+The full run from a clean checkout, about three hours on 8 threads:
 
     make signoff
 
 It builds the flow to GDS, runs `signoff run signoff/crw.toml` in full,
-then writes the hand-off views and runs the project's own checks on the
-views, the final database and the netlist, each with the self-test that
-shows it failing on a broken copy, and prints one line a step. Its summary is in `build/signoff-checks/summary.txt`.
+then writes the hand-off views and the clock report, and runs the
+project's own checks on the views, the final database and the netlist,
+each with the self-test that shows it failing on a broken copy. It prints
+one line a step, and its summary is in `build/signoff-checks/summary.txt`.
 
 Other targets:
 
@@ -144,6 +145,7 @@ Other targets:
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
 | `make views` | Hand-off views of the signed-off final database in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlists with and without physical-only cells, SPEF at SS and FF, and SDC for func, shift and bist |
 | `make views-check`, `views-check-selftest` | The views against the RTL ports, the die and the block's own port timing, and the check failing on broken copies |
+| `make report-clocks` | Insertion delay, spread and slew of `gclk` and `ring_clk` in each mode at SS and FF, in `build/clocks` |
 | `make report-place`, `make image-layout` | Slack by unit and the placement picture, the routed layout picture |
 | `model/gen_cases.py` | Regenerates the bench's inputs and expected results in `tests/cases` |
 
@@ -158,5 +160,5 @@ Other targets:
 | `constraints/` | SDC for the func, shift and bist modes |
 | `flow/` | Flow settings and scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
-| `doc/` | Specification, interface, design review and test plan |
+| `doc/` | Specification, interface, design review, test plan, BIST and scan protocol note, integration note |
 | `runs/` | Run table, run records, sign-off figures and the layout pictures |
