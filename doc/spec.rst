@@ -33,7 +33,11 @@ tiles, which the coarse-Z store keeps in 4,096 entries.
 RTL freeze: declared with run R5, at the commit that fixed the BIST
 update made during a running march. The outline is fixed from that RTL's
 synthesized area (section 7.1). A later RTL change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. Four such changes followed,
+each with its finding in the crw Design Review (R3-1 to R3-4): the BIST
+request across a ring reset or a ``gclk`` reset, the removal of constant
+and unread low bits of the span solver, and copies of its most loaded
+selects. The outline did not change.
 
 Release 1.0 rests on this RTL freeze. Its record is the table below, and
 the commit is entered when the release is made.

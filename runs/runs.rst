@@ -35,12 +35,15 @@ its last completed pass.
          global route
    R8    ECO on R5, final SPEF read,     Detailed     not run    not run    not run     not read   179     8 buffers, stopped
          no extraction                   route                                                             in 3rd pass
+   R9    RTL of R3-1 to R3-4, branch     Global       +0.002     0          not judged  0          not run 70,864 cells,
+         register fix, M7 dense only     route,                                                            stopped by
+         over the register files         stopped                                                           GRT-0228
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
-``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst`` and
-``r8_eco_spef.rst``. ``r7_clock_branch_register.rst`` records a rerun of
+``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
+``r8_eco_spef.rst`` and ``r9_grt_stop.rst``. ``r7_clock_branch_register.rst`` records a rerun of
 R7's clock tree stage from its placement, with the fix for its clock slew. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
