@@ -349,12 +349,9 @@ The following items are not checked by the testbench.
 5. Surviving Mutants
 ====================
 
-The following mutants of the RTL survive every run, because no port shows
-them.
+Sign-off's mutant run on run R10 left the following mutants of the RTL
+alive. The first four change nothing that a port can show.
 
-* Bit 2 of a slot's intercept inverted at the input of its row step in
-  ``crw_span``. The step adds eight times ``dx``, whose three low bits are 0,
-  so no carry leaves bit 2, and the bracket reads only bits 7 and up.
 * The reset value of ``fail_q`` in a macro wrapper inverted. Every march
   clears ``fail_q`` at its start, and the fail map is loaded only at its end.
 * The reset value of ``wen_q`` in a macro wrapper inverted. The macro takes
@@ -366,6 +363,11 @@ them.
 * The saturation of the march cycle count in ``crw_bist`` lost. The count
   restarts at each march, which lasts a fixed 2,560 cycles, so it never
   reaches 65,535.
+
+The fifth is a gap of the bench. ``clear_q`` inverted in the wrapper of
+bank 13 changes when that wrapper's fail flag is cleared, which only a
+fault in that bank's macro can show. ``test=bist`` plants faults in bank 5
+and FIFO macro 6 only, so no run has a failing compare in bank 13.
 
 6. Netlist Checks
 =================
