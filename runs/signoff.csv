@@ -5,16 +5,16 @@ crw,bench_latency_cycles,10
 crw,bench_segments_per_cycle,1
 crw,bench_workload_end_ns,5135.9
 crw,bench_workload_start_ns,1109.8
-crw,cell_area_um2,9944.13
+crw,cell_area_um2,10054.1
 crw,core_area_um2,29230
 crw,die_area_um2,30815.1
-crw,excepted_endpoints,396
+crw,excepted_endpoints,414
 crw,exceptions,19
-crw,hold_slack_ns,0.015119
+crw,hold_slack_ns,0.014459
 crw,max_delays_ns,1
 crw,period_ns,1
-crw,power_mw,190.009
-crw,setup_slack_ns,0.005885
-crw,synth_cells,71434
-crw,timed_endpoints,50039
-crw,wire_length_um,448407
+crw,power_mw,190.161
+crw,setup_slack_ns,0.013415
+crw,synth_cells,71379
+crw,timed_endpoints,50294
+crw,wire_length_um,436188
