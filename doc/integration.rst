@@ -20,8 +20,7 @@ from the ROP on its south edge, and has its clocks, resets, configuration
 ring and test ports on its north edge. The instances differ only in the
 engine number written over the ring.
 
-Figures that depend on the layout name the run that gave them. Those of
-run R7 will be replaced by those of run R9.
+Figures that depend on the layout name the run that gave them.
 
 1.2 Outline and Orientation
 ---------------------------
@@ -59,7 +58,8 @@ track grid alone, so the positions do not change between runs while the
 outline is fixed. Each pin is a 0.032 x 0.24 um rectangle on the die edge,
 reaching 0.24 um into the die, and neighbouring pins alternate between the
 two layers of their side. The groups below were read from the DEF of run
-R7. The LEF of ``make views`` gives every pin exactly.
+R10, in which every signal pin has the layer and place it had in run R7.
+The LEF of ``make views`` gives every pin exactly.
 
 .. table:: Signal pins
 
@@ -117,10 +117,11 @@ The LEF of ``make views`` leaves M1 to M4 open over the keep-out and
 obstructs M5 to M7 there as over the rest of the die.
 
 The block's own wires on M5 to M7 may cross above it, and the block
-reserves no track for the monitor on M5 to M9. In run R7, 93 signal nets
-passed over the keep-out (82 on M6, 30 on M5 and 1 on M7, some on more
-than one layer), and the supply straps of M5 to M9 crossed it at their
-usual pitch.
+reserves no track for the monitor on M5 to M9. In run R10, 78 signal nets
+passed over the keep-out, 71 on M6 and 30 on M5, some on both layers, and
+none on M7. The supply straps of M5, M6, M8 and M9 crossed it at their
+usual pitch. The M7 straps over the logic, 21.6 um apart, pass west and
+east of it, the nearest centred at x = 69.76 um and 90.56 um.
 
 4. Power
 ========
@@ -244,7 +245,7 @@ significant bit first (crw BIST and Scan Protocol, section 2.1).
 The ring budgets of the crw Specification, section 9, give the outside 4 ns
 at each ring port of a 10 ns period. A path from one instance's
 ``ring_out`` to the next one's ``ring_in`` is timed at chip level with the
-Liberty views. In run R7 ``ring_out`` met its own budget with 5.48 ns to
+Liberty views. In run R10 ``ring_out`` met its own budget with 5.48 ns to
 spare at SS.
 
 7. Test Access
@@ -260,7 +261,7 @@ functional operation and change only with both clocks stopped.
 =============
 
 The block holds no metal fill. Its rows are closed with filler and
-decoupling cells, 102,189 of them in run R7, but no density fill was
+decoupling cells, 106,020 of them in run R10, but no density fill was
 drawn on any layer. Sign-off's layout check judged no rule that a stock
 block passes and ran on 65 of the die's 325 windows. Chip-level fill must
 therefore meet the kit's density rules over the block's area. Fill added

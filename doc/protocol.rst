@@ -13,13 +13,12 @@ The coarse raster walker ``crw`` has two test paths. Memory BIST runs
 March C- at ``gclk`` speed over all 23 register files, and is requested and
 read over the configuration ring on ``ring_clk``. Full scan puts every flop
 but the synchronizers' first stages on 16 chains that shift at 100 MHz,
-7,022 of the 7,028 flops in run R7. This note gives
+7,064 of the 7,071 flops in run R10. This note gives
 the sequences that the cluster's ring controller and the tester drive, with
 their timing. Ports, ring fields, ordering and reset rules are those of the
 crw Interface Specification, which is cited by section.
 
-Figures that depend on the layout name the run that gave them. Those of
-run R7 will be replaced by those of run R9.
+Figures that depend on the layout name the run that gave them.
 
 2. Configuration Ring
 =====================
@@ -94,10 +93,10 @@ launch every ring input at a rising edge of ``ring_clk``, allow it 4 ns
 outside the block with 0 ns of hold, and capture it at the next rising
 edge. ``ring_out`` likewise leaves 4 ns of the period to the outside. These
 budgets count from the mean arrival of ``ring_clk`` at the ring registers
-(crw Specification, section 9), which was 174.8 ps at SS and 102.6 ps at
-FF in run R7.
+(crw Specification, section 9), which was 173.4 ps at SS and 101.8 ps at
+FF in run R10.
 
-In run R7 the ring inputs met setup with 5.27 ns to spare at SS, and
+In run R10 the ring inputs met setup with 5.28 ns to spare at SS, and
 ``ring_out`` met its budget with 5.48 ns to spare. The testbenches drive the
 controls at the falling edge of ``ring_clk`` and read ``ring_out`` there,
 which these margins cover.
@@ -188,13 +187,13 @@ never carries the result of an earlier run.
 
 Bit m of the fail map (status bits 44:22) is set when macro m failed. The
 macro numbers of the crw Interface Specification, section 7.3, belong to
-the following instances, with their places in run R7 (lower left corner in
+the following instances, with their places in run R10 (lower left corner in
 um from the die origin).
 
 .. table:: Fail map
 
    ========= ========== ========================================== ================================ ================
-   Bit m     Status     Instance                                   Content                          Place, run R7
+   Bit m     Status     Instance                                   Content                          Place, run R10
              bits
    ========= ========== ========================================== ================================ ================
    0 to 3    22 to 25   ``u_fifo.slice[m].u_rf.u_macro``           Triangle word bits 64m + 63 to   North row, slot m
@@ -208,11 +207,12 @@ um from the die origin).
    ========= ========== ========================================== ================================ ================
 
 The FIFO macros are ``fakeregfile_64x64`` and the banks ``fakeregfile_128x64``.
-In run R7 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
+In run R10 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
 50.382, 64.368 and 78.840 um, and those of bank slots 0 to 7 at x =
 106.434, 122.472, 138.456, 154.440, 170.640, 186.840, 203.040 and 219.240
 um. The north row stands at y = 95.088 um (FIFO) and 89.472 um (banks),
-and the south row at y = 2.168 um and 2.184 um, mirrored. As an example,
+and the south row at y = 2.168 um and 2.184 um, mirrored. Every macro
+stands where it stood in run R7. As an example,
 the fail map 0x001040 has bits 6 and 12 set, FIFO macro 6 and bank 5,
 which is the fault that ``make check-bist`` plants.
 
@@ -279,37 +279,27 @@ south down the west half of its stripe and north up the east half. Chain
 therefore follow the placement of each run, and ``make check-scan`` writes
 the chain table of a given database.
 
-The chains of run R7 are listed below. Every scan flop has only a QN
+The chains of run R10 are listed below. Every scan flop has only a QN
 output, so each stage inverts, and no chain has an inverter outside its
 flops. A chain of odd length returns its input inverted.
 
-.. table:: Scan chains of run R7
+.. table:: Scan chains of run R10
 
    ========== ========================== ============ ========= ==========
    Chains     Ports                      Clock        Flops     Inverting
    ========== ========================== ============ ========= ==========
-   0, 1       ``scan_in``, ``scan_out``  ``gclk``     457       yes
-              [0] and [1]
-   2          [2]                        ``gclk``     458       no
-   3          [3]                        ``gclk``     457       yes
-   4          [4]                        ``gclk``     458       no
-   5, 6       [5] and [6]                ``gclk``     457       yes
-   7          [7]                        ``gclk``     458       no
-   8          [8]                        ``gclk``     457       yes
-   9          [9]                        ``gclk``     458       no
-   10, 11     [10] and [11]              ``gclk``     457       yes
-   12         [12]                       ``gclk``     458       no
-   13         [13]                       ``gclk``     457       yes
-   14         [14]                       ``gclk``     458       no
-   15         [15]                       ``ring_clk`` 161       yes
+   0 to 13    ``scan_in``, ``scan_out``  ``gclk``     460       no
+              [0] to [13]
+   14         [14]                       ``gclk``     461       yes
+   15         [15]                       ``ring_clk`` 163       yes
    ========== ========================== ============ ========= ==========
 
-The 15 ``gclk`` chains hold 6,861 flops and chain 15 holds 161. The first
-stages of the synchronizers (``meta_q`` in ``crw_sync``), six in run R7,
-four on ``ring_clk`` and two on ``gclk``, are on no chain. They are neither
+The 15 ``gclk`` chains hold 6,901 flops and chain 15 holds 163. The first
+stages of the synchronizers (``meta_q`` in ``crw_sync``), seven in run R10,
+five on ``ring_clk`` and two on ``gclk``, are on no chain. They are neither
 loaded nor observed, and pattern generation must take them as unknown.
 
-A full load takes 458 shift edges. The scan ports keep 40% of their
+A full load takes 461 shift edges. The scan ports keep 40% of their
 chain's clock period outside the block, 4 ns in shift (crw Specification,
 section 6.1).
 
