@@ -147,14 +147,15 @@ pin, and the share that remains for the levels above are given below. The
 static analysis of sign-off used the workload's power at the typical
 corner and a supply of 0.70 V.
 
-.. table:: Static drop of run R7 (to be replaced by run R9)
+.. table:: Static drop of run R10
 
    ====== ================== ================ ====================================
-   Rail   Block, run R7      Left above       Worst point in the block
+   Rail   Block, run R10     Left above       Worst point in the block
    ====== ================== ================ ====================================
-   VDD    0.94% (6.55 mV)    1.06%            Register file clock buffer beside
-                                              FIFO macro 1, (47.844, 120.69) um
-   VSS    0.73% (5.12 mV)    1.27%            FIFO macro 0, (40.522, 109.008) um
+   VDD    1.03% (7.24 mV)    0.97%            Register file clock buffer beside
+                                              FIFO macro 3, (76.302, 120.69) um
+   VSS    0.79% (5.55 mV)    1.21%            ``gclk`` tree buffer beside FIFO
+                                              macro 1, (49.842, 112.86) um
    ====== ================== ================ ====================================
 
 These drops are estimates, because they rest on the register files'
@@ -171,22 +172,22 @@ the blocks on the other side of its links with the insertion delays below.
 Every mode has the same tree, and sign-off gave the same arrivals in func,
 shift and bist.
 
-.. table:: Clock arrival at the registers, run R7 (to be replaced by run R9)
+.. table:: Clock arrival at the registers, run R10
 
    ============ ======== =========== ========== ========== ========== =================
    Clock        Corner   Mean (ps)   Earliest   Latest     Skew       Port register
                                      (ps)       (ps)       (ps)       skew (ps)
    ============ ======== =========== ========== ========== ========== =================
-   ``gclk``     SS       334.4       276.4      362.4      86.0       30.5
-   ``gclk``     FF       197.7       167.6      217.8      50.3       19.4
-   ``ring_clk`` SS       174.8       167.9      183.5      15.6       8.6
-   ``ring_clk`` FF       102.6       98.4       107.3      8.9        4.7
+   ``gclk``     SS       338.4       317.3      359.9      42.6       21.5
+   ``gclk``     FF       200.2       184.4      216.1      31.7       15.9
+   ``ring_clk`` SS       173.4       167.4      182.0      14.6       8.6
+   ``ring_clk`` FF       101.8       98.4       106.4      8.0        4.6
    ============ ======== =========== ========== ========== ========== =================
 
-The mean is taken over the 6,863 ``gclk`` and 165 ``ring_clk`` register
+The mean is taken over the 6,903 ``gclk`` and 168 ``ring_clk`` register
 clock pins, from the clock pin of the block. Skew is the latest arrival
 less the earliest. Port register skew is the largest distance of a port
-register from the mean, over the 824 ``gclk`` and 127 ``ring_clk``
+register from the mean, over the 824 ``gclk`` and 128 ``ring_clk``
 registers behind the ports, against sign-off's limit of 5% of the period.
 The register file clock pins are taken from the tree about 20 ps ahead of
 the registers (crw Specification, section 5.1) and are not in the table.
@@ -277,21 +278,21 @@ macro power added by sign-off's power check: 1.5 mW per 128x64 macro and
 1 mW per 64x64 macro. Every figure that rests on these models is an
 estimate, as listed below.
 
-.. table:: Estimates, run R7 (to be replaced by run R9)
+.. table:: Estimates, run R10
 
    ================================ ========================================== ==========================================
-   Figure                           Value, run R7                              Model it rests on
+   Figure                           Value, run R10                             Model it rests on
    ================================ ========================================== ==========================================
-   Power, workload at 1.0 GHz, TT   190.0 mW                                   Register file Liberty power and the
+   Power, workload at 1.0 GHz, TT   190.2 mW                                   Register file Liberty power and the
                                                                                assumed macro power
-   Register file power              157.9 mW, about 7.0 mW per 128x64 and      Same
+   Register file power              157.8 mW, about 7.0 mW per 128x64 and      Same
                                     6.5 mW per 64x64 macro
-   Static drop                      0.94% VDD, 0.73% VSS                       Register file currents from that power
-   Macro path setup slack at SS     +44.6 ps out of a macro (bank 3 read       Typical clock-to-output, derated 10%
-                                    data), +178.1 ps into a macro
-   Macro path hold slack at FF      +15.1 ps into a macro (FIFO macro 3        Typical hold, derated 10%
-                                    write data), the block's worst hold
-   Macro path hold slack at SS      +84.8 ps into a macro, +142.6 ps out of    Same
+   Static drop                      1.03% VDD, 0.79% VSS                       Register file currents from that power
+   Macro path setup slack at SS     +158.9 ps out of a macro (bank 13 read     Typical clock-to-output, derated 10%
+                                    data), +217.2 ps into a macro
+   Macro path hold slack at FF      +16.6 ps into a macro (FIFO macro 4        Typical hold, derated 10%
+                                    write data)
+   Macro path hold slack at SS      +88.6 ps into a macro, +126.4 ps out of    Same
                                     a macro
    ================================ ========================================== ==========================================
 
