@@ -332,7 +332,6 @@ The Liberty models carry the block's timing without its on-chip
 variation derates, since the model writer sets derates aside. Their
 clock-to-output tables are moved to the block's own latest arrival at SS
 and earliest at FF, but their input setup and hold values stay nominal.
-Against the block's derated timing they were up to 36.2 ps optimistic at
-SS and 22.3 ps at FF in the development run of the views on run R7, both
-at ``fr_ready``. Chip-level timing must therefore keep that margin at the
+Against the block's derated timing they were up to 33.0 ps optimistic at
+SS and 22.3 ps at FF in the views of run R10, both at ``fr_ready``. Chip-level timing must therefore keep that margin at the
 block's inputs.
