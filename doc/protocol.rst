@@ -350,5 +350,5 @@ The pattern flushed through chain k is as follows.
 
 From edge L on, where L is the chain's length, ``scan_out[k]`` must equal
 the bit that entered L - 1 edges earlier, inverted when L plus the
-inverters outside the flops is odd. On the final netlist of run R7 the
-check shifted 586 edges and compared 2,370 bits with no mismatch.
+inverters outside the flops is odd. On the final netlist of run R10 the
+check shifted 589 edges and compared 2,376 bits with no mismatch.
