@@ -194,8 +194,8 @@ the registers (crw Specification, section 5.1) and are not in the table.
 
 The project's clock report of run R10 (``make report-clocks``) counts the
 23 register file clock pins among the sinks and applies the constraints'
-late derates. Its means are 361.6 ps for ``gclk`` and 185.5 ps for
-``ring_clk`` at SS, and 213.5 ps and 108.7 ps at FF.
+late derates. Its means in func and bist are 361.6 ps for ``gclk`` and
+185.5 ps for ``ring_clk`` at SS, and 213.5 ps and 108.7 ps at FF.
 
 6. Resets and Configuration
 ===========================
