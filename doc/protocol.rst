@@ -109,7 +109,7 @@ acknowledge that carries the engine number, the clear depth and the BIST
 start bit (crw Specification, section 5.1, and crw Interface
 Specification, section 7.2). The first update after both resets raised
 ``tri_ready`` 140 ``gclk`` cycles later in ``make check-bist`` on the final
-netlist of run R7, 128 of them in the post-reset clear.
+netlist of run R10, 128 of them in the post-reset clear.
 
 While ``grst_n`` is low the ring shifts, captures and updates as usual
 (crw Specification, section 5.2). A transfer never reaches the ``gclk``
@@ -160,11 +160,11 @@ Specification, section 6.2). The times measured are listed below in
    Post-BIST clear                                       128           crw Interface Specification,
                                                                        section 5.3
    Request update to ``tri_ready`` high, link idle       2,712         ``make check-bist``, final netlist
-                                                                       of run R7
+                                                                       of run R10
    ``tri_ready`` low, link idle                          2,711         Bench ``test=bist``
    ``tri_ready`` low, under full traffic                 2,854         Bench ``test=bist``
    Request update to ``bist_done`` set on the ring       over 2,550,   ``make check-bist``, between its
-                                                         by 2,780      last two captures, run R7
+                                                         by 2,780      last two captures, run R10
    Limit of the specification                            20,000
    ===================================================== ============= ====================================
 
