@@ -188,3 +188,59 @@ The worst ``gclk`` pin slew is at a register file's read clock. Sign-off's
 own figures, on its extraction and without the derate, were a mean
 ``gclk`` arrival of 338.4 ps at SS and 200.2 ps at FF, and a mean
 ``ring_clk`` arrival of 173.4 ps and 101.8 ps.
+
+Project checks
+==============
+
+``make signoff`` ran every check of the project's own after sign-off, on
+the final database and netlist, each with its self-test. Its summary,
+with the sign-off line as it stood before the record was rewritten::
+
+    PASS  flow                  flow: final database, netlist and GDS in .../base
+    FAIL  signoff-run           SIGNOFF FAIL crw (not signed off): 27 passed;
+                                failed: electrical, record
+    PASS  views                 views: written to /work/r10/build/views
+    PASS  views-check           check_views: PASS
+    PASS  views-check-selftest  views-check-selftest: PASS (each broken copy failed)
+    PASS  report-clocks         CLOCK gclk mode func corner SS registers 6926 ...
+    PASS  check-scan            SCAN PASS: 16 chains, 589 shift edges, 2376 bits compared
+    PASS  check-scan-selftest   check-scan-selftest: PASS
+    PASS  check-bist            BIST PASS: fail map 001040 as expected, march 2560 cycles
+    PASS  check-bist-selftest   check-bist-selftest: PASS
+    PASS  check-xprop           XPROP PASS: tri_ready, fr_valid and ring_out known
+    PASS  check-xprop-selftest  check-xprop-selftest: PASS (the broken copy failed)
+    PASS  check-vt              PASS vt: 16611 of 79244 cells are SLVT, 21.0%, limit 35%
+    PASS  check-vt-selftest     check-vt-selftest: the all-SLVT copy failed
+    PASS  check-floorplan       check_floorplan: every item passed
+    PASS  check-floorplan-selftest  every fault was caught
+
+``make check-bist`` includes the sequence with a ring reset inside a march
+and a request after it. The views check found the Liberty models up to
+33.0 ps optimistic at SS and 22.3 ps at FF against the block's derated
+timing, at ``fr_ready``, which it reports as a note. The run took from
+07:25 to 10:34 UTC, of which 07:53 to 08:20 it stood stopped.
+
+After the slew row had been added to ``signoff/pending``, ``signoff run
+--record`` on the same results gave::
+
+    OPEN  electrical   10 of 19 items passed, 420 s
+    SIGNOFF OPEN crw (not signed off): 27 passed; open: electrical
+
+``signoff run --release`` was not run, since it fails on any open item.
+
+Next fix
+========
+
+With the repairs ahead of global routing in place, a trial of the global
+route step on R10's clock tree database ran the slew repair on global
+route parasitics as R7 did, with ``test_mode`` free and a 10% margin. It
+did not stop, found the one net over the limit and buffered it::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    worst slack max 0.06
+    worst slack min 20.12
+
+That repair belongs in ``flow/grt_post.tcl`` ahead of the timing repair.
+It is not in the flow yet, since no run has taken it through detailed
+routing and sign-off.

@@ -54,8 +54,8 @@ implementation run record in `runs/` that gave the figure.
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
 | Starting utilization | 52% | 53% at floorplan, 56.1% routed | R10 |
 | Core outline, die area | about twice as wide as tall, die at most 30,816 um2 | core 241.650 x 120.960 um, die 245.970 x 125.280 um, 30,815 um2 | R10 |
-| SLVT share | at most 35% of cells | CHECKVT | R10, `make check-vt` |
-| Scan | 16 chains of at most 600 flops, verified by shift simulation | CHECKSCAN | R10, `make check-scan` |
+| SLVT share | at most 35% of cells | 21.0% of 79,244 cells in the final database | R10, `make check-vt` |
+| Scan | 16 chains of at most 600 flops, verified by shift simulation | 14 chains of 460 and 1 of 461 on `gclk`, 1 of 163 on `ring_clk`; shift simulation of the final netlist passes | R10, `make check-scan` |
 | BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles; pass, and the planted fault's fail map, on the final netlist, also across a ring reset | `test=bist`, R10, `make check-bist` |
 | No control output unknown after reset | none | none on the RTL and the final netlist | R10, `make check-xprop` |
 | Power | none given | 190.2 mW at 1.0 GHz, 157.8 mW of it in the register files (estimate) | R10 |
