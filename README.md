@@ -105,6 +105,10 @@ stays open. CI (`.ci/run`) passes at the last commit.
   runs on placement parasitics ahead of global routing with a 20% margin,
   because the repair on global route parasitics stopped with GRT-0228 on
   the R9 database (run R9). A faster Vt of the same driver is not enough.
+  A trial of the global route step on R10's clock tree database, with the
+  repair on global route parasitics back after the early repairs, buffered
+  that net without a stop (run record R10). No run has taken that change
+  through detailed routing and sign-off, so the flow does not hold it yet.
 - The cause of GRT-0228 inside the global router was not traced. Every
   repair of the flow's global route step now runs before the block is
   routed globally, except one timing repair after it (run R9).
