@@ -52,22 +52,28 @@ stop at the same edge.
 
 .. table:: Trials of the global route step on R9's clock tree database
 
-   ================================================ ===================================
-   Trial                                            Result
-   ================================================ ===================================
-   As in R9, 4 threads in place of 8                 GRT-0228 at (49, 207)
-   Non-default rules taken off the 75 tree nets      GRT-0228 at (49, 207)
-   Flow's repair skipped, ``grt_post.tcl``'s own     GRT-0228 at (49, 207) in its
-   repair_design on global route parasitics          repair_design
-   repair_design on placement parasitics, then       Crash in the router's dirty net
-   repair_timing on global route parasitics          update (signal 11)
-   Both repairs on placement parasitics, then        Crash in the router's dirty net
-   legalization in incremental routing               update (signal 11)
-   Both repairs on placement parasitics before       No stop, no overflow, setup -21.6 ps
-   global routing, setup margin 40 ps                and hold +8.4 ps on global route
-                                                    parasitics
-   ================================================ ===================================
+   ============================================= ====================================
+   Trial                                         Result
+   ============================================= ====================================
+   As in R9, 4 threads in place of 8             GRT-0228 at (49, 207)
+   Non-default rules taken off the 75 tree nets  GRT-0228 at (49, 207)
+   Flow's repair skipped, ``grt_post.tcl``'s own GRT-0228 at (49, 207) in its
+   repair_design on global route parasitics      repair_design
+   repair_design on placement parasitics, then   Crash in the router's dirty net
+   repair_timing on global route parasitics      update (signal 11)
+   Both repairs on placement parasitics, then    Crash in the router's dirty net
+   legalization in incremental routing           update (signal 11)
+   Both repairs on placement parasitics before   No stop, no overflow, setup -21.6 ps
+   global routing, setup margin 40 ps            and hold +8.4 ps on global route
+                                                 parasitics
+   Same, setup margin 70 ps                      +41.9 ps reached on placement
+                                                 parasitics, 1,019 hold buffers
+   Margin 40 ps, then repair_timing on global    No stop, setup +0.06 ps and hold
+   route parasitics and incremental routing      +20.1 ps on global route parasitics
+   ============================================= ====================================
 
-Every repair that routes changed nets incrementally stopped, while the
-one global route of the whole block did not. The last trial is the fix,
-described in the record of the next run.
+Every repair that routed its changes incrementally stopped, while the
+one global route of the whole block did not. Once the repairs had run
+ahead of global routing, a timing repair after it routed its changes
+incrementally without a stop. The last trial is the fix, and run R10
+carries it (``r10_closure.rst``).
