@@ -50,7 +50,8 @@ parasitics, are the same in func and bist. Thirteen start at
 ``u_span.load_edge_column``, the edge copy of the load stage's column
 part, six at the edge copies of the group count, and one at
 ``u_span.load_col_min``. The worst has +12.6 ps, where R7's placement had
--6.6 ps at ``u_span.active``::
+-6.6 ps at ``u_span.active`` (``r7_worst_paths.txt`` lists R7's worst
+paths of each mode)::
 
     Startpoint: u_span.load_edge_column[1]$_DFFE_PP_
     Endpoint: u_span.g_slot[1].corner_min[42]$_DFFE_PP_
