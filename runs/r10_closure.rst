@@ -159,6 +159,52 @@ crossings (66 to 89) whose endpoints the crossing bounds except. The wire
 length fell 2.7%, with M7 freed over the logic. ``signoff run --record``
 on R10 then rewrote ``runs/signoff.csv``.
 
+Worst paths by mode
+===================
+
+The worst ``gclk`` setup path at SS and hold path at FF of each mode in
+sign-off's timing reports of R10 are excerpted below (fanout, load in fF,
+slew, delay and arrival in ns). Func and bist share their worst paths.
+The worst hold path in every mode is a scan connection into a register's
+scan input, timed with ``scan_en`` at 0 in func and bist as well::
+
+    func SS setup, slack +13.4 ps
+      u_span.load_edge_column[2]$_DFFE_PP_ -> u_span.g_slot[1].corner_min[18]$_DFFE_PP_, 25 pins on the data path
+        3 3.0705 0.0459 0.0772 0.4485 v u_span.load_edge_column[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        13 20.4796 0.0413 0.0346 0.4831 v place9505/Y (BUFx6f_ASAP7_75t_L)
+        ...
+        1 0.5793 0.0188 0.0216 1.2660 ^ _108229_/Y (OA21x2_ASAP7_75t_SL)
+        0.0188 0.0000 1.2661 ^ u_span.g_slot[1].corner_min[18]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+
+    func FF hold, slack +14.5 ps
+      u_span.g_slot[0].edge_value[62]$_DFFE_PP_ -> u_span.load_row_max[5]$_DFFE_PP_, 2 pins on the data path
+        6 5.3307 0.0336 0.0398 0.2268 v u_span.g_slot[0].edge_value[62]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        0.0337 0.0007 0.2275 v u_span.load_row_max[5]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
+    shift SS setup, slack +5624.8 ps
+      scan_in[2] -> u_in.data_q[189]$_DFF_P_, 3 pins on the data path
+        1 8.1526 0.1567 0.1902 4.5822 v hold14673/Y (HB4xp67_ASAP7_75t_R)
+        1 2.3630 0.0228 0.0644 4.6466 v input530/Y (BUFx2_ASAP7_75t_L)
+        0.0230 0.0011 4.6477 v u_in.data_q[189]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+
+    shift FF hold, slack +14.5 ps
+      u_span.g_slot[0].edge_value[62]$_DFFE_PP_ -> u_span.load_row_max[5]$_DFFE_PP_, 2 pins on the data path
+        6 5.3307 0.0336 0.0398 0.2268 v u_span.g_slot[0].edge_value[62]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        0.0337 0.0007 0.2275 v u_span.load_row_max[5]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
+    bist SS setup, slack +13.4 ps
+      u_span.load_edge_column[2]$_DFFE_PP_ -> u_span.g_slot[1].corner_min[18]$_DFFE_PP_, 25 pins on the data path
+        3 3.0705 0.0459 0.0772 0.4485 v u_span.load_edge_column[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        13 20.4796 0.0413 0.0346 0.4831 v place9505/Y (BUFx6f_ASAP7_75t_L)
+        ...
+        1 0.5793 0.0188 0.0216 1.2660 ^ _108229_/Y (OA21x2_ASAP7_75t_SL)
+        0.0188 0.0000 1.2661 ^ u_span.g_slot[1].corner_min[18]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+
+    bist FF hold, slack +14.5 ps
+      u_span.g_slot[0].edge_value[62]$_DFFE_PP_ -> u_span.load_row_max[5]$_DFFE_PP_, 2 pins on the data path
+        6 5.3307 0.0336 0.0398 0.2268 v u_span.g_slot[0].edge_value[62]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        0.0337 0.0007 0.2275 v u_span.load_row_max[5]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
 Clocks
 ======
 
