@@ -166,7 +166,7 @@ The worst ``gclk`` setup path at SS and hold path at FF of each mode in
 sign-off's timing reports of R10 are excerpted below (fanout, load in fF,
 slew, delay and arrival in ns). Func and bist share their worst paths.
 The worst hold path in every mode is a scan connection into a register's
-scan input, timed with ``scan_en`` at 0 in func and bist as well::
+scan input, whose hold check the timer keeps in every mode::
 
     func SS setup, slack +13.4 ps
       u_span.load_edge_column[2]$_DFFE_PP_ -> u_span.g_slot[1].corner_min[18]$_DFFE_PP_, 25 pins on the data path
