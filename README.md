@@ -96,7 +96,8 @@ Release 1.0 is not made. It needs a `make signoff` from a clean checkout
 of the release commit that gives SIGNOFF PASS with every project check
 passing, and run R10 missed the slew limit on one net. The crw
 Specification, section 1.1, keeps the release table, and its commit field
-stays open. CI (`.ci/run`) passes at the last commit.
+stays open. CI (`.ci/run`) passed at commit 2c21ec1, and the commits
+after it change only run records and this file.
 
 ## Open items
 
