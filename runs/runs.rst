@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7 and R10 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 and R11 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -43,17 +43,22 @@ last that it completed.
          global routing                                                                                    56.1% of core,
                                                                                                            slew missed
                                                                                                            on one net
+   R11   R10 with a slew repair on       Sign-off     +11.2      0          +15.4       0          0       80,078 cells,
+         global route parasitics;                                                                          56.1% of core,
+         release 1.0                                                                                       SIGNOFF PASS
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
-``r8_eco_spef.rst``, ``r9_grt_stop.rst`` and ``r10_closure.rst``.
+``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst`` and
+``r11_release.rst``.
 ``r7_clock_branch_register.rst`` records a rerun of R7's clock tree stage
 from its placement, with the fix for its clock slew. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
-``placement.png``, and ``layout.png`` shows M2 to M5 of the R10 GDS
+``placement.png``, and ``layout.png`` shows M2 to M5 of the R11 GDS
 (``make image-layout``). ``signoff.csv`` holds the main sign-off figures of
 R10, written by ``signoff run --record``, against which every later
-sign-off run is compared.
+sign-off run is compared. R11 passed that comparison, so the file was not
+rewritten.
