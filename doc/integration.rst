@@ -59,7 +59,9 @@ outline is fixed. Each pin is a 0.032 x 0.24 um rectangle on the die edge,
 reaching 0.24 um into the die, and neighbouring pins alternate between the
 two layers of their side. The groups below were read from the DEF of run
 R10, in which every signal pin has the layer and place it had in run R7.
-The LEF of ``make views`` gives every pin exactly.
+The pins at the ends of each group, and the clock, ring and test pins
+named in the table, were read again from the DEF of run R11 and have the
+same layer and place. The LEF of ``make views`` gives every pin exactly.
 
 .. table:: Signal pins
 
@@ -117,9 +119,9 @@ The LEF of ``make views`` leaves M1 to M4 open over the keep-out and
 obstructs M5 to M7 there as over the rest of the die.
 
 The block's own wires on M5 to M7 may cross above it, and the block
-reserves no track for the monitor on M5 to M9. In run R10, 78 signal nets
-passed over the keep-out, 71 on M6 and 30 on M5, some on both layers, and
-none on M7. The supply straps of M5, M6, M8 and M9 crossed it at their
+reserves no track for the monitor on M5 to M9. In run R11, 78 signal nets
+passed over the keep-out, 70 on M6 and 29 on M5, some on both layers, and
+none on M7, as read from the routed DEF that sign-off wrote. The supply straps of M5, M6, M8 and M9 crossed it at their
 usual pitch. The M7 straps over the logic, 21.6 um apart, pass west and
 east of it, the nearest centred at x = 69.76 um and 90.56 um.
 
@@ -147,14 +149,14 @@ pin, and the share that remains for the levels above are given below. The
 static analysis of sign-off used the workload's power at the typical
 corner and a supply of 0.70 V.
 
-.. table:: Static drop of run R10
+.. table:: Static drop of run R11
 
    ====== ================== ================ ====================================
-   Rail   Block, run R10     Left above       Worst point in the block
+   Rail   Block, run R11     Left above       Worst point in the block
    ====== ================== ================ ====================================
    VDD    1.03% (7.24 mV)    0.97%            Register file clock buffer beside
                                               FIFO macro 3, (76.302, 120.69) um
-   VSS    0.79% (5.55 mV)    1.21%            ``gclk`` tree buffer beside FIFO
+   VSS    0.79% (5.53 mV)    1.21%            ``gclk`` tree buffer beside FIFO
                                               macro 1, (49.842, 112.86) um
    ====== ================== ================ ====================================
 
@@ -172,16 +174,16 @@ the blocks on the other side of its links with the insertion delays below.
 Every mode has the same tree, and sign-off gave the same arrivals in func,
 shift and bist.
 
-.. table:: Clock arrival at the registers, run R10
+.. table:: Clock arrival at the registers, run R11
 
    ============ ======== =========== ========== ========== ========== =================
    Clock        Corner   Mean (ps)   Earliest   Latest     Skew       Port register
                                      (ps)       (ps)       (ps)       skew (ps)
    ============ ======== =========== ========== ========== ========== =================
-   ``gclk``     SS       338.4       317.3      359.9      42.6       21.5
-   ``gclk``     FF       200.2       184.4      216.1      31.7       15.9
-   ``ring_clk`` SS       173.4       167.4      182.0      14.6       8.6
-   ``ring_clk`` FF       101.8       98.4       106.4      8.0        4.6
+   ``gclk``     SS       338.3       317.1      360.0      42.9       21.7
+   ``gclk``     FF       200.1       183.9      216.4      32.5       16.4
+   ``ring_clk`` SS       173.4       167.2      182.2      15.0       8.8
+   ``ring_clk`` FF       101.8       98.2       106.5      8.3        4.7
    ============ ======== =========== ========== ========== ========== =================
 
 The mean is taken over the 6,903 ``gclk`` and 168 ``ring_clk`` register
@@ -192,10 +194,10 @@ registers behind the ports, against sign-off's limit of 5% of the period.
 The register file clock pins are taken from the tree about 20 ps ahead of
 the registers (crw Specification, section 5.1) and are not in the table.
 
-The project's clock report of run R10 (``make report-clocks``) counts the
+The project's clock report of run R11 (``make report-clocks``) counts the
 23 register file clock pins among the sinks and applies the constraints'
-late derates. Its means in func and bist are 361.6 ps for ``gclk`` and
-185.5 ps for ``ring_clk`` at SS, and 213.5 ps and 108.7 ps at FF.
+late derates. Its means in func and bist are 361.4 ps for ``gclk`` and
+185.5 ps for ``ring_clk`` at SS, and 213.4 ps and 108.7 ps at FF.
 
 6. Resets and Configuration
 ===========================
@@ -251,7 +253,7 @@ significant bit first (crw BIST and Scan Protocol, section 2.1).
 The ring budgets of the crw Specification, section 9, give the outside 4 ns
 at each ring port of a 10 ns period. A path from one instance's
 ``ring_out`` to the next one's ``ring_in`` is timed at chip level with the
-Liberty views. In run R10 ``ring_out`` met its own budget with 5.48 ns to
+Liberty views. In run R11 ``ring_out`` met its own budget with 5.48 ns to
 spare at SS.
 
 7. Test Access
@@ -267,7 +269,7 @@ functional operation and change only with both clocks stopped.
 =============
 
 The block holds no metal fill. Its rows are closed with filler and
-decoupling cells, 106,020 of them in run R10, but no density fill was
+decoupling cells, 106,019 of them in run R11, but no density fill was
 drawn on any layer. Sign-off's layout check judged no rule that a stock
 block passes and ran on 65 of the die's 325 windows. Chip-level fill must
 therefore meet the kit's density rules over the block's area. Fill added
@@ -283,21 +285,21 @@ macro power added by sign-off's power check: 1.5 mW per 128x64 macro and
 1 mW per 64x64 macro. Every figure that rests on these models is an
 estimate, as listed below.
 
-.. table:: Estimates, run R10
+.. table:: Estimates, run R11
 
    ================================ ========================================== ==========================================
-   Figure                           Value, run R10                             Model it rests on
+   Figure                           Value, run R11                             Model it rests on
    ================================ ========================================== ==========================================
    Power, workload at 1.0 GHz, TT   190.2 mW                                   Register file Liberty power and the
                                                                                assumed macro power
    Register file power              157.8 mW, about 7.0 mW per 128x64 and      Same
                                     6.5 mW per 64x64 macro
    Static drop                      1.03% VDD, 0.79% VSS                       Register file currents from that power
-   Macro path setup slack at SS     +158.9 ps out of a macro (bank 13 read     Typical clock-to-output, derated 10%
-                                    data), +217.2 ps into a macro
-   Macro path hold slack at FF      +16.6 ps into a macro (FIFO macro 4        Typical hold, derated 10%
+   Macro path setup slack at SS     +160.1 ps out of a macro (bank 13 read     Typical clock-to-output, derated 10%
+                                    data), +219.9 ps into a macro
+   Macro path hold slack at FF      +16.5 ps into a macro (FIFO macro 4        Typical hold, derated 10%
                                     write data)
-   Macro path hold slack at SS      +88.6 ps into a macro, +126.4 ps out of    Same
+   Macro path hold slack at SS      +88.6 ps into a macro, +125.4 ps out of    Same
                                     a macro
    ================================ ========================================== ==========================================
 
@@ -337,6 +339,7 @@ The Liberty models carry the block's timing without its on-chip
 variation derates, since the model writer sets derates aside. Their
 clock-to-output tables are moved to the block's own latest arrival at SS
 and earliest at FF, but their input setup and hold values stay nominal.
-Against the block's derated timing they were up to 33.0 ps optimistic at
-SS and 22.3 ps at FF in the views of run R10, both at ``fr_ready``. Chip-level timing must therefore keep that margin at the
+Against the block's derated timing they were up to 33.1 ps optimistic at
+SS and 20.2 ps at FF in the views of run R11, both at the setup of
+``fr_ready``. Chip-level timing must therefore keep that margin at the
 block's inputs.

@@ -13,7 +13,7 @@ The coarse raster walker ``crw`` has two test paths. Memory BIST runs
 March C- at ``gclk`` speed over all 23 register files, and is requested and
 read over the configuration ring on ``ring_clk``. Full scan puts every flop
 but the synchronizers' first stages on 16 chains that shift at 100 MHz,
-7,064 of the 7,071 flops in run R10. This note gives
+7,064 of the 7,071 flops in run R11. This note gives
 the sequences that the cluster's ring controller and the tester drive, with
 their timing. Ports, ring fields, ordering and reset rules are those of the
 crw Interface Specification, which is cited by section.
@@ -94,12 +94,12 @@ outside the block with 0 ns of hold, and capture it at the next rising
 edge. ``ring_out`` likewise leaves 4 ns of the period to the outside. These
 budgets count from the mean arrival of ``ring_clk`` at the ring registers
 (crw Specification, section 9), which was 173.4 ps at SS and 101.8 ps at
-FF in run R10.
+FF in runs R10 and R11.
 
-In run R10 the ring inputs met setup with 5.28 ns to spare at SS, and
-``ring_out`` met its budget with 5.48 ns to spare. The testbenches drive the
-controls at the falling edge of ``ring_clk`` and read ``ring_out`` there,
-which these margins cover.
+In runs R10 and R11 the ring inputs met setup with 5.28 ns to spare at SS,
+and ``ring_out`` met its budget with 5.48 ns to spare. The testbenches
+drive the controls at the falling edge of ``ring_clk`` and read
+``ring_out`` there, which these margins cover.
 
 2.5 Transfers to gclk and a gclk Reset
 --------------------------------------
@@ -109,7 +109,7 @@ acknowledge that carries the engine number, the clear depth and the BIST
 start bit (crw Specification, section 5.1, and crw Interface
 Specification, section 7.2). The first update after both resets raised
 ``tri_ready`` 140 ``gclk`` cycles later in ``make check-bist`` on the final
-netlist of run R10, 128 of them in the post-reset clear.
+netlist of run R11, 128 of them in the post-reset clear.
 
 While ``grst_n`` is low the ring shifts, captures and updates as usual
 (crw Specification, section 5.2). A transfer never reaches the ``gclk``
@@ -160,11 +160,11 @@ Specification, section 6.2). The times measured are listed below in
    Post-BIST clear                                       128           crw Interface Specification,
                                                                        section 5.3
    Request update to ``tri_ready`` high, link idle       2,712         ``make check-bist``, final netlist
-                                                                       of run R10
+                                                                       of run R11
    ``tri_ready`` low, link idle                          2,711         Bench ``test=bist``
    ``tri_ready`` low, under full traffic                 2,854         Bench ``test=bist``
    Request update to ``bist_done`` set on the ring       over 2,550,   ``make check-bist``, between its
-                                                         by 2,780      last two captures, run R10
+                                                         by 2,780      last two captures, run R11
    Limit of the specification                            20,000
    ===================================================== ============= ====================================
 
@@ -187,13 +187,13 @@ never carries the result of an earlier run.
 
 Bit m of the fail map (status bits 44:22) is set when macro m failed. The
 macro numbers of the crw Interface Specification, section 7.3, belong to
-the following instances, with their places in run R10 (lower left corner in
+the following instances, with their places in run R11 (lower left corner in
 um from the die origin).
 
 .. table:: Fail map
 
    ========= ========== ========================================== ================================ ================
-   Bit m     Status     Instance                                   Content                          Place, run R10
+   Bit m     Status     Instance                                   Content                          Place, run R11
              bits
    ========= ========== ========================================== ================================ ================
    0 to 3    22 to 25   ``u_fifo.slice[m].u_rf.u_macro``           Triangle word bits 64m + 63 to   North row, slot m
@@ -207,7 +207,7 @@ um from the die origin).
    ========= ========== ========================================== ================================ ================
 
 The FIFO macros are ``fakeregfile_64x64`` and the banks ``fakeregfile_128x64``.
-In run R10 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
+In run R11 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
 50.382, 64.368 and 78.840 um, and those of bank slots 0 to 7 at x =
 106.434, 122.472, 138.456, 154.440, 170.640, 186.840, 203.040 and 219.240
 um. The north row stands at y = 95.088 um (FIFO) and 89.472 um (banks),
@@ -279,11 +279,11 @@ south down the west half of its stripe and north up the east half. Chain
 therefore follow the placement of each run, and ``make check-scan`` writes
 the chain table of a given database.
 
-The chains of run R10 are listed below. Every scan flop has only a QN
+The chains of run R11 are listed below. Every scan flop has only a QN
 output, so each stage inverts, and no chain has an inverter outside its
 flops. A chain of odd length returns its input inverted.
 
-.. table:: Scan chains of run R10
+.. table:: Scan chains of run R11
 
    ========== ========================== ============ ========= ==========
    Chains     Ports                      Clock        Flops     Inverting
@@ -295,7 +295,7 @@ flops. A chain of odd length returns its input inverted.
    ========== ========================== ============ ========= ==========
 
 The 15 ``gclk`` chains hold 6,901 flops and chain 15 holds 163. The first
-stages of the synchronizers (``meta_q`` in ``crw_sync``), seven in run R10,
+stages of the synchronizers (``meta_q`` in ``crw_sync``), seven in run R11,
 five on ``ring_clk`` and two on ``gclk``, are on no chain. They are neither
 loaded nor observed, and pattern generation must take them as unknown.
 
@@ -350,5 +350,5 @@ The pattern flushed through chain k is as follows.
 
 From edge L on, where L is the chain's length, ``scan_out[k]`` must equal
 the bit that entered L - 1 edges earlier, inverted when L plus the
-inverters outside the flops is odd. On the final netlist of run R10 the
+inverters outside the flops is odd. On the final netlist of run R11 the
 check shifted 589 edges and compared 2,376 bits with no mismatch.

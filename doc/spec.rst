@@ -21,8 +21,8 @@ writes updated depth bounds back into the store. The block is one flat
 ASAP7 level, top module ``crw``, clocked by ``gclk`` at 1.0 GHz, and one GDS
 serves all eight engines. It was planned at about 48,800 standard cells.
 Its synthesis in run R7 held 71,434 standard cells, 1.46 times the plan
-(section 3.1), and that of run R10, after the changes of section 1.1,
-71,379, with 23 SRAM macros in a core of 241.650 x 120.960 um and a
+(section 3.1), and that of runs R10 and R11, after the changes of
+section 1.1, 71,379, with 23 SRAM macros in a core of 241.650 x 120.960 um and a
 die of 245.970 x 125.280 um (section 7.1). Its ports, words, ring
 registers and ordering rules are those of the crw Interface Specification.
 
@@ -41,10 +41,11 @@ and unread low bits of the span solver, and copies of its most loaded
 selects. The outline did not change.
 
 Release 1.0 rests on this RTL freeze and the four changes after it. Its
-record is the table below, and the commit is entered when the release is
-made, which needs a clean-checkout ``make signoff`` with SIGNOFF PASS.
-Run R10, the first full run of the changed RTL, missed the slew limit on
-one net, so the release is not yet made.
+record is the table below. Run R10, the first full run of the changed
+RTL, missed the slew limit on one net. Run R11 added a slew repair on
+global route parasitics to the flow, and its ``make signoff`` from a clean
+checkout of the release commit gave SIGNOFF PASS, with the hand-off views
+built and every project check passing.
 
 .. table:: Release
 
@@ -53,7 +54,9 @@ one net, so the release is not yet made.
    ============ ==================================================
    Release      1.0
    RTL          Frozen with run R5, changed for R3-1 to R3-4
-   Commit       (entered at release)
+   Commit       ef371c5
+   Sign-off     Run R11, SIGNOFF PASS, and ``signoff run
+                --release`` passed on its results
    ============ ==================================================
 
 1.2 Size Parameter

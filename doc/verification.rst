@@ -349,8 +349,8 @@ The following items are not checked by the testbench.
 5. Surviving Mutants
 ====================
 
-Sign-off's mutant run on run R10 left the following mutants of the RTL
-alive. The first four change nothing that a port can show.
+Sign-off's mutant runs on runs R10 and R11 left the following mutants of
+the RTL alive. The first four change nothing that a port can show.
 
 * The reset value of ``fail_q`` in a macro wrapper inverted. Every march
   clears ``fail_q`` at its start, and the fail map is loaded only at its end.
@@ -388,11 +388,10 @@ self-tests.
    ===================== =============================================== ====================================
    Target                Check                                           Last run
    ===================== =============================================== ====================================
-   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R7
-   ``check-scan``        Shift through every chain                       Final netlist and database of run R7
-   ``check-bist``        BIST over the ring, clean and with a fault,     RTL and synthesized netlist with the
-                         and with ring resets inside a run               BIST busy level. Final netlist of run
-                                                                         R7 before the ring resets were added
+   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R11
+   ``check-scan``        Shift through every chain                       Final netlist and database of run R11
+   ``check-bist``        BIST over the ring, clean and with a fault,     Final netlist of run R11, with the
+                         and with ring resets inside a run               ring resets inside a run
    ===================== =============================================== ====================================
 
 6.1 Reset Check

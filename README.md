@@ -11,30 +11,25 @@ seven 64x64 macros and sixteen 128x64 coarse-Z banks), March C- memory
 BIST, full scan in 16 chains, and a configuration ring on its own 100 MHz
 clock. One GDS serves all eight engines.
 
-![Routed layout of run R10](runs/layout.png)
+![Routed layout of run R11](runs/layout.png)
 
-The picture shows the GDS of run R10, M2 blue, M3 green, M4 yellow and M5
+The picture shows the GDS of run R11, M2 blue, M3 green, M4 yellow and M5
 red. The register files are the dark columns along the north and south
 edges, each under its M5 supply straps, and the keep-out is the dark
 square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
-**Status: not signed off (SIGNOFF OPEN, run R10).** RTL freeze is
-declared (crw Specification, section 1.1), and the outline is fixed at a
-core of 241.650 x 120.960 um and a die of 245.970 x 125.280 um (section
+**Status: signed off, release 1.0 (SIGNOFF PASS, run R11).** RTL freeze
+is declared (crw Specification, section 1.1), and the outline is fixed at
+a core of 241.650 x 120.960 um and a die of 245.970 x 125.280 um (section
 7.1). Four RTL changes followed the freeze, each with its review finding
-(crw Design Review, R3-1 to R3-4). Run R10 took the changed RTL and flow
-to GDS with `make signoff` in a clean clone (its record gives how the
-clone was brought from commit ebb131d to a1d1113 at global routing).
-Sign-off passed every check in all three modes at SS and FF but two. The
-slew limit is missed at the loads of one net, listed in
-`signoff/pending` with its figure and cause. The record check failed on
-two figures that moved for known reasons, and `signoff run --record` then
-rewrote `runs/signoff.csv` from R10. Run R7, on the RTL before these
-changes, remains the last run that gave SIGNOFF PASS. Release 1.0 is not
-made, since it needs SIGNOFF PASS. The implementation figures come from
-the run records in `runs/`, and the bench, coverage and mutant figures
-from sign-off's run on R10.
+(crw Design Review, R3-1 to R3-4). Run R11 took commit ef371c5 from a
+clean clone to GDS with `make signoff`: sign-off passed every check in all
+three modes at SS and FF, `signoff run --release` passed on the same
+results, and every project check passed with its self-test. That commit
+is release 1.0. The implementation figures come from the run records in
+`runs/`, and the bench, coverage and mutant figures from sign-off's run
+on R11.
 
 ## Targets and results
 
@@ -43,37 +38,37 @@ implementation run record in `runs/` that gave the figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | R10 |
-| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +13.4 ps (func and bist at SS), hold +14.5 ps (FF) | R10 |
-| Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 30.0 ps, 21.5 ps | R10 |
-| Slew | 320 ps | 23 pins over at SS, worst 332.4 ps, and 32 at FF, worst 340.2 ps, all on one net (pending) | R10 |
-| Static IR drop | at most 2% per rail | 1.03% VDD, 0.79% VSS (estimate) | R10 |
-| DRC and LVS | clean | 0 markers judged, pass | R10 |
-| Cells | about 50,000 (ceiling 100,000) | 71,379 synthesized, 66,799 logic cells (size check passes at 1.5 times the plan) | R10 |
+| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | R11 |
+| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +11.2 ps (func and bist at SS), hold +15.4 ps (FF) | R11 |
+| Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 29.8 ps, 21.7 ps | R11 |
+| Slew | 320 ps | none over, worst 276.5 ps at SS and 256.0 ps at FF | R11 |
+| Static IR drop | at most 2% per rail | 1.03% VDD, 0.79% VSS (estimate) | R11 |
+| DRC and LVS | clean | 0 markers judged, pass | R11 |
+| Cells | about 50,000 (ceiling 100,000) | 71,379 synthesized, 66,799 logic cells (size check passes at 1.5 times the plan) | R11 |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles | `test=latency` |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
-| Starting utilization | 52% | 53% at floorplan, 56.1% routed | R10 |
-| Core outline, die area | about twice as wide as tall, die at most 30,816 um2 | core 241.650 x 120.960 um, die 245.970 x 125.280 um, 30,815 um2 | R10 |
-| SLVT share | at most 35% of cells | 21.0% of 79,244 cells in the final database | R10, `make check-vt` |
-| Scan | 16 chains of at most 600 flops, verified by shift simulation | 14 chains of 460 and 1 of 461 on `gclk`, 1 of 163 on `ring_clk`; shift simulation of the final netlist passes | R10, `make check-scan` |
-| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles; pass, and the planted fault's fail map, on the final netlist, also across a ring reset | `test=bist`, R10, `make check-bist` |
-| No control output unknown after reset | none | none on the RTL and the final netlist | R10, `make check-xprop` |
-| Power | none given | 190.2 mW at 1.0 GHz, 157.8 mW of it in the register files (estimate) | R10 |
-| Bench coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, points excluded with reasons | R10 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R10 |
-| rtl check | every point proved | 7,768 of 7,768 register next states, 99 of 99 outputs | R10 |
+| Starting utilization | 52% | 53% at floorplan, 56.1% routed | R11 |
+| Core outline, die area | about twice as wide as tall, die at most 30,816 um2 | core 241.650 x 120.960 um, die 245.970 x 125.280 um, 30,815 um2 | R11 |
+| SLVT share | at most 35% of cells | 21.0% of 79,251 cells in the final database | R11, `make check-vt` |
+| Scan | 16 chains of at most 600 flops, verified by shift simulation | 14 chains of 460 and 1 of 461 on `gclk`, 1 of 163 on `ring_clk`; shift simulation of the final netlist passes | R11, `make check-scan` |
+| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles; pass, and the planted fault's fail map, on the final netlist, also across a ring reset | `test=bist`, R11, `make check-bist` |
+| No control output unknown after reset | none | none on the RTL and the final netlist | R11, `make check-xprop` |
+| Power | none given | 190.2 mW at 1.0 GHz, 157.8 mW of it in the register files (estimate) | R11 |
+| Bench coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, points excluded with reasons | R11 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R11 |
+| rtl check | every point proved | 7,768 of 7,768 register next states, 99 of 99 outputs | R11 |
 
 Figures marked as estimates rest on the register files' abstract models,
 which have a typical view only (crw Specification, section 8). The
-netlist checks of R10 (scan, BIST, four-state, Vt, floorplan) and the
+netlist checks of R11 (scan, BIST, four-state, Vt, floorplan) and the
 checks of the hand-off views are those of `make signoff` on the final
 results. Sign-off judges the clock skew and insertion delay at the port
 registers (the clocks check, passed), and `make report-clocks` gives them
-by clock, mode and corner (run record R10).
+by clock, mode and corner (run record R11).
 
 The planned size was corrected to the measured one. The plan gave 48,800
 cells, and the first synthesis gave 55,941 (run R1) with `TILES` at 16.
-The netlist of R10 holds 71,379, 1.46 times the plan, and the crw
+The netlist of R11 holds 71,379, 1.46 times the plan, and the crw
 Specification, section 3.1, gives the cause of each unit's growth. No
 function was added or cut to move the count, and area recovery is later
 work.
@@ -92,37 +87,32 @@ sequences. None of the views is committed.
 
 ## Release
 
-Release 1.0 is not made. It needs a `make signoff` from a clean checkout
-of the release commit that gives SIGNOFF PASS with every project check
-passing, and run R10 missed the slew limit on one net. The crw
-Specification, section 1.1, keeps the release table, and its commit field
-stays open. CI (`.ci/run`) passed at commit 2c21ec1, and the commits
-after it change only run records and this file.
+Release 1.0 is made from commit ef371c5. Run R11, `make signoff` in a
+clean clone of that commit, gave SIGNOFF PASS and built the hand-off views,
+every project check passed with its self-test, and `signoff run
+--release` passed on the same results (`runs/r11_release.rst`). The crw
+Specification, section 1.1, holds the release table. CI (`.ci/run`)
+passed at commit ef371c5 in 27 minutes, beside run R11 on the same
+machine. The commits after ef371c5 change only run records, the notes in
+`doc/` and this file.
 
 ## Open items
 
-- Slew: the 23 pins over the limit in run R10 are the loads of one net,
-  `net7754`, a BUFx6f with 54 loads (`signoff/pending`). The slew repair
-  runs on placement parasitics ahead of global routing with a 20% margin,
-  because the repair on global route parasitics stopped with GRT-0228 on
-  the R9 database (run R9). A faster Vt of the same driver is not enough.
-  A trial of the global route step on R10's clock tree database, with the
-  repair on global route parasitics back after the early repairs, buffered
-  that net without a stop (run record R10). No run has taken that change
-  through detailed routing and sign-off, so the flow does not hold it yet.
-- The cause of GRT-0228 inside the global router was not traced. Every
-  repair of the flow's global route step now runs before the block is
-  routed globally, except one timing repair after it (run R9).
+- The cause of GRT-0228 inside the global router was not traced. The
+  flow's global route step runs the main repairs before the block is
+  routed globally, and a slew repair and a timing repair after it, which
+  ran without a stop in run R11 (run records R9 and R11).
 - The ECO stage (`make eco`, `flow/eco.tcl`) has not yet given a routed
   database. Its trial on R5 (run R8) fell from 319 markers after the first
   routing pass to 179 in the third, and was stopped for memory.
 - The Liberty models of the views keep nominal input setup and hold, up to
-  33.0 ps optimistic at SS against the block's derated timing (run R10, crw
-  Integration Note, section 10). The netlist without physical-only cells
-  leaves the tie cells' nets undriven, as the hand-off asks.
+  33.1 ps optimistic at SS and 20.2 ps at FF against the block's derated
+  timing, at the setup of `fr_ready` (run R11, crw Integration Note,
+  section 10). The netlist without physical-only cells leaves the tie
+  cells' nets undriven, as the hand-off asks.
 - The flow places filler cells but runs no metal density fill. Sign-off's
-  DRC judged no rule that a stock block passes, and left 37,885 markers in
-  19 rules that stock blocks break too (run R10, against 66,298 in R7). The
+  DRC judged no rule that a stock block passes, and left 37,864 markers in
+  19 rules that stock blocks break too (run R11, against 66,298 in R7). The
   deck ran on 65 of the die's 325 windows.
 - Sign-off's power check puts about 7 mW on each register file, the Liberty
   power plus the specification's assumed macro power, against the 1.0 to
