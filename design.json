@@ -36,7 +36,7 @@
             "+test=stalls +seed=2 +ring_period_ns=9.93",
             "+test=geometry",
             "+test=zcull",
-            "+test=bist +macro_fault=g_bank[5].u_bank,slice[6].u_rf +macro_fault_bit=62 +macro_fault_ns=15000",
+            "+test=bist +macro_fault=g_bank[5].u_bank,g_bank[13].u_bank,slice[6].u_rf +macro_fault_bit=1 +macro_fault_value=0 +macro_fault_ns=15000",
             "+test=resets"
         ]
     },

@@ -70,10 +70,14 @@ RRST_IN_RUN      = 1
 STATUS_CONFIG = (1 << 20) - 1
 STATUS_BIST   = ((1 << 41) - 1) << 20
 
-# Macro fault of the bist run: fault plusargs and the fail map they give
-FAULT_BANK     = 5
+# Macro faults of the bist run, as its plusargs give them, and their fail map.
+# Bit 1 at 0 is the sign of z0 in FIFO macro 6 and a zmin bit in the banks,
+# which the walker never reads, so culling stays live under the fault.
+FAULT_BANKS    = (5, 13)
 FAULT_FIFO     = 6
-FAULT_MAP      = (1 << (7 + FAULT_BANK)) | (1 << FAULT_FIFO)
+FAULT_BIT      = 1
+FAULT_VALUE    = 0
+FAULT_MAP      = (1 << FAULT_FIFO) | sum(1 << (7 + bank) for bank in FAULT_BANKS)
 FAULT_TIME_NS  = 15000
 
 
@@ -91,6 +95,7 @@ class Program:
         self.depth     = 0xFFFF
         self.window    = []
         self.snapshot  = None
+        self.faulty    = False
 
     # A record holds the operation in bits 511:504, argument a in 503:472,
     # argument b in 471:448 and the payload in 447:0
@@ -202,7 +207,7 @@ class Program:
         word = tri.pack()
         epoch = self.walker.epoch
         self.walker.reads = []
-        segments = self.walker.word(word)
+        segments = self.walker.word(self.read_back(word))
         self.expected += segments
         self.window.append({"kind": "word", "epoch": epoch, "clear": False, "depth": 0,
                             "reads": self.walker.reads, "tile": None})
@@ -210,12 +215,23 @@ class Program:
         self.record(op, a, 0, word)
         return segments
 
+    def read_back(self, word):
+        """The word as the FIFO returns it, with the stuck bit once the fault acts."""
+        if not self.faulty:
+            return word
+        bit = 64 * FAULT_FIFO + FAULT_BIT
+        return (word & ~(1 << bit)) | (FAULT_VALUE << bit)
+
+    def wait_fault(self):
+        self.record(OP_WAIT_FAULT)
+        self.faulty = True
+
     def command(self, code, filler=None):
         if filler is None:
             filler = self.random.getrandbits(447)
         word = model.command_word(code, filler)
         epoch = self.walker.epoch
-        self.walker.word(word)
+        self.walker.word(self.read_back(word))
         self.window.append({"kind": "word", "epoch": epoch, "clear": code == model.COMMAND_CLEAR,
                             "depth": self.walker.clear_depth, "reads": [], "tile": None})
         self.record(OP_TRI, 0, 0, word)
@@ -788,9 +804,20 @@ def bist():
                         (rng.randrange(0, 3800), 16 * 120 + rng.randrange(0, 400))]
             program.tri(model.make_triangle(0, vertices, plane=plane_at(0.5), box=(0, 239, top, 120)))
 
+    # The probe covers the quiet row at a depth that any write of the stream
+    # would cull. A write of the current epoch to one other tile of the row
+    # must cull it, which shows that the probe can see a kept write at all.
+    live = model.tile_index(129, 50)
+
     def probe():
-        program.tri(model.make_triangle(0, [(-100, 16 * 129 - 50), (3900, 16 * 129 - 50), (1900, 16 * 129 + 400)],
-                              plane=plane_at(0.05), box=(0, 239, 129, 129)))
+        tri = model.make_triangle(0, [(-100, 16 * 129 - 50), (3900, 16 * 129 - 50), (1900, 16 * 129 + 400)],
+                                  plane=plane_at(0.05), box=(0, 239, 129, 129))
+        word = tri.pack()
+        assert program.read_back(word) == word
+        program.tri(tri)
+        culled = [tile for tile, near16, nocull in program.window[-1]["reads"]
+                  if not nocull and near16 > program.walker.zmax[tile]]
+        assert culled == [live]
 
     advances = 0
     for run in (1, 2):
@@ -799,7 +826,7 @@ def bist():
         if run == 2:
             flags |= BIST_CAPTURE_DRAIN | BIST_AFTER_FAULT
             expected_map = FAULT_MAP
-            program.record(OP_WAIT_FAULT)
+            program.wait_fault()
             program.fr_mode(FR_RANDOM, 30)
         backlog(6)
         traffic(60)
@@ -815,6 +842,11 @@ def bist():
         program.fr_mode(FR_HIGH)
         program.idle(300)
         program.stream_stop()
+
+        # The model keeps its epoch across the run, so the live write is
+        # sent with the block's epoch and put into the model's store directly
+        program.record(OP_ROP, 0, 0, model.pack_depth_write(live, 0, 0x0100, (program.walker.epoch + advances) % 16))
+        program.walker.zmax[live] = 0x0100
         probe()
         program.idle()
 
