@@ -60,6 +60,7 @@ BIST_NO_POLL       = 128
 BIST_RESUME        = 256
 BIST_REPORT        = 512
 BIST_JOIN          = 1024
+BIST_LATE_JOIN     = 2048
 
 # GRST and RRST operation flags
 GRST_CAPTURE     = 1
@@ -885,6 +886,24 @@ def bist():
     walk(10)
     program.idle()
     program.quiet()
+
+    # The same with the update in the first, second and third ring cycle
+    # after tri_ready rises at the end of the run. The ring side may still
+    # see the run and report it, or start a new one, and the testbench takes
+    # either. The clear depth stays, so that both give the same segments.
+    for cycle, late_engine in ((1, 4), (2, 5), (3, 7)):
+        program.record(OP_BIST, BIST_NO_WAIT, 0, FAULT_MAP)
+        program.wait(300)
+        program.ring_reset(3, model.ring_update(6, 0x1111, 1), flags=RRST_IN_RUN)
+        program.record(OP_BIST, BIST_LATE_JOIN, cycle, FAULT_MAP | model.ring_update(late_engine, 0xFFFF) << 64)
+        program.engine = late_engine
+        program.walker.configure(late_engine)
+        program.walker.bist()
+        program.open_window()
+        walk(10)
+        program.idle()
+        program.status_config()
+        program.quiet()
 
     # A ring reset, then a capture at the first ring edge after it, which
     # shows neither configuration nor result. The result arrives at the end

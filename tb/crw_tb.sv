@@ -51,6 +51,7 @@ module crw_tb;
     localparam BIST_RESUME        = 256;
     localparam BIST_REPORT        = 512;
     localparam BIST_JOIN          = 1024;
+    localparam BIST_LATE_JOIN     = 2048;
     localparam GRST_CAPTURE       = 1;
     localparam GRST_RING_UPDATE   = 2;
     localparam RRST_IN_RUN        = 1;
@@ -260,6 +261,9 @@ module crw_tb;
     reg  [15:0]  march_cycles;
     reg          march_cycles_known;
     integer      bist_update_edge;
+    integer      bist_update_ring;
+    integer      last_update_ring;
+    integer      join_rise_ring;
     integer      fault_ns;
     reg          fault_given;
 
@@ -362,6 +366,19 @@ module crw_tb;
     always @(posedge gclk) begin
         edge_count   <= edge_count + 1;
         grst_at_edge <= grst_n;
+    end
+
+    // Ring edges are numbered from 1. ring_rise_index is the last ring edge
+    // that found tri_ready high after one that found it low.
+    integer ring_edges      = 0;
+    integer ring_rise_index = -1;
+    reg     ring_ready_low  = 1'b1;
+
+    always @(posedge ring_clk) begin
+        ring_edges     <= ring_edges + 1;
+        ring_ready_low <= (tri_ready !== 1'b1);
+        if (tri_ready === 1'b1 && ring_ready_low)
+            ring_rise_index <= ring_edges + 1;
     end
 
     // One step of the program: after each edge, outputs are settled by 0.25
@@ -608,7 +625,8 @@ module crw_tb;
                 ring_controls(1'b0, 1'b1, 1'b0, word[i]);
             ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
             @(posedge ring_clk);
-            update_edge = edge_count;
+            update_edge      = edge_count;
+            last_update_ring = ring_edges + 1;
             ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
             ring_busy = 1'b0;
         end
@@ -654,7 +672,8 @@ module crw_tb;
             ring_controls(1'b0, 1'b1, 1'b0, 1'b0);
             ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
             @(posedge ring_clk);
-            update_edge = edge_count;
+            update_edge      = edge_count;
+            last_update_ring = ring_edges + 1;
             ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
             ring_busy = 1'b0;
         end
@@ -948,6 +967,10 @@ module crw_tb;
                 bist_join(fail_map, configuration);
                 return;
             end
+            if (flags & BIST_LATE_JOIN) begin
+                bist_join_late(fail_map, configuration, settle_edges);
+                return;
+            end
             if ((flags & BIST_AFTER_FAULT) && !(fault_given && $realtime >= fault_ns))
                 fail("this run needs +macro_fault and a +macro_fault_ns that has passed");
             expected_fail_map = fail_map;
@@ -963,6 +986,7 @@ module crw_tb;
             else
                 ring_write(ring_image | 64'h80000, update_edge);
             bist_update_edge = update_edge;
+            bist_update_ring = last_update_ring;
             ready_rise_edge  = -1;
             if (flags & BIST_AS_CONFIG) begin
                 ring_configured  = 1'b1;
@@ -1309,6 +1333,112 @@ module crw_tb;
             check_one_run(rise_edge);
             bist_state = BIST_COMPLETE;
             bist_report(fail_map, rise_edge - bist_update_edge, cycles);
+            if (ring_rise_index > bist_update_ring)
+                join_rise_ring = ring_rise_index - bist_update_ring;
+            step();
+        end
+    endtask
+
+    // A request after a ring reset inside a run, with its update in ring
+    // cycle 1, 2 or 3 after tri_ready rises at the end of the run. The ring
+    // side sees the end of the run late, so the request may still join the
+    // run and report its result, or start a run of its own. Either way
+    // exactly one run answers it, and no other run follows. The update edge
+    // comes from the ring edges that the last joined run took to end.
+    task automatic bist_join_late;
+        input reg [22:0] fail_map;
+        input reg [63:0] configuration;
+        input integer    cycle;
+        integer    target;
+        integer    update_edge;
+        integer    update_ring;
+        integer    rise_edge;
+        integer    landed;
+        integer    capture_edge;
+        integer    cycles;
+        integer    i;
+        reg [63:0] request;
+        reg [63:0] status;
+        begin
+            if (bist_state != BIST_REQUESTED || ring_configured)
+                fail("no BIST run went on through a ring reset");
+            if (join_rise_ring <= 0 || cycle < 1 || cycle > 3) begin
+                fail($sformatf("a late request needs ring cycle 1 to 3 and an earlier joined run, has %0d and %0d",
+                               cycle, join_rise_ring));
+                finish_run();
+            end
+            target  = bist_update_ring + join_rise_ring + cycle - 1;
+            request = {44'd0, 1'b1, configuration[18:0]};
+
+            // Word shifted in from the first ring edge after the reset, and
+            // the update held back to the target edge
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, request[i]);
+            @(negedge ring_clk);
+            while (ring_edges + 1 < target) begin
+                ring_shift = 1'b0;
+                ring_in    = 1'b0;
+                @(negedge ring_clk);
+            end
+            if (ring_edges + 1 != target)
+                fail($sformatf("the request was shifted in %0d ring edges too late for its cycle",
+                               ring_edges + 1 - target));
+            ring_shift  = 1'b0;
+            ring_update = 1'b1;
+            @(posedge ring_clk);
+            update_edge = edge_count;
+            update_ring = ring_edges + 1;
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+
+            // The update must have come in the wanted cycle after the rise
+            landed = update_ring - ring_rise_index + 1;
+            if (ready_rise_edge < 0 || ring_rise_index <= bist_update_ring || landed != cycle)
+                fail($sformatf("the late request came in ring cycle %0d after tri_ready rose, not %0d",
+                               landed, cycle));
+            rise_edge      = ready_rise_edge;
+            join_rise_ring = ring_rise_index - bist_update_ring;
+            $display("BIST request in ring cycle %0d after tri_ready rose at the end of the run, %0d cycles after it",
+                     landed, update_edge - rise_edge);
+
+            // The new configuration applies either way, and only a run of
+            // its own lowers tri_ready
+            ring_image        = {45'd0, 1'b0, configuration[18:0]};
+            ring_configured   = 1'b1;
+            ready_rise_edge   = -1;
+            ready_fall_edge   = -1;
+            ready_falls       = 0;
+            while (edge_count < update_edge + BIST_FALL_WINDOW && ready_fall_edge < 0)
+                step();
+
+            if (ready_fall_edge < 0) begin
+                $display("late request joined the run that had just ended");
+                bist_state = BIST_COMPLETE;
+                bist_report(fail_map, rise_edge - bist_update_edge, cycles);
+                quiet_window(SECOND_RUN_WINDOW, "after a late request that joined the run");
+            end else begin
+                $display("late request started a run of its own");
+                bist_update_edge = update_edge;
+                bist_update_ring = update_ring;
+
+                // A capture inside the new run shows no result
+                ring_read(status, capture_edge);
+                while (ready_rise_edge < 0) begin
+                    step();
+                    if (edge_count > update_edge + 4 * BIST_CYCLE_LIMIT) begin
+                        fail("the BIST run of the late request did not end");
+                        finish_run();
+                    end
+                end
+                if (capture_edge >= ready_rise_edge)
+                    fail("the capture inside the run of the late request came after it");
+                check_one_run(ready_rise_edge);
+                bist_state = BIST_COMPLETE;
+                bist_report(fail_map, ready_rise_edge - update_edge, cycles);
+            end
+            if (ready_falls != (bist_update_edge == update_edge) || tri_ready !== 1'b1)
+                fail($sformatf("tri_ready fell %0d times after the late request, and is %b", ready_falls, tri_ready));
             step();
         end
     endtask
@@ -1632,6 +1762,9 @@ module crw_tb;
         march_cycles         = 16'd0;
         march_cycles_known   = 1'b0;
         bist_update_edge     = 0;
+        bist_update_ring     = 0;
+        last_update_ring     = 0;
+        join_rise_ring       = 0;
         drain_watch          = 1'b0;
         drain_segments       = 0;
         count_on             = 1'b0;
