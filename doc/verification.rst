@@ -101,7 +101,8 @@ The following rules are checked in every cycle of every run.
 =======
 
 The runs are listed in the following table. Each passes when its last line
-is ``BENCH PASS``. All eight take under 4 s of processor time on the RTL.
+is ``BENCH PASS``. All eight take about 4 s of processor time on the RTL,
+2.2 s of it in ``test=bist``.
 
 .. table:: Runs
 
@@ -157,11 +158,13 @@ is ``BENCH PASS``. All eight take under 4 s of processor time on the RTL.
    ``test=bist``                BIST under full traffic that passes in fewer     DR-6, R2-3,
                                                                                  R3-1, R3-2
                                 than 20,000 cycles. A second run with a stuck
-                                bit in bank 5 and FIFO macro 6 reports their
-                                fail map, and a capture in its drain shows
-                                ``bist_done`` at 0. Depth writes sent through
-                                both runs change nothing. Then, with the link
-                                idle, a second request with a new
+                                bit in banks 5 and 13 and FIFO macro 6 reports
+                                their fail map, and a capture in its drain
+                                shows ``bist_done`` at 0. Depth writes sent
+                                through both runs change nothing, and after
+                                each run a depth write of the current epoch
+                                culls its one tile of the probe row. Then, with
+                                the link idle, a second request with a new
                                 configuration is made in each of the last 30
                                 ring edges before ``tri_ready`` rises at the
                                 end of a run and in the 5 after it, one run
@@ -169,10 +172,11 @@ is ``BENCH PASS``. All eight take under 4 s of processor time on the RTL.
                                 ``bist_done`` at 0, ``tri_ready`` must fall
                                 only once and the result must equal that of a
                                 run alone, and otherwise the request runs in
-                                full. Before the sweep, five ring or ``gclk``
-                                resets inside a march, each followed by an
-                                access in the first ring cycle after it
-                                (section 2.2).
+                                full. Before the sweep, eight ring or ``gclk``
+                                resets inside a march, each followed by a ring
+                                access in the first ring cycle after it, during
+                                the run, or in one of the first three ring
+                                cycles after its end (section 2.2).
    ``test=resets``              A ``gclk`` reset in mid-traffic with depth       DR-6, DR-7,
                                 writes outstanding and sent through the reset    DR-12, R2-5
                                 and reload, captures during it and after it
@@ -240,7 +244,7 @@ outcome of each reset is printed.
 
 The ``bist`` run ends with the cases in the following table, made with the
 link idle and the macro fault on, so that every result must carry the fail
-map 0x001040. Each follows the crw Interface Specification, section 7.4,
+map 0x101040. Each follows the crw Interface Specification, section 7.4,
 and its table of ring accesses in the first cycle after a reset. A ring
 reset clears the ring register, so a BIST request after one is shifted in
 from the first ring edge after the reset and its update lands 65 ring edges
@@ -262,6 +266,16 @@ edge that samples ``grst_n`` high.
    As above, with the update 11 cycles   As above. The run is still in progress until
    before ``tri_ready`` rises, in the    ``tri_ready`` rises.
    post-BIST clear
+   Ring reset 300 cycles after the       Either outcome allowed. The request joins the
+   request, then a request with a new    run: ``tri_ready`` does not fall, and
+   engine whose update lands in the      ``bist_done`` rises with the result of the run
+   first, second or third ring edge      that has just ended. Or it starts a run:
+   after ``tri_ready`` rises at the end  ``tri_ready`` falls once, a capture in that run
+   of the run, one case each             shows ``bist_done`` at 0, and the result
+                                         arrives less than two marches and a clear
+                                         after the update. Either way the status
+                                         holds the new configuration and a full
+                                         result, and the walker takes the new engine.
    Ring reset 300 cycles after the       The capture shows every field at 0. With no
    request, then a capture at the first  update, ``bist_done`` rises at the end of the
    ring edge after it                    run with its result, and the walker goes on
@@ -282,9 +296,26 @@ rises at the end of the run, and for 1,000 cycles after the traffic, so that
 no run starts that no update asked for. The 500-cycle window also follows
 every run reported after a ring reset or repeated after a ``gclk`` reset in
 the ``resets`` run. A run repeated after a ``gclk`` reset must end less than
-two marches and a clear after the release. The stuck bit sets ``nocull`` in
-every triangle read from FIFO macro 6, so these cases keep a clear depth of
-0xFFFF, at which the model culls no tile either.
+two marches and a clear after the release.
+
+The three late requests are timed in ring edges from the request of their
+run. The count to the first ring edge that finds ``tri_ready`` high is taken
+from the case before, whose run takes as long with the link idle, and the
+testbench fails when the update did not land in the wanted cycle. Each
+prints its outcome. On the RTL the request in the first ring cycle joined
+the run and those in the second and third started a run of their own.
+The BIST busy level fell one ``gclk`` cycle before ``tri_ready`` rose, and
+a ring edge fell between the two, so the ring side saw the level low from
+the second ring edge after the rise. The configuration of these requests
+keeps the clear depth of 0xFFFF, since a run that they start clears the
+store with the new configuration and a joined run has cleared it with the
+old one.
+
+Both checks were seen to fail on bad inputs. With the fail map of the
+three late cases set to 0x001040 in their program, each failed on the
+reported map 0x101040. With the update timed one ring edge later in a copy
+of the testbench, each reported its update in ring cycle 2, 3 and 4 in
+place of 1, 2 and 3.
 
 On the RTL before the BIST busy level of the crw Interface Specification,
 section 7.4, was added, the case with the update in the post-BIST clear
@@ -313,10 +344,24 @@ in the following table.
 
 Backslashes are dropped from the path and slashes read as dots, so that the
 names ``g_bank[5].u_bank`` and ``slice[6].u_rf`` match the RTL and
-flattened netlists alike. The ``bist`` run puts bit 62 of both macros at 1
-from 15 us, after its first BIST run has ended. That bit is ``nocull`` in
-FIFO macro 6 and a zmax bit of odd entries in bank 5, which the traffic of
-the run leaves at 1, so only the march sees the fault.
+flattened netlists alike. The ``bist`` run puts bit 1 of banks 5 and 13 and
+of FIFO macro 6 at 0 from 15 us, after its first BIST run has ended, which
+gives the fail map 0x101040. In the banks that bit belongs to zmin of the
+even entries, which the walker never reads. In FIFO macro 6 it is the sign
+of ``z0``. The generator walks every triangle word as the faulty FIFO
+returns it. A triangle whose plane is negative at its box origin then
+reads far behind the screen, which culls nothing at the run's clear depth
+of 0xFFFF, and every probe of the run has a positive ``z0`` and reads back
+unchanged.
+
+Until the fault moved to bit 1, the run held bit 62 at 1 in bank 5 and
+FIFO macro 6. That bit is ``nocull`` in FIFO macro 6, so the second run's
+probe could not see a culled tile, and no run had a failing compare in
+bank 13. With bit 62 at 1 on the three macros of the current plan, the
+second run's probe fails, because its tile at column 50 of row 129 comes
+out covered (cover 0xFFFF in place of 0xF7FF). A copy of the RTL with
+``clear_q`` inverted in the wrapper of bank 13 alone fails on the fail map
+0x001040.
 
 4. Not Covered
 ==============
@@ -329,8 +374,10 @@ The following items are not checked by the testbench.
 * A ring reset while a BIST request is still crossing, or in the few
   ``ring_clk`` cycles around the end of a run.
 * A BIST request after a ring reset whose update lands in the first three
-  ``ring_clk`` cycles after ``tri_ready`` rises at the end of the run, where
-  either outcome is allowed.
+  ``ring_clk`` cycles after the end of the run, at other phases of the ring
+  clock. The ``bist`` run makes each cycle at one phase only, so it sees the
+  request join the run in the first cycle and start a run in the second and
+  third, and never the other outcome in any of them.
 * Depth writes between the end of a post-reset or post-BIST clear and the
   rise of ``tri_ready``, whose outcome the specification leaves open. The
   writes sent around those clears stop before the clear can have ended, or
@@ -338,19 +385,15 @@ The following items are not checked by the testbench.
 * The edge at which a clear starts, which no port shows. Writes are sent in
   every cycle across its start instead.
 * The stored zmin, which no port reads.
-* Depth writes sent during the second BIST run of ``test=bist``. From 15 us
-  that run holds bit 62 of FIFO macro 6 at 1, and that bit is ``nocull`` of
-  every triangle read through it, so the probe that should show those writes
-  dropped can never see a culled tile. The first run's probe is not
-  affected.
 * An engine change in mid-walk for more than one triangle, and a clear
   depth change while a clear is queued.
 
 5. Surviving Mutants
 ====================
 
-Sign-off's mutant runs on runs R10 and R11 left the following mutants of
-the RTL alive. The first four change nothing that a port can show.
+Sign-off's mutant runs on runs R10 and R11 left five mutants of the RTL
+alive. The following four change nothing that a port can show, and survive
+the current bench too.
 
 * The reset value of ``fail_q`` in a macro wrapper inverted. Every march
   clears ``fail_q`` at its start, and the fail map is loaded only at its end.
@@ -364,10 +407,25 @@ the RTL alive. The first four change nothing that a port can show.
   restarts at each march, which lasts a fixed 2,560 cycles, so it never
   reaches 65,535.
 
-The fifth is a gap of the bench. ``clear_q`` inverted in the wrapper of
-bank 13 changes when that wrapper's fail flag is cleared, which only a
-fault in that bank's macro can show. ``test=bist`` plants faults in bank 5
-and FIFO macro 6 only, so no run has a failing compare in bank 13.
+The fifth, ``clear_q`` inverted in the wrapper of bank 13, was a gap of
+the bench and is now caught. The inverted flag clears that wrapper's fail
+flag in every cycle but the clear pulse at the start of a march, so a
+failing compare in the bank is lost long before the fail map is loaded,
+and the bank reads as passing. Only a fault in that bank's macro can show
+it, and ``test=bist`` had faults in bank 5 and FIFO macro 6 only. With the
+fault in bank 13 as well (section 3), the mutant reports the fail map
+0x001040 in place of 0x101040. Sign-off's mutant check on the bench of
+commit d7295f8 caught it in ``test=bist``, with the results in the
+following table. The draws were the same as on run R11.
+
+.. table:: Mutants caught
+
+   ================================ ============ ================
+   Draw                             Run R11      Commit d7295f8
+   ================================ ============ ================
+   All modules, 30 drawn            28           29
+   Control logic, 20 drawn          17           17
+   ================================ ============ ================
 
 6. Netlist Checks
 =================
