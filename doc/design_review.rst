@@ -14,7 +14,10 @@ Interface Specification. Rows R3-1 and R3-2 come from a reading of the
 reset rules against the ring RTL, and are decided in section 7.4 of that
 specification. Rows R3-3 and R3-4 come from a reading of the synthesized
 netlist and of the worst placed paths of run R7, and change the RTL after
-its freeze. Bench runs are named by their ``test`` plusarg.
+its freeze. Rows E-1 to E-13 come from a reading of the crw ECO Plan for
+the ``cull_off`` bit, before its RTL was written. Bench runs are named by
+their ``test`` plusarg, and the cases E1 to E12 are those of the crw ECO
+Plan, section 5.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -130,3 +133,68 @@ its freeze. Bench runs are named by their ``test`` plusarg.
      - Minor
      - Each is copied by destination group (control, bracket, box and row values of each edge, and the edge sums of the load stage), and the original serves what remains.
      - All bench runs, the rtl check and the setup slack of run R9
+   * - E-1
+     - Idle block with ``fr_ready`` low: T1 (many segments), T2 and T3 are accepted on three cycles, T1 stops issuing once its credits are taken, T2 waits in the second slot, and T3 moves through the prefetch into the load register (edge E5 of the crw Specification, section 3.2) and samples ``cull_off`` = 0 there. When ``cull_off`` is then set, T3 still culls although E3 expects the third triangle not to, and the table has no row for the load register, nor for a prefetch entry taken at the very edge at which ``cull_off_q`` changes, which also gets the old value.
+     - Serious
+     - The load register has a row of its own with the old value, and a triangle taken at the edge at which the ``gclk`` copy changes uses the old value. E3 is checked against the port rule of E-2.
+     - Case E3 of the crw ECO Plan, section 5
+   * - E-2
+     - One-segment triangles are accepted one per clock with ``fr_ready`` high, and ``cull_off`` is set at ``ring_clk`` edge k. The ``gclk`` copy changes at some edge up to 30 ns later (three ``ring_clk`` cycles, more behind a transfer in flight), so any of about 30 triangles can be the first unculled one, and a bench that sees only the ports and the ring has no rule for which outcomes are right.
+     - Serious
+     - The crw ECO Plan, section 4, and the crw Interface Specification give the rule in port terms. A triangle with a segment sent before the update uses the old value, one accepted more than 10 ``ring_clk`` cycles after it uses the new one, and each triangle uses one value, with a single change in triangle order.
+     - Cases E3 and E11
+   * - E-3
+     - ``ring_rst_n`` rises at ``ring_clk`` edge r and an update with ``cull_off`` = 1 is made at r + 1, with no transfer under way. The crw Interface Specification, section 7.4, holds this update until the synchronizers have refilled, up to five cycles, so the ``gclk`` copy changes later than the three cycles that the plan gives for an idle link.
+     - Minor
+     - The bound of 10 ``ring_clk`` cycles covers an update during a transfer and one made in the first cycles after a ring reset. With the link idle and the ring settled the copy changes within 2 cycles.
+     - Case E11
+   * - E-4
+     - An update with ``cull_off`` = 1 and engine 5 is made, and ``ring_rst_n`` falls one ``ring_clk`` cycle later while its transfer is under way. The withdrawn word is applied only if ``gclk`` had taken it, and neither the plan's sentence that the ``gclk`` copy keeps its value nor E6 gives the outcome for this case.
+     - Minor
+     - ``cull_off`` applies exactly when the rest of its transfer word applies, as the crw ECO Plan, section 4, now states.
+     - Case E12
+   * - E-5
+     - E1 to E10 hold no reset in mid-traffic with ``cull_off`` set and no access in the first cycle after a reset ends, which the requirements ask for each reset. An update in the first ``ring_clk`` cycle after ``ring_rst_n`` rises applies the cleared register and must turn culling back on within five cycles, and an update with ``cull_off`` = 1 in the first cycle after ``grst_n`` rises must reach ``gclk`` with the reload, and neither is tested.
+     - Serious
+     - The ECO bench adds each reset alone under traffic with ``cull_off`` set, both orders of the two resets, and a capture and an update in the first ``ring_clk`` cycle after each reset.
+     - Cases E6 to E9
+   * - E-6
+     - The next state of ``transfer_data[21]`` is ``cull_off_copy`` when a transfer starts. If a transfer on an idle link starts at the update edge itself, ``cull_off_copy`` still holds its old value at that edge, so bit 21 carries the old ``cull_off`` while the other bits carry the new fields, and the new value reaches ``gclk`` only with a later transfer.
+     - Minor
+     - None needed. A transfer starts no earlier than the edge after the update, because the update first sets the pending flag, so bit 21 takes ``cull_off_copy`` as bits 18:0 take the other ring copies.
+     - Case E1
+   * - E-7
+     - Splicing ``cull_off_q`` into a ``gclk`` chain lengthens it by one, which flips the chain's output parity because every SDFH stage inverts, and the ring chain grows by two. The plan runs only the bench, so the scan shift and BIST simulations on the ECO netlist are not planned, and the chain lengths handed over with release 1.0 become wrong.
+     - Serious
+     - The scan shift simulation of all 16 chains, with the chain table traced from the ECO's database, and the BIST simulation run on the ECO's final netlist. The crw BIST and Scan Protocol gives the new chain lengths.
+     - ``make signoff``: check-scan, check-scan-selftest, check-bist and check-bist-selftest on the ECO
+   * - E-8
+     - The plan names no keep list and no exception for the [frozen] table. Keeping ``clock_tree`` fails on the three new flops as added sinks, keeping ``placement`` or ``logic`` fails on every swept gate and every copied cone gate, and keeping none of them guards nothing.
+     - Serious
+     - Added cells carry the prefix ``eco_`` or their RTL register name. The frozen table keeps ports, pins, pin order, outline, placement and clock tree, and lists the added cells by those names, with the reason.
+     - ECO sign-off, frozen check
+   * - E-9
+     - Ceilings derived from the size of the changed cones miss what the round changes outside them. The nets rerouted include the three leaf clock nets, the scan splice nets and every existing net given a new pin, while cells_moved must be 0 because every other cell is locked, and a cone-sized ceiling there would let moved cells pass.
+     - Serious
+     - ``cells_moved`` has a ceiling of 0. The ceilings on cells added and removed and on nets routed again are derived in the ECO's run record from the synthesized cones and the nets they connect to, with the margin stated.
+     - ECO sign-off, frozen figures against the goals
+   * - E-10
+     - The plan reroutes the nets whose pins changed and keeps every other wire, but the detailed router also moves neighbouring wires and the clock trunks whatever their wire type or dont_touch, as sign-off's ECO notes say. Rerouting the leaf clock nets of ``engine_copy``, ``transfer_data[20]`` and ``engine_q`` then changes wires and clock arrivals of frozen flops and raises nets_rerouted above the list of changed nets.
+     - Serious
+     - The ECO's sign-off counts every net whose wires changed, and times every mode at both corners again. Splicing wires from a scratch session is not used, because the count and the full timing run show the effect directly.
+     - ECO sign-off, nets_rerouted and timing in func, shift and bist at SS and FF
+   * - E-11
+     - No timing or hold repair follows the edit, and section 7 judges setup only. ``ring_q[61]`` sits in the clock-gated ring shift register while ``cull_off_copy`` is on the ungated leaf of ``engine_copy``, so the new capture path spans two branches of the ring tree through one multiplexer with no hold buffer, and the three scan splices get no shift-mode hold repair at FF.
+     - Serious
+     - The ECO script checks the hold slack of every register input it touches on placement estimates, and puts delay cells in front of those under the flow's 20 ps margin. Sign-off then times every mode at both corners.
+     - ECO script log and ECO sign-off timing
+   * - E-12
+     - The new flops, the OR gate and the copied cone cells are created by script with their supply pins unconnected, and the round has no global_connect, so LVS fails on an unconnected supply. Rerouted long nets such as the scan splices can break antenna rules again, and the round has no antenna repair before fill.
+     - Minor
+     - The script connects supplies after the edit, and the antenna check and repair run before fill.
+     - ECO sign-off (LVS, antennas and DRC)
+   * - E-13
+     - Release 1.0 ignored update bits 63:20 without asking for 0 there. A 1.0 driver that captures the status, replaces bits 19:0 and shifts the rest back unchanged writes ``bist_done`` (status bit 20, 1 after every boot BIST) into update bit 20, so under release 1.1 culling turns off silently.
+     - Serious
+     - None to the bit, because the specification's register map places the update field at bit 20. The crw Interface Specification, section 7.2, now asks for bits 63:21 at 0 and update fields written from the driver's own configuration, never from a captured status word.
+     - Not covered by a bench case. The behaviour stands in the crw Interface Specification, section 7.2
