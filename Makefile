@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place cts grt route final
 .PHONY: check-floorplan check-floorplan-selftest report-place signoff-early
-.PHONY: ci ci-function ci-place
+.PHONY: ci ci-function ci-eco ci-place ci-floorplan ci-early
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -153,17 +153,29 @@ signoff-early:
 CI := $(BUILD)/ci
 
 ci:
-	$(MAKE) -j2 ci-function ci-place
+	$(MAKE) -j3 ci-function ci-eco ci-place
 
 ci-function:
 	signoff run signoff/crw.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
 
+# Sources and bench of the ECO on the patched copy
+ci-eco:
+	$(MAKE) eco-source
+	signoff run signoff/crw_eco.toml --only lock,design,bench --out $(CI)/eco
+
+# The flow to global placement, then the floorplan check and the early
+# sign-off side by side on the legalized placement
 ci-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(CI)
 	CRW_FLOW=$(CURDIR)/flow CRW_ODB=$(RESULTS)/3_3_place_gp.odb CRW_LEGAL=$(CI)/legal.odb \
 	$(OPENROAD) flow/legalize.tcl
+	$(MAKE) -j2 ci-floorplan ci-early
+
+ci-floorplan:
 	$(MAKE) check-floorplan check-floorplan-selftest CHECK_ODB=$(CI)/legal.odb
+
+ci-early:
 	signoff run signoff/crw.toml --early $(CI)/legal.odb --out $(CI)/early
 
 # -----------------------------------------------------------------------------
@@ -173,7 +185,8 @@ ci-place:
 SIM          := $(BUILD)/sim
 SIM_CELLS    := $(SIM)/kit_cells.v
 SIM_MODELS    = $(sort $(wildcard tb/models/*.v))
-SIM_RTL       = $(sort $(wildcard rtl/*.v)) sim/ICGx2_ASAP7_75t_R.v
+SIM_RTL_DIR  ?= rtl
+SIM_RTL       = $(sort $(wildcard $(SIM_RTL_DIR)/*.v)) sim/ICGx2_ASAP7_75t_R.v
 SIM_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 SIMULATE     := sim/simulate.sh
 SCAN_ODB     ?= $(RESULTS)/3_place.odb
@@ -204,9 +217,9 @@ check-xprop: $(SIM_CELLS)
 check-xprop-selftest:
 	rm -rf $(SIM)/xprop-selftest
 	mkdir -p $(SIM)/xprop-selftest/rtl
-	cp rtl/*.v $(SIM)/xprop-selftest/rtl/
+	cp $(SIM_RTL_DIR)/*.v $(SIM)/xprop-selftest/rtl/
 	sed -i "0,/accept_q *<= 1'b0;/{//d}" $(SIM)/xprop-selftest/rtl/crw_bist.v
-	test "$$(diff rtl/crw_bist.v $(SIM)/xprop-selftest/rtl/crw_bist.v | grep -c '^<')" -eq 1
+	test "$$(diff $(SIM_RTL_DIR)/crw_bist.v $(SIM)/xprop-selftest/rtl/crw_bist.v | grep -c '^<')" -eq 1
 	! $(SIMULATE) check-xprop-broken $(SIM)/xprop-selftest/run 120 \
 	    -s crw_xprop_tb sim/crw_xprop_tb.v $(SIM)/xprop-selftest/rtl/*.v sim/ICGx2_ASAP7_75t_R.v $(SIM_MODELS)
 	grep -q "^FAIL tri_ready" $(SIM)/xprop-selftest/run/sim.log
@@ -396,48 +409,74 @@ views-check-selftest:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Every step runs after a failed one, except that nothing is judged when the
-# flow fails, since its results would be stale. The target fails if any step
-# failed.
+# The base, release 1.0, and the ECO on its routed database are signed off
+# side by side. The ECO's synthesis runs beside the base flow up to routing.
+# Then the base's final stage and checks run beside the ECO, whose detailed
+# router therefore never runs at the same time as the base's. Every step of
+# a level runs after a failed one, except that nothing is judged when its
+# flow fails, since its results would be stale. The target fails if any
+# step of either level failed.
 FINAL_ODB       = $(RESULTS)/6_final.odb
 FINAL_NETLIST   = $(RESULTS)/6_final.v
-SIGNOFF_OUT    := $(BUILD)/signoff
-SIGNOFF_CHECKS := $(BUILD)/signoff-checks
 SIGNOFF_STEPS  := flow signoff-run views views-check views-check-selftest report-clocks \
                   check-scan check-scan-selftest check-bist check-bist-selftest \
                   check-xprop check-xprop-selftest check-vt check-vt-selftest \
                   check-floorplan check-floorplan-selftest
 
+# Levels: folders, sign-off configuration, variant, sources and views
+LEVELS                := base eco
+checks_base           = $(BUILD)/signoff-checks
+checks_eco            = $(BUILD)/signoff-checks-eco
+signoff_out_base      = $(BUILD)/signoff
+signoff_out_eco       = $(BUILD)/signoff-eco
+signoff_config_base   := signoff/crw.toml
+signoff_config_eco    := signoff/crw_eco.toml
+variant_base          := base
+variant_eco           := eco
+results                = $(ORFS_HOME)/results/asap7/crw/$(variant_$(1))
+rtl_base              := rtl
+rtl_eco               = $(ECO_SOURCE)/rtl
+views_base            = $(BUILD)/views-1.0
+views_eco             = $(BUILD)/views
+flow_base             := $(MAKE) final
+flow_eco              = $(MAKE) $(ECO_RESULTS)/6_final.gds
+
 # Own folders, so that a sign-off run leaves the working ones alone
-SIGNOFF_FOLDERS  = SIM=$(SIGNOFF_CHECKS)/sim \
-                   SELFTEST=$(SIGNOFF_CHECKS)/floorplan-selftest \
-                   VT_SELFTEST=$(SIGNOFF_CHECKS)/vt-selftest \
-                   VIEWS_CHECK=$(SIGNOFF_CHECKS)/views-check \
-                   VIEWS_SELFTEST=$(SIGNOFF_CHECKS)/views-check-selftest
+folders = SIM=$(checks_$(1))/sim \
+          SELFTEST=$(checks_$(1))/floorplan-selftest \
+          VT_SELFTEST=$(checks_$(1))/vt-selftest \
+          VIEWS=$(views_$(1)) \
+          VIEWS_WORK=$(checks_$(1))/views-work \
+          VIEWS_CHECK=$(checks_$(1))/views-check \
+          VIEWS_SELFTEST=$(checks_$(1))/views-check-selftest \
+          VIEWS_RESULTS=$(call results,$(1)) \
+          VIEWS_RTL=$(rtl_$(1))/crw.v \
+          SIM_RTL_DIR=$(rtl_$(1)) \
+          FLOW_VARIANT=$(variant_$(1))
 
 # Steps
-# The sign-off configuration names the results of the base variant. The scan
-# shift runs on a netlist written from the final database, from which the
-# chain table is traced, and BIST and the four-state run on the flow's final
-# netlist. The hand-off views are written from the final database into
-# build/views and checked there.
-step_flow                     = $(MAKE) final && ls $(FINAL_ODB) $(FINAL_NETLIST) $(RESULTS)/6_final.gds && \
-                                echo "flow: final database, netlist and GDS in $(RESULTS)"
-step_signoff-run              = signoff run signoff/crw.toml --out $(SIGNOFF_OUT)
-step_views                    = $(MAKE) views $(SIGNOFF_FOLDERS)
-step_views-check              = $(MAKE) views-check $(SIGNOFF_FOLDERS)
-step_views-check-selftest     = $(MAKE) views-check-selftest $(SIGNOFF_FOLDERS)
-step_report-clocks            = $(MAKE) report-clocks CLOCK_REPORTS=$(SIGNOFF_CHECKS)/clocks
-step_check-scan               = $(MAKE) check-scan $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
-step_check-scan-selftest      = $(MAKE) check-scan-selftest $(SIGNOFF_FOLDERS) SCAN_ODB=$(FINAL_ODB)
-step_check-bist               = $(MAKE) check-bist $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
-step_check-bist-selftest      = $(MAKE) check-bist-selftest $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
-step_check-xprop              = $(MAKE) check-xprop $(SIGNOFF_FOLDERS) NETLIST=$(FINAL_NETLIST)
-step_check-xprop-selftest     = $(MAKE) check-xprop-selftest $(SIGNOFF_FOLDERS)
-step_check-vt                 = $(MAKE) check-vt $(SIGNOFF_FOLDERS) VT_ODB=$(FINAL_ODB)
-step_check-vt-selftest        = $(MAKE) check-vt-selftest $(SIGNOFF_FOLDERS) VT_ODB=$(FINAL_ODB)
-step_check-floorplan          = $(MAKE) check-floorplan $(SIGNOFF_FOLDERS) CHECK_ODB=$(FINAL_ODB)
-step_check-floorplan-selftest = $(MAKE) check-floorplan-selftest $(SIGNOFF_FOLDERS) CHECK_ODB=$(FINAL_ODB)
+# The scan shift runs on a netlist written from the final database, from
+# which the chain table is traced, and BIST and the four-state run on the
+# flow's final netlist. The hand-off views are written from the final
+# database: release 1.1 from the ECO into build/views, and the base's into
+# build/views-1.0.
+step_flow                     = $(flow_$(1)) && ls $(call results,$(1))/6_final.{odb,v,gds} && \
+                                echo "flow: final database, netlist and GDS in $(call results,$(1))"
+step_signoff-run              = signoff run $(signoff_config_$(1)) --out $(signoff_out_$(1))
+step_views                    = $(MAKE) views $(call folders,$(1))
+step_views-check              = $(MAKE) views-check $(call folders,$(1))
+step_views-check-selftest     = $(MAKE) views-check-selftest $(call folders,$(1))
+step_report-clocks            = $(MAKE) report-clocks CLOCK_REPORTS=$(checks_$(1))/clocks FLOW_VARIANT=$(variant_$(1))
+step_check-scan               = $(MAKE) check-scan $(call folders,$(1)) SCAN_ODB=$(call results,$(1))/6_final.odb
+step_check-scan-selftest      = $(MAKE) check-scan-selftest $(call folders,$(1)) SCAN_ODB=$(call results,$(1))/6_final.odb
+step_check-bist               = $(MAKE) check-bist $(call folders,$(1)) NETLIST=$(call results,$(1))/6_final.v
+step_check-bist-selftest      = $(MAKE) check-bist-selftest $(call folders,$(1)) NETLIST=$(call results,$(1))/6_final.v
+step_check-xprop              = $(MAKE) check-xprop $(call folders,$(1)) NETLIST=$(call results,$(1))/6_final.v
+step_check-xprop-selftest     = $(MAKE) check-xprop-selftest $(call folders,$(1))
+step_check-vt                 = $(MAKE) check-vt $(call folders,$(1)) VT_ODB=$(call results,$(1))/6_final.odb
+step_check-vt-selftest        = $(MAKE) check-vt-selftest $(call folders,$(1)) VT_ODB=$(call results,$(1))/6_final.odb
+step_check-floorplan          = $(MAKE) check-floorplan $(call folders,$(1)) CHECK_ODB=$(call results,$(1))/6_final.odb
+step_check-floorplan-selftest = $(MAKE) check-floorplan-selftest $(call folders,$(1)) CHECK_ODB=$(call results,$(1))/6_final.odb
 
 # Log line quoted in the summary, the last verdict unless given
 quote_signoff-run             = ^SIGNOFF
@@ -451,52 +490,76 @@ quote_check-vt                = ^(PASS|FAIL) vt:
 quote_check-floorplan         = ^check_floorplan:
 quote                         = $(or $(quote_$(1)),^[a-z-]+: )
 
+# $(1) level, $(2) step
 define signoff_step
-	@echo "$(1): log in $(SIGNOFF_CHECKS)/$(1).log"
-	@if [ -s $(SIGNOFF_CHECKS)/flow.status ] && [ "$$(cat $(SIGNOFF_CHECKS)/flow.status)" != 0 ]; then \
-	    echo "not run, since the flow failed" > $(SIGNOFF_CHECKS)/$(1).log; \
-	    echo 1 > $(SIGNOFF_CHECKS)/$(1).status; \
+	@echo "$(1) $(2): log in $(checks_$(1))/$(2).log"
+	@if [ -s $(checks_$(1))/flow.status ] && [ "$$(cat $(checks_$(1))/flow.status)" != 0 ]; then \
+	    echo "not run, since the flow failed" > $(checks_$(1))/$(2).log; \
+	    echo 1 > $(checks_$(1))/$(2).status; \
 	else \
-	    ( $(step_$(1)) ) > $(SIGNOFF_CHECKS)/$(1).log 2>&1; \
-	    echo $$? > $(SIGNOFF_CHECKS)/$(1).status; \
+	    ( $(call step_$(2),$(1)) ) > $(checks_$(1))/$(2).log 2>&1; \
+	    echo $$? > $(checks_$(1))/$(2).status; \
 	fi
 
 endef
 
 define signoff_line
-	@verdict=$$([ "$$(cat $(SIGNOFF_CHECKS)/$(1).status)" = 0 ] && echo PASS || echo FAIL); \
-	line=$$(grep -E '$(call quote,$(1))' $(SIGNOFF_CHECKS)/$(1).log | tail -1); \
-	[ -n "$$line" ] || line=$$(tail -1 $(SIGNOFF_CHECKS)/$(1).log); \
-	printf '%-4s  %-26s  %s\n' $$verdict $(1) "$$line" | tee -a $(SIGNOFF_CHECKS)/summary.txt
+	@verdict=$$([ "$$(cat $(checks_$(1))/$(2).status)" = 0 ] && echo PASS || echo FAIL); \
+	line=$$(grep -E '$(call quote,$(2))' $(checks_$(1))/$(2).log | tail -1); \
+	[ -n "$$line" ] || line=$$(tail -1 $(checks_$(1))/$(2).log); \
+	printf '%-4s  %-26s  %s\n' $$verdict $(2) "$$line" >> $(checks_$(1))/summary.txt
 
 endef
 
-.PHONY: signoff
+.PHONY: signoff-base signoff-eco
+
+signoff-base:
+	rm -rf $(checks_base)
+	mkdir -p $(checks_base)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,base,$(step)))
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_line,base,$(step)))
+
+signoff-eco:
+	rm -rf $(checks_eco)
+	mkdir -p $(checks_eco)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,eco,$(step)))
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_line,eco,$(step)))
+
+.PHONY: signoff signoff-route
+
+# Base routed and the ECO synthesized, side by side
+signoff-route:
+	$(MAKE) -j2 route eco-synth FLOW_VARIANT=base
 
 signoff:
-	rm -rf $(SIGNOFF_CHECKS)
-	mkdir -p $(SIGNOFF_CHECKS)
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
-	@echo "Sign-off of crw, variant $(FLOW_VARIANT)"
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_line,$(step)))
-	@failed=$$(grep -c "^FAIL" $(SIGNOFF_CHECKS)/summary.txt); \
-	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
-	[ $$failed -eq 0 ]
+	-$(MAKE) signoff-route
+	$(MAKE) -j2 -k signoff-base signoff-eco || true
+	@for level in $(LEVELS); do \
+	    folder=$$(case $$level in base) echo $(checks_base);; eco) echo $(checks_eco);; esac); \
+	    echo "Sign-off of crw, level $$level"; \
+	    cat $$folder/summary.txt 2>/dev/null || echo "FAIL  (no summary)"; \
+	done | tee $(BUILD)/signoff-summary.txt
+	@failed=$$(grep -c "^FAIL" $(BUILD)/signoff-summary.txt); \
+	echo "$$failed of $$(( $(words $(SIGNOFF_STEPS)) * $(words $(LEVELS)) )) steps failed"; \
+	[ $$failed -eq 0 ] && [ $$(grep -c "^PASS" $(BUILD)/signoff-summary.txt) -eq $$(( $(words $(SIGNOFF_STEPS)) * $(words $(LEVELS)) )) ]
 
 # -----------------------------------------------------------------------------
-# ECO on the routed database
+# Functional ECO on the routed database
 # -----------------------------------------------------------------------------
-# The variant eco starts from a copy of the base variant's routed database,
-# repairs slew and timing on the base variant's final parasitics, routes the
-# touched nets again, and runs the flow's final stage and GDS on the result.
-# The flow's own makefile would rebuild the variant from synthesis, so its
-# steps are called directly. Its first run on R5 (run R6) extracted
-# parasitics before routing and was stopped in detailed routing with 888,815
-# markers, so make signoff does not use it yet.
-# Four threads keep the ECO's router within memory beside a sign-off run.
+# The patches in eco/ are applied to a copy of the sources in build/eco/src,
+# never to rtl/ or tb/. The copy is replaced only when its content changes,
+# so a stage behind it is redone only then. The patched RTL is synthesized
+# with the frozen synthesis script in the variant eco. Its cones of the
+# registers in eco/registers.txt are built into a copy of the base
+# variant's routed database, and the flow's final stage and GDS follow.
+ECO          := $(BUILD)/eco
+ECO_SOURCE   := $(ECO)/src
+ECO_SOURCES  := rtl tb tests model design.json
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 BASE_RESULTS := $(ORFS_HOME)/results/asap7/crw/base
 ECO_RESULTS  := $(ORFS_HOME)/results/asap7/crw/eco
-ECO_CORES    := 4
+ECO_LOGS     := $(ORFS_HOME)/logs/asap7/crw/eco
+ECO_CORES    ?= $(NUM_CORES)
 ORFS_ECO      = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                     WORK_HOME=$(ORFS_HOME) \
@@ -504,25 +567,60 @@ ORFS_ECO      = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                     NUM_CORES=$(ECO_CORES) \
                     DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: eco
+.PHONY: eco eco-source eco-synth
 
-eco:
-	$(MAKE) final FLOW_VARIANT=base
-	$(MAKE) $(ECO_RESULTS)/6_final.gds
+eco-source:
+	rm -rf $(ECO)/src.new
+	mkdir -p $(ECO)/src.new
+	cp -r $(ECO_SOURCES) $(ECO)/src.new/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO)/src.new < $$patch || \
+	        { echo "eco-source: FAIL ($$patch does not apply)"; exit 1; }; \
+	done
+	find $(ECO)/src.new -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-source: FAIL (patch leftovers)"; exit 1; } || true
+	python3 flow/eco_design.py $(ECO)/src.new/design.json $(ECO_SOURCE) > $(ECO)/src.new/design.eco.json
+	if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $(ECO)/src.new > /dev/null; then \
+	    rm -rf $(ECO)/src.new; echo "eco-source: $(ECO_SOURCE) unchanged"; \
+	else \
+	    rm -rf $(ECO_SOURCE); mv $(ECO)/src.new $(ECO_SOURCE); echo "eco-source: patched copy in $(ECO_SOURCE)"; \
+	fi
 
-$(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/6_final.spef flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
+# Synthesis of the patched RTL, as the frozen RTL's
+eco-synth: eco-source
+	$(MAKE) $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/rtl
+	$(ORFS_ECO) synth VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
+	test -s $@
+
+# Cones of the changed registers from the patched netlist
+$(ECO)/cones.tcl: $(ECO_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/5_route.odb \
+                  eco/registers.txt flow/eco_cones.py flow/eco_inventory.tcl
+	CRW_ODB=$(BASE_RESULTS)/5_route.odb CRW_INVENTORY=$(ECO)/inventory.txt \
+	$(OPENROAD) flow/eco_inventory.tcl > $(ECO)/inventory.log 2>&1
+	python3 flow/eco_cones.py --base $(BASE_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	    --registers eco/registers.txt --database $(ECO)/inventory.txt --output $@.new | tee $(ECO)/cones.log
+	mv $@.new $@
+
+# The ECO on a copy of the base variant's routed database
+$(ECO_RESULTS)/5_route.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
 	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
-	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_before.spef
-	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    CRW_ECO_CONES=$(ECO)/cones.tcl
+	! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_eco.log
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	rm -f $(ECO_RESULTS)/6_* $(ORFS_HOME)/logs/asap7/crw/eco/6_*
+	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
 	$(ORFS_ECO) do-finish do-gds
+	test -s $(ECO_RESULTS)/6_final.odb
 	test -s $@
+
+eco: eco-synth
+	$(MAKE) route FLOW_VARIANT=base
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Routed layout picture

@@ -62,3 +62,8 @@ falling, with detailed routing still running. The placement picture of R2 is
 R10, written by ``signoff run --record``, against which every later
 sign-off run is compared. R11 passed that comparison, so the file was not
 rewritten.
+
+The timing and slew repair variant of runs R6 and R8 never routed clean and
+was removed from the flow after R11 (script ``flow/eco.tcl``, target ``make
+eco``). The target ``make eco`` now builds the functional ECO of release 1.1
+on the routed database of the base, described in the crw ECO Plan.
