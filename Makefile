@@ -193,8 +193,8 @@ SCAN_ODB     ?= $(RESULTS)/3_place.odb
 SCAN_NETLIST  = $(SIM)/scan/$(basename $(notdir $(SCAN_ODB))).v
 SCAN_CHAINS   = $(shell $(ORFS) print-CRW_SCAN_CHAINS | sed -n 's/^CRW_SCAN_CHAINS: //p')
 SCAN_LENGTH   = $(shell $(ORFS) print-CRW_SCAN_MAX_LENGTH | sed -n 's/^CRW_SCAN_MAX_LENGTH: //p')
-BIST_FAULT   := slice[6].u_rf,g_bank[5].u_bank
-BIST_MAP     := 001040
+BIST_FAULT   := slice[6].u_rf,g_bank[5].u_bank,g_bank[13].u_bank
+BIST_MAP     := 101040
 
 .PHONY: check-xprop check-xprop-selftest scan-chains scan-netlist check-scan check-scan-selftest
 .PHONY: check-bist check-bist-selftest

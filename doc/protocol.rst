@@ -212,9 +212,9 @@ In run R11 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
 106.434, 122.472, 138.456, 154.440, 170.640, 186.840, 203.040 and 219.240
 um. The north row stands at y = 95.088 um (FIFO) and 89.472 um (banks),
 and the south row at y = 2.168 um and 2.184 um, mirrored. Every macro
-stands where it stood in run R7. As an example,
-the fail map 0x001040 has bits 6 and 12 set, FIFO macro 6 and bank 5,
-which is the fault that ``make check-bist`` plants.
+stands where it stood in run R7. As an example, the fail map 0x101040 has
+bits 6, 12 and 20 set, FIFO macro 6 and banks 5 and 13, which is the fault
+that ``make check-bist`` plants.
 
 Bits 60:45 hold the ``gclk`` cycles of the march, saturating at 65,535. The
 march is fixed, and every run so far has reported 2,560.

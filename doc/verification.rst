@@ -487,7 +487,8 @@ Over the ring the bench sets engine 5 and clear depth 0xA5C3, waits for
 ``tri_ready``, checks the status echo, requests BIST and polls
 ``bist_done``. It requires ``bist_pass``, an empty fail map, a march count
 under 20,000 and ``tri_ready`` back within 20,000 cycles. A second run with
-a stuck bit in FIFO macro 6 and bank 5 must report the fail map 0x001040.
+a stuck bit in FIFO macro 6 and banks 5 and 13 must report the fail map
+0x101040.
 In each of the two, two more runs follow, each with a ring reset inside
 it and a BIST request shifted in from the first ring edge after the reset.
 The reset comes 300 cycles after the run's request in the first, so that
