@@ -16,6 +16,9 @@ bounds on the depth feedback port. A register ring on its own clock carries
 the configuration, the BIST request and the BIST status. This document gives
 every port, word format and register, and the outcome wherever two requests
 can meet on one resource. It is complete enough to write a testbench from.
+It describes release 1.1, which adds the ``cull_off`` field of the ring
+(sections 4.2, 7.2 and 7.3). Release 1.0 ignores update bit 20 and reads
+status bit 61 as 0.
 
 2. Ports
 ========
@@ -186,10 +189,18 @@ value is greater than 0 for all three edges.
 
 The tile's near depth is the smallest of the plane's values at its four
 corners, clamped to the range 0 to 2^32 - 1 and truncated to its upper 16
-bits (near16). The tile is culled when ``nocull`` is clear and near16 is
-greater than the stored zmax of the tile. A culled tile has both mask bits
-at 0. Because near16 is rounded down and the stored zmax is rounded up, a
-tile is culled only when it lies wholly behind the stored depth.
+bits (near16). The tile is culled when ``nocull`` is clear, the triangle's
+``cull_off`` value is 0, and near16 is greater than the stored zmax of the
+tile. A culled tile has both mask bits at 0. Because near16 is rounded down
+and the stored zmax is rounded up, a tile is culled only when it lies
+wholly behind the stored depth.
+
+A triangle takes its ``cull_off`` value from the ``gclk`` copy of the ring
+field (section 7.2) when the walker loads it from the FIFO, and keeps it for
+all its segments. With ``cull_off`` at 1 every tile is treated as if its
+triangle had ``nocull`` set, so its masks come from the edge tests alone.
+Coarse-Z reads, depth writes and clears go on as usual, so the store stays
+current and culling can be turned on again without a clear.
 
 4.3 Segment Word
 ----------------
@@ -340,9 +351,11 @@ address or resource.
                                          triangle is walked and its segments
                                          are sent, then the march starts. Depth
                                          writes are dropped from the request on.
-   Ring update while walking             A new engine number applies from the
-                                         next triangle that the walker loads, and
-                                         a new clear depth from the next clear.
+   Ring update while walking             A new engine number and ``cull_off``
+                                         apply from the next triangle that the
+                                         walker loads, and a new clear depth from
+                                         the next clear. Section 7.2 gives the
+                                         rule for ``cull_off`` at the ports.
    BIST requested while a run is active  No second run starts. The update is
                                          applied otherwise, and ``bist_done``
                                          rises when the active run ends, with
@@ -391,15 +404,35 @@ An update applies the following fields and sets the ``configured`` bit.
                            equal to it
    ``clear_depth`` 18:3    Value that a clear writes to zmin and zmax
    ``bist_start``  19      1 starts a BIST run
-   --              63:20   Ignored
+   ``cull_off``    20      1 turns coarse-Z culling off (section 4.2)
+   --              63:21   Must be written 0
    =============== ======= ======================================================
 
-The values cross to ``gclk`` by a four-phase request and acknowledge. An
-update during a transfer is sent when that transfer ends, so the last update
-always reaches ``gclk``. After a ``gclk`` reset the ``gclk`` side applies
-only a transfer that the ring side started after it had seen the reload
-request (section 7.4). An earlier one is acknowledged and discarded, and
-the reload that follows carries the ring copy.
+Software must write the update fields from its own configuration, never
+from a captured status word. Status bit 20 is ``bist_done``, so a status
+word written back unchanged after a BIST run turns culling off. Release 1.0
+ignored bits 63:20, and software that wrote 0 there sees no change.
+
+The values cross to ``gclk`` by a four-phase request and acknowledge, and
+are applied together in one ``gclk`` edge. An update during a transfer is
+sent when that transfer ends, so the last update always reaches ``gclk``.
+
+A change of ``cull_off`` is seen at the ports as follows, with U the
+``ring_clk`` edge at which the update is applied.
+
+* A triangle with a segment sent before U uses the old value.
+* A triangle accepted more than 10 ``ring_clk`` cycles after U uses the new
+  value. With no transfer under way and the ring side settled, the ``gclk``
+  copy changes within 2 cycles. An update during a transfer, or in the first
+  cycles after a ring reset, waits for the link, and still arrives within
+  10 cycles.
+* Every triangle uses one value for all its segments, and in triangle order
+  the value changes once.
+
+After a ``gclk`` reset the ``gclk`` side applies only a transfer that the
+ring side started after it had seen the reload request (section 7.4). An
+earlier one is acknowledged and discarded, and the reload that follows
+carries the ring copy.
 
 7.3 Status Fields
 -----------------
@@ -420,7 +453,8 @@ A capture loads the following fields.
                            is 0
    ``bist_cycles`` 60:45   gclk cycles of the march, saturating at 65,535; 0
                            while ``bist_done`` is 0
-   --              63:61   0
+   ``cull_off``    61      Ring copy of ``cull_off``
+   --              63:62   0
    =============== ======= ======================================================
 
 Macros 0 to 6 are the FIFO macros, macro j holding bits 64j+63 to 64j of
@@ -437,18 +471,19 @@ requests a run or a ring reset. A later ``gclk`` reset changes neither.
 -----------------------------
 
 A ``ring_rst_n`` reset alone clears the ring register, the ring copy of the
-configuration, ``configured`` and ``bist_done``, and shifts, captures and
-updates are ignored while it is low. An update that has not yet been sent
+configuration (``cull_off`` included), ``configured`` and ``bist_done``, and
+shifts, captures and updates are ignored while it is low. An update that has not yet been sent
 to ``gclk`` is dropped, with any BIST request in it. A transfer under way is
 withdrawn with its word held, so the ``gclk`` side applies either the whole
-word or nothing. The ``gclk`` side keeps its copy of the configuration and
-goes on walking, and triangles, segments and depth writes pass as usual. No
+word or nothing, and ``cull_off`` changes with the engine number or not at
+all. The ``gclk`` side keeps its copy of the configuration, ``cull_off``
+included, and goes on walking, and triangles, segments and depth writes pass as usual. No
 configuration transfer starts until the next update.
 
 A ``grst_n`` reset alone discards every triangle, segment and depth write
 held in the ``gclk`` domain, sets the epoch to 0 and marks the ``gclk`` copy
-of the configuration invalid. The ring goes on shifting, capturing and
-updating. After ``grst_n`` rises, the ``gclk`` side requests the
+of the configuration invalid, with its ``cull_off`` at 0 until the reload.
+The ring goes on shifting, capturing and updating. After ``grst_n`` rises, the ``gclk`` side requests the
 configuration again. Once it has arrived, with ``configured`` set on the
 ring side, the walker runs a clear and then raises ``tri_ready``. While
 ``configured`` is 0, ``tri_ready`` stays low. A transfer that the ring side

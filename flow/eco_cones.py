@@ -125,7 +125,7 @@ class Signatures:
         if is_tie(master):
             return ("const", "1" if master.startswith("TIEHI") else "0")
         if is_register(master) or master.startswith(("fake", "ICG")):
-            return ("register", name, pin)
+            return ("register", name.split("$")[0], pin)
         return None
 
     def of(self, net):
@@ -176,6 +176,21 @@ def main():
             name, master = line.rstrip("\n").rsplit(" ", 1)
             database[name.replace("\\[", "[").replace("\\]", "]")] = master
 
+    # Registers by their RTL name. Yosys appends the cell type it inferred
+    # ($_SDFFE_PN0P_), which can change with the logic in front of the
+    # register, so a register is found by the name before the '$'.
+    registers_by_name = {}
+    for name, master in database.items():
+        if is_register(master):
+            registers_by_name.setdefault(name.split("$")[0], []).append(name)
+    for name, found in registers_by_name.items():
+        if len(found) != 1:
+            raise ValueError(f"register {name} is {len(found)} instances in the database")
+
+    def in_database(register):
+        found = registers_by_name.get(register.split("$")[0])
+        return found[0] if found else None
+
     # Registers of the ECO
     registers = []
     with open(args.registers) as source:
@@ -187,17 +202,20 @@ def main():
             if kind not in ("new", "changed"):
                 raise ValueError(f"register {name}: kind {kind}")
             instance = new.register(name)
-            if kind == "changed" and instance not in database:
+            if kind == "changed" and in_database(instance) is None:
                 raise ValueError(f"changed register {instance} is not in the database")
-            if kind == "new" and instance in database:
+            if kind == "new" and in_database(instance) is not None:
                 raise ValueError(f"new register {instance} is already in the database")
-            registers.append((instance, kind, new.register(neighbour)))
+            neighbour = in_database(new.register(neighbour))
+            if neighbour is None:
+                raise ValueError(f"register {name}: its neighbour is not in the database")
+            registers.append((instance, kind, neighbour))
     new_flops = {instance for instance, kind, _ in registers if kind == "new"}
 
     # Every register of the patched netlist but the new ones must be in the
     # database under its name
     for name, (master, _) in new.cells.items():
-        if is_register(master) and name not in new_flops and name not in database:
+        if is_register(master) and name not in new_flops and in_database(name) is None:
             raise ValueError(f"register {name} of the patched netlist is not in the database")
 
     # Base gates by signature, kept only where the database still has them
@@ -247,7 +265,12 @@ def main():
             if is_register(master) or master.startswith(("fake", "ICG")):
                 if master.startswith("ICG"):
                     raise ValueError(f"cone reaches the clock gate {name}")
-                leaves[net] = ("new", name, pin) if name in new_flops else ("register", name, pin)
+                if name in new_flops:
+                    leaves[net] = ("new", name, pin)
+                elif master.startswith("fake"):
+                    leaves[net] = ("register", name, pin)
+                else:
+                    leaves[net] = ("register", in_database(name), pin)
                 continue
             signature = new_signatures.of(net)
             if signature in by_signature:
@@ -269,8 +292,9 @@ def main():
     targets = []
     for instance, kind, neighbour in registers:
         master, pins = new.cells[instance]
-        cone(pins["D"], instance)
-        targets.append((instance, kind, master, neighbour, pins["D"], pins["QN"]))
+        placed = instance if kind == "new" else in_database(instance)
+        cone(pins["D"], placed)
+        targets.append((placed, kind, master, neighbour, pins["D"], pins["QN"]))
 
     # Tcl data
     # Instance names as the database writes them, with escaped brackets

@@ -454,25 +454,47 @@ foreach entry $eco_registers {
     }
 }
 
+# Each round times every endpoint on fresh estimates and gives a delay
+# cell to each one still under the margin
 set delay_cells 0
-foreach endpoint $endpoints {
-    for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -placement
-        set pin   [get_pins $endpoint]
-        set slack [get_property $pin slack_min]
-        utl::report [format "ECO: hold slack %8.2f ps at %s" $slack $endpoint]
-        if {$slack >= $hold_margin} {
-            break
+for {set round 0} {$round < 4 && [llength $endpoints] > 0} {incr round} {
+    estimate_parasitics -placement
+    set short {}
+    foreach endpoint $endpoints {
+        set slack [get_property [get_pins $endpoint] slack_min]
+        utl::report [format "ECO: hold slack %8.2f ps at %s, round %d" $slack $endpoint $round]
+        if {$slack < $hold_margin} {
+            lappend short $endpoint
         }
-        set name  eco_hold_$delay_cells
-        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-        set cell [$block findInst $name]
-        place_new $cell [center [find_inst [file dirname $endpoint]]]
+    }
+    foreach endpoint $short {
+        set name eco_hold_$delay_cells
+        insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $endpoint] \
+            -buffer_name $name -net_name ${name}_net
+
+        # The tool may number the names it is given, so the cell is found
+        # as the driver of the endpoint
+        set load [[find_inst [file dirname $endpoint]] findITerm [file tail $endpoint]]
+        set cell [[[$load getNet] getFirstOutput] getInst]
+        if {![string match ${name}* [$cell getName]]} {
+            utl::error FLW 962 "ECO: [$cell getName] drives $endpoint, not the new delay cell"
+        }
+        place_new $cell [center [$load getInst]]
         lappend new_cells $cell
         touch [[$cell findITerm A] getNet]
         touch [[$cell findITerm Y] getNet]
         incr delay_cells
         incr added
+    }
+    set endpoints $short
+}
+if {[llength $endpoints] > 0} {
+    estimate_parasitics -placement
+    foreach endpoint $endpoints {
+        set slack [get_property [get_pins $endpoint] slack_min]
+        if {$slack < 0} {
+            utl::error FLW 963 "ECO: hold slack $slack ps at $endpoint after $delay_cells delay cells"
+        }
     }
 }
 global_connect
