@@ -40,9 +40,12 @@ The update fields and the status fields share the register (crw Interface
 Specification, sections 7.2 and 7.3). Bits 2:0 (``engine``) and 18:3
 (``clear_depth``) are read-write. An update writes them, and a capture
 returns the ring copy that the last update wrote. Bit 19 is ``bist_start``
-when written and ``configured`` when read. Bits 63:20 are read-only. A
-capture loads ``bist_done``, ``bist_pass``, the fail map, the march cycle
-count and three zero bits into them, and an update ignores them.
+when written and ``configured`` when read. From release 1.1, bit 20 is
+``cull_off`` when written and ``bist_done`` when read, and bit 61 returns
+the ring copy of ``cull_off``. A capture loads ``bist_done``, ``bist_pass``,
+the fail map, the march cycle count, ``cull_off`` and two zero bits into
+bits 63:20, and an update must write bits 63:21 as 0. Release 1.0 ignores
+update bit 20 and reads status bit 61 as 0.
 
 An update applies every field at once, so each update, a BIST request
 included, must carry the instance's own engine number and clear depth. The
@@ -52,7 +55,9 @@ the eight instances gets its own value (crw Integration Note, section 6.2).
 A captured word must never be written back as it stands. Its bit 19 holds
 ``configured``, which an update reads as ``bist_start``, so an update
 directly after a capture, or after shifting a captured word round, requests
-a BIST run.
+a BIST run. Its bit 20 holds ``bist_done``, which release 1.1 reads as
+``cull_off``, so the same update also turns coarse-Z culling off after any
+BIST run.
 
 2.3 Access Sequences
 --------------------

@@ -488,8 +488,7 @@ Over the ring the bench sets engine 5 and clear depth 0xA5C3, waits for
 ``bist_done``. It requires ``bist_pass``, an empty fail map, a march count
 under 20,000 and ``tri_ready`` back within 20,000 cycles. A second run with
 a stuck bit in FIFO macro 6 and banks 5 and 13 must report the fail map
-0x101040.
-In each of the two, two more runs follow, each with a ring reset inside
+0x101040. In each of the two, two more runs follow, each with a ring reset inside
 it and a BIST request shifted in from the first ring edge after the reset.
 The reset comes 300 cycles after the run's request in the first, so that
 the update lands 990 cycles into the run, in the march. It comes 2,010
@@ -507,3 +506,83 @@ On the synthesized and placed netlists ``tri_ready`` returned 2,712 cycles
 after the request. The fault hook finds
 the macros by instance name, so a netlist that renames them fails this
 check rather than passing it.
+
+7. Bench of the cull_off ECO
+============================
+
+Release 1.1 adds the ``cull_off`` bit as an ECO (crw ECO Plan). Its model,
+bench and cases are the patch ``eco/bench.patch``, which the build applies
+with the RTL patch to a copy of the sources in ``build/eco/src``. The
+copy's bench runs the eight runs of release 1.0 and two more,
+``test=cull`` (cases E1 to E5 and E10 of the crw ECO Plan, section 5) and
+``test=cull_ring`` (E6 to E9, E11 and E12). The argument ``+cases=DIR``
+points the bench at the copy's case files.
+
+7.1 Rule at the Ports
+---------------------
+
+The bench records each update from the ring pins, with its time and its
+``cull_off`` value. The generator gives every triangle its segments under
+both values, and the bench checks four things for each triangle: one value
+for all its segments, the old value when a segment was sent before the
+update, the new value when it was accepted more than 10 ``ring_clk`` cycles
+after the update, and a value that follows the updates in triangle order
+and never goes back. A ``gclk`` reset restarts the record from the ring
+copy. Every failure inside a case names it (``E6:``).
+
+The following choices were made where the crw ECO Plan leaves room.
+
+* A segment is sent before the update when it is taken on the fine raster
+  link at a ``gclk`` edge before the ``ring_clk`` edge of the update.
+* A ring reset within 10 ``ring_clk`` cycles of an update may withdraw it
+  or let it apply (E12). Either is accepted, and the outcome must be fixed
+  10 cycles after the reset. With the reset one edge after the update the
+  RTL always withdrew it, and with the reset 2 to 8 edges after it the
+  update always applied, with the engine number and ``cull_off`` changing
+  together.
+* In E8 the ring reset comes while ``grst_n`` is low, so the reload finds
+  the ring unconfigured.
+* An update made in the first cycles after a ring reset writes the cleared
+  register, so ``test=cull_ring`` runs with engine 0, and E11 with clear
+  depth 0 and no clear. A second update made one shift after the first
+  stands in for an update during a transfer.
+* E5 writes a new clear depth with the clear, so that the clear's effect
+  shows in the culling.
+
+7.2 Runs and Faults Seen
+------------------------
+
+With the RTL patch, every run of the copy passed sign-off's bench check
+(``signoff run signoff/crw_eco.toml --only lock,design,bench``). The two
+new runs also passed over 30 seeds at ring periods of 9.71, 9.93, 10.0,
+10.13 and 10.37 ns (300 runs of a local Verilator build, not sign-off's).
+On the RTL of release 1.0 both new runs fail in their first case, with
+``E1: status bit 61 is 0, the ring copy of cull_off is 1`` and ``E6:``
+messages, and with the error limit lifted every case from E1 to E12
+failed. The following faults, each planted in a scratch copy of the
+patched RTL and never committed, were seen to fail.
+
+.. table:: Faults planted in the cull_off RTL
+
+   ================================================ ==============================
+   Fault                                            First failure
+   ================================================ ==============================
+   Status bit 61 stuck at 0                         E1 and E10, E6 and E7
+   ``cull_off`` taken at the lanes, not at the load E2, ``test=cull_ring`` passes
+   ``gclk`` copy through a synchronizer of its own  E6
+   Ring copy not cleared by a ring reset            E6 and E9
+   ``gclk`` copy taken from transfer bit 20         E1 and E6
+   ================================================ ==============================
+
+7.3 Gaps
+--------
+
+A change of ``cull_off`` taken at the lanes instead of at the load stage
+is seen only on the triangles of several segments in E2 and E3. For a
+triangle of one segment both places fall inside the window that the port
+rule allows. The table of the crw ECO Plan, section 4, which names the
+walking triangle, the load register and the slots, cannot be seen at the
+ports, so E3 checks the port rule only. Software that writes a captured
+status word back sets ``cull_off`` after a BIST run (crw Design Review,
+E-13), and no case does that.
+

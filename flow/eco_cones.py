@@ -326,6 +326,30 @@ def main():
             output.write(f"    {word(net)} {{{kind} {' '.join(parts)}}}\n")
         output.write("}\n")
 
+    # Whole fan-in cone of each register, up to registers and ports, with
+    # synthesis buffers left out: in the patched netlist, and for a changed
+    # register in the frozen one too
+    def cone_size(netlist, instance):
+        seen = set()
+        stack = [netlist.cells[instance][1]["D"]]
+        while stack:
+            net = stack.pop()
+            if net not in netlist.driver:
+                continue
+            name, _ = netlist.driver[net]
+            master, pins = netlist.cells[name]
+            if name in seen or is_register(master) or is_tie(master) or master.startswith(("fake", "ICG")):
+                continue
+            seen.add(name)
+            stack.extend(n for p, n in pins.items() if not is_output(p))
+        return sum(1 for name in seen if cell_class(netlist.cells[name][0]) != "BUF")
+
+    for instance, kind, _ in registers:
+        text = f"ECO cone of {instance} ({kind}): {cone_size(new, instance)} gates in the patched netlist"
+        if kind == "changed":
+            text += f", {cone_size(base, base.register(instance.split('$')[0]))} in the frozen one"
+        print(text)
+
     print(f"ECO cones: {len(targets)} registers, {len(cells)} gates copied, "
           f"{len(reused)} base gates reused, {len(leaves)} leaf nets")
     classes = defaultdict(int)
