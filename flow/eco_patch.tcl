@@ -521,6 +521,12 @@ foreach name [dict keys $touched] {
 }
 utl::report "ECO: $added cells added, $removed cells removed, $fill fill cells taken out, $rerouted nets to route"
 
+# The base was routed before its fill was placed. With the fill in place the
+# router finds no access point on pins beside fill cells (DRT-1231 on an
+# SE pin between two DECAPx1 cells, far from every change), so the fill goes
+# for the route and comes back after it, at the places the base had.
+remove_fillers
+
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
