@@ -147,7 +147,10 @@ the patched RTL and on the ECO's final netlist.
    E7   ``gclk`` reset alone while ``cull_off`` is 1 under traffic: after the
         reload the walker does not cull, and no triangle is taken before it
    E8   Both resets in either order: ``tri_ready`` stays low until an
-        update, whose ``cull_off`` is then used
+        update, whose ``cull_off`` is then used. Also an update whose
+        transfer a ``gclk`` reset holds open, with a ring reset as the
+        ``gclk`` reset ends: the held word is discarded, and ``tri_ready``
+        waits for the next update
    E9   A capture and an update in the first ``ring_clk`` cycle after each
         reset ends
    E10  An update with both ``bist_start`` and ``cull_off``: the run passes,

@@ -541,7 +541,18 @@ The following choices were made where the crw ECO Plan leaves room.
   update always applied, with the engine number and ``cull_off`` changing
   together.
 * In E8 the ring reset comes while ``grst_n`` is low, so the reload finds
-  the ring unconfigured.
+  the ring unconfigured. A third part of E8 makes an update whose transfer
+  a 60-cycle ``gclk`` reset holds open, with a ring reset as the ``gclk``
+  reset ends. The word was started before the ring side saw the reload
+  request, so the ``gclk`` side must discard it, and ``tri_ready`` must stay
+  low until the next update. This part was added because sign-off's mutant
+  check left alive a transfer word reloaded at every ring edge, which
+  applies a configuration that the ring side has dropped. With that mutant
+  planted by hand, the part fails with ``E8: tri_ready is high before the
+  ring has configured the block``, and sign-off's mutant check now catches
+  it in ``test=cull_ring``. A probe in E12 from engine 3 with ``cull_off``
+  at 1 did not show it, because the ``gclk`` side takes the word a few ns
+  after the request, long before the next ring edge.
 * An update made in the first cycles after a ring reset writes the cleared
   register, so ``test=cull_ring`` runs with engine 0, and E11 with clear
   depth 0 and no clear. A second update made one shift after the first
@@ -585,4 +596,13 @@ walking triangle, the load register and the slots, cannot be seen at the
 ports, so E3 checks the port rule only. Software that writes a captured
 status word back sets ``cull_off`` after a BIST run (crw Design Review,
 E-13), and no case does that.
+
+Two sentences of the crw Interface Specification, section 7.4, are wider
+than the RTL, and no case tests them. After a long ``gclk`` reset the
+reload starts while ``grst_n`` is still low, so an update made later in the
+reset goes out after the reload, and the post-reset clear uses the clear
+depth that the reload carried, not the one that the sentence on updates
+made during the reset suggests. A withdrawn transfer may still be applied,
+while ``tri_ready`` stays low as long as ``configured`` is 0, and the two
+rules meet when a reload is taken just before a ring reset.
 
