@@ -351,11 +351,13 @@ views-check:
 
 # Broken copies of the views, each of which must fail the check: a port
 # dropped from the LEF, a bus narrowed in the SS Liberty, a bus narrowed in
-# the netlist, the LEF outline grown, an M1 obstruction over the keep-out
-# and a setup value moved by 50 ps
+# the netlist, the LEF outline grown, an M1 obstruction over the keep-out, a
+# setup value moved out by 50 ps at SS, and a hold value moved in by 3 ps at
+# FF, which is optimistic by more than the check's tolerance of 2 ps
 VIEWS_SELFTEST := $(BUILD)/views-check-selftest
 VIEWS_BREAKS   := lef-ports:crw.lef liberty-ports-ss:crw_ss.lib netlist-ports:crw.v \
-                  lef-size:crw.lef lef-obs:crw.lef liberty-timing-ss:crw_ss.lib
+                  lef-size:crw.lef lef-obs:crw.lef liberty-timing-ss:crw_ss.lib \
+                  liberty-timing-ff:crw_ff.lib
 
 views-check-selftest:
 	@[ -s $(VIEWS_CHECK)/ports_ff.txt ] || { echo "views-check-selftest: FAIL (no port timing; run make views-check)"; exit 1; }
@@ -380,6 +382,10 @@ views-check-selftest:
 	     setup && /values/ { match($$0, /[-0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
 	                         sub(value, sprintf("%.5f", value + 50)); setup = 0; inside = 0 } { print }' \
 	    $(VIEWS)/crw_ss.lib > $(VIEWS_SELFTEST)/liberty-timing-ss/crw_ss.lib
+	awk '/pin\("fr_ready"\)/ { inside = 1 } inside && /hold_rising/ { hold = 1 } \
+	     hold && /values/ { match($$0, /[-0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
+	                        sub(value, sprintf("%.5f", value - 3)); hold = 0; inside = 0 } { print }' \
+	    $(VIEWS)/crw_ff.lib > $(VIEWS_SELFTEST)/liberty-timing-ff/crw_ff.lib
 	for item in $(VIEWS_BREAKS); do \
 	    break=$${item%%:*}; file=$${item#*:}; \
 	    ! cmp -s $(VIEWS)/$$file $(VIEWS_SELFTEST)/$$break/$$file || \
@@ -391,6 +397,7 @@ views-check-selftest:
 	    grep "^FAIL $$break" $(VIEWS_SELFTEST)/$$break.log || \
 	        { echo "views-check-selftest: FAIL (no $$break failure)"; exit 1; }; \
 	done
+	grep -q "^FAIL liberty-timing-ff: .* optimistic" $(VIEWS_SELFTEST)/liberty-timing-ff.log
 	@echo "views-check-selftest: PASS (each broken copy failed)"
 
 # -----------------------------------------------------------------------------

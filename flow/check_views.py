@@ -10,10 +10,10 @@ import os
 import re
 import sys
 
-# A model is read against the block's own timing with the SDC's derates
-# taken off, since write_timing_model sets them aside. The tolerance covers
-# rounding in the model and in the port timing. Clock to output is the
-# latest arrival in the SS model and the earliest in the FF one.
+# A model is read against the block's own timing with the SDC's derates,
+# which the models carry. The tolerance covers rounding in the model and in
+# the port timing. Clock to output is the latest arrival in the SS model and
+# the earliest in the FF one, read as OpenSTA reads it at the top.
 TOLERANCE_PS   = 2.0
 OUTPUT_SIDE    = {"ss": "output_max", "ff": "output_min"}
 
@@ -184,6 +184,7 @@ def read_liberty(path, cell):
         attributes = node["attributes"]
         pins[node["name"]] = {
             "direction": attributes.get("direction", direction),
+            "capacitance": float(attributes.get("capacitance", 0.0)),
             "timing": [child for child in node["children"] if child["kind"] == "timing"],
         }
 
@@ -223,7 +224,7 @@ def liberty_value(timing, table, load):
 
 
 def read_reference(path):
-    reference = {"die": None, "keepout": {}, "pins": {}, "timing": []}
+    reference = {"die": None, "keepout": {}, "pins": {}, "timing": [], "latency": []}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
         if not words:
@@ -235,12 +236,16 @@ def read_reference(path):
         elif words[0] == "pin":
             reference["pins"].setdefault(words[1], []).append(
                 (words[2], words[3], tuple(float(value) for value in words[4:8])))
-        elif words[0] == "timing":
+        elif words[0] == "timing" and len(words) == 7:
             reference["timing"].append(words[1:])
+        elif words[0] == "latency" and len(words) == 6:
+            reference["latency"].append(words[1:])
         else:
             raise RuntimeError(f"{path}:{number}: unread line '{line}'")
     if reference["die"] is None:
         raise RuntimeError(f"{path}: no die line")
+    if not reference["timing"] or not reference["latency"]:
+        raise RuntimeError(f"{path}: no port timing or no clock latency")
     return reference
 
 
@@ -365,47 +370,73 @@ def liberty_ports(liberty):
 def check_timing(corner, liberty, reference, load):
     kinds = {"setup": ("setup_rising", "constraint"), "hold": ("hold_rising", "constraint"),
              "output_max": ("rising_edge", "cell"), "output_min": ("rising_edge", "cell")}
-    compared = 0
-    worst = 0.0
+    compared = []
     problems = []
-    notes = []
-    for name, direction, kind, transition, derates, clock, value in reference["timing"]:
+    beyond = []
+
+    def compare(where, model, block, optimistic):
+        difference = model - block
+        compared.append((abs(difference), where))
+        if abs(difference) > TOLERANCE_PS:
+            side = "optimistic" if difference * optimistic > 0 else "pessimistic"
+            beyond.append((abs(difference), f"{where}: model {model:.1f}, block {block:.1f} ps, "
+                                            f"{abs(difference):.1f} ps {side}"))
+
+    # Setup, hold and clock to output at the sampled ports
+    for name, direction, kind, transition, clock, value in reference["timing"]:
         if kind.startswith("output") and kind != OUTPUT_SIDE[corner]:
             continue
+        where = f"{name} {kind} {transition}"
         if value == "none":
-            problems.append(f"{name} {kind} {transition}: no path in the block")
+            problems.append(f"{where}: no path in the block")
             continue
         timing_type, table = kinds[kind]
         pin = liberty["pins"].get(name)
         arcs = [] if pin is None else [t for t in pin["timing"]
                                        if t["attributes"].get("timing_type") == timing_type
                                        and t["attributes"].get("related_pin") == clock]
-        model = liberty_value(arcs[0], f"{transition}_{table}" if table == "constraint"
-                              else f"cell_{transition}", load) if len(arcs) == 1 else None
-        if model is None:
-            if derates == "nominal":
-                problems.append(f"{name} {kind} {transition}: no {timing_type} arc to {clock}")
-            continue
-        difference = model - float(value)
-        if derates == "nominal":
-            compared += 1
-            worst = max(worst, abs(difference))
-            if abs(difference) > TOLERANCE_PS:
-                problems.append(f"{name} {kind} {transition}: model {model:.1f}, block {float(value):.1f} ps")
+        # OpenSTA reads a clock to output table at the pin's own capacitance
+        # plus the load
+        if len(arcs) != 1:
+            model = None
+        elif table == "constraint":
+            model = liberty_value(arcs[0], f"{transition}_constraint", 0.0)
         else:
-            optimistic = difference if kind == "output_min" else -difference
-            notes.append((optimistic, f"{name} {kind} {transition}"))
-    text = (f"{compared} values at {len(set(t[0] for t in reference['timing']))} ports, "
-            f"worst difference {worst:.2f} ps against the block without derates "
-            f"(tolerance {TOLERANCE_PS:g} ps, outputs at {load:g} fF)")
-    if compared == 0:
+            model = liberty_value(arcs[0], f"cell_{transition}", pin["capacitance"] + load)
+        if model is None:
+            problems.append(f"{where}: no {timing_type} arc to {clock}")
+            continue
+        # A smaller setup, hold or latest output arrival, or a larger earliest
+        # one, is optimistic
+        compare(where, model, float(value), 1 if kind == "output_min" else -1)
+
+    # Clock tree latency, by edge at the clock port and at the registers
+    for port, column, source_edge, end_edge, value in reference["latency"]:
+        where = f"{port} {column}_clock_tree_path {source_edge} to {end_edge}"
+        sense = "positive_unate" if source_edge == end_edge else "negative_unate"
+        pin = liberty["pins"].get(port)
+        arcs = [] if pin is None else [t for t in pin["timing"]
+                                       if t["attributes"].get("timing_type") == f"{column}_clock_tree_path"
+                                       and t["attributes"].get("timing_sense", "positive_unate") == sense]
+        model = liberty_value(arcs[0], f"cell_{end_edge}", load) if len(arcs) == 1 else None
+        if model is None:
+            problems.append(f"{where}: no arc in the model")
+            continue
+        compare(where, model, float(value), 1 if column == "min" else -1)
+
+    worst, where = max(compared) if compared else (0.0, "")
+    text = (f"{len(compared)} values at {len(set(t[0] for t in reference['timing']))} ports and "
+            f"{len(set(t[0] for t in reference['latency']))} clocks, worst difference {worst:.2f} ps"
+            + (f" ({where})" if compared else "")
+            + f" against the block with its derates (tolerance {TOLERANCE_PS:g} ps, "
+              f"outputs at their own capacitance and {load:g} fF)")
+    if not compared:
         problems.append("nothing compared")
-    result(f"liberty-timing-{corner}", not problems, text + (f"; {'; '.join(problems[:6])}" if problems else ""))
-    if notes:
-        optimistic, where = max(notes)
-        print(f"NOTE liberty-timing-{corner}: against the block with its SDC's derates, the model "
-              f"is at most {optimistic:.1f} ps optimistic ({where}), the derates' share, which the top's "
-              f"own derates must cover")
+    if beyond:
+        problems.append(f"{len(beyond)} of them beyond the tolerance, largest first: "
+                        + "; ".join(line for _, line in sorted(beyond, reverse=True)[:4]))
+    result(f"liberty-timing-{corner}", not problems,
+           text + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
 def main():

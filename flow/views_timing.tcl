@@ -66,34 +66,116 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Clock to output
-# write_timing_model gives each output the latest arrival at no load plus
-# the slope of its driver. On R7 that left ring_out, whose port wire is
-# long, 29 ps early at SS against the block. Each delay table is therefore moved
-# to the block's own arrival at the SDC's load, the latest at SS and the
-# earliest at FF, which serves hold. Derates are off here as in the model.
+# =============================================================================
+# Derates folded into the arcs
+# =============================================================================
+# write_timing_model sets the SDC's derates, port delays, port loads and
+# clock source latency aside while it writes, so every arc it gives is
+# nominal rather than the block as signed off. With the derates back in
+# place, each arc is set here to the block's own timing, measured as
+# views_ports.tcl measures it, so the top must put no derate of its own on
+# the model.
 set file [open $::env(CRW_VIEW_SDC)]
-set loads [regexp -all -inline -line {^set_load\s+([0-9.]+)\s+\[all_outputs\]} [read $file]]
+set sdc_text [read $file]
 close $file
+
+# Outputs are timed at the SDC's load, which write_timing_model also drops.
+# The model gives each output pin the capacitance of the block's own port
+# net, and OpenSTA adds it to the top's load when it reads a table, so a
+# table is matched to the block at that capacitance plus the SDC's load.
+set loads [regexp -all -inline -line {^set_load\s+([0-9.]+)\s+\[all_outputs\]} $sdc_text]
 if {[llength $loads] != 2} {
     error "expected one set_load on all outputs in $::env(CRW_VIEW_SDC)"
 }
 set load [lindex $loads 1]
-set side [expr {$corner eq "FF" ? "min" : "max"}]
-unset_timing_derate
 
-set arrivals {}
-foreach port [get_ports * -filter "direction == output"] {
+# The SS model is read for setup and the FF model for hold, so the clock to
+# output tables take the latest arrival at SS and the earliest at FF
+set side        [expr {$corner eq "FF" ? "min" : "max"}]
+set derate_side [expr {$side eq "min" ? "early" : "late"}]
+set pattern     "^set_timing_derate\\s+-$derate_side\\s+(\[0-9.\]+)\\s+-cell_delay\\s*\$"
+if {![regexp -line $pattern $sdc_text -> cell_derate]} {
+    error "no -$derate_side -cell_delay derate on the whole design in $::env(CRW_VIEW_SDC)"
+}
+
+# The load slope of a clock to output table is its driver's own. The
+# register files take a larger derate than the rest, so none may drive a port.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            error "output [$bterm getName] is driven by macro [[$iterm getInst] getName]"
+        }
+    }
+}
+
+proc port_clock {port_name} {
     foreach clock [all_clocks] {
-        foreach transition {rise fall} {
-            set ends [find_timing_paths -from $clock -${transition}_to $port -path_delay $side \
-                          -group_path_count 1 -endpoint_path_count 1]
-            if {[llength $ends] == 1} {
-                dict set arrivals [get_name $port] [get_name $clock] $transition \
-                    [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port_name} {
+                return [get_name $clock]
             }
         }
     }
+    error "no clock is defined on port $port_name"
+}
+
+# Setup or hold of an input, from the worst path of the port to a register
+# of the clock, in the Liberty's sense: the latest arrival before the edge
+# or the earliest after it, clock uncertainty aside
+proc input_constraint {port_name clock_name kind transition} {
+    set path_side [expr {$kind eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths -${transition}_from [get_ports $port_name] -path_delay $path_side \
+                  -group_path_count 1 -endpoint_path_count 1]
+    set found {}
+    foreach end $ends {
+        if {[get_name [[$end target_clk_edge] clock]] eq $clock_name} {
+            lappend found $end
+        }
+    }
+    if {[llength $found] != 1} {
+        error "no $kind path from $port_name ($transition) to a register of $clock_name"
+    }
+    set end     [lindex $found 0]
+    set delay   [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+    set latency [$end target_clk_delay]
+    set margin  [$end margin]
+    set value   [expr {$kind eq "setup" ? $delay + $margin - $latency : $latency + $margin - $delay}]
+    return [expr {$value * 1e12}]
+}
+
+proc output_arrival {port_name clock_name transition side} {
+    set ends [find_timing_paths -from [get_clocks $clock_name] -${transition}_to [get_ports $port_name] \
+                  -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] != 1} {
+        error "no $side path from $clock_name to $port_name ($transition) in the block"
+    }
+    return [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+}
+
+# Earliest and latest network latency to the registers, by edge at the port
+# and at the register, as write_timing_model finds it. The report puts the
+# earliest in its first column and the latest in its second.
+proc clock_latencies {clock_name} {
+    # The body runs in a scope of its own, so it is given as a list
+    with_output_to_variable report \
+        [list report_clock_latency -clock $clock_name -include_internal_latency -digits 3]
+    set latencies {}
+    foreach line [split $report \n] {
+        if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+            continue
+        }
+        if {[regexp {^(\s*)([-0-9.]+)\s+network latency} $line -> indent value]} {
+            set column [expr {[string length $indent] >= 8 ? "max" : "min"}]
+            dict set latencies $column $from $to $value
+        }
+    }
+    if {![dict exists $latencies min] || ![dict exists $latencies max]} {
+        error "no clock latency of $clock_name in the report: $report"
+    }
+    return $latencies
 }
 
 proc table_value {index values load} {
@@ -108,44 +190,100 @@ proc table_value {index values load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# Clock tree latencies by clock
+set latencies {}
+foreach clock [all_clocks] {
+    dict set latencies [get_name $clock] [clock_latencies [get_name $clock]]
+}
+
+# Every table of every arc is set, but the output slews, which derates leave
+# as they are. An arc of any other type stops the script, so that none stays
+# nominal.
 set lines   {}
 set pin     ""
 set related ""
 set type    ""
+set sense   ""
 set table   ""
-set moved   0
-set largest 0.0
+set index   {}
+set counts  {}
+set moves   {}
 foreach line [split $text \n] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set related ""
-        set type    ""
-        set table   ""
+        set pin_load ""
+    }
+    if {[regexp {^\s*(pin|timing)\(} $line]} {
+        lassign {"" "" "" "" {}} related type sense table index
+    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.]+)} $line -> pin_load]} {
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(\w+)\(template_\d+\)} $line -> table]} {
-    } elseif {[regexp {^(\s*)index_1\("([^"]+)"\)} $line -> indent numbers]} {
-        set index [split [string map {" " ""} $numbers] ,]
-    } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}
-              && [regexp {^(\s*)values\("([^"]+)"\)(.*)$} $line -> indent numbers tail]} {
-        set transition [string range $table 5 end]
-        if {![dict exists $arrivals $pin $related $transition]} {
-            error "no $side path from $related to $pin ($transition) in the block"
+        if {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
+            error "arc $type of pin $pin has no derate rule"
         }
+    } elseif {[regexp {^\s*timing_sense\s*:\s*(\w+)} $line -> sense]} {
+    } elseif {[regexp {^\s*(\w+)\((?:template_\d+|scalar)\)} $line -> table]} {
+        set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers]} {
+        set index [split [string map {" " ""} $numbers] ,]
+    } elseif {[regexp {^(\s*)values\("([^"]+)"\)(.*)$} $line -> indent numbers tail]} {
         set values [split [string map {" " ""} $numbers] ,]
-        set shift  [expr {[dict get $arrivals $pin $related $transition] - [table_value $index $values $load]}]
-        set values [lmap value $values {format %.5f [expr {$value + $shift}]}]
-        set line   "${indent}values(\"[join $values ,]\")$tail"
-        set largest [expr {max($largest, abs($shift))}]
-        incr moved
+        set transition [expr {[string match "*rise*" $table] ? "rise" : "fall"}]
+        if {$type eq ""} {
+            error "values outside a timing arc of pin $pin"
+        } elseif {$table in {rise_transition fall_transition}} {
+            lappend lines $line
+            continue
+        } elseif {$type in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}} {
+            if {[llength $values] != 1} {
+                error "the $type constraint of pin $pin is a table, not a single value"
+            }
+            set kind [lindex [split $type _] 0]
+            set clock [port_clock $related]
+            set new [list [input_constraint $pin $clock $kind $transition]]
+            set move [expr {[lindex $new 0] - [lindex $values 0]}]
+        } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+            set kind output
+            set clock [port_clock $related]
+            set arrival [output_arrival $pin $clock $transition $side]
+            if {$pin_load eq ""} {
+                error "output $pin has no capacitance in the model"
+            }
+            set base [table_value $index $values [expr {$pin_load + $load}]]
+            set new [lmap value $values {expr {$arrival + $cell_derate * ($value - $base)}}]
+            set move [expr {$arrival - $base}]
+        } elseif {$type in {min_clock_tree_path max_clock_tree_path} && $table in {cell_rise cell_fall}} {
+            set kind clock_tree
+            set column [lindex [split $type _] 0]
+            set from [expr {$sense eq "negative_unate" ? ($transition eq "rise" ? "fall" : "rise") : $transition}]
+            set clock [port_clock $pin]
+            if {![dict exists $latencies $clock $column $from $transition]} {
+                error "no $column latency of $clock from $from to $transition"
+            }
+            set new [list [dict get $latencies $clock $column $from $transition]]
+            set move [expr {[lindex $new 0] - [lindex $values 0]}]
+        } else {
+            error "table $table of arc $type of pin $pin has no derate rule"
+        }
+
+        dict incr counts $kind
+        if {![dict exists $moves $kind] || abs($move) > abs([dict get $moves $kind])} {
+            dict set moves $kind $move
+        }
+        set line "${indent}values(\"[join [lmap value $new {format %.5f $value}] ,]\")$tail"
     }
     lappend lines $line
 }
 set text [join $lines \n]
-if {$moved == 0} {
-    error "no clock to output table found in the model"
+
+foreach kind {setup hold output clock_tree} {
+    if {![dict exists $counts $kind]} {
+        error "no $kind arc found in the model"
+    }
+    utl::report [format "Derated %-10s %4d tables, largest move %+.1f ps" \
+                     $kind [dict get $counts $kind] [dict get $moves $kind]]
 }
-utl::report [format "Clock to output: %d tables moved to the %s arrival at %s fF, by %.1f ps at most" \
-                 $moved $side $load $largest]
+utl::report [format "Clock to output at the pin's own capacitance and %s fF, the %s arrival, load slope derated by %.2f" \
+                 $load $side $cell_derate]
 
 set target [open $output w]
 puts -nonewline $target $text
