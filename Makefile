@@ -317,7 +317,7 @@ views:
 	CRW_NETLIST=$(VIEWS)/crw.v CRW_NETLIST_PHYSICAL=$(VIEWS)/crw_physical.v \
 	$(OPENROAD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || \
 	    { tail -3 $(VIEWS_WORK)/abstract.log; echo "views: FAIL (LEF and netlists)"; exit 1; }
-	grep "^Keep-out\|^LEF\|^Physical-only" $(VIEWS_WORK)/abstract.log
+	grep "^Keep-out\|^LEF\|^Physical-only\|^Kept tie" $(VIEWS_WORK)/abstract.log
 
 # GDS and parasitics. ASAP7 has one set of extraction rules, so both
 # corners get the flow's one extraction.
@@ -333,8 +333,14 @@ views:
 	ls -l $(VIEWS)
 	@echo "views: written to $(VIEWS)"
 
-# Port timing of the block at each corner, then the check of the views
-VIEWS_CHECK    := $(BUILD)/views-check
+# Port timing of the block at each corner, then the check of the views.
+# The kit's LEF gives the pin directions for the undriven net check.
+VIEWS_CHECK     := $(BUILD)/views-check
+VIEWS_CELL_LEFS  = $(shell $(ORFS) print-SC_LEF | sed -n 's/^SC_LEF: //p') \
+                   $(shell $(ORFS) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')
+VIEWS_CHECK_ARGS = --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
+                   --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt \
+                   --cell-lefs $(VIEWS_CELL_LEFS)
 
 views-check:
 	@[ -s $(VIEWS)/crw_ss.lib ] || { echo "views-check: FAIL (no views; run make views)"; exit 1; }
@@ -346,18 +352,18 @@ views-check:
 	$(VIEWS_SESSION) CRW_CORNER=FF CRW_LIBS='$(FAST_LIBS)' CRW_PORTS=$(VIEWS_CHECK)/ports_ff.txt \
 	$(OPENROAD) flow/views_ports.tcl > $(VIEWS_CHECK)/ports_ff.log 2>&1 || \
 	    { tail -3 $(VIEWS_CHECK)/ports_ff.log; echo "check_views: FAIL (block port timing at FF)"; exit 1; }
-	python3 flow/check_views.py --views $(VIEWS) --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
-	    --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt
+	python3 flow/check_views.py --views $(VIEWS) $(VIEWS_CHECK_ARGS)
 
 # Broken copies of the views, each of which must fail the check: a port
 # dropped from the LEF, a bus narrowed in the SS Liberty, a bus narrowed in
 # the netlist, the LEF outline grown, an M1 obstruction over the keep-out, a
-# setup value moved out by 50 ps at SS, and a hold value moved in by 3 ps at
-# FF, which is optimistic by more than the check's tolerance of 2 ps
+# setup value moved out by 50 ps at SS, a hold value moved in by 3 ps at FF,
+# which is optimistic by more than the check's tolerance of 2 ps, and a tie
+# cell removed from the netlist
 VIEWS_SELFTEST := $(BUILD)/views-check-selftest
 VIEWS_BREAKS   := lef-ports:crw.lef liberty-ports-ss:crw_ss.lib netlist-ports:crw.v \
                   lef-size:crw.lef lef-obs:crw.lef liberty-timing-ss:crw_ss.lib \
-                  liberty-timing-ff:crw_ff.lib
+                  liberty-timing-ff:crw_ff.lib netlist-driven:crw.v
 
 views-check-selftest:
 	@[ -s $(VIEWS_CHECK)/ports_ff.txt ] || { echo "views-check-selftest: FAIL (no port timing; run make views-check)"; exit 1; }
@@ -386,18 +392,21 @@ views-check-selftest:
 	     hold && /values/ { match($$0, /[-0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
 	                        sub(value, sprintf("%.5f", value - 3)); hold = 0; inside = 0 } { print }' \
 	    $(VIEWS)/crw_ff.lib > $(VIEWS_SELFTEST)/liberty-timing-ff/crw_ff.lib
+	sed '0,/^ TIEHIx1_ASAP7_75t_[A-Z]* [^ ]* (\.H([^)]*));$$/{//d}' \
+	    $(VIEWS)/crw.v > $(VIEWS_SELFTEST)/netlist-driven/crw.v
 	for item in $(VIEWS_BREAKS); do \
 	    break=$${item%%:*}; file=$${item#*:}; \
 	    ! cmp -s $(VIEWS)/$$file $(VIEWS_SELFTEST)/$$break/$$file || \
 	        { echo "views-check-selftest: FAIL ($$break left $$file unchanged)"; exit 1; }; \
-	    if python3 flow/check_views.py --views $(VIEWS_SELFTEST)/$$break --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
-	        --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt > $(VIEWS_SELFTEST)/$$break.log; then \
+	    if python3 flow/check_views.py --views $(VIEWS_SELFTEST)/$$break $(VIEWS_CHECK_ARGS) \
+	        > $(VIEWS_SELFTEST)/$$break.log; then \
 	        echo "views-check-selftest: FAIL (the copy with a broken $$break passed)"; exit 1; \
 	    fi; \
 	    grep "^FAIL $$break" $(VIEWS_SELFTEST)/$$break.log || \
 	        { echo "views-check-selftest: FAIL (no $$break failure)"; exit 1; }; \
 	done
 	grep -q "^FAIL liberty-timing-ff: .* optimistic" $(VIEWS_SELFTEST)/liberty-timing-ff.log
+	grep -q "^FAIL netlist-driven crw.v: .* 1 of them undriven" $(VIEWS_SELFTEST)/netlist-driven.log
 	@echo "views-check-selftest: PASS (each broken copy failed)"
 
 # -----------------------------------------------------------------------------

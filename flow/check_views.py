@@ -249,6 +249,165 @@ def read_reference(path):
     return reference
 
 
+def read_cell_pins(paths):
+    """{cell: {pin: direction}} of the kit's LEF macros, bus pins also by name."""
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        for raw in read_text(path).splitlines():
+            words = raw.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                cell = cells.setdefault(words[1], {})
+            elif words[0] == "PIN" and cell is not None:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                direction = words[1].lower()
+                cell[pin] = direction
+                cell.setdefault(re.sub(r"\[\d+\]$", "", pin), direction)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    if not cells:
+        raise RuntimeError(f"no cells read from {', '.join(paths)}")
+    return cells
+
+
+NETLIST_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
+
+
+def netlist_nets(path, top, cells):
+    """Net bits of the top module that cells read and that something drives."""
+    text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S)
+    text = re.sub(r"(?m)(^|\s)//.*$", " ", text)
+    tokens = NETLIST_TOKEN.findall(text)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise RuntimeError(f"{path}: unexpected end of file")
+        token = tokens[position]
+        if expected is not None and token != expected:
+            raise RuntimeError(f"{path}: '{expected}' expected, '{token}' found")
+        position += 1
+        return token
+
+    def name(token):
+        return token[1:] if token.startswith("\\") else token
+
+    ranges = {}
+
+    def expand(net, high, low):
+        step = 1 if low >= high else -1
+        return [f"{net}[{index}]" for index in range(high, low + step, step)]
+
+    def bits():
+        """Net bits of one expression, constants left out."""
+        token = take()
+        if token == "{":
+            found = bits()
+            while take() == ",":
+                found += bits()
+            if tokens[position - 1] != "}":
+                raise RuntimeError(f"{path}: unread concatenation near '{tokens[position - 1]}'")
+            return found
+        if re.fullmatch(r"\d*'.*|\d+", token):
+            return []
+        net = name(token)
+        if position < len(tokens) and tokens[position] == "[":
+            take("[")
+            high = int(take())
+            low = high
+            if tokens[position] == ":":
+                take(":")
+                low = int(take())
+            take("]")
+            return expand(net, high, low)
+        if net in ranges:
+            return expand(net, *ranges[net])
+        return [net]
+
+    drivers = set()
+    readers = {}
+    instances = 0
+    in_top = False
+    while position < len(tokens):
+        token = take()
+        if token == "module":
+            module = name(take())
+            if module != top:
+                raise RuntimeError(f"{path}: module {module} besides {top}; only a flat netlist is read")
+            in_top = True
+            while take() != ";":
+                pass
+        elif token == "endmodule":
+            in_top = False
+        elif not in_top:
+            raise RuntimeError(f"{path}: '{token}' outside module {top}")
+        elif token in ("input", "output", "inout", "wire"):
+            declared = []
+            span = None
+            while True:
+                item = take()
+                if item == ";":
+                    break
+                if item == "[":
+                    high = int(take())
+                    take(":")
+                    low = int(take())
+                    take("]")
+                    span = (high, low)
+                elif item != ",":
+                    declared.append(name(item))
+            for net in declared:
+                if span is not None:
+                    ranges[net] = span
+                declared_bits = expand(net, *span) if span else [net]
+                if token in ("input", "inout"):
+                    drivers.update(declared_bits)
+                if token in ("output", "inout"):
+                    for bit in declared_bits:
+                        readers.setdefault(bit, f"output port {net}")
+        elif token == "assign":
+            targets = bits()
+            take("=")
+            sources = bits()
+            take(";")
+            drivers.update(targets)
+            for bit in sources:
+                readers.setdefault(bit, f"assign to {targets[0] if targets else 'a constant'}")
+        else:
+            master = name(token)
+            if master not in cells:
+                raise RuntimeError(f"{path}: cell {master} is in no LEF given")
+            instance = name(take())
+            take("(")
+            instances += 1
+            while tokens[position] != ")":
+                take(".")
+                pin = take()
+                take("(")
+                connected = [] if tokens[position] == ")" else bits()
+                take(")")
+                if tokens[position] == ",":
+                    take(",")
+                direction = cells[master].get(pin)
+                if direction is None:
+                    raise RuntimeError(f"{path}: {master} has no pin {pin} ({instance})")
+                if direction in ("output", "inout"):
+                    drivers.update(connected)
+                if direction in ("input", "inout"):
+                    for bit in connected:
+                        readers.setdefault(bit, f"{instance}/{pin}")
+            take(")")
+            take(";")
+    if instances == 0:
+        raise RuntimeError(f"{path}: no instances in module {top}")
+    return instances, drivers, readers
+
+
 def sdc_load(path):
     loads = re.findall(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", read_text(path), re.M)
     if len(loads) != 1:
@@ -447,6 +606,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="view SDC, for the output load")
     parser.add_argument("--reference", required=True, nargs=2, metavar=("SS", "FF"),
                         help="port timing of the block at SS and FF")
+    parser.add_argument("--cell-lefs", required=True, nargs="+",
+                        help="LEF of the kit's cells and macros, for pin directions")
     arguments = parser.parse_args()
     views = arguments.views
     top = arguments.top
@@ -478,9 +639,17 @@ def main():
         compare_ports(f"liberty-ports-{corner}", rtl, liberty_ports(liberty))
         check_timing(corner, liberty, reference[corner], load)
 
-    # Netlists
+    # Netlists. Every net that a cell reads must be driven, also in the
+    # netlist without physical-only cells, which keeps the tie cells.
+    cells = read_cell_pins(arguments.cell_lefs)
     for name in (f"{top}.v", f"{top}_physical.v"):
-        compare_ports(f"netlist-ports {name}", rtl, verilog_ports(os.path.join(views, name), top))
+        path = os.path.join(views, name)
+        compare_ports(f"netlist-ports {name}", rtl, verilog_ports(path, top))
+        instances, drivers, readers = netlist_nets(path, top, cells)
+        undriven = sorted(bit for bit in readers if bit not in drivers)
+        result(f"netlist-driven {name}", not undriven,
+               f"{instances} instances, {len(readers)} nets read, {len(undriven)} of them undriven"
+               + (f"; {', '.join(f'{bit} read by {readers[bit]}' for bit in undriven[:5])}" if undriven else ""))
 
     # Parasitics
     same = filecmp.cmp(os.path.join(views, f"{top}_ss.spef"), os.path.join(views, f"{top}_ff.spef"), shallow=False)

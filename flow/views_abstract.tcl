@@ -196,25 +196,34 @@ utl::report "LEF $lef_file: $obs_count obstructions on $obs_layers, $strap_count
 # =============================================================================
 # Netlists
 # =============================================================================
-# Fill, decap, tap and tie masters are the physical-only cells here. Ties
-# drive logic constants, so the netlist without them leaves those nets
-# undriven.
-set physical_types {CORE_SPACER CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}
-set physical_masters {}
+# The physical-only cells are those with supply pins alone: fill, decap and
+# tap cells. Tie cells drive logic constants, so they stay in both netlists
+# to leave no net undriven.
+set counts {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in $physical_types} {
-        dict incr physical_masters [$master getName]
-    }
+    dict incr counts [[$inst getMaster] getName]
 }
-foreach type $physical_types {
-    foreach name [lsort [dict keys $physical_masters]] {
-        if {[[[ord::get_db] findMaster $name] getType] eq $type} {
-            utl::report [format "Physical-only %-13s %-24s %6d" $type $name [dict get $physical_masters $name]]
+
+set physical_masters {}
+foreach name [lsort [dict keys $counts]] {
+    set master [[ord::get_db] findMaster $name]
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signals
         }
     }
+    if {$signals == 0} {
+        lappend physical_masters $name
+        utl::report [format "Physical-only %-13s %-24s %6d" [$master getType] $name [dict get $counts $name]]
+    } elseif {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        utl::report [format "Kept tie      %-13s %-24s %6d" [$master getType] $name [dict get $counts $name]]
+    }
+}
+if {![llength $physical_masters]} {
+    error "no fill, decap or tap cells found"
 }
 
 write_verilog $::env(CRW_NETLIST_PHYSICAL)
-write_verilog -remove_cells [dict keys $physical_masters] $::env(CRW_NETLIST)
+write_verilog -remove_cells $physical_masters $::env(CRW_NETLIST)
 utl::report "Netlists $::env(CRW_NETLIST_PHYSICAL) and $::env(CRW_NETLIST)"
