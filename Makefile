@@ -279,13 +279,18 @@ check-bist-selftest: $(SIM_CELLS)
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Views of the final database of the base variant, the one signed off. The
-# flow's results must exist: this target builds none of them.
-VIEWS          := $(BUILD)/views
-VIEWS_WORK     := $(BUILD)/views-work
-VIEWS_RESULTS  := $(ORFS_HOME)/results/asap7/crw/base
-VIEWS_INPUTS   := $(addprefix $(VIEWS_RESULTS)/,6_final.odb 6_final.gds 6_final.spef)
-VIEWS_SDC      := $(VIEWS_WORK)/view_func.sdc
+# Views of the final database of the base variant, the one signed off, or
+# of the results that VIEWS_RESULTS names, against the RTL top in VIEWS_RTL.
+# The flow's results must exist: this target builds none of them. The work,
+# check and self-test folders follow VIEWS unless they are given too.
+VIEWS_RESULTS  ?= $(ORFS_HOME)/results/asap7/crw/base
+VIEWS_RTL      ?= rtl/crw.v
+VIEWS          ?= $(BUILD)/views
+VIEWS_WORK     ?= $(VIEWS)-work
+VIEWS_CHECK    ?= $(VIEWS)-check
+VIEWS_SELFTEST ?= $(VIEWS)-check-selftest
+VIEWS_INPUTS    = $(addprefix $(VIEWS_RESULTS)/,6_final.odb 6_final.gds 6_final.spef)
+VIEWS_SDC       = $(VIEWS_WORK)/view_func.sdc
 FAST_LIBS       = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 VIEWS_SESSION   = CRW_ODB=$(VIEWS_RESULTS)/6_final.odb CRW_SPEF=$(VIEWS_RESULTS)/6_final.spef \
                   CRW_VIEW_SDC=$(VIEWS_SDC)
@@ -335,10 +340,9 @@ views:
 
 # Port timing of the block at each corner, then the check of the views.
 # The kit's LEF gives the pin directions for the undriven net check.
-VIEWS_CHECK     := $(BUILD)/views-check
 VIEWS_CELL_LEFS  = $(shell $(ORFS) print-SC_LEF | sed -n 's/^SC_LEF: //p') \
                    $(shell $(ORFS) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')
-VIEWS_CHECK_ARGS = --rtl rtl/crw.v --sdc $(VIEWS_SDC) \
+VIEWS_CHECK_ARGS = --rtl $(VIEWS_RTL) --sdc $(VIEWS_SDC) \
                    --reference $(VIEWS_CHECK)/ports_ss.txt $(VIEWS_CHECK)/ports_ff.txt \
                    --cell-lefs $(VIEWS_CELL_LEFS)
 
@@ -360,7 +364,6 @@ views-check:
 # setup value moved out by 50 ps at SS, a hold value moved in by 3 ps at FF,
 # which is optimistic by more than the check's tolerance of 2 ps, and a tie
 # cell removed from the netlist
-VIEWS_SELFTEST := $(BUILD)/views-check-selftest
 VIEWS_BREAKS   := lef-ports:crw.lef liberty-ports-ss:crw_ss.lib netlist-ports:crw.v \
                   lef-size:crw.lef lef-obs:crw.lef liberty-timing-ss:crw_ss.lib \
                   liberty-timing-ff:crw_ff.lib netlist-driven:crw.v
@@ -370,7 +373,7 @@ views-check-selftest:
 	rm -rf $(VIEWS_SELFTEST)
 	for item in $(VIEWS_BREAKS); do \
 	    mkdir -p $(VIEWS_SELFTEST)/$${item%%:*}; \
-	    for file in $(VIEWS)/*; do \
+	    for file in $(abspath $(VIEWS))/*; do \
 	        [ "$$(basename $$file)" = "$${item#*:}" ] || ln -s $$file $(VIEWS_SELFTEST)/$${item%%:*}/; \
 	    done; \
 	done
