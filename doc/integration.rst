@@ -308,8 +308,9 @@ estimate, as listed below.
 
 ``make views`` writes the views for chip integration into ``build/views``
 from the final database of the flow, the one signed off, and ``make
-views-check`` holds them against the RTL ports, the die and the block's
-own port timing. The views are listed below.
+views-check`` holds them against the RTL ports, the die, the block's own
+port timing and the pin directions of the kit's cells. The views are
+listed below.
 
 .. table:: Hand-off views
 
@@ -322,24 +323,105 @@ own port timing. The views are listed below.
                                   to M7 are obstructed over the die but for the keep-out on M1
                                   to M4 and a clearance of one spacing around each signal pin,
                                   and M8 only by the block's supply straps
-   ``crw_ss.lib``, ``crw_ff.lib`` Timing model of the func mode at SS and at FF, with the die as
-                                  its area
-   ``crw_physical.v``             Final netlist with the physical-only cells (fill, decoupling,
-                                  tap and tie cells)
-   ``crw.v``                      The same without the physical-only cells, so the nets of the
-                                  tie cells are left undriven
+   ``crw_ss.lib``, ``crw_ff.lib`` Timing model of the func mode at SS and at FF, with the block's
+                                  derates in every arc (section 10.1) and the die as its area
+   ``crw_physical.v``             Final netlist with every cell, the physical-only ones (fill,
+                                  decoupling and tap cells) included
+   ``crw.v``                      The same without the physical-only cells. The tie cells stay,
+                                  since they drive logic (section 10.2)
    ``crw_ss.spef``,               Parasitics of the flow's one extraction, since the kit has one
    ``crw_ff.spef``                set of extraction rules
    ``crw_func.sdc``,              Clocks, uncertainty, case analysis, port budgets and
-   ``crw_shift.sdc``,             exceptions of each mode. Port drivers, loads and derates are
-   ``crw_bist.sdc``               left to the chip and the Liberty models
+   ``crw_shift.sdc``,             exceptions of each mode. Port drivers and loads are left to
+   ``crw_bist.sdc``               the chip, and the derates are in the Liberty models
    ============================== ================================================================
 
-The Liberty models carry the block's timing without its on-chip
-variation derates, since the model writer sets derates aside. Their
-clock-to-output tables are moved to the block's own latest arrival at SS
-and earliest at FF, but their input setup and hold values stay nominal.
-Against the block's derated timing they were up to 33.1 ps optimistic at
-SS and 20.2 ps at FF in the views of run R11, both at the setup of
-``fr_ready``. Chip-level timing must therefore keep that margin at the
-block's inputs.
+The same targets write and check the views of another database, such as
+that of the ECO, when ``VIEWS_RESULTS`` names its results folder and
+``VIEWS`` a views folder of its own. ``VIEWS_RTL`` names the RTL top that
+the ports are held against, ``rtl/crw.v`` by default.
+
+10.1 Timing Models
+------------------
+
+The Liberty models carry the block's on-chip variation derates, 5% on
+cells and nets and 10% on the register files, in every arc. OpenROAD's
+model writer sets the constraints' derates, port delays, port loads and
+clock source latency aside, so ``flow/views_timing.tcl`` sets each arc
+afterwards to the block's own timing with the derates of the func
+constraints in place. The arcs take the values listed below.
+
+.. table:: Arcs of the Liberty models
+
+   ========================== ==================================================================
+   Arc                        Value in ``crw_ss.lib`` and ``crw_ff.lib``
+   ========================== ==================================================================
+   Setup at an input          From the worst path of the port, with late data and an early
+                              capture clock, in the Liberty's sense
+   Hold at an input           From the worst path of the port, with early data and a late
+                              capture clock
+   Clock to output            The latest arrival at SS and the earliest at FF, at the
+                              constraints' load of 4 fF. The load slope is the driver's,
+                              derated by 1.05 at SS and 0.95 at FF
+   Clock tree path            The earliest network latency at the early derate (minimum) and
+                              the latest at the late derate (maximum)
+   ========================== ==================================================================
+
+The model gives each output pin the capacitance of the block's own port
+net, and OpenSTA adds it to the chip's load when it reads a clock to
+output table, so each table gives the block's arrival at the pin's
+capacitance plus 4 fF. Setup and hold are single values, taken with the
+ideal input transition of the views' constraints, so the delay that a slow
+transition from the chip's driver adds inside the block is not in them.
+The clock tree path arcs
+are used by OpenSTA only while the chip's clocks are ideal, to take the
+block's own tree out of its timing. With propagated clocks the other arcs
+are used as they are.
+
+The chip must put no derate of its own on the ``crw`` cell, neither on
+its delays nor on its checks, or the block's variation is counted twice.
+A chip SDC that derates every cell sets 1.0 on the ``crw`` cell as below.
+The chip's net derates still apply to its own wires up to the pins.
+
+::
+
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells crw_*/crw]
+    set_timing_derate -late  1.0 -cell_delay [get_lib_cells crw_*/crw]
+    set_timing_derate -early 1.0 -cell_check [get_lib_cells crw_*/crw]
+    set_timing_derate -late  1.0 -cell_check [get_lib_cells crw_*/crw]
+
+``make views-check`` compares each model at 18 ports and both clock pins,
+70 values a corner, with the block's timing in an OpenROAD session of its
+own (``flow/views_ports.tcl``), and fails on any difference beyond 2 ps.
+The results of ``make views views-check`` on the final database of run R11
+are given below, beside those of ``flow/check_views.py`` on the views of
+release 1.0, which were written without the derates, against the same
+block timing.
+
+.. table:: Liberty models against the block's derated timing, run R11
+
+   ======= ============================== ============================================
+   Corner  Release 1.1, worst difference  Release 1.0, most optimistic value
+   ======= ============================== ============================================
+   SS      0.00 ps                        33.1 ps, setup of ``fr_ready``
+   FF      0.00 ps                        24.4 ps, earliest arrival at ``ring_out``
+   ======= ============================== ============================================
+
+A chip-level run of OpenSTA 3.1.0 on a top with one ``crw`` instance,
+propagated clocks and 4 fF on its outputs gave the block's own values at
+``fr_ready``, ``fr_valid`` and ``ring_out`` at both corners. With 5% on
+every cell of that top, the model's clock to output, setup and hold moved
+by 5%, and the lines above brought them back.
+
+10.2 Netlists
+-------------
+
+``crw.v`` leaves out the cells that have supply pins only: the 106,019
+fill and decoupling cells and the 7,590 tap cells of run R11. The 639
+``TIEHIx1`` and 188 ``TIELOx1`` tie cells drive logic constants, so they
+stay, and a gate-level simulation or an equivalence run at chip level
+finds every net driven. ``make views-check`` fails on any net that a cell
+reads and nothing drives, in either netlist. The views that ``make
+views`` writes from the final database of run R11 leave no such net in
+``crw.v`` or ``crw_physical.v``, where the ``crw.v`` of release 1.0 left
+the 827 nets of the tie cells undriven.
