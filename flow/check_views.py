@@ -10,10 +10,10 @@ import os
 import re
 import sys
 
-# A model is read against the block's own timing with the SDC's derates
-# taken off, since write_timing_model sets them aside. The tolerance covers
-# rounding in the model and in the port timing. Clock to output is the
-# latest arrival in the SS model and the earliest in the FF one.
+# A model is read against the block's own timing with the SDC's derates,
+# which the models carry. The tolerance covers rounding in the model and in
+# the port timing. Clock to output is the latest arrival in the SS model and
+# the earliest in the FF one, read as OpenSTA reads it at the top.
 TOLERANCE_PS   = 2.0
 OUTPUT_SIDE    = {"ss": "output_max", "ff": "output_min"}
 
@@ -184,6 +184,7 @@ def read_liberty(path, cell):
         attributes = node["attributes"]
         pins[node["name"]] = {
             "direction": attributes.get("direction", direction),
+            "capacitance": float(attributes.get("capacitance", 0.0)),
             "timing": [child for child in node["children"] if child["kind"] == "timing"],
         }
 
@@ -223,7 +224,7 @@ def liberty_value(timing, table, load):
 
 
 def read_reference(path):
-    reference = {"die": None, "keepout": {}, "pins": {}, "timing": []}
+    reference = {"die": None, "keepout": {}, "pins": {}, "timing": [], "latency": []}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
         if not words:
@@ -235,13 +236,176 @@ def read_reference(path):
         elif words[0] == "pin":
             reference["pins"].setdefault(words[1], []).append(
                 (words[2], words[3], tuple(float(value) for value in words[4:8])))
-        elif words[0] == "timing":
+        elif words[0] == "timing" and len(words) == 7:
             reference["timing"].append(words[1:])
+        elif words[0] == "latency" and len(words) == 6:
+            reference["latency"].append(words[1:])
         else:
             raise RuntimeError(f"{path}:{number}: unread line '{line}'")
     if reference["die"] is None:
         raise RuntimeError(f"{path}: no die line")
+    if not reference["timing"] or not reference["latency"]:
+        raise RuntimeError(f"{path}: no port timing or no clock latency")
     return reference
+
+
+def read_cell_pins(paths):
+    """{cell: {pin: direction}} of the kit's LEF macros, bus pins also by name."""
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        for raw in read_text(path).splitlines():
+            words = raw.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                cell = cells.setdefault(words[1], {})
+            elif words[0] == "PIN" and cell is not None:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                direction = words[1].lower()
+                cell[pin] = direction
+                cell.setdefault(re.sub(r"\[\d+\]$", "", pin), direction)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    if not cells:
+        raise RuntimeError(f"no cells read from {', '.join(paths)}")
+    return cells
+
+
+NETLIST_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
+
+
+def netlist_nets(path, top, cells):
+    """Net bits of the top module that cells read and that something drives."""
+    text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S)
+    text = re.sub(r"(?m)(^|\s)//.*$", " ", text)
+    tokens = NETLIST_TOKEN.findall(text)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise RuntimeError(f"{path}: unexpected end of file")
+        token = tokens[position]
+        if expected is not None and token != expected:
+            raise RuntimeError(f"{path}: '{expected}' expected, '{token}' found")
+        position += 1
+        return token
+
+    def name(token):
+        return token[1:] if token.startswith("\\") else token
+
+    ranges = {}
+
+    def expand(net, high, low):
+        step = 1 if low >= high else -1
+        return [f"{net}[{index}]" for index in range(high, low + step, step)]
+
+    def bits():
+        """Net bits of one expression, constants left out."""
+        token = take()
+        if token == "{":
+            found = bits()
+            while take() == ",":
+                found += bits()
+            if tokens[position - 1] != "}":
+                raise RuntimeError(f"{path}: unread concatenation near '{tokens[position - 1]}'")
+            return found
+        if re.fullmatch(r"\d*'.*|\d+", token):
+            return []
+        net = name(token)
+        if position < len(tokens) and tokens[position] == "[":
+            take("[")
+            high = int(take())
+            low = high
+            if tokens[position] == ":":
+                take(":")
+                low = int(take())
+            take("]")
+            return expand(net, high, low)
+        if net in ranges:
+            return expand(net, *ranges[net])
+        return [net]
+
+    drivers = set()
+    readers = {}
+    instances = 0
+    in_top = False
+    while position < len(tokens):
+        token = take()
+        if token == "module":
+            module = name(take())
+            if module != top:
+                raise RuntimeError(f"{path}: module {module} besides {top}; only a flat netlist is read")
+            in_top = True
+            while take() != ";":
+                pass
+        elif token == "endmodule":
+            in_top = False
+        elif not in_top:
+            raise RuntimeError(f"{path}: '{token}' outside module {top}")
+        elif token in ("input", "output", "inout", "wire"):
+            declared = []
+            span = None
+            while True:
+                item = take()
+                if item == ";":
+                    break
+                if item == "[":
+                    high = int(take())
+                    take(":")
+                    low = int(take())
+                    take("]")
+                    span = (high, low)
+                elif item != ",":
+                    declared.append(name(item))
+            for net in declared:
+                if span is not None:
+                    ranges[net] = span
+                declared_bits = expand(net, *span) if span else [net]
+                if token in ("input", "inout"):
+                    drivers.update(declared_bits)
+                if token in ("output", "inout"):
+                    for bit in declared_bits:
+                        readers.setdefault(bit, f"output port {net}")
+        elif token == "assign":
+            targets = bits()
+            take("=")
+            sources = bits()
+            take(";")
+            drivers.update(targets)
+            for bit in sources:
+                readers.setdefault(bit, f"assign to {targets[0] if targets else 'a constant'}")
+        else:
+            master = name(token)
+            if master not in cells:
+                raise RuntimeError(f"{path}: cell {master} is in no LEF given")
+            instance = name(take())
+            take("(")
+            instances += 1
+            while tokens[position] != ")":
+                take(".")
+                pin = take()
+                take("(")
+                connected = [] if tokens[position] == ")" else bits()
+                take(")")
+                if tokens[position] == ",":
+                    take(",")
+                direction = cells[master].get(pin)
+                if direction is None:
+                    raise RuntimeError(f"{path}: {master} has no pin {pin} ({instance})")
+                if direction in ("output", "inout"):
+                    drivers.update(connected)
+                if direction in ("input", "inout"):
+                    for bit in connected:
+                        readers.setdefault(bit, f"{instance}/{pin}")
+            take(")")
+            take(";")
+    if instances == 0:
+        raise RuntimeError(f"{path}: no instances in module {top}")
+    return instances, drivers, readers
 
 
 def sdc_load(path):
@@ -365,47 +529,73 @@ def liberty_ports(liberty):
 def check_timing(corner, liberty, reference, load):
     kinds = {"setup": ("setup_rising", "constraint"), "hold": ("hold_rising", "constraint"),
              "output_max": ("rising_edge", "cell"), "output_min": ("rising_edge", "cell")}
-    compared = 0
-    worst = 0.0
+    compared = []
     problems = []
-    notes = []
-    for name, direction, kind, transition, derates, clock, value in reference["timing"]:
+    beyond = []
+
+    def compare(where, model, block, optimistic):
+        difference = model - block
+        compared.append((abs(difference), where))
+        if abs(difference) > TOLERANCE_PS:
+            side = "optimistic" if difference * optimistic > 0 else "pessimistic"
+            beyond.append((abs(difference), f"{where}: model {model:.1f}, block {block:.1f} ps, "
+                                            f"{abs(difference):.1f} ps {side}"))
+
+    # Setup, hold and clock to output at the sampled ports
+    for name, direction, kind, transition, clock, value in reference["timing"]:
         if kind.startswith("output") and kind != OUTPUT_SIDE[corner]:
             continue
+        where = f"{name} {kind} {transition}"
         if value == "none":
-            problems.append(f"{name} {kind} {transition}: no path in the block")
+            problems.append(f"{where}: no path in the block")
             continue
         timing_type, table = kinds[kind]
         pin = liberty["pins"].get(name)
         arcs = [] if pin is None else [t for t in pin["timing"]
                                        if t["attributes"].get("timing_type") == timing_type
                                        and t["attributes"].get("related_pin") == clock]
-        model = liberty_value(arcs[0], f"{transition}_{table}" if table == "constraint"
-                              else f"cell_{transition}", load) if len(arcs) == 1 else None
-        if model is None:
-            if derates == "nominal":
-                problems.append(f"{name} {kind} {transition}: no {timing_type} arc to {clock}")
-            continue
-        difference = model - float(value)
-        if derates == "nominal":
-            compared += 1
-            worst = max(worst, abs(difference))
-            if abs(difference) > TOLERANCE_PS:
-                problems.append(f"{name} {kind} {transition}: model {model:.1f}, block {float(value):.1f} ps")
+        # OpenSTA reads a clock to output table at the pin's own capacitance
+        # plus the load
+        if len(arcs) != 1:
+            model = None
+        elif table == "constraint":
+            model = liberty_value(arcs[0], f"{transition}_constraint", 0.0)
         else:
-            optimistic = difference if kind == "output_min" else -difference
-            notes.append((optimistic, f"{name} {kind} {transition}"))
-    text = (f"{compared} values at {len(set(t[0] for t in reference['timing']))} ports, "
-            f"worst difference {worst:.2f} ps against the block without derates "
-            f"(tolerance {TOLERANCE_PS:g} ps, outputs at {load:g} fF)")
-    if compared == 0:
+            model = liberty_value(arcs[0], f"cell_{transition}", pin["capacitance"] + load)
+        if model is None:
+            problems.append(f"{where}: no {timing_type} arc to {clock}")
+            continue
+        # A smaller setup, hold or latest output arrival, or a larger earliest
+        # one, is optimistic
+        compare(where, model, float(value), 1 if kind == "output_min" else -1)
+
+    # Clock tree latency, by edge at the clock port and at the registers
+    for port, column, source_edge, end_edge, value in reference["latency"]:
+        where = f"{port} {column}_clock_tree_path {source_edge} to {end_edge}"
+        sense = "positive_unate" if source_edge == end_edge else "negative_unate"
+        pin = liberty["pins"].get(port)
+        arcs = [] if pin is None else [t for t in pin["timing"]
+                                       if t["attributes"].get("timing_type") == f"{column}_clock_tree_path"
+                                       and t["attributes"].get("timing_sense", "positive_unate") == sense]
+        model = liberty_value(arcs[0], f"cell_{end_edge}", load) if len(arcs) == 1 else None
+        if model is None:
+            problems.append(f"{where}: no arc in the model")
+            continue
+        compare(where, model, float(value), 1 if column == "min" else -1)
+
+    worst, where = max(compared) if compared else (0.0, "")
+    text = (f"{len(compared)} values at {len(set(t[0] for t in reference['timing']))} ports and "
+            f"{len(set(t[0] for t in reference['latency']))} clocks, worst difference {worst:.2f} ps"
+            + (f" ({where})" if compared else "")
+            + f" against the block with its derates (tolerance {TOLERANCE_PS:g} ps, "
+              f"outputs at their own capacitance and {load:g} fF)")
+    if not compared:
         problems.append("nothing compared")
-    result(f"liberty-timing-{corner}", not problems, text + (f"; {'; '.join(problems[:6])}" if problems else ""))
-    if notes:
-        optimistic, where = max(notes)
-        print(f"NOTE liberty-timing-{corner}: against the block with its SDC's derates, the model "
-              f"is at most {optimistic:.1f} ps optimistic ({where}), the derates' share, which the top's "
-              f"own derates must cover")
+    if beyond:
+        problems.append(f"{len(beyond)} of them beyond the tolerance, largest first: "
+                        + "; ".join(line for _, line in sorted(beyond, reverse=True)[:4]))
+    result(f"liberty-timing-{corner}", not problems,
+           text + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
 def main():
@@ -416,6 +606,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="view SDC, for the output load")
     parser.add_argument("--reference", required=True, nargs=2, metavar=("SS", "FF"),
                         help="port timing of the block at SS and FF")
+    parser.add_argument("--cell-lefs", required=True, nargs="+",
+                        help="LEF of the kit's cells and macros, for pin directions")
     arguments = parser.parse_args()
     views = arguments.views
     top = arguments.top
@@ -447,9 +639,17 @@ def main():
         compare_ports(f"liberty-ports-{corner}", rtl, liberty_ports(liberty))
         check_timing(corner, liberty, reference[corner], load)
 
-    # Netlists
+    # Netlists. Every net that a cell reads must be driven, also in the
+    # netlist without physical-only cells, which keeps the tie cells.
+    cells = read_cell_pins(arguments.cell_lefs)
     for name in (f"{top}.v", f"{top}_physical.v"):
-        compare_ports(f"netlist-ports {name}", rtl, verilog_ports(os.path.join(views, name), top))
+        path = os.path.join(views, name)
+        compare_ports(f"netlist-ports {name}", rtl, verilog_ports(path, top))
+        instances, drivers, readers = netlist_nets(path, top, cells)
+        undriven = sorted(bit for bit in readers if bit not in drivers)
+        result(f"netlist-driven {name}", not undriven,
+               f"{instances} instances, {len(readers)} nets read, {len(undriven)} of them undriven"
+               + (f"; {', '.join(f'{bit} read by {readers[bit]}' for bit in undriven[:5])}" if undriven else ""))
 
     # Parasitics
     same = filecmp.cmp(os.path.join(views, f"{top}_ss.spef"), os.path.join(views, f"{top}_ff.spef"), shallow=False)
