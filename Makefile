@@ -530,19 +530,42 @@ define signoff_line
 
 endef
 
-.PHONY: signoff-base signoff-eco
+# Order of the steps within a level. Steps in different chains run side by
+# side; the simulation checks share their folder, so they form one chain.
+after_signoff-run              := flow
+after_views                    := flow
+after_views-check              := views
+after_views-check-selftest     := views-check
+after_report-clocks            := flow
+after_check-scan               := flow
+after_check-scan-selftest      := check-scan
+after_check-bist               := check-scan-selftest
+after_check-bist-selftest      := check-bist
+after_check-xprop              := check-bist-selftest
+after_check-xprop-selftest     := check-xprop
+after_check-vt                 := flow
+after_check-vt-selftest        := check-vt
+after_check-floorplan          := check-vt-selftest
+after_check-floorplan-selftest := check-floorplan
+SIGNOFF_JOBS                   := 5
 
-signoff-base:
-	rm -rf $(checks_base)
-	mkdir -p $(checks_base)
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,base,$(step)))
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_line,base,$(step)))
+define step_rule
+.PHONY: signoff-$(1)-$(2)
+signoff-$(1)-$(2): $(addprefix signoff-$(1)-,$(after_$(2)))
+	$$(call signoff_step,$(1),$(2))
+endef
 
-signoff-eco:
-	rm -rf $(checks_eco)
-	mkdir -p $(checks_eco)
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,eco,$(step)))
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_line,eco,$(step)))
+define level_rule
+.PHONY: signoff-$(1)
+signoff-$(1):
+	rm -rf $(checks_$(1))
+	mkdir -p $(checks_$(1))
+	-$$(MAKE) -j$(SIGNOFF_JOBS) $(addprefix signoff-$(1)-,$(SIGNOFF_STEPS))
+	$$(foreach step,$(SIGNOFF_STEPS),$$(call signoff_line,$(1),$$(step)))
+endef
+
+$(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_rule,$(level),$(step)))))
+$(foreach level,$(LEVELS),$(eval $(call level_rule,$(level))))
 
 .PHONY: signoff signoff-route
 

@@ -238,7 +238,20 @@ for a 3840 x 2160 screen of 135 tile rows give these rows.
    7         111             7, 15, ... 127   16          3,840
    ========= =============== ================ =========== ==========
 
-6.3 Ring Chain
+6.3 Culling Switch
+------------------
+
+From release 1.1, update bit 20 (``cull_off``) turns coarse-Z culling off
+in an instance, and status bit 61 returns it (crw Interface Specification,
+section 7.2). With it at 1 the walker sends every tile that the edge tests
+keep, so the fine raster and the ROP see more tiles but the picture is the
+same, and the coarse-Z store keeps being written so that culling can be
+turned on again without a clear. The controller must write bits 63:21 as 0
+and must never write a captured status word back, since status bit 20 is
+``bist_done``. A controller written for release 1.0 that writes 0 there
+sees no change.
+
+6.4 Ring Chain
 --------------
 
 Where the eight instances share ``ring_clk``, ``ring_shift``,
