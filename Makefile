@@ -644,14 +644,31 @@ $(ECO)/cones.tcl: $(ECO_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.v $(BASE_
 	    --registers eco/registers.txt --database $(ECO)/inventory.txt --output $@.new | tee $(ECO)/cones.log
 	mv $@.new $@
 
-# The ECO on a copy of the base variant's routed database
-$(ECO_RESULTS)/5_route.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
+# The ECO's edits on a copy of the base variant's routed database
+$(ECO_RESULTS)/5_4_eco_edit.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
 	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    CRW_ECO_CONES=$(ECO)/cones.tcl
 	! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_eco.log
+	test -s $@
+
+# The route of the touched nets. A stop on DRT-1231 names a pin of an
+# untouched net, which then loses its wires too in the next attempt, up to
+# four attempts.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route.tcl
+	rm -f $@ $(ECO)/blocked.txt $(ECO_LOGS)/5_5_*
+	touch $(ECO)/blocked.txt
+	for attempt in 1 2 3 4; do \
+	    log=$(ECO_LOGS)/5_5_eco_route_$$attempt.log; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
+	        CRW_ECO_BLOCKED="$$(sort -u $(ECO)/blocked.txt | tr '\n' ' ')" \
+	        CRW_ECO_BLOCKED_OUT=$(ECO)/blocked.txt CRW_ECO_LOG=$$log; \
+	    if [ -s $@ ] && ! grep -q "^\[ERROR" $$log; then break; fi; \
+	    rm -f $@; \
+	    grep -q "^ECO route: DRT-1231" $$log || { echo "eco route: FAIL (attempt $$attempt, see $$log)"; exit 1; }; \
+	done
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

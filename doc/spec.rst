@@ -41,7 +41,7 @@ and unread low bits of the span solver, and copies of its most loaded
 selects. The outline did not change.
 
 Release 1.0 rests on this RTL freeze and the four changes after it. Its
-record is the table below. Run R10, the first full run of the changed
+record is the first table below. Run R10, the first full run of the changed
 RTL, missed the slew limit on one net. Run R11 added a slew repair on
 global route parasitics to the flow, and its ``make signoff`` from a clean
 checkout of the release commit gave SIGNOFF PASS, with the hand-off views
@@ -57,6 +57,26 @@ built and every project check passing.
    Commit       ef371c5
    Sign-off     Run R11, SIGNOFF PASS, and ``signoff run
                 --release`` passed on its results
+   ============ ==================================================
+
+Release 1.1 leaves the frozen RTL, the flow up to the routed database and
+the constraints as they are, so ``make signoff`` still builds the 1.0
+database first. It adds the ``cull_off`` bit of the crw Interface
+Specification, section 7.2, as a functional ECO on that database (crw ECO
+Plan), corrects the hand-off views and closes three gaps of the bench. Its
+record is the table below.
+
+.. table:: Release 1.1
+
+   ============ ==================================================
+   Field        Value
+   ============ ==================================================
+   Release      1.1
+   RTL          Release 1.0 with the patch ``eco/rtl.patch``
+   Commit       Not yet made
+   Sign-off     Run R12 built the ECO on the database of run R11.
+                The release run, ``make signoff`` of both levels
+                from a clean checkout, is open
    ============ ==================================================
 
 1.2 Size Parameter

@@ -505,45 +505,41 @@ foreach inst $new_cells {
 }
 
 # -----------------------------------------------------------------------------
-# Routing of the touched nets
+# Touched nets, without their wires
 # -----------------------------------------------------------------------------
+# Each is logged with its pin count and the extent of its pins, and loses
+# its wires. The route follows in eco_route.tcl, in a session of its own.
 set rerouted 0
-foreach name [dict keys $touched] {
+set listing [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue
     }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set extent [format "%.1f %.1f %.1f %.1f" \
+        [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
+        [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
+    puts $listing [format "%-40s %4d pins, %s" $name [llength [$net getITerms]] $extent]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     incr rerouted
 }
+close $listing
 utl::report "ECO: $added cells added, $removed cells removed, $fill fill cells taken out, $rerouted nets to route"
 
-# The base was routed before its fill was placed. With the fill in place the
-# router finds no access point on pins beside fill cells (DRT-1231 on an
-# SE pin between two DECAPx1 cells, far from every change), so the fill goes
-# for the route and comes back after it, at the places the base had.
+# The base was routed before its fill was placed, and the router takes no
+# fill cells, so the fill goes for the route and comes back after it
 remove_fillers
-
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
 
-# Antennas, repaired and routed again while any remain
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-    utl::error FLW 961 "ECO: antenna violations remain after $round repairs"
-}
-
-# Fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route_base.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+file copy -force $::env(RESULTS_DIR)/5_route_base.sdc $::env(RESULTS_DIR)/5_4_eco_edit.sdc
