@@ -589,8 +589,8 @@ signoff:
 # Functional ECO on the routed database
 # -----------------------------------------------------------------------------
 # The patches in eco/ are applied to a copy of the sources in build/eco/src,
-# never to rtl/ or tb/. The copy is replaced only when its content changes,
-# so a stage behind it is redone only then. The patched RTL is synthesized
+# never to rtl/ or tb/. A file of the copy is written only when its content
+# changes, so a stage behind it is redone only then. The patched RTL is synthesized
 # with the frozen synthesis script in the variant eco. Its cones of the
 # registers in eco/registers.txt are built into a copy of the base
 # variant's routed database, and the flow's final stage and GDS follow.
@@ -621,17 +621,21 @@ eco-source:
 	done
 	find $(ECO)/src.new -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-source: FAIL (patch leftovers)"; exit 1; } || true
 	python3 flow/eco_design.py $(ECO)/src.new/design.json $(ECO_SOURCE) > $(ECO)/src.new/design.eco.json
-	if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $(ECO)/src.new > /dev/null; then \
-	    rm -rf $(ECO)/src.new; echo "eco-source: $(ECO_SOURCE) unchanged"; \
-	else \
-	    rm -rf $(ECO_SOURCE); mv $(ECO)/src.new $(ECO_SOURCE); echo "eco-source: patched copy in $(ECO_SOURCE)"; \
-	fi
+	mkdir -p $(ECO_SOURCE)
+	cd $(ECO)/src.new && find . -type f | while read -r file; do \
+	    cmp -s "$$file" "$(ECO_SOURCE)/$$file" || { mkdir -p "$$(dirname "$(ECO_SOURCE)/$$file")"; cp "$$file" "$(ECO_SOURCE)/$$file"; echo "eco-source: $$file"; }; \
+	done
+	cd $(ECO_SOURCE) && find . -type f | while read -r file; do \
+	    [ -e "$(ECO)/src.new/$$file" ] || { rm "$$file"; echo "eco-source: $$file removed"; }; \
+	done
+	rm -rf $(ECO)/src.new
+	@echo "eco-source: patched copy in $(ECO_SOURCE)"
 
 # Synthesis of the patched RTL, as the frozen RTL's
 eco-synth: eco-source
 	$(MAKE) $(ECO_RESULTS)/1_2_yosys.v
 
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/rtl
+$(ECO_RESULTS)/1_2_yosys.v: $(wildcard $(ECO_SOURCE)/rtl/*.v)
 	$(ORFS_ECO) synth VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
 	test -s $@
 
@@ -654,12 +658,12 @@ $(ECO_RESULTS)/5_4_eco_edit.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
 	! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_eco.log
 	test -s $@
 
-# The route of the touched nets. A stop on DRT-1231 names a pin of an
-# untouched net, which then loses its wires too in the next attempt, up to
-# four attempts.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route.tcl
-	rm -f $@ $(ECO)/blocked.txt $(ECO_LOGS)/5_5_*
-	touch $(ECO)/blocked.txt
+# The route of the touched nets and of the base nets in eco/route_nets.txt.
+# A stop on DRT-1231 names a pin of another net, which then loses its wires
+# too in the next attempt, up to four attempts.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route.tcl eco/route_nets.txt
+	rm -f $@ $(ECO_LOGS)/5_5_*
+	grep -v '^#' eco/route_nets.txt | grep . > $(ECO)/blocked.txt || true
 	for attempt in 1 2 3 4; do \
 	    log=$(ECO_LOGS)/5_5_eco_route_$$attempt.log; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
