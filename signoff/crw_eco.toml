@@ -140,15 +140,36 @@ gds   = "build/orfs/results/asap7/crw/eco/6_final.gds"
 # ------------------------------------------------------------------------------
 # Frozen layout of release 1.0
 # ------------------------------------------------------------------------------
+# The start is the base's final database, the routed one after the flow's
+# final stage, whose net names the ECO's final database shares
 [frozen]
-start  = "build/orfs/results/asap7/crw/base/5_route.odb"
+start  = "build/orfs/results/asap7/crw/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_ring.cull_off_copy*", "u_ring.transfer_data[21]*", "u_ring.cull_off_q*"]
-reason = "The ECO adds the three flops of cull_off under their RTL names and every other cell under the prefix eco_ (cone gates and hold delay cells), and the new flops are clock tree sinks"
+except = ["u_ring.cull_off_copy*", "u_ring.transfer_data[21]*", "u_ring.cull_off_q*",
+          "_096773_", "_096774_", "_122732_", "_122733_"]
+reason = "The three flops of cull_off are new clock tree sinks on the leaf nets of engine_copy[0], transfer_data[20] and engine_q[0]. The four gates _096773_, _096774_, _122732_ and _122733_ were the last loads of the old next-state logic of ring_q[61] and load_nocull and are removed with it. Every other cell that the ECO adds carries the prefix eco_"
 
 # ------------------------------------------------------------------------------
-# ECO size, from the synthesized cones (run record of the ECO)
+# ECO size, from the synthesized cones (run record R12)
 # ------------------------------------------------------------------------------
+# Added: the 55 gates of the five registers' cones in the patched netlist,
+# the 3 new flops, and a delay cell on each of the 11 register inputs that
+# the ECO touches. Removed: the 29 gates of the two changed registers' cones
+# in the frozen netlist. Routed again: a net of its own on each signal pin
+# of those cells, 5 pins at most on a gate, 5 on a scan flop and 2 on a
+# delay cell.
+[[goal]]
+figure = "cells_added"
+max    = 69
+
+[[goal]]
+figure = "cells_removed"
+max    = 29
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 312
