@@ -479,7 +479,7 @@ folders = SIM=$(checks_$(1))/sim \
 # flow's final netlist. The hand-off views are written from the final
 # database: release 1.1 from the ECO into build/views, and the base's into
 # build/views-1.0.
-step_flow                     = $(flow_$(1)) && ls $(call results,$(1))/6_final.{odb,v,gds} && \
+step_flow                     = $(flow_$(1)) && ls $(addprefix $(call results,$(1))/6_final.,odb v gds) && \
                                 echo "flow: final database, netlist and GDS in $(call results,$(1))"
 step_signoff-run              = signoff run $(signoff_config_$(1)) --out $(signoff_out_$(1))
 step_views                    = $(MAKE) views $(call folders,$(1))
