@@ -13,7 +13,8 @@ The coarse raster walker ``crw`` has two test paths. Memory BIST runs
 March C- at ``gclk`` speed over all 23 register files, and is requested and
 read over the configuration ring on ``ring_clk``. Full scan puts every flop
 but the synchronizers' first stages on 16 chains that shift at 100 MHz,
-7,064 of the 7,071 flops in run R11. This note gives
+7,064 of the 7,071 flops in run R11, release 1.0, and 7,067 of 7,074 in
+run R12, release 1.1. This note gives
 the sequences that the cluster's ring controller and the tester drive, with
 their timing. Ports, ring fields, ordering and reset rules are those of the
 crw Interface Specification, which is cited by section.
@@ -299,7 +300,24 @@ flops. A chain of odd length returns its input inverted.
    15         [15]                       ``ring_clk`` 163       yes
    ========== ========================== ============ ========= ==========
 
-The 15 ``gclk`` chains hold 6,901 flops and chain 15 holds 163. The first
+The ECO of release 1.1 adds three flops, each after the flop beside it in
+that flop's chain: ``u_ring.cull_off_q`` in chain 7 and the two
+``ring_clk`` flops in chain 15. The chains of run R12, the ECO on the
+database of R11, are listed below.
+
+.. table:: Scan chains of run R12, release 1.1
+
+   ========== ========================== ============ ========= ==========
+   Chains     Ports                      Clock        Flops     Inverting
+   ========== ========================== ============ ========= ==========
+   0 to 6,    ``scan_in``, ``scan_out``  ``gclk``     460       no
+   8 to 13    [0] to [6], [8] to [13]
+   7, 14      [7], [14]                  ``gclk``     461       yes
+   15         [15]                       ``ring_clk`` 165       yes
+   ========== ========================== ============ ========= ==========
+
+In release 1.0 the 15 ``gclk`` chains hold 6,901 flops and chain 15 holds
+163, and in release 1.1 they hold 6,902 and 165. The first
 stages of the synchronizers (``meta_q`` in ``crw_sync``), seven in run R11,
 five on ``ring_clk`` and two on ``gclk``, are on no chain. They are neither
 loaded nor observed, and pattern generation must take them as unknown.

@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10 and R11 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10, R11 and R12 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -46,13 +46,18 @@ last that it completed.
    R11   R10 with a slew repair on       Sign-off     +11.2      0          +15.4       0          0       80,078 cells,
          global route parasitics;                                                                          56.1% of core,
          release 1.0                                                                                       SIGNOFF PASS
+   R12   ``cull_off`` ECO on R11's       Sign-off     +7.1       0          +6.8        not run    0       80,104 cells,
+         routed database                                                                                   30 added, 4
+                                                                                                           removed; gclk
+                                                                                                           open
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
-``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst`` and
-``r11_release.rst``.
+``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
+``r11_release.rst`` and ``r12_eco.rst``. The slack of R12 is read with the
+root clock net open and unannotated.
 ``r7_clock_branch_register.rst`` records a rerun of R7's clock tree stage
 from its placement, with the fix for its clock slew. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
