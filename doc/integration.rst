@@ -352,7 +352,12 @@ listed below.
 The same targets write and check the views of another database, such as
 that of the ECO, when ``VIEWS_RESULTS`` names its results folder and
 ``VIEWS`` a views folder of its own. ``VIEWS_RTL`` names the RTL top that
-the ports are held against, ``rtl/crw.v`` by default.
+the ports are held against, ``rtl/crw.v`` by default. ``make signoff``
+writes the views of release 1.1 from the ECO's database into
+``build/views`` and those of release 1.0 into ``build/views-1.0``. In run
+R12, the ECO on the database of run R11, the views of release 1.1 passed
+``make views-check`` and its self-test. Their ports, pins and outline are
+those of release 1.0, which the ECO's frozen table holds.
 
 10.1 Timing Models
 ------------------
