@@ -19,44 +19,61 @@ edges, each under its M5 supply straps, and the keep-out is the dark
 square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
-**Status: signed off, release 1.0 (SIGNOFF PASS, run R11).** RTL freeze
-is declared (crw Specification, section 1.1), and the outline is fixed at
-a core of 241.650 x 120.960 um and a die of 245.970 x 125.280 um (section
-7.1). Four RTL changes followed the freeze, each with its review finding
-(crw Design Review, R3-1 to R3-4). Run R11 took commit ef371c5 from a
-clean clone to GDS with `make signoff`: sign-off passed every check in all
-three modes at SS and FF, `signoff run --release` passed on the same
-results, and every project check passed with its self-test. That commit
-is release 1.0. The implementation figures come from the run records in
-`runs/`, and the bench, coverage and mutant figures from sign-off's run
-on R11.
+**Status: release 1.0 signed off (SIGNOFF PASS, run R11); release 1.1
+built on R11's database (run R12), its clean-checkout release run not yet
+made.** RTL freeze is declared (crw Specification, section 1.1), and the
+outline is fixed at a core of 241.650 x 120.960 um and a die of 245.970 x
+125.280 um (section 7.1). Run R11 took commit ef371c5 from a clean clone to
+GDS with `make signoff`: sign-off passed every check in all three modes at
+SS and FF, `signoff run --release` passed on the same results, and every
+project check passed with its self-test. That commit is release 1.0.
+
+Release 1.1 keeps the 1.0 design as it is and adds three things: hand-off
+views with the block's derates in every Liberty arc and no undriven net in
+the logical netlist, a bench without the three gaps of 1.0, and the
+`cull_off` configuration bit (ring update bit 20, status bit 61), which
+turns coarse-Z culling off. The bit is a functional ECO on the routed
+database of 1.0 (crw ECO Plan): the RTL, model and bench changes are
+patches in `eco/` that the build applies to a copy, and
+`flow/eco_patch.tcl` builds the synthesized cones of the changed registers
+into a copy of the 1.0 database. Its own sign-off configuration,
+`signoff/crw_eco.toml` (name `crw-eco`), includes the same locked limits
+and adds a frozen table and ECO size goals. Run R12 built the ECO on R11's
+routed database. Its sign-off passed every check but three (routing, LVS,
+parasitics), which all fail on one open net: the detailed router, started
+on the routed database, wrote all 75 clock trunk nets again, and on the
+root net `gclk` it dropped the segments that join the port. The project's
+own checks all passed on the ECO's results. Release 1.1 is therefore not
+signed off (run record R12).
 
 ## Targets and results
 
-The targets are the specification's. "Run" names the bench run or the
-implementation run record in `runs/` that gave the figure.
+The targets are the specification's. The base column is release 1.0 (run
+R11), and the ECO column the `cull_off` ECO on R11's database (run R12),
+whose sign-off failed on the open `gclk` root, so its timing is read with
+that net unannotated. Bench figures come from sign-off's run of each level.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base, release 1.0 (R11) | ECO, release 1.1 (R12) |
 |---|---|---|---|
-| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | R11 |
-| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +11.2 ps (func and bist at SS), hold +15.4 ps (FF) | R11 |
-| Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 29.8 ps, 21.7 ps | R11 |
-| Slew | 320 ps | none over, worst 276.5 ps at SS and 256.0 ps at FF | R11 |
-| Static IR drop | at most 2% per rail | 1.03% VDD, 0.79% VSS (estimate) | R11 |
-| DRC and LVS | clean | 0 markers judged, pass | R11 |
-| Cells | about 50,000 (ceiling 100,000) | 71,379 synthesized, 66,799 logic cells (size check passes at 1.5 times the plan) | R11 |
-| Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles | `test=latency` |
-| Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments | `test=workload` |
-| Starting utilization | 52% | 53% at floorplan, 56.1% routed | R11 |
-| Core outline, die area | about twice as wide as tall, die at most 30,816 um2 | core 241.650 x 120.960 um, die 245.970 x 125.280 um, 30,815 um2 | R11 |
-| SLVT share | at most 35% of cells | 21.0% of 79,251 cells in the final database | R11, `make check-vt` |
-| Scan | 16 chains of at most 600 flops, verified by shift simulation | 14 chains of 460 and 1 of 461 on `gclk`, 1 of 163 on `ring_clk`; shift simulation of the final netlist passes | R11, `make check-scan` |
-| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles; pass, and the planted fault's fail map, on the final netlist, also across a ring reset | `test=bist`, R11, `make check-bist` |
-| No control output unknown after reset | none | none on the RTL and the final netlist | R11, `make check-xprop` |
-| Power | none given | 190.2 mW at 1.0 GHz, 157.8 mW of it in the register files (estimate) | R11 |
-| Bench coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, points excluded with reasons | R11 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 17 of 20 | R11 |
-| rtl check | every point proved | 7,768 of 7,768 register next states, 99 of 99 outputs | R11 |
+| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | met as read, root open |
+| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +11.2 ps (func and bist at SS), hold +15.4 ps (FF) | setup +7.1 ps, hold +6.8 ps (FF), as read |
+| Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 29.8 ps, 21.7 ps | clocks check passed |
+| Slew | 320 ps | none over, worst 276.5 ps at SS and 256.0 ps at FF | electrical check passed |
+| Static IR drop | at most 2% per rail | 1.03% VDD, 0.79% VSS (estimate) | 1.03% (estimate) |
+| DRC and LVS | clean | 0 markers judged, pass | DRC 0 markers judged; LVS fails on the open `gclk` |
+| Cells | about 50,000 (ceiling 100,000) | 71,379 synthesized, 66,799 logic cells (size check passes at 1.5 times the plan) | 70,537 synthesized, 65,956 logic; 30 added, 4 removed, 0 moved in the layout |
+| Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles (`test=latency`) | 10 cycles |
+| Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments (`test=workload`) | 1.000 |
+| Starting utilization | 52% | 53% at floorplan, 56.1% routed | 56.1% routed |
+| Core outline, die area | about twice as wide as tall, die at most 30,816 um2 | core 241.650 x 120.960 um, die 245.970 x 125.280 um, 30,815 um2 | unchanged (frozen check) |
+| SLVT share | at most 35% of cells | 21.0% of 79,251 cells (`make check-vt`) | 21.0% of 79,277 |
+| Scan | 16 chains of at most 600 flops, verified by shift simulation | 14 chains of 460 and 1 of 461 on `gclk`, 1 of 163 on `ring_clk`; shift simulation passes (`make check-scan`) | 13 of 460 and 2 of 461, 1 of 165; shift simulation passes |
+| BIST, March C- over 23 macros | under 20,000 cycles at 1.0 GHz, pass/fail over the ring | 2,560 march cycles; pass, and the planted fault's fail map, on the final netlist (`make check-bist`, fail map 0x001040 in R11) | 2,560; pass, and fail map 0x101040 |
+| No control output unknown after reset | none | none on the RTL and the final netlist (`make check-xprop`) | none |
+| Power | none given | 190.2 mW at 1.0 GHz, 157.8 mW of it in the register files (estimate) | 190.2 mW (estimate) |
+| Bench coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines and of branches |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 in R11; 29 and 17 with the bench of release 1.1 | 29 of 30, and 17 of 20 |
+| rtl check | every point proved | 7,768 of 7,768 register next states, 99 of 99 outputs | rtl check passed |
 
 Figures marked as estimates rest on the register files' abstract models,
 which have a typical view only (crw Specification, section 8). The
@@ -75,41 +92,74 @@ work.
 
 ## Hand-off views
 
-`make views` writes the views for chip integration from the final
-database into `build/views`: the GDS, a LEF abstract, Liberty models of
-the func mode at SS and FF, the scan-inserted netlist with and without
-physical-only cells, the SPEF at SS and FF, and the SDC of func, shift and
-bist. `make views-check` holds them against the RTL ports, the die and the
-block's own port timing, and `make signoff` builds and checks them. The
-crw Integration Note describes the block as an instance and the views,
-and the crw BIST and Scan Protocol gives the ring, BIST and scan
-sequences. None of the views is committed.
+`make signoff` writes the views for chip integration from the final
+database of each level: release 1.1, the ECO's database, into
+`build/views`, and release 1.0, the base's, into `build/views-1.0`. Each
+holds the GDS, a LEF abstract, Liberty models of the func mode at SS and
+FF, the scan-inserted netlist with and without physical-only cells, the
+SPEF at SS and FF, and the SDC of func, shift and bist. From release 1.1
+the Liberty models carry the block's own derates in every arc (setup and
+latest clock-to-output at the late derate at SS, hold and earliest
+clock-to-output at the early derate at FF), so the chip must put no derate
+of its own on them, and the netlist without physical-only cells keeps the
+tie cells. `make views-check` holds the views against the RTL ports, the
+die and the block's derated port timing within 2 ps, and fails on an
+undriven net that a cell reads in either netlist. On R11's database the
+release 1.0 models were 33.1 ps optimistic at SS and 24.4 ps at FF, and
+`crw.v` had 827 undriven tie nets. The 1.1 scripts on the same database
+came within 0.0005 ps, with no undriven net. The crw Integration Note
+describes the block as an instance and the views, and the crw BIST and
+Scan Protocol gives the ring, BIST and scan sequences. None of the views
+is committed.
 
 ## Release
 
-Release 1.0 is made from commit ef371c5. Run R11, `make signoff` in a
-clean clone of that commit, gave SIGNOFF PASS and built the hand-off views,
-every project check passed with its self-test, and `signoff run
---release` passed on the same results (`runs/r11_release.rst`). The crw
-Specification, section 1.1, holds the release table. CI (`.ci/run`)
-passed at commit ef371c5 in 27 minutes, beside run R11 on the same
-machine. The commits after ef371c5 change only run records, the notes in
-`doc/` and this file.
+The crw Specification, section 1.1, holds the release table.
+
+| Release | Content | Commit | Run |
+|---|---|---|---|
+| 1.0 | The block as frozen | ef371c5 | R11, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
+| 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | not yet made | R12 built the ECO on R11's database; the clean-checkout `make signoff` of both levels is open |
+
+CI (`.ci/run`, empty HOME, clean clone) passed at commit 1d7107a in 30
+minutes, beside the ECO's sign-off on the same machine. The commits after
+it change only run records, the notes in `doc/`, this file and
+`signoff/pending`.
 
 ## Open items
 
+- Release 1.1 has no release run yet. `make signoff` of both levels from a
+  clean checkout is the next run, and the release table then takes its
+  commit. Before it, the ECO's route must keep the clock trunks (see the
+  next item).
+- The ECO's detailed route, started on the routed database of 1.0, wrote
+  all 75 nets with the clock tree's non-default rule again, though the ECO
+  touched none, and left the root net `gclk` open between its port and
+  `clkbuf_0_gclk` (run R12). Sign-off's routing, LVS and parasitics checks
+  fail on that net alone, and the slack of R12 (setup +7.1 ps, hold
+  +6.8 ps at FF) is read with the root unannotated. The trunks must be
+  held out of the route, for example as special nets while it runs, or
+  the open joined again by script.
+- The ECO's detailed route stopped on DRT-1231 twice on R11's database, at
+  scan enable pins of nets that the ECO did not touch
+  (`u_span.g_edge_load[0].a_q[4]/SE` and `u_span.g_slot[0].corner_min[52]/SE`),
+  5 to 6 um outside the extent of the span solver's nets that it routes
+  again, and with fill present or not. The route now starts with the nets
+  of those pins unrouted too (`eco/route_nets.txt`), and unroutes the net
+  of any further such pin and runs again, but why the router finds no
+  access point there is not traced further (run record R12).
+- The ECO copies 25 gates where the patched netlist's logic differs in
+  structure from R11's, 9 of them for the load enable of `load_nocull`,
+  which connects them to the span solver's slot state nets. The
+  transplant matches gates by structure only.
 - The cause of GRT-0228 inside the global router was not traced. The
   flow's global route step runs the main repairs before the block is
   routed globally, and a slew repair and a timing repair after it, which
   ran without a stop in run R11 (run records R9 and R11).
-- The ECO stage (`make eco`, `flow/eco.tcl`) has not yet given a routed
-  database. Its trial on R5 (run R8) fell from 319 markers after the first
-  routing pass to 179 in the third, and was stopped for memory.
-- The Liberty models of the views keep nominal input setup and hold, up to
-  33.1 ps optimistic at SS and 20.2 ps at FF against the block's derated
-  timing, at the setup of `fr_ready` (run R11, crw Integration Note,
-  section 10). The netlist without physical-only cells leaves the tie
-  cells' nets undriven, as the hand-off asks.
+- The Liberty models take setup and hold with an ideal input transition,
+  so delay that a slow chip driver adds inside the block is not in them,
+  and their clock tree arcs carry the block's derates too (crw
+  Integration Note, section 10).
 - The flow places filler cells but runs no metal density fill. Sign-off's
   DRC judged no rule that a stock block passes, and left 37,864 markers in
   19 rules that stock blocks break too (run R11, against 66,298 in R7). The
@@ -117,28 +167,37 @@ machine. The commits after ef371c5 change only run records, the notes in
 - Sign-off's power check puts about 7 mW on each register file, the Liberty
   power plus the specification's assumed macro power, against the 1.0 to
   1.5 mW of the plan. The grid was sized for sign-off's figure.
-- A BIST update in the first three ring cycles after `tri_ready` rises at
-  the end of a run may join that run or start a new one (crw Interface
-  Specification, section 7.4), and no bench case makes one.
-- In the second run of `test=bist` a planted fault holds the `nocull` bit
-  of FIFO macro 6 at 1, so that run's check that depth writes are dropped
-  during BIST can never see a culled tile (crw Verification Plan, section
-  4).
-- Five mutants survive. Four have no port-visible difference, and one,
-  in the wrapper of bank 13, needs a planted fault in that bank, which the
-  bench lacks (crw Verification Plan, section 5).
+- Four mutants of the RTL survive, none with a port-visible difference
+  (crw Verification Plan, section 5). In the ECO's bench a change of
+  `cull_off` taken at the lanes is seen only on triangles of several
+  segments, and no case writes a captured status word back, which turns
+  culling off after a BIST run (crw Design Review, E-13; crw Verification
+  Plan, section 7.3).
+- Two sentences of the crw Interface Specification, section 7.4, are wider
+  than the RTL: an update late in a long `gclk` reset goes out after the
+  reload, and a withdrawn transfer taken just before a ring reset meets
+  the rule that `tri_ready` waits for `configured`. The same section says
+  the BIST busy level falls at the edge at which `tri_ready` rises, and in
+  the RTL it falls one edge earlier. No case tests these.
+- CI takes about 28 minutes on this machine, over the 20 aimed at. The
+  flow to global placement alone takes 26 (synthesis 8, floorplan 3.5,
+  placement 14.5), and the frozen flow cannot change, so CI runs the
+  bench, mutant and ECO checks beside it and the floorplan check beside
+  the early sign-off, and cuts no check.
 
 ## Tools
 
 The project needs these installed tools and nothing else:
 
 - `signoff`, the machine's sign-off command, which judges every result
-  (configuration in `signoff/crw.toml`, with the specification's limits in
-  `signoff/crw.limits.toml`)
+  (configurations in `signoff/crw.toml` and `signoff/crw_eco.toml`, with
+  the specification's limits in `signoff/crw.limits.toml`)
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD
   and Yosys
 - Verilator and Icarus Verilog
-- Python 3, standard library only, for the reference model
+- Python 3, standard library only, for the reference model and the ECO's
+  cone extraction
+- GNU patch and diff, for the ECO's patched copy
 - KLayout's Python module (`$PYTHON_EXE`), for the routed layout picture
 
 ## Use
@@ -148,32 +207,48 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/crw.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement, then checks a legalized copy of
-the placement against the floorplan and scan targets, shows that check
-failing on a deliberately broken copy, and runs `signoff run --early` on it.
+and `signoff run signoff/crw_eco.toml --only lock,design,bench` on the
+patched copy beside the flow through global placement, then checks a
+legalized copy of the placement against the floorplan and scan targets,
+shows that check failing on a deliberately broken copy, and runs `signoff
+run --early` on it, the last two side by side. It took 28 minutes on
+this machine at commit 1d7107a's parent and 30 beside other runs at
+1d7107a, 26 of them in the flow to global placement.
 
-The full run from a clean checkout, about three hours on 8 threads:
+The full run from a clean checkout, with 8 threads:
 
     make signoff
 
-It builds the flow to GDS, runs `signoff run signoff/crw.toml` in full,
-then writes the hand-off views and the clock report, and runs the
-project's own checks on the views, the final database and the netlist,
-each with the self-test that shows it failing on a broken copy. It prints
-one line a step, and its summary is in `build/signoff-checks/summary.txt`.
+It builds the base to its routed database with the ECO's synthesis beside
+it, then the base's final stage and checks beside the ECO on the base's
+routed database, so that the two detailed routers never run at once. For
+each level it runs `signoff run` in full (`signoff/crw.toml`,
+`signoff/crw_eco.toml`), writes the hand-off views and the clock report,
+and runs the project's own checks on the views, the final database and the
+netlist, each with the self-test that shows it failing on a broken copy.
+It prints one line a step and level, and its summary is in
+`build/signoff-summary.txt`. Run R11, the base alone, took 4 h 43 min
+from a clean clone: 3 h 22 min to GDS, of which 123 min in detailed
+routing, and 42 min of sign-off. The ECO adds, beside the base's final
+stage and checks, 7 min of synthesis (beside the base flow), 8 min of
+edits, about 60 min of detailed routing, 10 min of final stage and 22 min
+of sign-off (run R12, whose route needed two more attempts before
+`eco/route_nets.txt` held their nets).
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | Flow stages, saved under `build/orfs` |
+| `make synth`, `make floorplan`, `make place` | Flow stages of the base, saved under `build/orfs` |
 | `make cts`, `make grt`, `make route`, `make final` | Later stages, to the GDS |
-| `make eco` | ECO variant on the routed database (no trial has routed clean yet, runs R6 and R8) |
+| `make eco-source` | The patched copy of the sources in `build/eco/src`, from the patches in `eco/` |
+| `make eco` | The ECO: synthesis of the patched RTL, its cones in a copy of the base's routed database, route of the touched nets, final stage and GDS, in the variant `eco` |
+| `make signoff-base`, `make signoff-eco` | Sign-off and own checks of one level, on results that exist |
 | `make check-floorplan` | Utilization, keep-out, pins, macros, region density, supplies, routing layers and scan chains |
 | `make check-vt` | SLVT share of the cells |
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
-| `make views` | Hand-off views of the signed-off final database in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlists with and without physical-only cells, SPEF at SS and FF, and SDC for func, shift and bist |
-| `make views-check`, `views-check-selftest` | The views against the RTL ports, the die and the block's own port timing, and the check failing on broken copies |
+| `make views` | Hand-off views of a final database (`VIEWS_RESULTS`, default the base) in `VIEWS` (default `build/views`) |
+| `make views-check`, `views-check-selftest` | The views against the RTL ports, the die and the block's derated port timing, and the check failing on broken copies |
 | `make report-clocks` | Insertion delay, spread and slew of `gclk` and `ring_clk` in each mode at SS and FF, in `build/clocks` |
 | `make report-place`, `make image-layout` | Slack by unit and the placement picture, the routed layout picture |
 | `model/gen_cases.py` | Regenerates the bench's inputs and expected results in `tests/cases` |
@@ -182,12 +257,13 @@ Other targets:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog, one module per file, as frozen for release 1.0 |
+| `eco/` | The `cull_off` ECO: patches of the RTL and of the model, bench and cases, and its register table |
 | `tb/` | Top-level bench and the register-file models |
 | `model/` | Reference model and case generator |
 | `tests/cases/` | Generated bench inputs and expected results |
 | `constraints/` | SDC for the func, shift and bist modes |
 | `flow/` | Flow settings and scripts |
-| `signoff/` | Sign-off configuration and the specification's limits |
-| `doc/` | Specification, interface, design review, test plan, BIST and scan protocol note, integration note |
+| `signoff/` | Sign-off configurations of the base and the ECO, and the specification's limits |
+| `doc/` | Specification, interface, ECO plan, design review, test plan, BIST and scan protocol note, integration note |
 | `runs/` | Run table, run records, sign-off figures and the layout pictures |
