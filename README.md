@@ -211,9 +211,9 @@ and `signoff run signoff/crw_eco.toml --only lock,design,bench` on the
 patched copy beside the flow through global placement, then checks a
 legalized copy of the placement against the floorplan and scan targets,
 shows that check failing on a deliberately broken copy, and runs `signoff
-run --early` on it, the last two side by side. It took 28 minutes on
-this machine at commit 1d7107a's parent and 30 beside other runs at
-1d7107a, 26 of them in the flow to global placement.
+run --early` on it, the last two side by side. Two runs on this
+machine, each beside other runs, took 28 and 30 minutes (the second at
+commit 1d7107a), 26 of them in the flow to global placement.
 
 The full run from a clean checkout, with 8 threads:
 
