@@ -233,3 +233,26 @@ Times
 
 The two route attempts that stopped on DRT-1231 took 25 and 35 minutes
 before ``eco/route_nets.txt`` existed.
+
+Trial with the root restored
+============================
+
+As a trial, outside the flow and not reproducible by ``make``, the ECO's
+``5_route.odb`` was written as DEF, the ``gclk`` net of that DEF was
+replaced by the one of R11's final DEF, and the DEF was read back and taken
+through the final stage and ``signoff run`` with a copy of
+``signoff/crw_eco.toml`` whose files name the result. Sign-off passed every
+check but the record::
+
+    PASS  parasitics   3 of 3 items passed, 300 s
+    PASS  lvs          7 of 7 items passed, 664 s
+    PASS  drc          3 of 3 items passed, 1141 s
+    PASS  routing      5 of 5 items passed, 1182 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL crw-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Setup read +11.7 ps and hold +15.4 ps, against +11.2 ps and +15.4 ps in
+R11, so the lower slack of R12 came from the open root and not from the
+ECO. The other 74 rewritten trunks gave no fault. The flow must do the same
+by script (hold the trunks out of the route, or put the root's base wire
+back), and the trial's figures stand only for this diagnosis.

@@ -139,7 +139,9 @@ it change only run records, the notes in `doc/`, this file and
   fail on that net alone, and the slack of R12 (setup +7.1 ps, hold
   +6.8 ps at FF) is read with the root unannotated. The trunks must be
   held out of the route, for example as special nets while it runs, or
-  the open joined again by script.
+  the open joined again by script. A trial by hand, with the base's `gclk`
+  wire spliced back into the ECO's DEF, passed every sign-off check but
+  the record, at setup +11.7 ps and hold +15.4 ps (run record R12).
 - The ECO's detailed route stopped on DRT-1231 twice on R11's database, at
   scan enable pins of nets that the ECO did not touch
   (`u_span.g_edge_load[0].a_q[4]/SE` and `u_span.g_slot[0].corner_min[52]/SE`),
