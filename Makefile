@@ -658,21 +658,44 @@ $(ECO_RESULTS)/5_4_eco_edit.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
 	! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_eco.log
 	test -s $@
 
-# The route of the touched nets and of the base nets in eco/route_nets.txt.
-# A stop on DRT-1231 names a pin of another net, which then loses its wires
-# too in the next attempt, up to four attempts.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route.tcl eco/route_nets.txt
-	rm -f $@ $(ECO_LOGS)/5_5_*
-	grep -v '^#' eco/route_nets.txt | grep . > $(ECO)/blocked.txt || true
+# The route of the touched nets and of the base nets in eco/route_nets.txt,
+# in three sessions: the edited database as DEF, the route in a scratch
+# database that holds every other net as special wiring, and the routed
+# nets spliced into the edited DEF and read back, filled, as 5_route.odb.
+# The held nets keep their wires; a route on the database itself rewired
+# the clock trunks and left gclk open (run R12). A held net in a violation
+# after the route loses its wires too in the next attempt, up to four.
+ECO_ROUTE_LOG = ! grep -q -e "^\[ERROR" -e "^Traceback" $(ECO_LOGS)/$(1).log
+ECO_ROUTE_ITERATIONS := 16
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route_prep.tcl flow/eco_route_held.py \
+                            flow/eco_splice.py flow/eco_route.tcl eco/route_nets.txt
+	rm -f $@ $(ECO_LOGS)/5_5_* $(ECO)/route_*
+	grep -v '^#' eco/route_nets.txt | grep . > $(ECO)/route_blocked.txt
 	for attempt in 1 2 3 4; do \
-	    log=$(ECO_LOGS)/5_5_eco_route_$$attempt.log; \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
-	        CRW_ECO_BLOCKED="$$(sort -u $(ECO)/blocked.txt | tr '\n' ' ')" \
-	        CRW_ECO_BLOCKED_OUT=$(ECO)/blocked.txt CRW_ECO_LOG=$$log; \
-	    if [ -s $@ ] && ! grep -q "^\[ERROR" $$log; then break; fi; \
-	    rm -f $@; \
-	    grep -q "^ECO route: DRT-1231" $$log || { echo "eco route: FAIL (attempt $$attempt, see $$log)"; exit 1; }; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_prep.tcl RUN_LOG_NAME_STEM=5_5_eco_route_prep_$$attempt \
+	        CRW_ECO_BLOCKED="$$(sort -u $(ECO)/route_blocked.txt | tr '\n' ' ')" \
+	        CRW_ECO_DEF=$(ECO)/route_edit.def > /dev/null; \
+	    $(call ECO_ROUTE_LOG,5_5_eco_route_prep_$$attempt) && test -s $(ECO)/route_edit.def || \
+	        { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route_prep_$$attempt.log)"; exit 1; }; \
+	    blocked=$$(sort -u $(ECO)/route_blocked.txt | wc -l); \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.py RUN_LOG_NAME_STEM=5_5_eco_route_held_$$attempt \
+	        CRW_ECO_DEF=$(ECO)/route_edit.def CRW_ECO_ROUTED_DEF=$(ECO)/route_held.def \
+	        CRW_ECO_ROUTE_LIST=$(ECO)/route_nets.list CRW_ECO_RELEASE_OUT=$(ECO)/route_blocked.txt \
+	        CRW_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) > /dev/null; \
+	    if $(call ECO_ROUTE_LOG,5_5_eco_route_held_$$attempt) && [ -s $(ECO)/route_held.def ]; then \
+	        echo "eco route: attempt $$attempt routed"; break; fi; \
+	    rm -f $(ECO)/route_held.def; \
+	    grep "^ECO route: .*violations" $(ECO_LOGS)/5_5_eco_route_held_$$attempt.log || true; \
+	    [ $$(sort -u $(ECO)/route_blocked.txt | wc -l) -gt $$blocked ] || \
+	        { echo "eco route: FAIL (attempt $$attempt released no net, see $(ECO_LOGS)/5_5_eco_route_held_$$attempt.log)"; exit 1; }; \
 	done
+	test -s $(ECO)/route_held.def
+	python3 flow/eco_splice.py $(ECO)/route_edit.def $(ECO)/route_held.def $(ECO)/route_nets.list \
+	    $(ECO)/route_spliced.def
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	    CRW_ECO_SPLICED_DEF=$(ECO)/route_spliced.def > /dev/null
+	$(call ECO_ROUTE_LOG,5_5_eco_route) || { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route.log)"; exit 1; }
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

@@ -187,10 +187,18 @@ chain may exceed 600 flops.
 
 Supplies are connected, the new flops' hold paths are checked on
 placement estimates and given delay cells where needed, and the nets whose
-pins changed lose their wires and are routed again, with every other wire
-kept. The detailed router can still move wires of neighbouring nets, so the
-ECO's sign-off counts every net whose wires changed and times every mode
-again. Antenna repair, fill and the final stage follow.
+pins changed lose their wires and are routed again. A detailed route on the
+routed database itself also rewires nets that it was not asked to route: in
+run R12 it wrote all 75 clock trunk nets again and left the root net
+``gclk`` open at its port. The route therefore runs in a scratch database
+read from the edited design's DEF, in which every net that keeps its wires
+is held as special wiring of the same shapes, so that the router can only
+route around it. The routed nets' wiring is then spliced into the edited
+DEF, which is read back as the routed database. A held net that ends in a
+violation with a routed one loses its wires too, and the route is run
+again, up to four attempts. The ECO's sign-off still counts every net whose
+wires changed and times every mode again. An antenna check, fill and the
+final stage follow.
 
 The ECO has its own sign-off configuration with the locked limits and a
 frozen table that starts from the 1.0 routed database. It keeps the ports,

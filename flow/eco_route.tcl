@@ -1,60 +1,55 @@
 # =============================================================================
-# eco_route.tcl : detailed route of the nets that the ECO touched
+# eco_route.tcl : the routed ECO back into a database, then fill
 # =============================================================================
 
-# Runs on the edited database of eco_patch.tcl, whose touched nets have no
-# wires. Nets named in CRW_ECO_BLOCKED lose their wires too: the router can
-# stop with DRT-1231 on a pin of a net that the ECO did not touch, and the
-# Makefile then adds that net and runs this session again.
+# Reads the edited DEF with the routed nets spliced in (CRW_ECO_SPLICED_DEF,
+# from flow/eco_splice.py) into a new database. Each net that the ECO did
+# not route keeps its wires of the edited database, and so of the base, as
+# written to DEF by eco_route_prep.tcl. Antennas are checked, not repaired,
+# since a repair would need a route of the whole design again: any
+# violation stops the stage. Then fill, and the routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_edit.odb 5_4_eco_edit.sdc
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
+if {[info exists ::env(ADDITIONAL_LEFS)]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+}
+read_def $::env(CRW_ECO_SPLICED_DEF)
 set block [ord::get_db_block]
 
-global_route -start_incremental
-set blocked 0
-foreach name $::env(CRW_ECO_BLOCKED) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 971 "ECO route: no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr blocked
-    utl::report "ECO route: net $name loses its wires, after DRT-1231 on one of its pins"
-}
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-    set log [open $::env(CRW_ECO_LOG)]
-    set text [read $log]
-    close $log
-    set nets [open $::env(CRW_ECO_BLOCKED_OUT) a]
-    foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set inst [$block findInst [file dirname $pin]]
-        set net  [[$inst findITerm [file tail $pin]] getNet]
-        puts $nets [$net getName]
-        utl::report "ECO route: DRT-1231 at $pin, on net [$net getName]"
-    }
-    close $nets
-    utl::error FLW 973 "ECO route: detailed routing stopped: $message"
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log]
+if {$antennas} {
+    utl::error FLW 972 "ECO route: $antennas antenna violations"
 }
 
-# Antennas, repaired and routed again while any remain
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-    utl::error FLW 972 "ECO route: antenna violations remain after $round repairs"
-}
-
-# Fill
+# Fill, with the supply connections of flow/pdn.tcl, which a DEF does not
+# carry
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
-utl::report "ECO route: $blocked nets added after DRT-1231"
+
+# Every net with two or more pins has wires
+set open 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        utl::warn FLW 975 "ECO route: net [$net getName] has no wires"
+        incr open
+    }
+}
+if {$open} {
+    utl::error FLW 976 "ECO route: $open nets without wires"
+}
+utl::report "ECO route: routed database from $::env(CRW_ECO_SPLICED_DEF)"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route_base.sdc $::env(RESULTS_DIR)/5_route.sdc
