@@ -160,7 +160,7 @@ ci-function:
 
 # Sources and bench of the ECO on the patched copy
 ci-eco:
-	$(MAKE) eco-source
+	$(MAKE) eco-source eco-splice-selftest
 	signoff run signoff/crw_eco.toml --only lock,design,bench --out $(CI)/eco
 
 # The flow to global placement, then the floorplan check and the early
@@ -697,6 +697,33 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route_prep.
 	    CRW_ECO_SPLICED_DEF=$(ECO)/route_spliced.def > /dev/null
 	$(call ECO_ROUTE_LOG,5_5_eco_route) || { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route.log)"; exit 1; }
 	test -s $@
+
+# The splice on a three-net DEF, then on broken copies, each of which must
+# fail: a routed net without wiring, a routed net with other pins, wiring
+# on a net not to route, and a net to route missing from the scratch DEF.
+SPLICE_TEST := tests/eco_splice
+SPLICE_WORK  = $(ECO)/splice-selftest
+
+.PHONY: eco-splice-selftest
+eco-splice-selftest:
+	rm -rf $(SPLICE_WORK)
+	mkdir -p $(SPLICE_WORK)
+	python3 flow/eco_splice.py $(SPLICE_TEST)/edited.def $(SPLICE_TEST)/scratch.def $(SPLICE_TEST)/route.list \
+	    $(SPLICE_WORK)/good.def
+	grep -q "ROUTED M2 ( 500 600 )" $(SPLICE_WORK)/good.def
+	grep -q "NEW M3 ( 300 200 )" $(SPLICE_WORK)/good.def
+	sed '/( 500 600 )/d; s/- b ( u3 Y ) ( u4 A ) + USE SIGNAL$$/& ;/' $(SPLICE_TEST)/scratch.def > $(SPLICE_WORK)/unrouted.def
+	sed 's/- b ( u3 Y ) ( u4 A )/- b ( u3 Y ) ( u9 A )/' $(SPLICE_TEST)/scratch.def > $(SPLICE_WORK)/pins.def
+	sed 's/- c ( u5 Y ) + USE SIGNAL ;/- c ( u5 Y ) + USE SIGNAL + ROUTED M2 ( 1 2 ) ( 3 * ) ;/' $(SPLICE_TEST)/scratch.def > $(SPLICE_WORK)/extra.def
+	for broken in unrouted pins extra; do \
+	    ! cmp -s $(SPLICE_TEST)/scratch.def $(SPLICE_WORK)/$$broken.def || { echo "eco-splice-selftest: FAIL ($$broken copy unchanged)"; exit 1; }; \
+	    if python3 flow/eco_splice.py $(SPLICE_TEST)/edited.def $(SPLICE_WORK)/$$broken.def $(SPLICE_TEST)/route.list \
+	        $(SPLICE_WORK)/$$broken.out.def; then echo "eco-splice-selftest: FAIL ($$broken passed)"; exit 1; fi; \
+	done
+	printf 'b\nd\n' > $(SPLICE_WORK)/missing.list
+	if python3 flow/eco_splice.py $(SPLICE_TEST)/edited.def $(SPLICE_TEST)/scratch.def $(SPLICE_WORK)/missing.list \
+	    $(SPLICE_WORK)/missing.out.def; then echo "eco-splice-selftest: FAIL (missing passed)"; exit 1; fi
+	@echo "eco-splice-selftest: PASS (the splice passed on the good copy and failed on 4 broken ones)"
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
