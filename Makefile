@@ -659,48 +659,46 @@ $(ECO_RESULTS)/5_4_eco_edit.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
 	test -s $@
 
 # The route of the touched nets and of the base nets in eco/route_nets.txt,
-# in three sessions: the edited database as DEF, the route in a scratch
-# database that holds every other net as special wiring, and the routed
-# nets spliced into the edited DEF and read back, filled, as 5_route.odb.
-# The held nets keep their wires; a route on the database itself rewired
-# the clock trunks and left gclk open (run R12). A held net in a violation
-# after the route loses its wires too in the next attempt, up to four.
+# on a copy of the edited database. A stop on DRT-1231 names a pin of
+# another net, which then loses its wires too in the next attempt, up to
+# four attempts. The router also rewrites nets that the ECO did not touch:
+# in run R12 every clock trunk, and gclk lost the segments that join its
+# port. The nets of eco/restore_nets.txt therefore take back the base's
+# wiring, spliced from the base's DEF into the routed DEF, which
+# flow/eco_route.tcl reads back, fills and writes as 5_route.odb.
 ECO_ROUTE_LOG = ! grep -q -e "^\[ERROR" -e "^Traceback" $(ECO_LOGS)/$(1).log
-ECO_ROUTE_ITERATIONS := 16
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route_prep.tcl flow/eco_route_held.py \
-                            flow/eco_splice.py flow/eco_route.tcl eco/route_nets.txt
-	rm -f $@ $(ECO_LOGS)/5_5_* $(ECO)/route_*
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route_drt.tcl flow/eco_write_def.tcl \
+                            flow/eco_splice.py flow/eco_route.tcl eco/route_nets.txt eco/restore_nets.txt
+	rm -f $@ $(ECO_RESULTS)/5_5_* $(ECO_LOGS)/5_5_* $(ECO)/route_*
 	grep -v '^#' eco/route_nets.txt | grep . > $(ECO)/route_blocked.txt
 	for attempt in 1 2 3 4; do \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_prep.tcl RUN_LOG_NAME_STEM=5_5_eco_route_prep_$$attempt \
+	    log=$(ECO_LOGS)/5_5_eco_route_drt_$$attempt.log; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_drt.tcl RUN_LOG_NAME_STEM=5_5_eco_route_drt_$$attempt \
 	        CRW_ECO_BLOCKED="$$(sort -u $(ECO)/route_blocked.txt | tr '\n' ' ')" \
-	        CRW_ECO_DEF=$(ECO)/route_edit.def > /dev/null; \
-	    $(call ECO_ROUTE_LOG,5_5_eco_route_prep_$$attempt) && test -s $(ECO)/route_edit.def || \
-	        { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route_prep_$$attempt.log)"; exit 1; }; \
-	    blocked=$$(sort -u $(ECO)/route_blocked.txt | wc -l); \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.py RUN_LOG_NAME_STEM=5_5_eco_route_held_$$attempt \
-	        CRW_ECO_DEF=$(ECO)/route_edit.def CRW_ECO_ROUTED_DEF=$(ECO)/route_held.def \
-	        CRW_ECO_ROUTE_LIST=$(ECO)/route_nets.list CRW_ECO_RELEASE_OUT=$(ECO)/route_blocked.txt \
-	        CRW_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) > /dev/null; \
-	    if $(call ECO_ROUTE_LOG,5_5_eco_route_held_$$attempt) && [ -s $(ECO)/route_held.def ]; then \
+	        CRW_ECO_BLOCKED_OUT=$(ECO)/route_blocked.txt CRW_ECO_LOG=$$log \
+	        CRW_ECO_DEF=$(ECO)/route_drt.def > /dev/null; \
+	    if [ -s $(ECO)/route_drt.def ] && $(call ECO_ROUTE_LOG,5_5_eco_route_drt_$$attempt); then \
 	        echo "eco route: attempt $$attempt routed"; break; fi; \
-	    rm -f $(ECO)/route_held.def; \
-	    grep "^ECO route: .*violations" $(ECO_LOGS)/5_5_eco_route_held_$$attempt.log || true; \
-	    [ $$(sort -u $(ECO)/route_blocked.txt | wc -l) -gt $$blocked ] || \
-	        { echo "eco route: FAIL (attempt $$attempt released no net, see $(ECO_LOGS)/5_5_eco_route_held_$$attempt.log)"; exit 1; }; \
+	    rm -f $(ECO)/route_drt.def; \
+	    grep -q "^ECO route: DRT-1231" $$log || { echo "eco route: FAIL (attempt $$attempt, see $$log)"; exit 1; }; \
 	done
-	test -s $(ECO)/route_held.def
-	python3 flow/eco_splice.py $(ECO)/route_edit.def $(ECO)/route_held.def $(ECO)/route_nets.list \
-	    $(ECO)/route_spliced.def
+	test -s $(ECO)/route_drt.def
+	CRW_ODB=$(BASE_RESULTS)/5_route.odb CRW_DEF=$(ECO)/route_base.def \
+	$(OPENROAD) flow/eco_write_def.tcl > $(ECO_LOGS)/5_5_eco_route_base_def.log 2>&1
+	$(call ECO_ROUTE_LOG,5_5_eco_route_base_def) && test -s $(ECO)/route_base.def || \
+	    { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route_base_def.log)"; exit 1; }
+	python3 flow/eco_splice.py $(ECO)/route_drt.def $(ECO)/route_base.def eco/restore_nets.txt \
+	    $(ECO)/route_spliced.def | tee $(ECO_LOGS)/5_5_eco_route_splice.log
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 	    CRW_ECO_SPLICED_DEF=$(ECO)/route_spliced.def > /dev/null
 	$(call ECO_ROUTE_LOG,5_5_eco_route) || { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route.log)"; exit 1; }
 	test -s $@
 
 # The splice on a three-net DEF, then on broken copies, each of which must
-# fail: a routed net without wiring, a routed net with other pins, wiring
-# on a net not to route, and a net to route missing from the scratch DEF.
+# fail: the net to restore without wiring in the source, with other pins, a
+# source of another die area, a via of the net defined otherwise in the
+# source, and a listed net missing from both DEFs.
 SPLICE_TEST := tests/eco_splice
 SPLICE_WORK  = $(ECO)/splice-selftest
 
@@ -708,22 +706,23 @@ SPLICE_WORK  = $(ECO)/splice-selftest
 eco-splice-selftest:
 	rm -rf $(SPLICE_WORK)
 	mkdir -p $(SPLICE_WORK)
-	python3 flow/eco_splice.py $(SPLICE_TEST)/edited.def $(SPLICE_TEST)/scratch.def $(SPLICE_TEST)/route.list \
+	python3 flow/eco_splice.py $(SPLICE_TEST)/target.def $(SPLICE_TEST)/source.def $(SPLICE_TEST)/nets.list \
 	    $(SPLICE_WORK)/good.def
-	grep -q "ROUTED M2 ( 500 600 )" $(SPLICE_WORK)/good.def
-	grep -q "NEW M3 ( 300 200 )" $(SPLICE_WORK)/good.def
-	sed '/( 500 600 )/d; s/- b ( u3 Y ) ( u4 A ) + USE SIGNAL$$/& ;/' $(SPLICE_TEST)/scratch.def > $(SPLICE_WORK)/unrouted.def
-	sed 's/- b ( u3 Y ) ( u4 A )/- b ( u3 Y ) ( u9 A )/' $(SPLICE_TEST)/scratch.def > $(SPLICE_WORK)/pins.def
-	sed 's/- c ( u5 Y ) + USE SIGNAL ;/- c ( u5 Y ) + USE SIGNAL + ROUTED M2 ( 1 2 ) ( 3 * ) ;/' $(SPLICE_TEST)/scratch.def > $(SPLICE_WORK)/extra.def
-	for broken in unrouted pins extra; do \
-	    ! cmp -s $(SPLICE_TEST)/scratch.def $(SPLICE_WORK)/$$broken.def || { echo "eco-splice-selftest: FAIL ($$broken copy unchanged)"; exit 1; }; \
-	    if python3 flow/eco_splice.py $(SPLICE_TEST)/edited.def $(SPLICE_WORK)/$$broken.def $(SPLICE_TEST)/route.list \
+	grep -q "ROUTED M5 ( 100 3900 ) ( \* 200 ) VIA12_NDR" $(SPLICE_WORK)/good.def
+	grep -q "ROUTED M2 ( 500 600 ) ( 700 \* )" $(SPLICE_WORK)/good.def
+	sed '/ROUTED M5/d; s/( u2 A ) + USE CLOCK$$/& ;/' $(SPLICE_TEST)/source.def | sed '/NEW M2 ( 100 200 )/d' > $(SPLICE_WORK)/unrouted.def
+	sed 's/- a ( PIN a ) ( u1 A ) ( u2 A )/- a ( PIN a ) ( u1 A ) ( u9 A )/' $(SPLICE_TEST)/source.def > $(SPLICE_WORK)/pins.def
+	sed 's/^DIEAREA ( 0 0 ) ( 4000 4000 )/DIEAREA ( 0 0 ) ( 4000 8000 )/' $(SPLICE_TEST)/source.def > $(SPLICE_WORK)/die.def
+	sed 's/+ RECT M1 ( -72 -36 ) ( 72 36 )/+ RECT M1 ( -36 -72 ) ( 36 72 )/' $(SPLICE_TEST)/source.def > $(SPLICE_WORK)/via.def
+	for broken in unrouted pins die via; do \
+	    ! cmp -s $(SPLICE_TEST)/source.def $(SPLICE_WORK)/$$broken.def || { echo "eco-splice-selftest: FAIL ($$broken copy unchanged)"; exit 1; }; \
+	    if python3 flow/eco_splice.py $(SPLICE_TEST)/target.def $(SPLICE_WORK)/$$broken.def $(SPLICE_TEST)/nets.list \
 	        $(SPLICE_WORK)/$$broken.out.def; then echo "eco-splice-selftest: FAIL ($$broken passed)"; exit 1; fi; \
 	done
-	printf 'b\nd\n' > $(SPLICE_WORK)/missing.list
-	if python3 flow/eco_splice.py $(SPLICE_TEST)/edited.def $(SPLICE_TEST)/scratch.def $(SPLICE_WORK)/missing.list \
+	printf 'a\nd\n' > $(SPLICE_WORK)/missing.list
+	if python3 flow/eco_splice.py $(SPLICE_TEST)/target.def $(SPLICE_TEST)/source.def $(SPLICE_WORK)/missing.list \
 	    $(SPLICE_WORK)/missing.out.def; then echo "eco-splice-selftest: FAIL (missing passed)"; exit 1; fi
-	@echo "eco-splice-selftest: PASS (the splice passed on the good copy and failed on 4 broken ones)"
+	@echo "eco-splice-selftest: PASS (the splice passed on the good copy and failed on 5 broken ones)"
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*

@@ -190,15 +190,19 @@ placement estimates and given delay cells where needed, and the nets whose
 pins changed lose their wires and are routed again. A detailed route on the
 routed database itself also rewires nets that it was not asked to route: in
 run R12 it wrote all 75 clock trunk nets again and left the root net
-``gclk`` open at its port. The route therefore runs in a scratch database
-read from the edited design's DEF, in which every net that keeps its wires
-is held as special wiring of the same shapes, so that the router can only
-route around it. The routed nets' wiring is then spliced into the edited
-DEF, which is read back as the routed database. A held net that ends in a
-violation with a routed one loses its wires too, and the route is run
-again, up to four attempts. The ECO's sign-off still counts every net whose
-wires changed and times every mode again. An antenna check, fill and the
-final stage follow.
+``gclk`` open at its port. The route runs on a copy of the edited
+database, and the nets listed in ``eco/restore_nets.txt`` (``gclk``)
+then take back the base's wiring: the routed design is written as DEF,
+each listed net's wiring is replaced by its wiring in the base's routed
+database, with the same pins, and the DEF is read back as the routed
+database. The other rewritten trunks stay as the router left them; the
+ECO's sign-off counts every net whose wires changed and times every mode
+again. The stage itself does not check the restored wiring against the
+new route; sign-off's routing, DRC and LVS checks do. A route on the
+edited database in a scratch session that held every other net as
+special wiring kept the trunks but left shorts with the new flops' pins
+and corner spacing faults that the router does not check against held
+shapes (run R13). An antenna check, fill and the final stage follow.
 
 The ECO has its own sign-off configuration with the locked limits and a
 frozen table that starts from the 1.0 routed database. It keeps the ports,

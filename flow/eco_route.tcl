@@ -2,12 +2,12 @@
 # eco_route.tcl : the routed ECO back into a database, then fill
 # =============================================================================
 
-# Reads the edited DEF with the routed nets spliced in (CRW_ECO_SPLICED_DEF,
-# from flow/eco_splice.py) into a new database. Each net that the ECO did
-# not route keeps its wires of the edited database, and so of the base, as
-# written to DEF by eco_route_prep.tcl. Antennas are checked, not repaired,
-# since a repair would need a route of the whole design again: any
-# violation stops the stage. Then fill, and the routed database.
+# Reads the routed ECO's DEF with the nets of eco/restore_nets.txt spliced
+# back from the base (CRW_ECO_SPLICED_DEF, from flow/eco_splice.py) into a
+# new database. Antennas are checked, not repaired, since a repair would
+# need another route: eco_route_drt.tcl has repaired them already, and a
+# violation here, which only a restored net could bring, stops the stage.
+# Then fill, and the routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 read_lef $::env(TECH_LEF)
