@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10, R11 and R12 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10, R11, R12, R13 and R14 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -50,13 +50,21 @@ last that it completed.
          routed database                                                                                   30 added, 4
                                                                                                            removed; gclk
                                                                                                            open
+   R13   ECO route with every other      Sign-off     as R14     as R14     as R14      not run    M2/M3   shorts at new
+         net held as special wiring                                                                corners flops' pins,
+                                                                                                           not converging
+   R14   ``make signoff`` of both levels Sign-off     +11.2      0          +15.9       0          M2/M3   base SIGNOFF
+         from a clean clone at 751c39c                                                             corners PASS; ECO
+                                                                                                           as R13
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
 ``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
-``r11_release.rst`` and ``r12_eco.rst``. The slack of R12 is read with the
+``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst`` and
+``r14_release_trial.rst``; R13 and R14 give the ECO level's slack, and
+R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.
 ``r7_clock_branch_register.rst`` records a rerun of R7's clock tree stage
 from its placement, with the fix for its clock slew. The DRC
