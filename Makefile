@@ -567,14 +567,22 @@ endef
 $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_rule,$(level),$(step)))))
 $(foreach level,$(LEVELS),$(eval $(call level_rule,$(level))))
 
-.PHONY: signoff signoff-route
+.PHONY: signoff signoff-route signoff-eco-route
 
-# Base routed and the ECO synthesized, side by side
+# Base routed and the ECO synthesized, side by side; then the ECO's route
+# beside the base's final stage, and the sign-off of both levels side by
+# side. The ECO's detailed route (26 GB) was killed for want of memory
+# beside the base's sign-off on a 47 GB machine (run R15), so no sign-off
+# runs beside it.
 signoff-route:
 	$(MAKE) -j2 route eco-synth FLOW_VARIANT=base
 
+signoff-eco-route:
+	$(MAKE) -j2 final $(ECO_RESULTS)/5_route.odb FLOW_VARIANT=base
+
 signoff:
 	-$(MAKE) signoff-route
+	-$(MAKE) signoff-eco-route
 	$(MAKE) -j2 -k signoff-base signoff-eco || true
 	@for level in $(LEVELS); do \
 	    folder=$$(case $$level in base) echo $(checks_base);; eco) echo $(checks_eco);; esac); \
