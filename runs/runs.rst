@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10, R11, R12, R13 and R14 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 to R15 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -56,14 +56,18 @@ last that it completed.
    R14   ``make signoff`` of both levels Sign-off     +11.2      0          +15.9       0          M2/M3   base SIGNOFF
          from a clean clone at 751c39c                                                             corners PASS; ECO
                                                                                                            as R13
+   R15   ECO route on the database,      Sign-off     +11.7      0          +15.4       0          0       80,104 cells,
+         ``gclk`` restored from the                                                                        30 added, 4
+         base; ``--record``                                                                                removed; only
+                                                                                                           record open
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r3_clock_tree_trial.rst``, ``r4_clock_tree_and_route.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
 ``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
-``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst`` and
-``r14_release_trial.rst``; R13 and R14 give the ECO level's slack, and
+``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst``,
+``r14_release_trial.rst`` and ``r15_eco_restore.rst``; R13 and R14 give the ECO level's slack, and
 R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.
 ``r7_clock_branch_register.rst`` records a rerun of R7's clock tree stage
@@ -72,9 +76,9 @@ figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
 ``placement.png``, and ``layout.png`` shows M2 to M5 of the R11 GDS
 (``make image-layout``). ``signoff.csv`` holds the main sign-off figures of
-R10, written by ``signoff run --record``, against which every later
-sign-off run is compared. R11 passed that comparison, so the file was not
-rewritten.
+R10 for ``crw`` and of R15 for ``crw-eco``, written by ``signoff run
+--record``, against which every later sign-off run is compared. R11
+passed that comparison, so the rows of ``crw`` were not rewritten.
 
 The timing and slew repair variant of runs R6 and R8 never routed clean and
 was removed from the flow after R11 (script ``flow/eco.tcl``, target ``make
