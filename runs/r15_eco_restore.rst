@@ -75,7 +75,18 @@ both levels passed; ``signoff run signoff/crw_eco.toml`` gave::
 
 The record was open because ``runs/signoff.csv`` had no row for
 ``crw-eco``. ``signoff run signoff/crw_eco.toml --record`` on the same
-results then wrote that row (see below). The frozen table found 0 changes
+results, at the same commit, then wrote that row: 19 figures, with every
+other check passing again, and the record check failing only on the
+pending row that it made stale. With the row and the pending file
+emptied committed (e8b4087), ``signoff run signoff/crw_eco.toml`` on the
+same results gave::
+
+    SIGNOFF PASS crw-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone, which has no copy of the
+specification's lock files beside it. In the working checkout, where they
+are, ``signoff run --only lock`` passed for both configurations at the
+same commit. The frozen table found 0 changes
 in ports, pins, pin order, outline, placement and clock tree, beyond the
 4 placement and 3 clock tree changes that its exceptions list. The goals
 read 30 cells added (at most 69), 4 removed (at most 29), 0 moved (at
