@@ -354,9 +354,9 @@ that of the ECO, when ``VIEWS_RESULTS`` names its results folder and
 ``VIEWS`` a views folder of its own. ``VIEWS_RTL`` names the RTL top that
 the ports are held against, ``rtl/crw.v`` by default. ``make signoff``
 writes the views of release 1.1 from the ECO's database into
-``build/views`` and those of release 1.0 into ``build/views-1.0``. In run
-R12, the ECO on the database of run R11, the views of release 1.1 passed
-``make views-check`` and its self-test. Their ports, pins and outline are
+``build/views`` and those of release 1.0 into ``build/views-1.0``. In runs
+R12 and R15, the ECO on the base's routed database, the views of release
+1.1 passed ``make views-check`` and its self-test. Their ports, pins and outline are
 those of release 1.0, which the ECO's frozen table holds.
 
 10.1 Timing Models

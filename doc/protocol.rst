@@ -14,7 +14,7 @@ March C- at ``gclk`` speed over all 23 register files, and is requested and
 read over the configuration ring on ``ring_clk``. Full scan puts every flop
 but the synchronizers' first stages on 16 chains that shift at 100 MHz,
 7,064 of the 7,071 flops in run R11, release 1.0, and 7,067 of 7,074 in
-run R12, release 1.1. This note gives
+runs R12 and R15, release 1.1. This note gives
 the sequences that the cluster's ring controller and the tester drive, with
 their timing. Ports, ring fields, ordering and reset rules are those of the
 crw Interface Specification, which is cited by section.
@@ -302,10 +302,10 @@ flops. A chain of odd length returns its input inverted.
 
 The ECO of release 1.1 adds three flops, each after the flop beside it in
 that flop's chain: ``u_ring.cull_off_q`` in chain 7 and the two
-``ring_clk`` flops in chain 15. The chains of run R12, the ECO on the
-database of R11, are listed below.
+``ring_clk`` flops in chain 15. The chains of runs R12 and R15, the ECO
+on the base's routed database, are listed below.
 
-.. table:: Scan chains of run R12, release 1.1
+.. table:: Scan chains of runs R12 and R15, release 1.1
 
    ========== ========================== ============ ========= ==========
    Chains     Ports                      Clock        Flops     Inverting

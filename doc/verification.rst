@@ -585,7 +585,7 @@ patched RTL and never committed, were seen to fail.
    ``gclk`` copy taken from transfer bit 20         E1 and E6
    ================================================ ==============================
 
-Sign-off's full run of the ECO (run R12) passed the bench on the patched
+Sign-off's full runs of the ECO (runs R12 and R15) passed the bench on the patched
 RTL, the gate-level runs of every case on the resynthesized netlist and on
 the ECO's final netlist, coverage at 100% of lines and branches, and the
 mutant check at 29 of 30 and 17 of 20 in control logic.
