@@ -73,10 +73,10 @@ record is the table below.
    ============ ==================================================
    Release      1.1
    RTL          Release 1.0 with the patch ``eco/rtl.patch``
-   Commit       Not yet made
-   Sign-off     Run R12 built the ECO on the database of run R11.
-                The release run, ``make signoff`` of both levels
-                from a clean checkout, is open
+   Commit       e8b4087
+   Sign-off     Run R16, ``make signoff`` of both levels from a
+                clean checkout: SIGNOFF PASS for ``crw`` and for
+                ``crw-eco``, every project check passing on both
    ============ ==================================================
 
 1.2 Size Parameter

@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10 to R15 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 to R16 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -60,6 +60,9 @@ last that it completed.
          ``gclk`` restored from the                                                                        30 added, 4
          base; ``--record``                                                                                removed; only
                                                                                                            record open
+   R16   ``make signoff`` of both levels Sign-off     +11.7      0          +15.4       0          0       SIGNOFF PASS
+         from a clean clone at e8b4087;                                                                    for crw and
+         release 1.1                                                                                       crw-eco
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
@@ -67,7 +70,8 @@ The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
 ``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
 ``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst``,
-``r14_release_trial.rst`` and ``r15_eco_restore.rst``; R13 and R14 give the ECO level's slack, and
+``r14_release_trial.rst``, ``r15_eco_restore.rst`` and
+``r16_release.rst``; R13 to R16 give the ECO level's slack, and
 R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.
 ``r7_clock_branch_register.rst`` records a rerun of R7's clock tree stage

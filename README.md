@@ -20,9 +20,8 @@ square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
 **Status: release 1.0 signed off (SIGNOFF PASS, run R11); release 1.1
-built on R11's database (run R12), its clean-checkout release run not yet
-made.** RTL freeze is declared (crw Specification, section 1.1), and the
-outline is fixed at a core of 241.650 x 120.960 um and a die of 245.970 x
+signed off (SIGNOFF PASS for `crw` and `crw-eco`, run R16).** RTL freeze
+is declared (crw Specification, section 1.1), and the outline is fixed at a core of 241.650 x 120.960 um and a die of 245.970 x
 125.280 um (section 7.1). Run R11 took commit ef371c5 from a clean clone to
 GDS with `make signoff`: sign-off passed every check in all three modes at
 SS and FF, `signoff run --release` passed on the same results, and every
@@ -38,30 +37,33 @@ patches in `eco/` that the build applies to a copy, and
 `flow/eco_patch.tcl` builds the synthesized cones of the changed registers
 into a copy of the 1.0 database. Its own sign-off configuration,
 `signoff/crw_eco.toml` (name `crw-eco`), includes the same locked limits
-and adds a frozen table and ECO size goals. Run R12 built the ECO on R11's
-routed database. Its sign-off passed every check but three (routing, LVS,
-parasitics), which all fail on one open net: the detailed router, started
-on the routed database, wrote all 75 clock trunk nets again, and on the
-root net `gclk` it dropped the segments that join the port. The project's
-own checks all passed on the ECO's results. Release 1.1 is therefore not
-signed off (run record R12).
+and adds a frozen table and ECO size goals. The detailed router, started
+on the routed database, rewrites nets that the ECO did not touch, among
+them every clock trunk, and on the root net `gclk` it dropped the
+segments that join the port (run R12). The ECO's route therefore gives
+`gclk` back the base's wiring, spliced from the base's DEF
+(`eco/restore_nets.txt`), before the fill and the final stage. Run R15
+signed the ECO off so on everything but the record, whose figures it then
+wrote, and run R16, `make signoff` of commit e8b4087 from a clean
+clone, gave SIGNOFF PASS for both levels with every project check passing
+on both. That commit is release 1.1 (run record R16).
 
 ## Targets and results
 
 The targets are the specification's. The base column is release 1.0 (run
-R11), and the ECO column the `cull_off` ECO on R11's database (run R12),
-whose sign-off failed on the open `gclk` root, so its timing is read with
-that net unannotated. Bench figures come from sign-off's run of each level.
+R11), and the ECO column release 1.1, the `cull_off` ECO on the base's
+routed database (runs R15 and R16, with the same figures). Bench figures
+come from sign-off's run of each level.
 
-| Target | Limit | Base, release 1.0 (R11) | ECO, release 1.1 (R12) |
+| Target | Limit | Base, release 1.0 (R11) | ECO, release 1.1 (R15, R16) |
 |---|---|---|---|
-| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | met as read, root open |
-| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +11.2 ps (func and bist at SS), hold +15.4 ps (FF) | setup +7.1 ps, hold +6.8 ps (FF), as read |
+| Clock `gclk` | 1.0 GHz | met in every mode at SS and FF | met in every mode at SS and FF |
+| Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +11.2 ps (func and bist at SS), hold +15.4 ps (FF) | setup +11.7 ps (func and bist at SS), hold +15.4 ps (FF) |
 | Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 29.8 ps, 21.7 ps | clocks check passed |
 | Slew | 320 ps | none over, worst 276.5 ps at SS and 256.0 ps at FF | electrical check passed |
 | Static IR drop | at most 2% per rail | 1.03% VDD, 0.79% VSS (estimate) | 1.03% (estimate) |
-| DRC and LVS | clean | 0 markers judged, pass | DRC 0 markers judged; LVS fails on the open `gclk` |
-| Cells | about 50,000 (ceiling 100,000) | 71,379 synthesized, 66,799 logic cells (size check passes at 1.5 times the plan) | 70,537 synthesized, 65,956 logic; 30 added, 4 removed, 0 moved in the layout |
+| DRC and LVS | clean | 0 markers judged, pass | 0 markers judged, pass |
+| Cells | about 50,000 (ceiling 100,000) | 71,379 synthesized, 66,799 logic cells (size check passes at 1.5 times the plan) | 70,537 synthesized, 65,956 logic; 30 added (at most 69), 4 removed (at most 29), 0 moved, 222 nets routed again (at most 312) |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles (`test=latency`) | 10 cycles |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments (`test=workload`) | 1.000 |
 | Starting utilization | 52% | 53% at floorplan, 56.1% routed | 56.1% routed |
@@ -119,29 +121,23 @@ The crw Specification, section 1.1, holds the release table.
 | Release | Content | Commit | Run |
 |---|---|---|---|
 | 1.0 | The block as frozen | ef371c5 | R11, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
-| 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | not yet made | R12 built the ECO on R11's database; the clean-checkout `make signoff` of both levels is open |
+| 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, every project check passed on both |
 
-CI (`.ci/run`, empty HOME, clean clone) passed at commit 1d7107a in 30
-minutes, beside the ECO's sign-off on the same machine. The commits after
-it change only run records, the notes in `doc/`, this file and
-`signoff/pending`.
+CI (`.ci/run`, empty HOME, clean clone) passed at commit 9268426 in 11
+minutes, beside the base flow of run R15.
 
 ## Open items
 
-- Release 1.1 has no release run yet. `make signoff` of both levels from a
-  clean checkout is the next run, and the release table then takes its
-  commit. Before it, the ECO's route must keep the clock trunks (see the
-  next item).
-- The ECO's detailed route, started on the routed database of 1.0, wrote
-  all 75 nets with the clock tree's non-default rule again, though the ECO
-  touched none, and left the root net `gclk` open between its port and
-  `clkbuf_0_gclk` (run R12). Sign-off's routing, LVS and parasitics checks
-  fail on that net alone, and the slack of R12 (setup +7.1 ps, hold
-  +6.8 ps at FF) is read with the root unannotated. The trunks must be
-  held out of the route, for example as special nets while it runs, or
-  the open joined again by script. A trial by hand, with the base's `gclk`
-  wire spliced back into the ECO's DEF, passed every sign-off check but
-  the record, at setup +11.7 ps and hold +15.4 ps (run record R12).
+- The ECO's detailed route rewrites all 75 nets with the clock tree's
+  non-default rule, though the ECO touches none (runs R12 and R15): 222
+  nets count as routed again, against 67 that the ECO touched. Only
+  `gclk` lost a connection, and it takes back the base's wiring; the
+  other trunks keep the router's new wiring, which sign-off passed. A
+  route that held every other net as special wiring kept the trunks but
+  left shorts at the new flops' pins and corner spacing faults that the
+  router does not check against held shapes, and did not converge (runs
+  R13 and R14). The ECO stage does not check the restored `gclk` wiring
+  against the new route itself; sign-off's routing, DRC and LVS checks do.
 - The ECO's detailed route stopped on DRT-1231 twice on R11's database, at
   scan enable pins of nets that the ECO did not touch
   (`u_span.g_edge_load[0].a_q[4]/SE` and `u_span.g_slot[0].corner_min[52]/SE`),
@@ -149,7 +145,8 @@ it change only run records, the notes in `doc/`, this file and
   again, and with fill present or not. The route now starts with the nets
   of those pins unrouted too (`eco/route_nets.txt`), and unroutes the net
   of any further such pin and runs again, but why the router finds no
-  access point there is not traced further (run record R12).
+  access point there is not traced further (run record R12). R15 routed
+  with no stop.
 - The ECO copies 25 gates where the patched netlist's logic differs in
   structure from R11's, 9 of them for the load enable of `load_nocull`,
   which connects them to the span solver's slot state nets. The
@@ -181,11 +178,12 @@ it change only run records, the notes in `doc/`, this file and
   the rule that `tri_ready` waits for `configured`. The same section says
   the BIST busy level falls at the edge at which `tri_ready` rises, and in
   the RTL it falls one edge earlier. No case tests these.
-- CI takes about 28 minutes on this machine, over the 20 aimed at. The
-  flow to global placement alone takes 26 (synthesis 8, floorplan 3.5,
-  placement 14.5), and the frozen flow cannot change, so CI runs the
-  bench, mutant and ECO checks beside it and the floorplan check beside
-  the early sign-off, and cuts no check.
+- CI took 28 to 30 minutes on the machine of runs R11 to R14, over the 20
+  aimed at, 26 of them in the flow to global placement, which is frozen.
+  On the machine of runs R15 and R16 it took 11 minutes (commit 9268426,
+  beside R15's base flow). CI runs the bench, mutant and ECO checks beside
+  the flow and the floorplan check beside the early sign-off, and cuts no
+  check.
 
 ## Tools
 
@@ -213,29 +211,34 @@ and `signoff run signoff/crw_eco.toml --only lock,design,bench` on the
 patched copy beside the flow through global placement, then checks a
 legalized copy of the placement against the floorplan and scan targets,
 shows that check failing on a deliberately broken copy, and runs `signoff
-run --early` on it, the last two side by side. Two runs on this
-machine, each beside other runs, took 28 and 30 minutes (the second at
-commit 1d7107a), 26 of them in the flow to global placement.
+run --early` on it, the last two side by side. It took 11 minutes at
+commit 9268426, beside another run's flow; on the machine of runs R11 to
+R14 it took 28 to 30.
 
 The full run from a clean checkout, with 8 threads:
 
     make signoff
 
 It builds the base to its routed database with the ECO's synthesis beside
-it, then the base's final stage and checks beside the ECO on the base's
-routed database, so that the two detailed routers never run at once. For
-each level it runs `signoff run` in full (`signoff/crw.toml`,
-`signoff/crw_eco.toml`), writes the hand-off views and the clock report,
-and runs the project's own checks on the views, the final database and the
-netlist, each with the self-test that shows it failing on a broken copy.
-It prints one line a step and level, and its summary is in
-`build/signoff-summary.txt`. Run R11, the base alone, took 4 h 43 min
-from a clean clone: 3 h 22 min to GDS, of which 123 min in detailed
-routing, and 42 min of sign-off. The ECO adds, beside the base's final
-stage and checks, 7 min of synthesis (beside the base flow), 8 min of
-edits, about 60 min of detailed routing, 10 min of final stage and 22 min
-of sign-off (run R12, whose route needed two more attempts before
-`eco/route_nets.txt` held their nets).
+it, then the ECO on the base's routed database beside the base's final
+stage, so that the two detailed routers never run at once, and then the
+sign-off of both levels side by side. The ECO's detailed route (27 GB at
+its peak) does not run beside a sign-off: on this 47 GB machine the two
+together were killed for want of memory (run R15). For each level it runs
+`signoff run` in full (`signoff/crw.toml`, `signoff/crw_eco.toml`), writes
+the hand-off views and the clock report, and runs the project's own checks
+on the views, the final database and the netlist, each with the self-test
+that shows it failing on a broken copy. It prints one line a step and
+level, and its summary is in `build/signoff-summary.txt`.
+
+Run R16, both levels from a clean clone, took 2 h 20 min: 86 min to the
+base's routed database (46 of them in detailed routing), 30 min for the
+ECO's edits and route beside the base's final stage, 7 min for the ECO's
+final stage and 18 min for the sign-off of both levels side by side. R11,
+the base alone, took 4 h 43 min from a clean clone on a slower machine of
+the same kind (its detailed route took 113 min), and a clean-checkout
+`make signoff` of a3b7293 took 4 h 0 min there with R11's figures. Plan
+for either, by the machine.
 
 Other targets:
 
