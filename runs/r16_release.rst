@@ -54,6 +54,16 @@ Summary
     PASS  check-floorplan             check_floorplan: every item passed
     PASS  check-floorplan-selftest    check-floorplan-selftest: every fault was caught
 
+``signoff run --release`` of both configurations, run on the same results
+after the summary, passed::
+
+    SIGNOFF PASS crw-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone without the specification's lock
+files beside it; ``signoff run --only lock`` of both configurations passed
+in the working checkout, where they are (run record R15).
+
 Figures
 =======
 

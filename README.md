@@ -121,10 +121,12 @@ The crw Specification, section 1.1, holds the release table.
 | Release | Content | Commit | Run |
 |---|---|---|---|
 | 1.0 | The block as frozen | ef371c5 | R11, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
-| 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, every project check passed on both |
+| 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, `signoff run --release` passed for both, every project check passed on both |
 
-CI (`.ci/run`, empty HOME, clean clone) passed at commit 9268426 in 11
-minutes, beside the base flow of run R15.
+CI (`.ci/run`, empty HOME, clean clone) passed at commit 0c97114 in 16
+minutes, beside `signoff run --release` of R16's results, and at commit
+9268426 in 11 minutes. The commits after 0c97114 change only this file
+and the run record R16.
 
 ## Open items
 
@@ -145,8 +147,8 @@ minutes, beside the base flow of run R15.
   again, and with fill present or not. The route now starts with the nets
   of those pins unrouted too (`eco/route_nets.txt`), and unroutes the net
   of any further such pin and runs again, but why the router finds no
-  access point there is not traced further (run record R12). R15 routed
-  with no stop.
+  access point there is not traced further (run record R12). R15 and R16
+  routed with no stop.
 - The ECO copies 25 gates where the patched netlist's logic differs in
   structure from R11's, 9 of them for the load enable of `load_nocull`,
   which connects them to the span solver's slot state nets. The
@@ -181,7 +183,7 @@ minutes, beside the base flow of run R15.
 - CI took 28 to 30 minutes on the machine of runs R11 to R14, over the 20
   aimed at, 26 of them in the flow to global placement, which is frozen.
   On the machine of runs R15 and R16 it took 11 minutes (commit 9268426,
-  beside R15's base flow). CI runs the bench, mutant and ECO checks beside
+  beside R15's base flow) and 16 (commit 0c97114, beside a sign-off run). CI runs the bench, mutant and ECO checks beside
   the flow and the floorplan check beside the early sign-off, and cuts no
   check.
 
