@@ -29,7 +29,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place cts grt route final
 .PHONY: check-floorplan check-floorplan-selftest report-place signoff-early
-.PHONY: ci ci-function ci-eco ci-place ci-floorplan ci-early
+.PHONY: ci ci-function ci-place ci-floorplan ci-early
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -153,15 +153,10 @@ signoff-early:
 CI := $(BUILD)/ci
 
 ci:
-	$(MAKE) -j3 ci-function ci-eco ci-place
+	$(MAKE) -j2 ci-function ci-place
 
 ci-function:
 	signoff run signoff/crw.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
-
-# Sources and bench of the ECO on the patched copy
-ci-eco:
-	$(MAKE) eco-source eco-splice-selftest
-	signoff run signoff/crw_eco.toml --only lock,design,bench --out $(CI)/eco
 
 # The flow to global placement, then the floorplan check and the early
 # sign-off side by side on the legalized placement
@@ -428,13 +423,10 @@ views-check-selftest:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The base, release 1.0, and the ECO on its routed database are signed off
-# side by side. The ECO's synthesis runs beside the base flow up to routing.
-# Then the base's final stage and checks run beside the ECO, whose detailed
-# router therefore never runs at the same time as the base's. Every step of
-# a level runs after a failed one, except that nothing is judged when its
-# flow fails, since its results would be stale. The target fails if any
-# step of either level failed.
+# The flow runs to the final database, then sign-off and the project's own
+# checks run on it. Every step runs after a failed one, except that nothing
+# is judged when the flow fails, since its results would be stale. The
+# target fails if any step failed.
 FINAL_ODB       = $(RESULTS)/6_final.odb
 FINAL_NETLIST   = $(RESULTS)/6_final.v
 SIGNOFF_STEPS  := flow signoff-run views views-check views-check-selftest report-clocks \
@@ -442,23 +434,16 @@ SIGNOFF_STEPS  := flow signoff-run views views-check views-check-selftest report
                   check-xprop check-xprop-selftest check-vt check-vt-selftest \
                   check-floorplan check-floorplan-selftest
 
-# Levels: folders, sign-off configuration, variant, sources and views
-LEVELS                := base eco
+# Level: folders, sign-off configuration, variant, sources and views
+LEVELS                := base
 checks_base           = $(BUILD)/signoff-checks
-checks_eco            = $(BUILD)/signoff-checks-eco
 signoff_out_base      = $(BUILD)/signoff
-signoff_out_eco       = $(BUILD)/signoff-eco
 signoff_config_base   := signoff/crw.toml
-signoff_config_eco    := signoff/crw_eco.toml
 variant_base          := base
-variant_eco           := eco
 results                = $(ORFS_HOME)/results/asap7/crw/$(variant_$(1))
 rtl_base              := rtl
-rtl_eco               = $(ECO_SOURCE)/rtl
-views_base            = $(BUILD)/views-1.0
-views_eco             = $(BUILD)/views
+views_base            = $(BUILD)/views
 flow_base             := $(MAKE) final
-flow_eco              = $(MAKE) $(ECO_RESULTS)/6_final.gds
 
 # Own folders, so that a sign-off run leaves the working ones alone
 folders = SIM=$(checks_$(1))/sim \
@@ -477,8 +462,7 @@ folders = SIM=$(checks_$(1))/sim \
 # The scan shift runs on a netlist written from the final database, from
 # which the chain table is traced, and BIST and the four-state run on the
 # flow's final netlist. The hand-off views are written from the final
-# database: release 1.1 from the ECO into build/views, and the base's into
-# build/views-1.0.
+# database into build/views.
 step_flow                     = $(flow_$(1)) && ls $(addprefix $(call results,$(1))/6_final.,odb v gds) && \
                                 echo "flow: final database, netlist and GDS in $(call results,$(1))"
 step_signoff-run              = signoff run $(signoff_config_$(1)) --out $(signoff_out_$(1))
@@ -567,180 +551,15 @@ endef
 $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_rule,$(level),$(step)))))
 $(foreach level,$(LEVELS),$(eval $(call level_rule,$(level))))
 
-.PHONY: signoff signoff-route signoff-eco-route
-
-# Base routed and the ECO synthesized, side by side; then the ECO's route
-# beside the base's final stage, and the sign-off of both levels side by
-# side. The ECO's detailed route (26 GB) was killed for want of memory
-# beside the base's sign-off on a 47 GB machine (run R15), so no sign-off
-# runs beside it.
-signoff-route:
-	$(MAKE) -j2 route eco-synth FLOW_VARIANT=base
-
-signoff-eco-route:
-	$(MAKE) -j2 final $(ECO_RESULTS)/5_route.odb FLOW_VARIANT=base
+.PHONY: signoff
 
 signoff:
-	-$(MAKE) signoff-route
-	-$(MAKE) signoff-eco-route
-	$(MAKE) -j2 -k signoff-base signoff-eco || true
-	@for level in $(LEVELS); do \
-	    folder=$$(case $$level in base) echo $(checks_base);; eco) echo $(checks_eco);; esac); \
-	    echo "Sign-off of crw, level $$level"; \
-	    cat $$folder/summary.txt 2>/dev/null || echo "FAIL  (no summary)"; \
-	done | tee $(BUILD)/signoff-summary.txt
+	$(MAKE) signoff-base || true
+	@{ echo "Sign-off of crw"; cat $(checks_base)/summary.txt 2>/dev/null || echo "FAIL  (no summary)"; } \
+	    | tee $(BUILD)/signoff-summary.txt
 	@failed=$$(grep -c "^FAIL" $(BUILD)/signoff-summary.txt); \
-	echo "$$failed of $$(( $(words $(SIGNOFF_STEPS)) * $(words $(LEVELS)) )) steps failed"; \
-	[ $$failed -eq 0 ] && [ $$(grep -c "^PASS" $(BUILD)/signoff-summary.txt) -eq $$(( $(words $(SIGNOFF_STEPS)) * $(words $(LEVELS)) )) ]
-
-# -----------------------------------------------------------------------------
-# Functional ECO on the routed database
-# -----------------------------------------------------------------------------
-# The patches in eco/ are applied to a copy of the sources in build/eco/src,
-# never to rtl/ or tb/. A file of the copy is written only when its content
-# changes, so a stage behind it is redone only then. The patched RTL is synthesized
-# with the frozen synthesis script in the variant eco. Its cones of the
-# registers in eco/registers.txt are built into a copy of the base
-# variant's routed database, and the flow's final stage and GDS follow.
-ECO          := $(BUILD)/eco
-ECO_SOURCE   := $(ECO)/src
-ECO_SOURCES  := rtl tb tests model design.json
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-BASE_RESULTS := $(ORFS_HOME)/results/asap7/crw/base
-ECO_RESULTS  := $(ORFS_HOME)/results/asap7/crw/eco
-ECO_LOGS     := $(ORFS_HOME)/logs/asap7/crw/eco
-ECO_CORES    ?= $(NUM_CORES)
-ORFS_ECO      = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-                    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-                    WORK_HOME=$(ORFS_HOME) \
-                    FLOW_VARIANT=eco \
-                    NUM_CORES=$(ECO_CORES) \
-                    DONT_USE_CELLS='$(DONT_USE)'
-
-.PHONY: eco eco-source eco-synth
-
-eco-source:
-	rm -rf $(ECO)/src.new
-	mkdir -p $(ECO)/src.new
-	cp -r $(ECO_SOURCES) $(ECO)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -s -d $(ECO)/src.new < $$patch || \
-	        { echo "eco-source: FAIL ($$patch does not apply)"; exit 1; }; \
-	done
-	find $(ECO)/src.new -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-source: FAIL (patch leftovers)"; exit 1; } || true
-	python3 flow/eco_design.py $(ECO)/src.new/design.json $(ECO_SOURCE) > $(ECO)/src.new/design.eco.json
-	mkdir -p $(ECO_SOURCE)
-	cd $(ECO)/src.new && find . -type f | while read -r file; do \
-	    cmp -s "$$file" "$(ECO_SOURCE)/$$file" || { mkdir -p "$$(dirname "$(ECO_SOURCE)/$$file")"; cp "$$file" "$(ECO_SOURCE)/$$file"; echo "eco-source: $$file"; }; \
-	done
-	cd $(ECO_SOURCE) && find . -type f | while read -r file; do \
-	    [ -e "$(ECO)/src.new/$$file" ] || { rm "$$file"; echo "eco-source: $$file removed"; }; \
-	done
-	rm -rf $(ECO)/src.new
-	@echo "eco-source: patched copy in $(ECO_SOURCE)"
-
-# Synthesis of the patched RTL, as the frozen RTL's
-eco-synth: eco-source
-	$(MAKE) $(ECO_RESULTS)/1_2_yosys.v
-
-$(ECO_RESULTS)/1_2_yosys.v: $(wildcard $(ECO_SOURCE)/rtl/*.v)
-	$(ORFS_ECO) synth VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
-	test -s $@
-
-# Cones of the changed registers from the patched netlist
-$(ECO)/cones.tcl: $(ECO_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/5_route.odb \
-                  eco/registers.txt flow/eco_cones.py flow/eco_inventory.tcl
-	CRW_ODB=$(BASE_RESULTS)/5_route.odb CRW_INVENTORY=$(ECO)/inventory.txt \
-	$(OPENROAD) flow/eco_inventory.tcl > $(ECO)/inventory.log 2>&1
-	python3 flow/eco_cones.py --base $(BASE_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
-	    --registers eco/registers.txt --database $(ECO)/inventory.txt --output $@.new | tee $(ECO)/cones.log
-	mv $@.new $@
-
-# The ECO's edits on a copy of the base variant's routed database
-$(ECO_RESULTS)/5_4_eco_edit.odb: $(ECO)/cones.tcl flow/eco_patch.tcl
-	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
-	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
-	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    CRW_ECO_CONES=$(ECO)/cones.tcl
-	! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_eco.log
-	test -s $@
-
-# The route of the touched nets and of the base nets in eco/route_nets.txt,
-# on a copy of the edited database. A stop on DRT-1231 names a pin of
-# another net, which then loses its wires too in the next attempt, up to
-# four attempts. The router also rewrites nets that the ECO did not touch:
-# in run R12 every clock trunk, and gclk lost the segments that join its
-# port. The nets of eco/restore_nets.txt therefore take back the base's
-# wiring, spliced from the base's DEF into the routed DEF, which
-# flow/eco_route.tcl reads back, fills and writes as 5_route.odb.
-ECO_ROUTE_LOG = ! grep -q -e "^\[ERROR" -e "^Traceback" $(ECO_LOGS)/$(1).log
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_eco_edit.odb flow/eco_route_drt.tcl flow/eco_write_def.tcl \
-                            flow/eco_splice.py flow/eco_route.tcl eco/route_nets.txt eco/restore_nets.txt
-	rm -f $@ $(ECO_RESULTS)/5_5_* $(ECO_LOGS)/5_5_* $(ECO)/route_*
-	grep -v '^#' eco/route_nets.txt | grep . > $(ECO)/route_blocked.txt
-	for attempt in 1 2 3 4; do \
-	    log=$(ECO_LOGS)/5_5_eco_route_drt_$$attempt.log; \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_drt.tcl RUN_LOG_NAME_STEM=5_5_eco_route_drt_$$attempt \
-	        CRW_ECO_BLOCKED="$$(sort -u $(ECO)/route_blocked.txt | tr '\n' ' ')" \
-	        CRW_ECO_BLOCKED_OUT=$(ECO)/route_blocked.txt CRW_ECO_LOG=$$log \
-	        CRW_ECO_DEF=$(ECO)/route_drt.def > /dev/null; \
-	    if [ -s $(ECO)/route_drt.def ] && $(call ECO_ROUTE_LOG,5_5_eco_route_drt_$$attempt); then \
-	        echo "eco route: attempt $$attempt routed"; break; fi; \
-	    rm -f $(ECO)/route_drt.def; \
-	    grep -q "^ECO route: DRT-1231" $$log || { echo "eco route: FAIL (attempt $$attempt, see $$log)"; exit 1; }; \
-	done
-	test -s $(ECO)/route_drt.def
-	CRW_ODB=$(BASE_RESULTS)/5_route.odb CRW_DEF=$(ECO)/route_base.def \
-	$(OPENROAD) flow/eco_write_def.tcl > $(ECO_LOGS)/5_5_eco_route_base_def.log 2>&1
-	$(call ECO_ROUTE_LOG,5_5_eco_route_base_def) && test -s $(ECO)/route_base.def || \
-	    { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route_base_def.log)"; exit 1; }
-	python3 flow/eco_splice.py $(ECO)/route_drt.def $(ECO)/route_base.def eco/restore_nets.txt \
-	    $(ECO)/route_spliced.def | tee $(ECO_LOGS)/5_5_eco_route_splice.log
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
-	    CRW_ECO_SPLICED_DEF=$(ECO)/route_spliced.def > /dev/null
-	$(call ECO_ROUTE_LOG,5_5_eco_route) || { echo "eco route: FAIL (see $(ECO_LOGS)/5_5_eco_route.log)"; exit 1; }
-	test -s $@
-
-# The splice on a three-net DEF, then on broken copies, each of which must
-# fail: the net to restore without wiring in the source, with other pins, a
-# source of another die area, a via of the net defined otherwise in the
-# source, and a listed net missing from both DEFs.
-SPLICE_TEST := tests/eco_splice
-SPLICE_WORK  = $(ECO)/splice-selftest
-
-.PHONY: eco-splice-selftest
-eco-splice-selftest:
-	rm -rf $(SPLICE_WORK)
-	mkdir -p $(SPLICE_WORK)
-	python3 flow/eco_splice.py $(SPLICE_TEST)/target.def $(SPLICE_TEST)/source.def $(SPLICE_TEST)/nets.list \
-	    $(SPLICE_WORK)/good.def
-	grep -q "ROUTED M5 ( 100 3900 ) ( \* 200 ) VIA12_NDR" $(SPLICE_WORK)/good.def
-	grep -q "ROUTED M2 ( 500 600 ) ( 700 \* )" $(SPLICE_WORK)/good.def
-	sed '/ROUTED M5/d; s/( u2 A ) + USE CLOCK$$/& ;/' $(SPLICE_TEST)/source.def | sed '/NEW M2 ( 100 200 )/d' > $(SPLICE_WORK)/unrouted.def
-	sed 's/- a ( PIN a ) ( u1 A ) ( u2 A )/- a ( PIN a ) ( u1 A ) ( u9 A )/' $(SPLICE_TEST)/source.def > $(SPLICE_WORK)/pins.def
-	sed 's/^DIEAREA ( 0 0 ) ( 4000 4000 )/DIEAREA ( 0 0 ) ( 4000 8000 )/' $(SPLICE_TEST)/source.def > $(SPLICE_WORK)/die.def
-	sed 's/+ RECT M1 ( -72 -36 ) ( 72 36 )/+ RECT M1 ( -36 -72 ) ( 36 72 )/' $(SPLICE_TEST)/source.def > $(SPLICE_WORK)/via.def
-	for broken in unrouted pins die via; do \
-	    ! cmp -s $(SPLICE_TEST)/source.def $(SPLICE_WORK)/$$broken.def || { echo "eco-splice-selftest: FAIL ($$broken copy unchanged)"; exit 1; }; \
-	    if python3 flow/eco_splice.py $(SPLICE_TEST)/target.def $(SPLICE_WORK)/$$broken.def $(SPLICE_TEST)/nets.list \
-	        $(SPLICE_WORK)/$$broken.out.def; then echo "eco-splice-selftest: FAIL ($$broken passed)"; exit 1; fi; \
-	done
-	printf 'a\nd\n' > $(SPLICE_WORK)/missing.list
-	if python3 flow/eco_splice.py $(SPLICE_TEST)/target.def $(SPLICE_TEST)/source.def $(SPLICE_WORK)/missing.list \
-	    $(SPLICE_WORK)/missing.out.def; then echo "eco-splice-selftest: FAIL (missing passed)"; exit 1; fi
-	@echo "eco-splice-selftest: PASS (the splice passed on the good copy and failed on 5 broken ones)"
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
-	$(ORFS_ECO) do-finish do-gds
-	test -s $(ECO_RESULTS)/6_final.odb
-	test -s $@
-
-eco: eco-synth
-	$(MAKE) route FLOW_VARIANT=base
-	$(MAKE) $(ECO_RESULTS)/6_final.gds
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ] && [ $$(grep -c "^PASS" $(BUILD)/signoff-summary.txt) -eq $(words $(SIGNOFF_STEPS)) ]
 
 # -----------------------------------------------------------------------------
 # Routed layout picture

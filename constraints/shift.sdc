@@ -39,10 +39,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register files have a typical view only, so they take 10% each way
+# The register files have a typical view only, so their delays take 10%
+# each way and their setup and hold requirements grow by 10%
 set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late  1.10 -cell_delay $register_files
+set_timing_derate -early 1.10 -cell_check $register_files
+set_timing_derate -late  1.10 -cell_check $register_files
 
 # =============================================================================
 # Uncertainty

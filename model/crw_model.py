@@ -153,15 +153,16 @@ def unpack_depth_write(word):
 # -----------------------------------------------------------------------------
 # Ring words
 # -----------------------------------------------------------------------------
-def ring_update(engine, clear_depth, bist_start=0):
-    return (engine & 7) | (clear_depth & 0xFFFF) << 3 | (bist_start & 1) << 19
+def ring_update(engine, clear_depth, bist_start=0, cull_off=0):
+    return (engine & 7) | (clear_depth & 0xFFFF) << 3 | (bist_start & 1) << 19 | (cull_off & 1) << 20
 
 
 def ring_status(engine, clear_depth, configured, bist_done=0, bist_pass=0,
-                bist_fail=0, bist_cycles=0):
+                bist_fail=0, bist_cycles=0, cull_off=0):
     word  = (engine & 7) | (clear_depth & 0xFFFF) << 3 | (configured & 1) << 19
     word |= (bist_done & 1) << 20 | (bist_pass & 1) << 21
     word |= (bist_fail & ((1 << 23) - 1)) << 22 | (bist_cycles & 0xFFFF) << 45
+    word |= (cull_off & 1) << 61
     return word
 
 
@@ -209,9 +210,10 @@ def tile_test(tri, row, column):
 class Walker:
     """State of one engine: configuration, coarse-Z store and epoch."""
 
-    def __init__(self, engine=0, clear_depth=0xFFFF):
+    def __init__(self, engine=0, clear_depth=0xFFFF, cull_off=0):
         self.engine      = engine
         self.clear_depth = clear_depth
+        self.cull_off    = cull_off
         self.zmin        = [0] * 4096
         self.zmax        = [0] * 4096
         self.epoch       = 0
@@ -221,11 +223,13 @@ class Walker:
         self.reset()
 
     # Configuration and sequences
-    def configure(self, engine=None, clear_depth=None):
+    def configure(self, engine=None, clear_depth=None, cull_off=None):
         if engine is not None:
             self.engine = engine
         if clear_depth is not None:
             self.clear_depth = clear_depth
+        if cull_off is not None:
+            self.cull_off = cull_off
 
     def reset(self):
         """A gclk reset followed by the configuration reload and its clear."""
@@ -268,6 +272,8 @@ class Walker:
         return self.walk(tri)
 
     def walk(self, tri):
+        # cull_off acts as nocull on every triangle, and the store is still read
+        nocull = tri.nocull or self.cull_off
         segments = []
         for row, left, right in spans(tri, self.engine):
             for start in range(left, right + 1, TILES):
@@ -279,8 +285,8 @@ class Walker:
                     intersects, covered, near16 = tile_test(tri, row, column)
                     tile = tile_index(row, column)
                     if intersects:
-                        self.reads.append((tile, near16, tri.nocull))
-                    if intersects and (tri.nocull or near16 <= self.zmax[tile]):
+                        self.reads.append((tile, near16, nocull))
+                    if intersects and (nocull or near16 <= self.zmax[tile]):
                         cover |= 1 << j
                         if covered:
                             full |= 1 << j

@@ -3,6 +3,7 @@
 # gen_cases.py : testbench programs and expected segments
 # =============================================================================
 
+import copy
 import os
 import random
 import sys
@@ -37,6 +38,18 @@ OP_DRAIN      = 0x13
 OP_QUIET      = 0x14
 OP_RING_LOAD  = 0x15
 
+# Operations of the cull_off cases
+OP_CASE         = 0x16
+OP_SEGMENT      = 0x17
+OP_CULL_CONFIG  = 0x18
+OP_RING_UPDATE  = 0x19
+OP_BOTH_RESETS  = 0x1A
+OP_UPDATE_RESET = 0x1B
+OP_CULL_IMAGE   = 0x1C
+OP_RING_UNLOAD  = 0x1D
+OP_CASE_IDLE    = 0x1E
+OP_HELD_UPDATE  = 0x1F
+
 # fr_ready patterns
 FR_HIGH   = 0
 FR_RANDOM = 1
@@ -67,9 +80,18 @@ GRST_CAPTURE     = 1
 GRST_RING_UPDATE = 2
 RRST_IN_RUN      = 1
 
+# GRST flag of the cull_off cases: a capture in the first ring cycle after it
+GRST_RING_CAPTURE = 4
+
 # Status fields checked by OP_STATUS
 STATUS_CONFIG = (1 << 20) - 1
 STATUS_BIST   = ((1 << 41) - 1) << 20
+STATUS_CULL   = 1 << 61
+
+# A triangle accepted more than 10 ring cycles after an update uses its
+# cull_off. Waits count 11 gclk cycles per ring cycle and 12 ring cycles.
+RING_CYCLES   = 11
+SETTLE_EDGES  = 12
 
 # Macro faults of the bist run, as its plusargs give them, and their fail map.
 # Bit 1 at 0 is the sign of z0 in FIFO macro 6 and a zmin bit in the banks,
@@ -1125,8 +1147,478 @@ def resets():
     program.write()
 
 
+# -----------------------------------------------------------------------------
+# cull_off runs
+# -----------------------------------------------------------------------------
+class CullProgram(Program):
+    """A run of the cull_off cases. Every segment also carries the segment
+    that the other outcome gives, so that the testbench can tell which value
+    its triangle used and hold it to the rule for updates."""
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.cull_off  = 0
+        self.number    = 0
+        self.loaded    = None
+        self.other     = None
+        self.unsettled = False
+        self.in_flight = []
+
+    def case(self, number):
+        self.number = number
+        self.record(OP_CASE, number)
+
+    def case_end(self, extra=40):
+        """Wait for the case's segments, then long enough for any clear still queued."""
+        clears = sum(event["clear"] for event in self.window)
+        extra = max(extra, (model.CLEAR_CYCLES + 16) * clears + 60)
+        self.record(OP_CASE_IDLE, len(self.expected), extra)
+        self.open_window()
+        self.in_flight = []
+
+    def idle(self, extra=40):
+        super().idle(extra)
+        self.in_flight = []
+
+    # Configuration
+    def set_config(self, engine, depth, cull_off):
+        self.engine, self.depth, self.cull_off = engine, depth, cull_off
+        self.walker.configure(engine, depth, cull_off)
+
+    def reset_walker(self, engine, depth, cull_off):
+        """After a reset that leaves the ring unconfigured, the walker starts
+        from the configuration of the next update."""
+        self.engine, self.depth, self.cull_off = engine, depth, cull_off
+        self.walker = model.Walker(engine, depth, cull_off)
+        self.open_window()
+        self.in_flight = []
+
+    def before_update(self):
+        # A triangle still in flight may take either value, so both must give
+        # the same count of segments for the testbench to follow it
+        assert all(self.in_flight), "a triangle in flight at an update has a segment that only one value culls"
+
+    def settle(self):
+        self.wait(RING_CYCLES * SETTLE_EDGES)
+        self.unsettled = False
+
+    def cull_config(self, engine, depth, cull_off, settle=40, twice=False):
+        """A ring write. With twice, the word is updated, shifted by one bit
+        and updated again during the first transfer. Only engine 0 and clear
+        depth 0 keep both updates free of a BIST request, and the first
+        update then writes cull_off 0."""
+        self.before_update()
+        if twice:
+            assert engine == 0 and depth == 0
+            self.record(OP_CULL_CONFIG, 1, settle, model.ring_update(0, 0, 0, cull_off) << 1)
+        else:
+            self.record(OP_CULL_CONFIG, 0, settle, model.ring_update(engine, depth, 0, cull_off))
+        self.set_config(engine, depth, cull_off)
+        self.unsettled = settle < SETTLE_EDGES
+
+    def ring_load(self, engine, depth, cull_off=0):
+        self.record(OP_RING_LOAD, 0, 0, model.ring_update(engine, depth, 0, cull_off))
+        self.loaded = (engine, depth, cull_off)
+
+    def update_now(self, idle_edges=0, cleared=False, received=None):
+        """An update of the loaded word, or of the cleared register after a
+        ring reset. received bounds the segments sent by then."""
+        self.before_update()
+        engine, depth, cull_off = (0, 0, 0) if cleared else self.loaded
+        low, high = received or (0, 0)
+        word = model.ring_update(engine, depth, 0, cull_off)
+        self.record(OP_RING_UPDATE, idle_edges, 0, word | low << 64 | high << 96)
+        self.set_config(engine, depth, cull_off)
+        self.unsettled = True
+
+    def update_reset(self, delay, engine, depth, cull_off):
+        """An update with a ring reset delay ring edges after it. The walker
+        then uses either configuration, so the triangles that follow carry
+        both until the next write."""
+        assert depth == self.depth
+        self.before_update()
+        self.record(OP_UPDATE_RESET, delay, 0, model.ring_update(engine, depth, 0, cull_off))
+        self.other = (engine, cull_off)
+        self.unsettled = True
+
+    def held_update(self, engine, depth, cull_off, cycles=60):
+        """An update of the loaded word and a gclk reset that holds its
+        transfer, then a ring reset as the gclk reset ends. The held word is
+        discarded, so the walker starts from the next update."""
+        self.before_update()
+        self.record(OP_HELD_UPDATE, cycles, len(self.expected))
+        self.reset_walker(engine, depth, cull_off)
+        self.loaded = None
+
+    def grst(self, cycles=8, flags=0):
+        super().grst(cycles, flags)
+        self.walker.configure(cull_off=self.cull_off)
+        self.in_flight = []
+
+    def both_resets(self, engine, depth, cull_off, cycles=80):
+        """A gclk reset with a ring reset inside it."""
+        self.record(OP_BOTH_RESETS, cycles, len(self.expected))
+        self.reset_walker(engine, depth, cull_off)
+
+    def cull_status(self, configured=1):
+        if configured:
+            self.status(model.ring_status(self.engine, self.depth, 1, cull_off=self.cull_off),
+                        STATUS_CONFIG | STATUS_CULL)
+        else:
+            self.status(model.ring_status(0, 0, 0), STATUS_CONFIG | 1 << 20 | STATUS_CULL)
+
+    # Triangle link
+    def tri(self, tri, op=OP_TRI, a=0):
+        segments = super().tri(tri, op, a)
+        engine, cull_off = self.other or (self.walker.engine, 1 - self.walker.cull_off)
+        other = copy.copy(self.walker)
+        other.reads = []
+        other.configure(engine=engine, cull_off=cull_off)
+        others = other.walk(tri)
+        same_count = len(others) == len(segments)
+        assert same_count or not (self.unsettled or self.other), \
+            "a triangle that may take either value has a segment that only one value culls"
+        self.in_flight.append(same_count)
+        first = len(self.expected) - len(segments)
+        for i in range(len(segments)):
+            info = self.number | self.walker.cull_off << 8 | cull_off << 9 | same_count << 10
+            self.record(OP_SEGMENT, first + i, info, others[i] if same_count else 0)
+        return segments
+
+
+def flat_strip(row, col, width, near):
+    """A one-row triangle over width tiles from col at depth near (0 to 1)."""
+    x, y = 16 * col, 16 * row
+    return model.make_triangle(0, [(x - 40, y - 40), (x + 16 * width + 400, y + 8), (x - 40, y + 60)],
+                               plane=plane_at(near), box=(col, col + width - 1, row, row))
+
+
+def rising_plane(col, level, width=16):
+    """A plane whose near depth rises by 0x200 per tile from col and passes
+    level halfway along width tiles, so that a store at level culls the
+    right half."""
+    step = 0x200
+    base = level - step * (width // 2) + 0x100
+    slope = (step << 16) // model.TILE_PIXELS
+    return ((base << 16) - slope * 16 * col, slope, 0)
+
+
+def split_strip(rng, rows, level):
+    """A one-segment strip whose right half a store at level culls."""
+    while True:
+        row = rng.choice(rows)
+        width = rng.randrange(4, 17)
+        col = rng.randrange(0, model.LAST_COLUMN + 2 - width)
+        x, y = 16 * col, 16 * row
+        tri = model.make_triangle(0, [(x - 40, y - 40), (x + 16 * width + 400, y + 8), (x - 40, y + 60)],
+                                  plane=rising_plane(col, level, width), box=(col, col + width - 1, row, row))
+        culled = model.Walker(row % model.ENGINES, level).walk(tri)
+        whole = model.Walker(row % model.ENGINES, level, 1).walk(tri)
+        if len(culled) == 1 and len(whole) == 1 and culled != whole:
+            return tri
+
+
+def column_triangle(col, level, rows):
+    """A triangle that covers the 16 columns from col in every tile row of
+    rows (first, last), with a rising plane in each row."""
+    top, bottom = rows
+    x = 16 * col
+    vertices = [(x - 2000, 16 * top - 50), (x + 2256, 16 * top - 50), (x + 128, 16 * (bottom + 1) + 4000)]
+    return model.make_triangle(0, vertices, plane=rising_plane(col, level), box=(col, col + 15, top, bottom))
+
+
+def cull():
+    """cull_off: culling turned off and on around walks, depth writes, a
+    clear and a BIST run."""
+    program = CullProgram("cull", 18)
+    engine, depth = 3, 0x8000
+    program.start(engine, depth)
+    program.fr_mode(FR_HIGH)
+    program.tri_mode(TRI_ALWAYS)
+    rng = program.random
+    rows = owned_rows(engine)
+    level = depth
+
+    def strips(count):
+        for _ in range(count):
+            program.tri(split_strip(rng, rows[:8], level))
+
+    def write(row, col, zmax, epoch=None):
+        epoch = program.walker.epoch if epoch is None else epoch
+        program.rop(model.pack_depth_write(model.tile_index(row, col), zmax // 2, zmax, epoch), concurrent=False)
+
+    # E1: a triangle behind a nearer one, culled, then sent in full once
+    # cull_off is set with the walker idle
+    program.case(1)
+    row = rows[10]
+    assert program.tri(flat_strip(row, 40, 16, 0.2))
+    program.idle()
+    for col in range(40, 56):
+        write(row, col, 0x3400)
+    assert not program.tri(flat_strip(row, 40, 16, 0.4))
+    program.idle()
+    program.cull_config(engine, depth, 1)
+    program.cull_status()
+    assert program.tri(flat_strip(row, 40, 16, 0.4))
+    strips(10)
+    program.case_end()
+
+    # E2: cull_off set while a long triangle walks under fr_ready stalls. The
+    # update waits for its third segment and must come before its last.
+    program.case(2)
+    program.cull_config(engine, depth, 0)
+    program.cull_status()
+    program.ring_load(engine, depth, 1)
+    program.fr_mode(FR_RANDOM, 4)
+    first = len(program.expected)
+    walk = program.tri(column_triangle(100, level, (0, model.LAST_ROW)))
+    assert len(walk) == 17
+    strips(6)
+    program.update_now(received=(first + 3, first + len(walk) - 1))
+    program.settle()
+    strips(6)
+    program.fr_mode(FR_HIGH)
+    program.case_end()
+
+    # E3: fr_ready low with one triangle walking and six behind it, then
+    # cull_off set
+    program.case(3)
+    program.cull_config(engine, depth, 0)
+    program.ring_load(engine, depth, 1)
+    program.fr_mode(FR_LOW)
+    program.tri(column_triangle(160, level, (0, model.LAST_ROW)))
+    strips(6)
+    program.wait(200)
+    program.update_now()
+    program.settle()
+    strips(4)
+    program.fr_mode(FR_RANDOM, 50)
+    program.case_end()
+    program.fr_mode(FR_HIGH)
+
+    # E4: bounds written while cull_off is 1, then culling resumes against
+    # them with no clear in between
+    program.case(4)
+    row = rows[12]
+    for col in range(8, 16):
+        write(row, col, 0x4000)
+    assert model.unpack_segment(program.tri(flat_strip(row, 8, 16, 0.5))[0])["cover"] == 0xFFFF
+    program.idle()
+    for col in range(16, 20):
+        write(row, col, 0x6000)
+    program.tri(flat_strip(row, 8, 16, 0.5))
+    strips(6)
+    program.idle()
+    program.cull_config(engine, depth, 0)
+    assert model.unpack_segment(program.tri(flat_strip(row, 8, 16, 0.5))[0])["cover"] == 0xF000
+    strips(6)
+    program.case_end()
+
+    # E5: depth writes and a clear with a new clear depth while cull_off is
+    # 1. Writes before the clear are gone, a late one of the old epoch is
+    # dropped, and those after it cull once cull_off is 0 again.
+    program.case(5)
+    row = rows[14]
+    program.cull_config(engine, 0xA000, 1)
+    for col in range(24, 32):
+        write(row, col, 0x3000)
+    strips(8)
+    program.clear()
+    program.idle()
+    level = 0xA000
+    write(row, 32, 0x1000, epoch=(program.walker.epoch - 1) % 16)
+    for col in range(40, 48):
+        write(row, col, 0x8000)
+    program.tri(flat_strip(row, 24, 32, 0.6))
+    strips(6)
+    program.idle()
+    program.cull_config(engine, 0xA000, 0)
+    covers = [model.unpack_segment(segment)["cover"] for segment in program.tri(flat_strip(row, 24, 32, 0.6))]
+    assert covers == [0xFFFF, 0xFF00]
+    strips(6)
+    program.case_end()
+
+    # E10: one update requests BIST and sets cull_off. The run passes, and
+    # triangles after it are sent in full, behind the post-BIST clear depth.
+    program.case(10)
+    row = rows[16]
+    program.record(OP_CULL_IMAGE, 1)
+    program.record(OP_BIST, 0, 0, 0)
+    program.set_config(engine, 0xA000, 1)
+    program.walker.bist()
+    program.open_window()
+    program.cull_status()
+    assert program.tri(flat_strip(row, 0, 16, 0.7))
+    strips(10)
+    program.idle()
+    program.cull_config(engine, 0xA000, 0)
+    assert not program.tri(flat_strip(row, 0, 16, 0.7))
+    strips(10)
+    program.case_end()
+    program.write()
+
+
+def cull_ring():
+    """cull_off across ring and gclk resets, with updates at random times
+    and in each ring cycle before a ring reset."""
+    program = CullProgram("cull_ring", 19)
+    engine, depth = 0, 0x8000
+    program.start(engine, depth)
+    program.fr_mode(FR_HIGH)
+    program.tri_mode(TRI_ALWAYS)
+    rng = program.random
+    rows = owned_rows(engine)
+
+    def strips(count):
+        for _ in range(count):
+            program.tri(split_strip(rng, rows, depth))
+
+    # E6: a ring reset alone under traffic while cull_off is 1. Status bit
+    # 61 reads 0, and the walker keeps its copy until the next update.
+    program.case(6)
+    program.cull_config(engine, depth, 1)
+    program.cull_status()
+    program.fr_mode(FR_RANDOM, 50)
+    strips(60)
+    program.wait(100)
+    program.ring_reset(4, model.ring_update(2, 0x1234, 0, 1))
+    program.cull_status(0)
+    strips(30)
+    program.cull_config(engine, depth, 0)
+    program.cull_status()
+    strips(30)
+    program.fr_mode(FR_HIGH)
+    program.case_end()
+
+    # E7: a gclk reset alone under traffic while cull_off is 1. The reload
+    # carries it, and no triangle is taken before the reload.
+    program.case(7)
+    program.cull_config(engine, depth, 1)
+    program.fr_mode(FR_RANDOM, 50)
+    strips(60)
+    program.wait(150)
+    program.grst(8, GRST_CAPTURE)
+    strips(30)
+    program.fr_mode(FR_HIGH)
+    program.case_end()
+    program.cull_status()
+
+    # E8: both resets in either order. tri_ready stays low until an update,
+    # and the walker uses that update's cull_off.
+    program.case(8)
+    program.ring_reset(2)
+    program.grst(6)
+    program.reset_walker(engine, depth, 1)
+    strips(6)
+    program.wait(2000)
+    program.cull_config(engine, depth, 1)
+    program.record(OP_WAIT_READY)
+    strips(20)
+    program.case_end()
+    program.cull_status()
+    program.both_resets(engine, depth, 0)
+    strips(6)
+    program.wait(2000)
+    program.cull_config(engine, depth, 0)
+    program.record(OP_WAIT_READY)
+    strips(20)
+    program.case_end()
+    program.cull_status()
+
+    # A gclk reset from the edge after an update holds its transfer, and a
+    # ring reset follows as the gclk reset ends. The held word, engine 5 with
+    # cull_off 1, is discarded, and tri_ready waits for the next update.
+    program.ring_load(5, depth, 1)
+    program.held_update(engine, depth, 0)
+    strips(6)
+    program.wait(300)
+    program.cull_config(engine, depth, 0)
+    program.record(OP_WAIT_READY)
+    strips(20)
+    program.case_end()
+    program.cull_status()
+
+    # E9: a capture and an update in the first ring cycle after each reset
+    # ends. After a ring reset the update applies the cleared register.
+    program.case(9)
+    program.cull_config(engine, depth, 1)
+    program.grst(6, GRST_RING_CAPTURE)
+    program.record(OP_RING_UNLOAD, 0, 0, model.ring_status(engine, depth, 1, cull_off=1)
+                   | (STATUS_CONFIG | STATUS_CULL) << 64)
+    strips(10)
+    program.idle()
+    program.ring_load(engine, depth, 0)
+    program.set_config(engine, depth, 0)
+    program.grst(6, GRST_RING_UPDATE)
+    strips(10)
+    program.idle()
+    program.cull_status()
+    program.cull_config(engine, depth, 1)
+    program.ring_reset(2)
+    program.cull_status(0)
+    program.cull_config(engine, depth, 1)
+    program.fr_mode(FR_RANDOM, 50)
+    strips(40)
+    program.wait(50)
+    program.ring_reset(2)
+    program.update_now(cleared=True)
+    program.settle()
+    strips(20)
+    program.fr_mode(FR_HIGH)
+    program.case_end()
+    program.cull_status()
+
+    # E11: updates at random times under a stream of one-segment triangles
+    # with fr_ready stalls: a loaded word updated at once, an update during
+    # the transfer of the one before, and updates in the first cycles after
+    # a ring reset. The register then reads engine 0 and clear depth 0,
+    # which the run keeps, since no clear follows.
+    program.case(11)
+    program.fr_mode(FR_RANDOM, 20)
+    for event in range(15):
+        program.tri_mode(TRI_RANDOM if event % 3 == 1 else TRI_ALWAYS, 30)
+        kind = event % 3
+        if kind == 0:
+            program.ring_load(0, 0, 1 - program.cull_off)
+            strips(rng.randrange(30, 80))
+            program.wait(rng.randrange(0, 150))
+            program.update_now()
+        elif kind == 1:
+            strips(rng.randrange(160, 200))
+            program.cull_config(0, 0, 1, settle=0, twice=True)
+        else:
+            strips(rng.randrange(30, 80))
+            program.wait(rng.randrange(0, 150))
+            program.ring_reset(2)
+            program.update_now(idle_edges=rng.randrange(0, 5), cleared=True)
+    program.settle()
+    strips(20)
+    program.fr_mode(FR_HIGH)
+    program.tri_mode(TRI_ALWAYS)
+    program.case_end()
+
+    # E12: a ring reset in each of the 8 ring cycles after an update that
+    # changes the engine and cull_off. Each following probe owns one row
+    # under either engine, so the segments show whether both changed.
+    program.case(12)
+    for delay in range(1, 9):
+        program.cull_config(engine, depth, 0, settle=20)
+        program.idle()
+        program.update_reset(delay, 5, depth, 1)
+        program.wait(200)
+        for _ in range(3):
+            group = rng.randrange(0, 16)
+            program.tri(column_triangle(rng.randrange(0, 225), depth, (8 * group, 8 * group + 7)))
+        program.idle()
+        program.other = None
+    program.cull_config(engine, depth, 0)
+    strips(10)
+    program.case_end()
+    program.write()
+
+
 RUNS = {"workload": workload, "latency": latency, "stalls": stalls, "geometry": geometry,
-        "zcull": zcull, "bist": bist, "resets": resets}
+        "zcull": zcull, "bist": bist, "resets": resets, "cull": cull, "cull_ring": cull_ring}
 
 
 def main():

@@ -59,6 +59,7 @@ module crw (
     wire         cfg_valid;
     wire [2:0]   cfg_engine;
     wire [15:0]  cfg_clear_depth;
+    wire         cfg_cull_off;
     wire         bist_start;
     wire         status_clear_ok;
     wire         bist_done;
@@ -165,6 +166,7 @@ module crw (
         .rst_n           (walker_rst_n),
         .scan_en         (scan_en),
         .cfg_engine      (cfg_engine),
+        .cfg_cull_off    (cfg_cull_off),
         .entry_valid     (entry_valid),
         .entry_data      (entry_data),
         .entry_take      (entry_take),
@@ -335,6 +337,7 @@ module crw (
         .cfg_valid       (cfg_valid),
         .cfg_engine      (cfg_engine),
         .cfg_clear_depth (cfg_clear_depth),
+        .cfg_cull_off    (cfg_cull_off),
         .bist_start      (bist_start),
         .status_clear_ok (status_clear_ok)
     );

@@ -23,6 +23,7 @@ module crw_ring (
     output wire         cfg_valid,
     output wire [2:0]   cfg_engine,
     output wire [15:0]  cfg_clear_depth,
+    output wire         cfg_cull_off,
     output wire         bist_start,
     output wire         status_clear_ok
 );
@@ -34,6 +35,7 @@ module crw_ring (
     reg  [63:0] ring_q;
     reg  [2:0]  engine_copy;
     reg  [15:0] depth_copy;
+    reg         cull_off_copy;
     reg         configured;
     reg         ring_done;
     reg         done_low_seen;
@@ -76,7 +78,8 @@ module crw_ring (
     assign status_fail   = ring_done ? result_fail : 23'd0;
     assign status_cycles = ring_done ? result_cycles : 16'd0;
 
-    assign status_word = {3'd0,
+    assign status_word = {2'd0,
+                          cull_off_copy,
                           status_cycles,
                           status_fail,
                           status_pass,
@@ -112,10 +115,12 @@ module crw_ring (
         if (!ring_rst_n) begin
             engine_copy <= 3'd0;
             depth_copy  <= 16'd0;
+            cull_off_copy <= 1'b0;
             configured  <= 1'b0;
         end else if (ring_update) begin
             engine_copy <= ring_q[2:0];
             depth_copy  <= ring_q[18:3];
+            cull_off_copy <= ring_q[20];
             configured  <= 1'b1;
         end
     end
@@ -145,13 +150,18 @@ module crw_ring (
     // have just ended with done high, so its low is not awaited. Busy and done
     // change at one gclk edge, so a done still high from before a start is
     // seen low at the next ring edge and is never copied.
+    //
+    // A ring reset keeps the record of a done seen low, or of a march still
+    // busy, while no result has been copied since. The run in progress at the
+    // reset, or one that ended just before it, is then still reported. The
+    // record is unknown from power-up until the ring side has seen done low.
     wire        copy_take;
 
     assign copy_take = done_low_seen && done_previous && done_sync && !ring_done;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            done_low_seen <= 1'b0;
+            done_low_seen <= busy_sync || (done_low_seen && !ring_done);
             done_previous <= 1'b0;
             ring_done     <= 1'b0;
         end else begin
@@ -161,7 +171,7 @@ module crw_ring (
                 done_low_seen <= bist_join;
                 ring_done     <= 1'b0;
             end else begin
-                if (settled && !done_sync) begin
+                if ((settled && !done_sync) || busy_sync) begin
                     done_low_seen <= 1'b1;
                 end
                 if (copy_take) begin
@@ -221,7 +231,7 @@ module crw_ring (
     reg         request_q;
     reg         pending_update;
     reg         pending_bist;
-    reg  [20:0] transfer_data;
+    reg  [21:0] transfer_data;
 
     wire        transfer_start;
 
@@ -281,7 +291,7 @@ module crw_ring (
 
     always @(posedge ring_clk) begin
         if (ring_rst_n && transfer_start) begin
-            transfer_data <= {reload_sync, pending_bist || reload_bist, depth_copy, engine_copy};
+            transfer_data <= {cull_off_copy, reload_sync, pending_bist || reload_bist, depth_copy, engine_copy};
         end
     end
 
@@ -346,32 +356,61 @@ module crw_ring (
         .sync_out (release_ack_sync)
     );
 
-    // Configuration capture
-    // A request still open at a gclk reset is taken again after it. Its BIST run,
-    // if any, was stopped by the reset, so the run then happens once. While the
-    // reload is wanted, a word started before the ring saw that is acknowledged
-    // and dropped, because it may lack the request for a run the reset cut.
-    reg         valid_q;
-    reg  [2:0]  engine_q;
-    reg  [15:0] depth_q;
-    reg         start_q;
+    // Settling after a gclk reset
+    // The synchronizers read 0 for two edges after the reset, so the link is
+    // judged only once they have refilled
+    reg  [1:0]  release_settle;
+    wire        link_settled;
+
+    assign link_settled = (release_settle == SETTLE_LAST);
 
     always @(posedge gclk) begin
         if (!grst_n) begin
-            ack_q    <= 1'b0;
-            valid_q  <= 1'b0;
-            engine_q <= 3'd0;
-            depth_q  <= 16'd0;
-            start_q  <= 1'b0;
-            reload_q <= 1'b1;
+            release_settle <= 2'd0;
+        end else if (!link_settled) begin
+            release_settle <= release_settle + 2'd1;
+        end
+    end
+
+    // Configuration capture
+    // After a gclk reset the reload is requested only once the settled link
+    // shows no request open, and every word requested before that is
+    // acknowledged and dropped. The ring side started such a word before it
+    // could see this reload request, and the reload carries the ring copies
+    // as they are then, with any update made during the reset. A BIST request
+    // in a dropped word is carried by the reload, since it stays outstanding
+    // until its result is copied. While the reload is wanted, a word started
+    // before the ring saw the request is dropped too.
+    reg         valid_q;
+    reg  [2:0]  engine_q;
+    reg  [15:0] depth_q;
+    reg         cull_off_q;
+    reg         start_q;
+    reg         reload_wait;
+
+    always @(posedge gclk) begin
+        if (!grst_n) begin
+            ack_q       <= 1'b0;
+            valid_q     <= 1'b0;
+            engine_q    <= 3'd0;
+            depth_q     <= 16'd0;
+            cull_off_q  <= 1'b0;
+            start_q     <= 1'b0;
+            reload_wait <= 1'b1;
+            reload_q    <= 1'b0;
         end else begin
             start_q <= 1'b0;
+            if (reload_wait && link_settled && !request_sync && !ack_q) begin
+                reload_wait <= 1'b0;
+                reload_q    <= 1'b1;
+            end
             if (request_sync && !ack_q) begin
                 ack_q <= 1'b1;
-                if (!reload_q || transfer_data[20]) begin
+                if (!reload_wait && (!reload_q || transfer_data[20])) begin
                     valid_q  <= 1'b1;
                     engine_q <= transfer_data[2:0];
                     depth_q  <= transfer_data[18:3];
+                    cull_off_q <= transfer_data[21];
                     start_q  <= transfer_data[19];
                     reload_q <= 1'b0;
                 end
@@ -384,19 +423,13 @@ module crw_ring (
     // Status release request
     // After a gclk reset the acknowledge synchronizer restarts from 0, so the
     // request waits until it has refilled and shows the acknowledge low
-    reg  [1:0]  release_settle;
-
     always @(posedge gclk) begin
         if (!grst_n) begin
-            release_settle    <= 2'd0;
             release_request_q <= 1'b0;
         end else begin
-            if (release_settle != SETTLE_LAST) begin
-                release_settle <= release_settle + 2'd1;
-            end
             if (bist_done) begin
                 release_request_q <= 1'b0;
-            end else if ((release_settle == SETTLE_LAST) && !release_ack_sync) begin
+            end else if (link_settled && !release_ack_sync) begin
                 release_request_q <= 1'b1;
             end
         end
@@ -406,6 +439,7 @@ module crw_ring (
     assign cfg_valid       = valid_q;
     assign cfg_engine      = engine_q;
     assign cfg_clear_depth = depth_q;
+    assign cfg_cull_off    = cull_off_q;
     assign bist_start      = start_q;
     assign status_clear_ok = release_request_q && release_ack_sync && !bist_done;
 

@@ -30,6 +30,18 @@ module crw_tb;
     localparam [7:0] OP_QUIET      = 8'h14;
     localparam [7:0] OP_RING_LOAD  = 8'h15;
 
+    // Operations of the cull_off cases
+    localparam [7:0] OP_CASE         = 8'h16;
+    localparam [7:0] OP_SEGMENT      = 8'h17;
+    localparam [7:0] OP_CULL_CONFIG  = 8'h18;
+    localparam [7:0] OP_RING_UPDATE  = 8'h19;
+    localparam [7:0] OP_BOTH_RESETS  = 8'h1A;
+    localparam [7:0] OP_UPDATE_RESET = 8'h1B;
+    localparam [7:0] OP_CULL_IMAGE   = 8'h1C;
+    localparam [7:0] OP_RING_UNLOAD  = 8'h1D;
+    localparam [7:0] OP_CASE_IDLE    = 8'h1E;
+    localparam [7:0] OP_HELD_UPDATE  = 8'h1F;
+
     // fr_ready and tri_valid patterns
     localparam FR_HIGH    = 0;
     localparam FR_RANDOM  = 1;
@@ -55,6 +67,7 @@ module crw_tb;
     localparam GRST_CAPTURE       = 1;
     localparam GRST_RING_UPDATE   = 2;
     localparam RRST_IN_RUN        = 1;
+    localparam GRST_RING_CAPTURE  = 4;
 
     // Limits from the specification
     localparam LATENCY_LIMIT      = 13;
@@ -92,6 +105,18 @@ module crw_tb;
 
     localparam PROGRAM_DEPTH      = 16384;
     localparam EXPECT_DEPTH       = 32768;
+
+    // A triangle accepted more than this many ring cycles after an update
+    // uses its cull_off
+    localparam CULL_SETTLE_CYCLES = 10;
+
+    // Fates of an update in the cull_off rule. One that a ring reset may have
+    // withdrawn stays open until a triangle shows whether it applied.
+    localparam FATE_SURE          = 0;
+    localparam FATE_OPEN          = 1;
+    localparam FATE_APPLIED       = 2;
+    localparam FATE_DROPPED       = 3;
+    localparam VALUE_NONE         = 2;
 
     // -------------------------------------------------------------------------
     // Clocks
@@ -176,6 +201,7 @@ module crw_tb;
     reg  [511:0] program_memory  [0:PROGRAM_DEPTH-1];
     reg  [95:0]  expected_memory [0:EXPECT_DEPTH-1];
     string       test_name;
+    string       cases_folder;
     integer      expected_total;
     integer      seed;
 
@@ -282,6 +308,31 @@ module crw_tb;
     reg          count_on;
     integer      count_accepts;
 
+    // cull_off updates as the ring pins show them since the last gclk reset.
+    // The first entry is the value that the reload brings, or none.
+    real         update_ns        [$];
+    integer      update_value     [$];
+    integer      update_fate      [$];
+    real         update_decide_ns [$];
+    integer      update_floor;
+
+    // Ring side as the pins show it
+    reg  [63:0]  ring_shadow;
+    reg  [63:0]  ring_known;
+    reg          cull_copy;
+    reg          cull_configured;
+    reg          cull_captured;
+    reg          ready_since_reset;
+
+    // Segments under the other cull_off value, and the triangle being received
+    integer      cull_case;
+    reg  [95:0]  segment_alternate [int];
+    reg  [23:0]  segment_info      [int];
+    real         accept_ns         [int];
+    integer      walk_ordinal;
+    integer      walk_choice;
+    real         walk_first_ns;
+
     // -------------------------------------------------------------------------
     // Helpers
     // -------------------------------------------------------------------------
@@ -308,7 +359,7 @@ module crw_tb;
         begin
             if (finished)
                 return;
-            $display("BENCH FAIL at edge %0d (%0t): %s", edge_count, $time, message);
+            $display("BENCH FAIL at edge %0d (%0t): %s%s", edge_count, $time, case_prefix(), message);
             errors = errors + 1;
             if (errors >= 10)
                 finish_run();
@@ -430,8 +481,10 @@ module crw_tb;
                 if (valid_now !== 1'b0)
                     fail("fr_valid is high while the block is in reset");
             end else begin
-                if (ready_forbidden && ready_now !== 1'b0)
+                if (ready_forbidden && ready_now !== 1'b0) begin
                     fail("tri_ready is high before the ring has configured the block");
+                    ready_forbidden = 1'b0;
+                end
                 if (ready_now === 1'b1 && n < ready_not_before) begin
                     fail($sformatf("tri_ready is high %0d cycles before its reset sequence can have ended",
                                    ready_not_before - n));
@@ -522,7 +575,9 @@ module crw_tb;
                         expected = expected_memory[expected_index];
                         ordinal  = expected[15:0];
                         expected[95:92] = expected[95:92] + 4'(epoch_bias(ordinal));
-                        if (data_now !== expected)
+                        if (segment_info.exists(expected_index))
+                            cull_segment(expected_index, expected, data_now, $realtime + period_ns * 0.65);
+                        else if (data_now !== expected)
                             fail($sformatf("segment %0d\n    expected %s\n    got      %s",
                                            expected_index, segment_text(expected), segment_text(data_now)));
                     end
@@ -549,6 +604,8 @@ module crw_tb;
                 last_tri_word = tri_queue.pop_front();
                 if (grst_n) begin
                     accepted_words = accepted_words + 1;
+                    if (!last_tri_word[447])
+                        accept_ns[int'(last_tri_word[15:0])] = $realtime + period_ns * 0.65;
                     if (count_on)
                         count_accepts = count_accepts + 1;
                     if (latency_armed) begin
@@ -702,8 +759,11 @@ module crw_tb;
         begin
             if ($isunknown(status))
                 fail($sformatf("status has unknown bits: %016h", status));
-            if (status[63:61] != 3'd0)
-                fail($sformatf("status bits 63:61 are not 0: %016h", status));
+            if (status[63:62] != 2'd0)
+                fail($sformatf("status bits 63:62 are not 0: %016h", status));
+            if (status[61] !== cull_captured)
+                fail($sformatf("status bit 61 is %b, the ring copy of cull_off is %b: %016h",
+                               status[61], cull_captured, status));
             if (ring_configured && status[19:0] != {1'b1, ring_image[18:0]})
                 fail($sformatf("status configuration %05h, ring copy %05h", status[19:0], {1'b1, ring_image[18:0]}));
             if (!ring_configured && status[19:0] != 20'd0)
@@ -879,6 +939,20 @@ module crw_tb;
                     bist_state        = BIST_REQUESTED;
                     bist_result_known = 1'b0;
                 end
+
+            // A capture at the first ring edge after the reset, timed the
+            // same way. The status is shifted out by the next operation.
+            end else if (flags & GRST_RING_CAPTURE) begin
+                ring_lock();
+                @(negedge ring_clk);
+                ring_capture = 1'b1;
+                step();
+                grst_n = 1'b1;
+                @(posedge ring_clk);
+                if (grst_at_edge !== 1'b1)
+                    fail("the timed capture came before the gclk reset had ended");
+                ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                ring_busy = 1'b0;
             end else begin
                 grst_n = 1'b1;
             end
@@ -1687,6 +1761,395 @@ module crw_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // cull_off rule
+    // -------------------------------------------------------------------------
+    initial begin : cull_start
+        cull_case         = 0;
+        update_floor      = 0;
+        ring_shadow       = 64'd0;
+        ring_known        = {64{1'b1}};
+        cull_copy         = 1'b0;
+        cull_configured   = 1'b0;
+        cull_captured     = 1'b0;
+        ready_since_reset = 1'b0;
+        walk_ordinal      = -1;
+        walk_choice       = 0;
+        walk_first_ns     = 0.0;
+        update_rebase();
+    end
+
+    function automatic string case_prefix();
+        begin
+            case_prefix = cull_case > 0 ? $sformatf("E%0d: ", cull_case) : "";
+        end
+    endfunction
+
+    // A segment checked after its case has ended names its own
+    function automatic string origin_text;
+        input integer origin;
+        begin
+            origin_text = origin != cull_case ? $sformatf("(segment of E%0d) ", origin) : "";
+        end
+    endfunction
+
+    function automatic string fate_text;
+        input integer k;
+        begin
+            case (update_fate[k])
+                FATE_OPEN:    fate_text = " (open)";
+                FATE_APPLIED: fate_text = " (applied)";
+                FATE_DROPPED: fate_text = " (withdrawn)";
+                default:      fate_text = "";
+            endcase
+        end
+    endfunction
+
+    // A gclk reset leaves the value that the reload brings, which is the ring
+    // copy, or none while the ring is unconfigured
+    task automatic update_rebase;
+        begin
+            update_ns.delete();
+            update_value.delete();
+            update_fate.delete();
+            update_decide_ns.delete();
+            update_ns.push_back(-1.0e18);
+            update_value.push_back(cull_configured ? int'(cull_copy) : VALUE_NONE);
+            update_fate.push_back(FATE_SURE);
+            update_decide_ns.push_back(0.0);
+            update_floor = 0;
+            walk_ordinal = -1;
+            walk_choice  = 0;
+        end
+    endtask
+
+    // Ring register, copy and updates as the pins drive them. A capture
+    // leaves the register unknown until it has been shifted out.
+    always @(posedge ring_clk) begin : ring_monitor
+        integer k;
+        if (ring_rst_n !== 1'b1) begin
+            ring_shadow     = 64'd0;
+            ring_known      = {64{1'b1}};
+            cull_copy       = 1'b0;
+            cull_configured = 1'b0;
+
+            // An update that may not have reached gclk yet can be withdrawn,
+            // and so can a reload that tri_ready has not yet shown
+            for (k = 0; k < update_ns.size(); k = k + 1) begin
+                if (update_fate[k] == FATE_SURE
+                    && (k == 0 ? !ready_since_reset : update_ns[k] + CULL_SETTLE_CYCLES * ring_period_ns > $realtime)) begin
+                    update_fate[k]      = FATE_OPEN;
+                    update_decide_ns[k] = $realtime + CULL_SETTLE_CYCLES * ring_period_ns;
+                end
+            end
+        end else begin
+            if (ring_capture)
+                cull_captured = cull_copy;
+            if (ring_update) begin
+                cull_copy       = ring_shadow[20];
+                cull_configured = 1'b1;
+                update_ns.push_back($realtime);
+                update_value.push_back(ring_known[20] ? int'(ring_shadow[20]) : VALUE_NONE);
+                update_fate.push_back(FATE_SURE);
+                update_decide_ns.push_back(0.0);
+            end
+            if (ring_capture) begin
+                ring_known = 64'd0;
+            end else if (ring_shift) begin
+                ring_shadow = {ring_in, ring_shadow[63:1]};
+                ring_known  = {1'b1, ring_known[63:1]};
+            end
+        end
+    end
+
+    always @(posedge gclk) begin : reload_monitor
+        if (grst_n === 1'b0) begin
+            update_rebase();
+            ready_since_reset = 1'b0;
+        end else if (tri_ready === 1'b1) begin
+            ready_since_reset = 1'b1;
+        end
+    end
+
+    // Whether a triangle can have used update k: the update came before its
+    // first segment, and no sure later update was more than the settle
+    // window old when the triangle was accepted
+    function automatic bit update_allowed;
+        input integer k;
+        input integer value;
+        input real    accepted;
+        input real    first;
+        integer j;
+        begin
+            update_allowed = update_value[k] == value && update_fate[k] != FATE_DROPPED && update_ns[k] < first;
+            for (j = k + 1; j < update_ns.size(); j = j + 1)
+                if (update_fate[j] == FATE_SURE && update_ns[j] + CULL_SETTLE_CYCLES * ring_period_ns < accepted)
+                    update_allowed = 1'b0;
+        end
+    endfunction
+
+    // The lowest update from the floor on that the triangle can have used
+    // becomes the floor, so that in triangle order the value follows the
+    // updates and never goes back
+    task automatic cull_rule;
+        input integer ordinal;
+        input integer value;
+        input integer origin;
+        real    accepted;
+        integer chosen;
+        integer j;
+        integer k;
+        reg     later;
+        string  history;
+        begin
+            accepted = accept_ns.exists(ordinal) ? accept_ns[ordinal] : walk_first_ns;
+            chosen   = -1;
+            for (k = update_floor; k < update_ns.size() && chosen < 0; k = k + 1)
+                if (update_allowed(k, value, accepted, walk_first_ns))
+                    chosen = k;
+
+            if (chosen < 0) begin
+                history = "";
+                for (k = update_floor; k < update_ns.size(); k = k + 1)
+                    history = {history, k == 0 ? " reload" : $sformatf(" %0.1f ns", update_ns[k]),
+                               update_value[k] == VALUE_NONE ? " none" : $sformatf(" %0d", update_value[k]), fate_text(k)};
+                fail($sformatf("%striangle %0d used cull_off %0d, accepted at %0.1f ns and first sent at %0.1f ns, after updates:%s",
+                               origin_text(origin), ordinal, value, accepted, walk_first_ns, history));
+            end else begin
+                // An open update is applied when a triangle uses it, and
+                // withdrawn when a triangle accepted after its window uses an
+                // older value that no later update could give
+                for (j = update_floor; j < update_ns.size(); j = j + 1) begin
+                    if (update_fate[j] != FATE_OPEN)
+                        continue;
+                    if (chosen == j) begin
+                        update_fate[j] = FATE_APPLIED;
+                        $display("update at %0.1f ns applied before the ring reset, first seen on triangle %0d",
+                                 update_ns[j], ordinal);
+                    end else if (chosen < j && update_decide_ns[j] < accepted) begin
+                        later = 1'b0;
+                        for (k = j; k < update_ns.size(); k = k + 1)
+                            if (update_allowed(k, value, accepted, walk_first_ns))
+                                later = 1'b1;
+                        if (!later) begin
+                            update_fate[j] = FATE_DROPPED;
+                            $display("update at %0.1f ns withdrawn by the ring reset, seen on triangle %0d",
+                                     update_ns[j], ordinal);
+                        end
+                    end
+                end
+                if (chosen > update_floor)
+                    $display("%striangle %0d, accepted at %0.1f ns, is the first to use cull_off %0d of the update at %0.1f ns",
+                             case_prefix(), ordinal, accepted, value, update_ns[chosen]);
+                update_floor = chosen;
+            end
+        end
+    endtask
+
+    // A segment that carries its other outcome. The first segment that tells
+    // the two apart fixes the triangle's value, and the rest must agree.
+    task automatic cull_segment;
+        input integer    index;
+        input reg [95:0] expected;
+        input reg [95:0] data;
+        input real       sent_ns;
+        reg [23:0] info;
+        reg [95:0] alternate;
+        integer    ordinal;
+        integer    choice;
+        reg        primary_match;
+        reg        alternate_match;
+        begin
+            info    = segment_info[index];
+            ordinal = expected[15:0];
+            if (ordinal != walk_ordinal) begin
+                walk_ordinal  = ordinal;
+                walk_choice   = 0;
+                walk_first_ns = sent_ns;
+            end
+            alternate       = expected;
+            primary_match   = data === expected;
+            alternate_match = 1'b0;
+            if (info[10]) begin
+                alternate        = segment_alternate[index];
+                alternate[95:92] = alternate[95:92] + 4'(epoch_bias(ordinal));
+                alternate_match  = data === alternate;
+            end
+
+            if (!primary_match && !alternate_match) begin
+                if (info[10])
+                    fail($sformatf("%ssegment %0d matches neither cull_off value\n    cull_off %0d %s\n    cull_off %0d %s\n    got        %s",
+                                   origin_text(info[7:0]), index, info[8], segment_text(expected),
+                                   info[9], segment_text(alternate), segment_text(data)));
+                else
+                    fail($sformatf("%ssegment %0d with cull_off %0d\n    expected %s\n    got      %s",
+                                   origin_text(info[7:0]), index, info[8], segment_text(expected), segment_text(data)));
+            end else if (primary_match != alternate_match) begin
+                choice = primary_match ? 1 : 2;
+                if (walk_choice == 0) begin
+                    walk_choice = choice;
+                    cull_rule(ordinal, primary_match ? info[8] : info[9], info[7:0]);
+                end else if (walk_choice != choice) begin
+                    fail($sformatf("%striangle %0d changed cull_off within its walk, at segment %0d",
+                                   origin_text(info[7:0]), ordinal, index));
+                end
+            end
+        end
+    endtask
+
+    // An update of the register as it stands, after idle_edges quiet ring
+    // edges. word is what the register then holds. With received_max above
+    // 0, the update waits for received_min segments, and fewer than
+    // received_max may have arrived by its edge.
+    task automatic ring_update_now;
+        input integer    idle_edges;
+        input reg [63:0] word;
+        input integer    received_min;
+        input integer    received_max;
+        integer i;
+        integer update_edge;
+        begin
+            i = 0;
+            while (received_max > 0 && expected_index < received_min && i < IDLE_TIMEOUT) begin
+                step();
+                i = i + 1;
+            end
+            ring_lock();
+            for (i = 0; i < idle_edges; i = i + 1)
+                ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            update_edge = edge_count;
+            if (received_max > 0 && (expected_index < received_min || expected_index >= received_max))
+                fail($sformatf("the update came with %0d segments received, outside %0d to %0d, so not during the walk",
+                               expected_index, received_min, received_max - 1));
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy       = 1'b0;
+            ring_image      = {43'd0, word[20], 1'b0, word[18:0]};
+            ring_configured = 1'b1;
+            ring_load_given = 1'b0;
+            if (ready_forbidden) begin
+                ready_forbidden  = 1'b0;
+                ready_not_before = update_edge + CLEAR_CYCLES;
+            end
+            step();
+        end
+    endtask
+
+    // A gclk reset with a ring reset inside it, so that the reload finds the
+    // ring unconfigured and tri_ready waits for an update
+    task automatic both_resets;
+        input integer cycles;
+        input integer next_index;
+        begin
+            fork
+                gclk_reset(cycles, 0, next_index);
+                begin
+                    steps(2);
+                    ring_reset(2, 0, 64'd0);
+                end
+            join
+            if (!ready_forbidden)
+                fail("the ring reset ended after the gclk reset, so the reload may have found the ring configured");
+        end
+    endtask
+
+    // An update of the loaded word and a gclk reset from the next gclk edge,
+    // which holds the update's transfer, then a ring reset as the gclk reset
+    // ends. The transfer began before the ring side saw the reload request, so
+    // the gclk side must discard its word, and the ring reset drops the reload
+    // before it can start. tri_ready then waits for the next update.
+    task automatic held_update;
+        input integer cycles;
+        input integer next_index;
+        begin
+            if (!ring_load_given)
+                fail("a held update needs a word loaded beforehand");
+            ring_lock();
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            $display("update at %0.1f ns, gclk reset of %0d cycles from the next gclk edge", $realtime, cycles);
+            ring_image      = {43'd0, ring_loaded[20], 1'b0, ring_loaded[18:0]};
+            ring_configured = 1'b1;
+            ring_load_given = 1'b0;
+            fork
+                ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                begin
+                    step();
+                    gclk_reset(cycles, 0, next_index);
+                end
+            join
+            ring_busy = 1'b0;
+            ring_reset(2, 0, 64'd0);
+            ready_forbidden = 1'b1;
+            ready_deadline  = -1;
+        end
+    endtask
+
+    // An update, then a ring reset sampled delay ring edges after it
+    task automatic update_reset;
+        input reg [63:0] word;
+        input integer    delay;
+        integer i;
+        begin
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, word[i]);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            $display("update at %0.1f ns, ring reset %0d ring edges after it", $realtime, delay);
+            for (i = 1; i < delay; i = i + 1)
+                ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+            ring_reset(3, 0, 64'd0);
+        end
+    endtask
+
+    // Shift out a status captured by the step before, with no capture of its own
+    task automatic ring_unload;
+        input reg [63:0] expected;
+        input reg [63:0] mask;
+        reg [63:0] status;
+        integer    i;
+        begin
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1) begin
+                @(negedge ring_clk);
+                status[i]  = ring_out;
+                ring_shift = 1'b1;
+                ring_in    = ring_image[i];
+            end
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+            check_status(status, edge_count);
+            if ((status & mask) != (expected & mask))
+                fail($sformatf("status %016h, expected %016h under mask %016h", status, expected, mask));
+            step();
+        end
+    endtask
+
+    // End of a case: its segments, then time for any clear still queued
+    task automatic case_idle;
+        input integer target;
+        input integer extra;
+        integer waited;
+        begin
+            waited = 0;
+            while ((tri_queue.size() != 0 || expected_index < target) && waited <= IDLE_TIMEOUT) begin
+                step();
+                waited = waited + 1;
+            end
+            if (expected_index < target) begin
+                fail($sformatf("%0d of %0d segments at the end of the case, %0d words unsent",
+                               expected_index, target, tri_queue.size()));
+                finish_run();
+            end
+            steps(extra);
+            if (expected_index != target)
+                fail($sformatf("%0d segments at the end of the case, %0d expected", expected_index, target));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // Program interpreter
     // -------------------------------------------------------------------------
     initial begin : interpreter
@@ -1804,14 +2267,16 @@ module crw_tb;
         // Program and expected segments
         for (i = 0; i < PROGRAM_DEPTH; i = i + 1)
             program_memory[i] = {8'hFF, 504'd0};
-        $readmemh({"tests/cases/", test_name, ".prog.hex"}, program_memory);
-        $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected_memory);
+        if (!$value$plusargs("cases=%s", cases_folder))
+            cases_folder = "tests/cases";
+        $readmemh({cases_folder, "/", test_name, ".prog.hex"}, program_memory);
+        $readmemh({cases_folder, "/", test_name, ".expect.hex"}, expected_memory);
         expected_total = -1;
         for (i = 0; i < PROGRAM_DEPTH && expected_total < 0; i = i + 1)
             if (program_memory[i][511:504] == OP_END)
                 expected_total = program_memory[i][503:472];
         if (expected_total < 0) begin
-            $display("BENCH FAIL: tests/cases/%s.prog.hex has no end record", test_name);
+            $display("BENCH FAIL: %s/%s.prog.hex has no end record", cases_folder, test_name);
             $finish;
         end
         $display("run %s: %0d segments expected", test_name, expected_total);
@@ -1902,6 +2367,27 @@ module crw_tb;
                 OP_DRAIN:      wait_drain(a, b);
                 OP_QUIET:      quiet_window(a, "into a quiet window");
                 OP_RING_LOAD:  ring_load(payload[63:0]);
+                OP_CASE: begin
+                    cull_case = a;
+                    if (a != 0)
+                        $display("case E%0d at edge %0d", a, edge_count);
+                end
+                OP_SEGMENT: begin
+                    segment_info[a] = b;
+                    if (b[10])
+                        segment_alternate[a] = payload[95:0];
+                end
+                OP_CULL_CONFIG: begin
+                    configure(payload[63:0], b, a);
+                    ring_image[20] = a ? payload[21] : payload[20];
+                end
+                OP_RING_UPDATE:  ring_update_now(a, payload[63:0], payload[95:64], payload[127:96]);
+                OP_BOTH_RESETS:  both_resets(a, b);
+                OP_UPDATE_RESET: update_reset(payload[63:0], a);
+                OP_HELD_UPDATE:  held_update(a, b);
+                OP_CULL_IMAGE:   ring_image[20] = a[0];
+                OP_RING_UNLOAD:  ring_unload(payload[63:0], payload[127:64]);
+                OP_CASE_IDLE:    case_idle(a, b);
                 OP_COUNT:      count_window(a, b);
                 OP_WAIT_FAULT: begin
                     if (!fault_given)
