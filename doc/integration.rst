@@ -212,6 +212,8 @@ section 2). After a ``gclk`` reset the walker restarts its depth epoch at
 discard every segment and depth write from before the reset until
 ``grst_n`` is released (crw Interface Specification, section 7.4).
 After both resets ``tri_ready`` stays low until the ring has been written.
+After power-up, ``grst_n`` must not be released before ``ring_rst_n`` has
+been sampled low at a ``ring_clk`` edge.
 
 6.2 Engine Numbers
 ------------------
@@ -292,11 +294,13 @@ over the block adds coupling that the block's SPEF does not hold.
 ============
 
 The register files have abstract models with a typical corner only. The
-constraints derate their Liberty timing by 10% each way at every corner,
-and their power is the Liberty's own, with the specification's assumed
-macro power added by sign-off's power check: 1.5 mW per 128x64 macro and
-1 mW per 64x64 macro. Every figure that rests on these models is an
-estimate, as listed below.
+constraints of every mode derate their delays by 10% each way (0.90 early,
+1.10 late) and their setup and hold checks by 10% (1.10 late and early),
+so the setup and hold requirements at the macros' inputs grow from 50 ps
+to 55 ps at every corner. Their power is the Liberty's own, with the
+specification's assumed macro power added by sign-off's power check:
+1.5 mW per 128x64 macro and 1 mW per 64x64 macro. Every figure that rests
+on these models is an estimate, as listed below.
 
 .. table:: Estimates, run R11
 
@@ -308,12 +312,12 @@ estimate, as listed below.
    Register file power              157.8 mW, about 7.0 mW per 128x64 and      Same
                                     6.5 mW per 64x64 macro
    Static drop                      1.03% VDD, 0.79% VSS                       Register file currents from that power
-   Macro path setup slack at SS     +160.1 ps out of a macro (bank 13 read     Typical clock-to-output, derated 10%
-                                    data), +219.9 ps into a macro
-   Macro path hold slack at FF      +16.5 ps into a macro (FIFO macro 4        Typical hold, derated 10%
+   Macro path setup slack at SS     +160.1 ps out of a macro (bank 13 read     Typical clock-to-output at 1.10, and
+                                    data), +219.9 ps into a macro              typical setup, 55 ps at 1.10
+   Macro path hold slack at FF      +16.5 ps into a macro (FIFO macro 4        Typical hold, 55 ps at 1.10
                                     write data)
-   Macro path hold slack at SS      +88.6 ps into a macro, +125.4 ps out of    Same
-                                    a macro
+   Macro path hold slack at SS      +88.6 ps into a macro, +125.4 ps out of    Typical hold, 55 ps at 1.10, and
+                                    a macro                                    clock-to-output at 0.90
    ================================ ========================================== ==========================================
 
 10. Hand-off Views

@@ -69,10 +69,11 @@ operation.
 A word is transferred at every rising edge of ``gclk`` at which ``tri_valid``
 and ``tri_ready`` are both high. ``tri_ready`` does not depend on
 ``tri_valid`` and can fall without a transfer. The producer holds
-``tri_data`` while ``tri_valid`` is high and ``tri_ready`` is low. A word
-presented at the edge that first samples ``grst_n`` low is discarded, and
-``tri_ready`` stays low from that edge until the block is ready again
-(section 7).
+``tri_data`` while ``tri_valid`` is high and ``tri_ready`` is low.
+``tri_valid`` may fall without a transfer, and the word is then not taken.
+A word presented at the edge that first samples ``grst_n`` low is
+discarded, and ``tri_ready`` stays low from that edge until the block is
+ready again (section 7).
 
 3.2 Triangle Word
 -----------------
@@ -267,10 +268,12 @@ A depth write replaces zmin and zmax of its tile, using the write mask of
 its half, so the other tile of the word is unchanged. A depth write sampled
 at edge n is written into its bank at edge n + 2. For a triangle accepted at
 edge m into an idle block, the bank reads of its first segment are captured
-at edge m + 8. A read captured at the same edge as a write, or earlier,
-returns the word before the write. It is dropped when its
-index is 4,080 or more, when its epoch differs from the current epoch, and in
-the cases of section 6.3. The ROP is expected to send a zmax no greater than
+at edge m + 8 when the triangle's first owned row gives a segment. Each
+owned row that gives no segment ahead of the first segment adds one cycle
+to the read edge. A read captured at the same edge as a write, or earlier,
+returns the word before the write. A depth write is dropped when its index
+is 4,080 or more, when its epoch differs from the current epoch, and in the
+cases of section 6.3. The ROP is expected to send a zmax no greater than
 the stored one. The walker reads zmax only, and keeps zmin for the ROP.
 
 5.3 Depth Clear
@@ -293,14 +296,15 @@ The 4-bit epoch tells depth writes of the current frame from late ones of an
 earlier frame. Each segment carries the epoch at which it was issued. A clear
 advances the epoch by one, modulo 16, in its first cycle and before its first
 write, but only if at least one segment has entered the output queue since
-the last advance.
-The epoch is 0 after a ``gclk`` reset.
+the last advance. The post-reset clear does not advance the epoch, so the
+first segments after a ``gclk`` reset carry epoch 0.
 
 An epoch that the ROP still holds write-backs for returns after 16
 advances. Each advance needs a segment queued since the one before, and the
 walker holds at most 9 segments (8 in the output queue and 1 in the output
-register). The epoch therefore never aliases as long as the fine raster and
-ROP together hold at most 6 segments whose depth writes are still to come.
+register). The epoch therefore never aliases as long as every depth write
+reaches the walker before the fine raster takes the sixth segment after the
+one that gave it.
 
 6. Ordering Rules
 =================
@@ -348,9 +352,18 @@ address or resource.
                                          Segments behind it read the cleared
                                          store, with the new epoch.
    BIST requested under traffic          ``tri_ready`` falls. Every accepted
-                                         triangle is walked and its segments
-                                         are sent, then the march starts. Depth
-                                         writes are dropped from the request on.
+                                         triangle is walked, and the march
+                                         starts once its segments have entered
+                                         the output queue or been dropped.
+                                         Segments still in the output queue and
+                                         the output register leave intact and
+                                         in order as ``fr_ready`` allows, during
+                                         the run or after it. Depth writes are
+                                         dropped from the request on. Late
+                                         depth writes of these segments are
+                                         dropped after the run too, because
+                                         their epoch is stale after the
+                                         post-BIST clear.
    Ring update while walking             A new engine number and ``cull_off``
                                          apply from the next triangle that the
                                          walker loads, and a new clear depth from
@@ -378,7 +391,9 @@ control inputs act in this order of priority.
    ================ =============================================================
    Input            Action at the edge
    ================ =============================================================
-   ``ring_capture`` Loads the status fields of section 7.3 into the register
+   ``ring_capture`` Loads the status fields of section 7.3 into the register.
+                    A capture in the same edge as an update loads the status
+                    from before the update
    ``ring_shift``   Shifts the register by one bit toward ``ring_out``: bit i
                     takes bit i + 1, and bit 63 takes ``ring_in``
    ``ring_update``  Applies the update fields, taken from the register as it
@@ -451,7 +466,8 @@ A capture loads the following fields.
    ``bist_pass``   21      No macro failed; 0 while ``bist_done`` is 0
    ``bist_fail``   44:22   Fail map, bit m for macro m; 0 while ``bist_done``
                            is 0
-   ``bist_cycles`` 60:45   gclk cycles of the march, saturating at 65,535; 0
+   ``bist_cycles`` 60:45   Cycles of the march's operations, 2,560 for March
+                           C-, without the read pipeline and the clear. 0
                            while ``bist_done`` is 0
    ``cull_off``    61      Ring copy of ``cull_off``
    --              63:62   0
@@ -472,35 +488,51 @@ requests a run or a ring reset. A later ``gclk`` reset changes neither.
 
 A ``ring_rst_n`` reset alone clears the ring register, the ring copy of the
 configuration (``cull_off`` included), ``configured`` and ``bist_done``, and
-shifts, captures and updates are ignored while it is low. An update that has not yet been sent
-to ``gclk`` is dropped, with any BIST request in it. A transfer under way is
-withdrawn with its word held, so the ``gclk`` side applies either the whole
-word or nothing, and ``cull_off`` changes with the engine number or not at
-all. The ``gclk`` side keeps its copy of the configuration, ``cull_off``
-included, and goes on walking, and triangles, segments and depth writes pass as usual. No
-configuration transfer starts until the next update.
+shifts, captures and updates are ignored while it is low. An update that
+has not yet been sent to ``gclk`` is dropped, with any BIST request in it.
+A transfer under way is withdrawn with its word held, so the ``gclk`` side
+applies either the whole word or nothing, and ``cull_off`` changes with the
+engine number or not at all. The ``gclk`` side keeps its copy of the
+configuration, ``cull_off`` included, and goes on walking, and triangles,
+segments and depth writes pass as usual. No configuration transfer starts
+until the next update.
 
 A ``grst_n`` reset alone discards every triangle, segment and depth write
 held in the ``gclk`` domain, sets the epoch to 0 and marks the ``gclk`` copy
 of the configuration invalid, with its ``cull_off`` at 0 until the reload.
-The ring goes on shifting, capturing and updating. After ``grst_n`` rises, the ``gclk`` side requests the
-configuration again. Once it has arrived, with ``configured`` set on the
-ring side, the walker runs a clear and then raises ``tri_ready``. While
-``configured`` is 0, ``tri_ready`` stays low. A transfer that the ring side
-started before it saw the reload request, such as one for an update made
-during the reset or just after it, is discarded (section 7.2), and the
-reload carries its values.
+The ring goes on shifting, capturing and updating. After ``grst_n``
+rises, the ``gclk`` side requests the configuration again once its
+synchronizers have settled and the link shows no request open, a few
+``gclk`` cycles after the release. Every transfer word requested before
+that is acknowledged and dropped, since the ring side started it before it
+could see this reload request, and the reload word carries the ring copies
+as they are when it starts, including any update made during the reset. A
+BIST request in a dropped word is carried by the reload. The ring side
+starts the reload only while ``configured`` is 1, and ``tri_ready`` stays
+low until the ``gclk`` side has taken the reload word. The walker then runs
+a clear and raises ``tri_ready``. The post-reset clear therefore writes the
+clear depth of the latest update made before the reload word started, and
+every triangle accepted after ``tri_ready`` rises uses its engine number and
+``cull_off`` until a later update applies (section 7.2). Once the ``gclk``
+side has taken the reload word, a ring reset no longer holds ``tri_ready``
+low, and the walker uses that word as after a ring reset alone.
 
 The ring side follows a BIST busy level of the ``gclk`` side. The level
 rises one ``gclk`` edge after the ``gclk`` side takes a BIST request, and
-falls at the end of the run, at the edge at which ``tri_ready`` rises after
-the post-BIST clear. Only ``grst_n`` clears it. The ring side reads it through a synchronizer
-that ``ring_rst_n`` does not clear, two or three ``ring_clk`` cycles late.
-A run is outstanding on the ring side from an update that requests a run
-until the ring side has copied the result that answers it. An update that
-requests a run starts one only when no run is outstanding and the busy level
-is seen low. Otherwise it starts no run, and ``bist_done`` rises when the
-run in progress ends, with that run's result.
+falls at the end of the run, one ``gclk`` edge before ``tri_ready`` rises
+after the post-BIST clear. Only ``grst_n`` clears it. The ring side reads
+it through a synchronizer that ``ring_rst_n`` does not clear, two or three
+``ring_clk`` cycles late. A run is outstanding on the ring side from an
+update that requests a run until the ring side has copied the result that
+answers it. An update that requests a run starts one only when no run is
+outstanding and the busy level is seen low. Otherwise it starts no run, and
+``bist_done`` rises when the run in progress ends, with that run's result.
+The ring side reports a run, copying its result and setting ``bist_done``,
+at the fourth ``ring_clk`` edge after the busy level falls, or at the fifth
+when a synchronizer resolves late. An update at one of the first five
+``ring_clk`` edges after ``tri_ready`` rises at the end of the run may also
+be taken as made during the run, and is then answered with that run's
+result. An update at a later edge starts a new run.
 
 A ``grst_n`` reset during a BIST run abandons the run. When the run is
 outstanding on the ring side, the reload carries the request again, and the
@@ -514,16 +546,20 @@ way ``bist_done`` rises with the result of one complete run. A run that no
 update has requested since the last ring reset is not outstanding, so a
 ``grst_n`` reset ends it with no result, and no run follows the reload.
 
-A ``ring_rst_n`` reset during a BIST run does not stop the run. It clears
-``bist_done``, and the run's result is reported when the run ends, because
-the ring side then sees the ``gclk`` done low and then high. ``tri_ready``
-rises after the post-BIST clear as usual. An update made after the reset
-that requests a run while this run is in progress starts no run, and
-``bist_done`` rises at the end of this run with its result. The ring side
-sees the end of the run late, so an update in the first three ``ring_clk``
-cycles after ``tri_ready`` rises at the end of the run may also be taken as
-made during the run, and then reports the result of the run that has just
-ended instead of starting a new one. A BIST request in a transfer withdrawn
+A ``ring_rst_n`` reset during a BIST run does not stop the run, and
+``tri_ready`` rises after the post-BIST clear as usual. The reset clears
+``bist_done``. A run that the ring side has not yet reported when the reset
+comes, including one that ended in the last ``ring_clk`` cycles before the
+reset, is still reported after the reset once the run has ended. The ring
+side keeps across the reset its record that it saw the ``gclk`` done low,
+while no result has been copied since, and a busy march also sets that
+record. Such a run, if it has ended when ``ring_rst_n`` rises, is reported
+at the fourth ``ring_clk`` edge that samples ``ring_rst_n`` high, or at the
+fifth when a synchronizer resolves late. A ring reset after the report clears
+``bist_done``, which then stays 0 until the next run. An update made after
+the reset that requests a run while this run is in progress starts no run,
+and ``bist_done`` rises at the end of this run with its result, with the
+window after the run given above. A BIST request in a transfer withdrawn
 by the reset runs if the ``gclk`` side had taken the word, and that run is
 then treated as a run in progress at the reset. Therefore every update that
 requests a run after a ring reset is answered by exactly one rise of
@@ -556,20 +592,26 @@ follows.
                                                        clear.
    =================== =============================== ===============================
 
-The fine raster and ROP must be reset with the walker, or must discard
-every segment and depth write from before the reset until ``grst_n`` is
-released, because the epoch restarts at 0.
+After power-up, ``grst_n`` must not be released before ``ring_rst_n`` has
+been sampled low at a ``ring_clk`` edge. The fine raster and ROP must be
+reset with the walker, or must discard every segment and depth write from
+before the reset until ``grst_n`` is released, because the epoch restarts
+at 0.
 
 7.5 BIST Run
 ------------
 
 A BIST request first drops ``tri_ready``, then waits until the input
 register, the FIFO, the prefetch, the span solver and the segment pipeline
-are empty and any clear has finished, at least two edges later. Only then do
-the macro multiplexers switch. The run performs March C- on all 23 macros in
-parallel, once with an all-zeros and once with an all-ones background, in
-about 2,700 cycles, and releases the multiplexers. A clear follows, after
-which ``bist_done`` rises with the result and ``tri_ready`` rises again.
+up to the output queue are empty and any clear has finished, at least two
+edges later. Only then do the macro multiplexers switch. Segments in the
+output queue and the output register are not waited for, and leave intact
+and in order as ``fr_ready`` allows, during the run or after it. The run
+performs March C- on all 23 macros in parallel, once with an all-zeros and
+once with an all-ones background, in 2,560 cycles and 4 more for the last
+reads, and releases the multiplexers. A clear of 128 cycles follows, after
+which ``tri_ready`` rises again and the ring side reports the result
+(section 7.4).
 
 8. Test Ports
 =============

@@ -136,16 +136,17 @@ Specification, section 7.4).
 A run is requested by an update with ``bist_start`` (bit 19) at 1 that
 carries the instance's engine number and clear depth. ``bist_done`` falls
 at that update. The walker then drops ``tri_ready``, walks every triangle
-already accepted and sends its segments, switches the register files to
-the sequencer once the pipeline is empty, runs the march, clears the
-coarse-Z store, and raises ``bist_done`` and ``tri_ready`` (crw Interface
-Specification, sections 6.1 and 7.5). Depth writes are dropped from the
-request's arrival at ``gclk`` until the clear ends, and a second request
-during a run starts no second run (crw Interface Specification, section
-6.3).
+already accepted, switches the register files to the sequencer once their
+segments have entered the output queue or been dropped, runs the march,
+clears the coarse-Z store, and raises ``tri_ready`` and ``bist_done`` (crw
+Interface Specification, sections 6.1 and 7.5). Depth writes are dropped
+from the request's arrival at ``gclk`` until the clear ends, and a second
+request during a run starts no second run (crw Interface Specification,
+section 6.3).
 
-The march starts only after the segments ahead of it have left, so the
-fine raster must go on taking segments. BIST runs with ``test_mode`` and
+Segments still in the output queue and the output register leave intact
+and in order as ``fr_ready`` allows, during the run or after it, and their
+late depth writes are dropped. BIST runs with ``test_mode`` and
 ``scan_en`` at 0, since ``test_mode`` holds the register file enables off.
 
 3.2 Duration
@@ -154,7 +155,10 @@ fine raster must go on taking segments. BIST runs with ``test_mode`` and
 The march is March C-, 10 operations per word over 128 words, with an
 all-zeros and then an all-ones background, one operation per cycle (crw
 Specification, section 6.2). The times measured are listed below in
-``gclk`` cycles at 1.0 GHz.
+``gclk`` cycles at 1.0 GHz. The rows from the request update to
+``tri_ready`` high count from the ``ring_clk`` edge of the update to the
+rise of ``tri_ready`` after the post-BIST clear. ``tri_ready`` falls about
+15 cycles after the update, once the request has crossed to ``gclk``.
 
 .. table:: BIST duration
 
@@ -167,8 +171,8 @@ Specification, section 6.2). The times measured are listed below in
                                                                        section 5.3
    Request update to ``tri_ready`` high, link idle       2,712         ``make check-bist``, final netlist
                                                                        of run R11
-   ``tri_ready`` low, link idle                          2,711         Bench ``test=bist``
-   ``tri_ready`` low, under full traffic                 2,854         Bench ``test=bist``
+   Request update to ``tri_ready`` high, link idle       2,711         Bench ``test=bist``
+   Request update to ``tri_ready`` high, full traffic    2,854         Bench ``test=bist``
    Request update to ``bist_done`` set on the ring       over 2,550,   ``make check-bist``, between its
                                                          by 2,780      last two captures, run R11
    Limit of the specification                            20,000
@@ -178,8 +182,8 @@ The ring side sets ``bist_done`` a few ``ring_clk`` cycles after the
 ``gclk`` side has finished, once the synchronized done has read 1 at two
 ring edges in a row. A first poll 2,800 ``gclk`` cycles (280 ``ring_clk``
 cycles) after the request update therefore finds the result when the link
-was idle. Traffic ahead of the request, and ``fr_ready`` stalls, delay the
-start of the march.
+was idle. Triangles ahead of the request delay the start of the march,
+and ``fr_ready`` stalls delay it only while the output queue is full.
 
 3.3 Polling and Result
 ----------------------
@@ -222,7 +226,8 @@ stands where it stood in run R7. As an example, the fail map 0x101040 has
 bits 6, 12 and 20 set, FIFO macro 6 and banks 5 and 13, which is the fault
 that ``make check-bist`` plants.
 
-Bits 60:45 hold the ``gclk`` cycles of the march, saturating at 65,535. The
+Bits 60:45 hold the count of the march's operations, without the read
+pipeline and the clear (crw Interface Specification, section 7.3). The
 march is fixed, and every run so far has reported 2,560.
 
 3.4 Resets During a Run
@@ -237,11 +242,19 @@ result of one complete run (crw Interface Specification, section 7.4, and
 crw Verification Plan, section 2.1).
 
 A ``ring_rst_n`` reset alone during a run does not stop it. It clears
-``bist_done``, and the run's result is reported when the run ends. An
-update that requests a run while that run is still in progress starts no
-second run and is answered with its result. The rule, with the first
-``ring_clk`` cycles after the run ends, is given in the crw Interface
-Specification, section 7.4.
+``bist_done``. A run that the ring side has not yet reported at the reset,
+including one that ended in the last ``ring_clk`` cycles before it, is
+still reported after the reset once the run has ended, because the ring
+side keeps across the reset its record of the ``gclk`` done seen low while
+no result has been copied since. The report comes at the fourth
+``ring_clk`` edge after the end of the run, or at the fourth that samples
+``ring_rst_n`` high when the run has ended by then, and one edge later when
+a synchronizer resolves late. A ring reset after the report clears
+``bist_done``, which then stays 0 until the next run. An update that
+requests a run while that run is still in progress starts no second run
+and is answered with its result. The rule, with the first ``ring_clk``
+cycles after the run ends, is given in the crw Interface Specification,
+section 7.4.
 
 4. Scan
 =======
@@ -268,9 +281,10 @@ high.
 Scan is left with both clocks stopped, by lowering ``scan_en`` and then
 ``test_mode``. Every flop then holds pattern data, so both domains are
 reset before functional use: ``ring_rst_n`` and ``grst_n`` are held low
-for at least one edge of their clocks, the ring is written with the
-engine number and clear depth, and ``tri_ready`` rises after the reload
-and its clear (crw Interface Specification, section 7.4).
+for at least one edge of their clocks, with ``ring_rst_n`` sampled low
+before ``grst_n`` is released as after power-up, the ring is written with
+the engine number and clear depth, and ``tri_ready`` rises after the
+reload and its clear (crw Interface Specification, section 7.4).
 
 4.2 Chains
 ----------

@@ -82,22 +82,22 @@ record is the table below.
 1.2 Size Parameter
 ------------------
 
-The parameter ``TILES`` sets the tiles per segment, the lanes of the row
-tester and the banks of the coarse-Z store. It is 16. The value 8 is also
-allowed, with two macros per bank.
+The number of tiles per segment, T, sets the lanes of the row tester and
+the banks of the coarse-Z store. The block is built for T = 16, and its RTL
+has no parameter for T. The value 8, with two macros per bank, is the only
+other one that keeps 23 macros, and it would need an RTL change.
 
-A bank holds 4,080 / ``TILES`` tiles at two tiles per 64-bit word, so it
-needs 4,080 / ``TILES`` / 2 words against the 128 words of one macro. At 16
-this is 127.5, so one macro per bank and 16 bank macros. At 8 it is 255, so
+A bank holds 4,080 / T tiles at two tiles per 64-bit word, so it needs
+4,080 / T / 2 words against the 128 words of one macro. At 16 this is
+127.5, so one macro per bank and 16 bank macros. At 8 it is 255, so
 two macros per bank and again 16 bank macros. Every value from 9 to 15 needs
 between 136 and 227 words, so two macros per bank and 18 to 30 bank macros,
 which breaks the count of 23. At 12, for example, a bank holds 340 tiles in
 170 words, and the block needs 31 macros.
 
 The value 8 is the fallback if the first synthesis lands far above 50,000
-cells. The first synthesis (run R1) gave 55,941 cells, so ``TILES`` stayed
-at 16 (section 3.1). The crw Interface Specification describes the block at
-16.
+cells. The first synthesis (run R1) gave 55,941 cells, so T stayed at 16
+(section 3.1).
 
 2. Function
 ===========
@@ -136,11 +136,11 @@ to the D24 range and cut to its upper 16 bits, rounded down.
 2.3 Cull and Output
 -------------------
 
-A tile is culled when ``nocull`` is clear and its near depth is greater
-than the stored zmax. The stored zmax is rounded up and the near depth
-down, so a culled tile lies wholly behind the stored depth. The stored
-zmin decides nothing in the walker, because a zmin that the ROP has not yet
-updated is not conservative.
+A tile is culled when ``nocull`` is clear, the triangle's ``cull_off``
+value is 0, and its near depth is greater than the stored zmax. The stored
+zmax is rounded up and the near depth down, so a culled tile lies wholly
+behind the stored depth. The stored zmin decides nothing in the walker,
+because a zmin that the ROP has not yet updated is not conservative.
 
 The lane masks are rotated by s mod 16 at the output, so that bit j
 describes column s + j, and bits beyond the end of the span are cleared. A
@@ -189,11 +189,11 @@ and are not in these counts. The final netlist of run R7 holds 6,014 of
 them.
 
 The first synthesis (run R1) was flat and gave 55,941 cells, 1.15 times
-the plan. ``TILES`` = 16 was kept then (section 1.2). At 8 the lanes would
-lose about 13,000 cells and the block would land about as far below the
+the plan. T = 16 was kept then (section 1.2). At 8 the lanes would lose
+about 13,000 cells and the block would land about as far below the
 plan as it lay above, with half the tiles tested per clock. The growth
 since then lies mostly in the span solver, whose triangle slots and
-intercept stepping do not depend on ``TILES``. Run R1 missed the placed
+intercept stepping do not depend on T. Run R1 missed the placed
 slack target by far, at -187 ps on paths of about 33 gate levels from the
 segment base registers into the lanes. The pipeline was therefore re-cut
 in run R2, so that no stage holds more than a three-operand add, and
@@ -263,7 +263,11 @@ The table below gives the work registered at each edge.
 
 The triangle is accepted at E1 and its first segment is valid at E11, so
 the latency is 10 cycles against the limit of 13 in the specification,
-with the block idle and ``fr_ready`` high. The spare 3 cycles may be spent
+with the block idle and ``fr_ready`` high. This holds when the triangle's
+first owned row gives a segment that is sent. Each owned row that gives no
+segment ahead of the first segment adds one cycle to the read edge E9 and
+to the latency, and each segment dropped as empty ahead of the first one
+sent adds one cycle to the latency. The spare 3 cycles may be spent
 on stages that timing needs, as long as the total stays at 13 or less. The
 bench run ``test=latency`` measures the figure.
 
@@ -314,9 +318,10 @@ estimates from abstract models, because only a typical view exists.
 
 Both kinds have separate read and write clocks, both tied to ``gclk``, and
 a registered read with 218 ps clock-to-output. Inputs need 50 ps of setup
-and 50 ps of hold. Every signal pin sits on the west edge in M4, and the
-macro obstructs M1 to M4. A read and a write of one word at the same edge
-return the old word. The behavioural models supplied with the kit have
+and 50 ps of hold, 55 ps each under the constraints' 10% derate of the
+register files' checks. Every signal pin sits on the west edge in M4, and
+the macro obstructs M1 to M4. A read and a write of one word at the same
+edge return the old word. The behavioural models supplied with the kit have
 other ports, so the testbench uses its own models of both macros.
 
 4.2 Read Timing Budget
@@ -394,17 +399,19 @@ depth to one word of all 16 banks per cycle for 128 cycles. Segments behind
 it issue after its last write. The same clear runs after a ``gclk`` reset,
 once the configuration has been reloaded, and after every BIST run.
 
-The epoch never aliases as long as the fine raster and ROP hold at most 6
-segments whose depth writes are still to come (crw Interface Specification,
-section 5.4). The bound is a count of segments. An old depth write can
-match again only after 16 advances. Each advance after the first needs a
-segment queued after the one before, so the 16 advances span at least 15
-queued segments. At the first advance the walker holds at most 9 older segments, so
-at least 6 of these are newer segments that have left the walker. The fine raster and ROP
-work in segment order, so an older segment with depth writes still to come
-at the 16th advance would be held downstream with at least 6 newer ones, 7
-in all. In short, 9 segments in the walker and 6 downstream make 15, fewer
-than the 16 advances that bring an epoch back.
+The epoch never aliases as long as every depth write reaches the walker
+before the fine raster takes the sixth segment after the one that gave it
+(crw Interface Specification, section 5.4). The bound counts the segments
+taken after the oldest one with depth writes still to come. A depth write
+can match again only after 16 advances past the epoch of its segment. That
+segment has entered the output queue before the first of them, since a
+clear waits for the segments ahead of it. Each later advance needs a
+segment queued after the advance before, so the 16th advance comes only
+after 15 newer segments have been queued. The walker holds at most 9
+segments, so by then the fine raster has taken at least 6 of the newer
+ones. A depth write that reaches the walker before the sixth of them is
+taken therefore arrives before the 16th advance, and its epoch matches the
+current one only before the first.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -417,17 +424,20 @@ Clock gates are ICG cells behind ``crw_icg``, with their test enable on
 ``scan_en``. The lanes, the FIFO prefetch, the output queue, the BIST
 sequencer and the ring shift register are gated. The macro clock pins are
 taken from the ``gclk`` tree about 20 ps ahead of the registers. Together
-with about one buffer on each macro input, this covers the 50 ps hold of
-the macros.
+with about one buffer on each macro input, this covers the hold
+requirement of the macros (section 4.1).
 
-Every crossing passes through ``crw_sync``. The configuration and the BIST
-request cross from ``ring_clk`` to ``gclk`` by a four-phase request and
-acknowledge, and the reload request crosses back the same way. The BIST
-status is held stable on the ``gclk`` side and qualified by a synchronized
-done flag. The two clocks are asynchronous groups in the constraints. The
-held data buses of the crossings carry a maximum delay of one ``gclk``
-period, so that every bit settles before its qualifying flag is seen. A
-reset of one domain alone never produces a spurious request.
+The configuration and the BIST request cross from ``ring_clk`` to ``gclk``
+by a four-phase request and acknowledge, and the ``gclk`` side asks for a
+reload by a level. The BIST done and busy levels and the handshake that
+releases the ``gclk`` copy of the BIST status also cross. Every such level
+passes through ``crw_sync``. The transfer word, held stable on the ring
+side, and the BIST result, held stable on the ``gclk`` side, cross as buses
+qualified by these synchronized levels. The constraints bound every path
+between ``gclk`` and ``ring_clk`` with a maximum delay of 1 ns, one
+functional ``gclk`` period, so that every bit settles before its qualifying
+level is seen, and check no hold between the two clocks. A reset of one
+domain alone never produces a spurious request.
 
 5.2 Resets
 ----------
@@ -441,8 +451,13 @@ A ``grst_n`` reset alone does the following:
 - It discards every triangle, segment and depth write held in the ``gclk``
   domain and sets the epoch to 0.
 - It marks the ``gclk`` copy of the configuration invalid. After release,
-  the ``gclk`` side requests the configuration again, runs a clear once it
-  has arrived with ``configured`` set, and only then raises ``tri_ready``.
+  once its synchronizers have settled and the link shows no request open,
+  the ``gclk`` side requests the configuration again. It acknowledges and
+  drops every transfer word requested before that, and the reload word
+  carries the ring copies as they are when it starts, including any update
+  made during the reset, and any BIST request of a dropped word. The
+  ``gclk`` side runs a clear once it has taken the reload word, and only
+  then raises ``tri_ready``.
 - It abandons a BIST run in progress. The ring side still holds the
   request, so the reload carries it again and the run is performed in full,
   with its clear, before ``tri_ready`` rises.
@@ -462,7 +477,12 @@ transfer starts until the next update. A later ``gclk`` reset then holds
 ``tri_ready`` low until the ring is written again. A BIST run in progress
 goes on. The ring side still sees it through the BIST busy level, which
 only ``grst_n`` clears, so a request made during that run starts no second
-run and reports the run in progress. The crw Interface Specification,
+run and reports the run in progress. A run that the ring side has not yet
+reported at the reset, including one that ended in the last ``ring_clk``
+cycles before it, is reported once it has ended, because the ring side
+keeps its record of the ``gclk`` done seen low across the reset while no
+result has been copied since. A ring reset after the report leaves
+``bist_done`` at 0 until the next run. The crw Interface Specification,
 section 7.4, gives the exact rules for a request on either side of a reset.
 
 Each port group behaves as follows while one reset is low.
@@ -533,18 +553,21 @@ left unconstrained.
 
 A BIST run is requested over the ring. The request drops ``tri_ready`` and
 the depth writes, waits until the input register, FIFO, span solver and
-segment pipeline are empty, at least two edges later, and only then
-switches the wrapper multiplexers. The run performs March C- on all 23
-macros in parallel, first with an all-zero and then with an all-one background. The 64x64 wrappers
-ignore operations on words 64 to 127, so every macro follows one address
-sequence. A clear follows the march.
+segment pipeline up to the output queue are empty, at least two edges
+later, and only then switches the wrapper multiplexers. Segments in the
+output queue and the output register leave intact and in order as
+``fr_ready`` allows, during the run or after it, and their late depth
+writes are dropped. The run performs March C- on all 23 macros in
+parallel, first with an all-zero and then with an all-one background. The
+64x64 wrappers ignore operations on words 64 to 127, so every macro
+follows one address sequence. A clear follows the march.
 
 March C- makes 10 operations per word: one write pass, four read and write
 passes and one read pass. At one operation per cycle over 128 words and two
-backgrounds, this gives 10 x 128 x 2 = 2,560 cycles. The read pipeline
-adds a few cycles at each of the 12 passes, and about 140 cycles are
-allowed for it, so a run takes about 2,700 cycles against the limit of
-20,000 in the specification.
+backgrounds, this gives 10 x 128 x 2 = 2,560 cycles. The passes follow
+each other with no gap, and the read pipeline adds 4 cycles at the end.
+With the clear of 128 cycles and the crossing of the request, a run takes
+about 2,700 cycles against the limit of 20,000 in the specification.
 
 The status is reported over the ring as ``bist_done``, ``bist_pass``, a
 23-bit fail map and the march cycle count (crw Interface Specification,
@@ -879,7 +902,8 @@ the project overview, section Targets and results.
    Uncertainty                  Setup 30 ps on ``gclk`` and 300 ps on the ring, hold 8 ps
    Port budgets                 Triangle link 350 ps, fine raster link 400 ps, depth
                                 feedback 550 ps in, ring 4 ns in and out
-   Latency                      At most 13 cycles (10 planned)
+   Latency                      At most 13 cycles, 10 planned when the first owned row
+                                gives a segment that is sent (section 3.2)
    Throughput                   One segment per clock, at least 0.99 in the workload run
    Size                         About 50,000 cells and 23 SRAM macros
    Vt mix                       SLVT at most 35% of cells
