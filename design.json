@@ -39,7 +39,9 @@
             "+test=bist +macro_fault=g_bank[5].u_bank,g_bank[13].u_bank,slice[6].u_rf +macro_fault_bit=1 +macro_fault_value=0 +macro_fault_ns=15000",
             "+test=resets",
             "+test=cull",
-            "+test=cull_ring"
+            "+test=cull_ring",
+            "+test=update_in_reset",
+            "+test=bist_end_reset"
         ]
     },
     "spec": "doc/spec.rst",

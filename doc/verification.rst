@@ -43,7 +43,8 @@ the expected list, and the list restarts for the traffic after it.
 Inputs change 0.35 of a period after a rising edge of ``gclk`` and are
 sampled at the next edge. Outputs are read at the same point, when they
 have settled. The ring is driven at the falling edge of ``ring_clk``, which
-runs at 10 ns from an unrelated phase, or at ``+ring_period_ns``.
+runs at 10 ns from an unrelated phase, or at ``+ring_period_ns``, and two
+runs change its period between their two halves (section 2.3).
 ``+period_ns`` sets the ``gclk`` period, and ``+seed`` the ``fr_ready`` and
 ``tri_valid`` patterns. Every other status read raises ``ring_shift`` with
 ``ring_capture``, which must capture only.
@@ -102,7 +103,10 @@ The following rules are checked in every cycle of every run.
 
 The runs are listed in the following table. Each passes when its last line
 is ``BENCH PASS``. All eight take about 4 s of processor time on the RTL,
-2.2 s of it in ``test=bist``.
+2.2 s of it in ``test=bist``. The ``update_in_reset`` and ``bist_end_reset``
+runs take 0.4 s and 0.8 s. Each of these two runs its cases at the 10 ns
+ring clock, then changes the ring period with both links idle and runs them
+again (section 2.3).
 
 .. table:: Runs
 
@@ -206,6 +210,25 @@ is ``BENCH PASS``. All eight take about 4 s of processor time on the RTL,
                                 it, the second once the ring side's
                                 synchronizers have refilled, that show
                                 ``bist_done`` at 0.
+   ``test=update_in_reset``     Twelve ``gclk`` resets of 100 to 300 cycles,
+   (10 ns, then 25 ns ring      each with an update of a new engine number and
+   clock)                       a clear depth of 0xF000 in place of 0x4000,
+                                made at one ring edge 14 to 130 ns into the
+                                reset or at its last ring edge. Three come in
+                                a second reset 20 to 75 cycles after the first
+                                one ends, and four also change ``cull_off``.
+                                The post-reset clear must write 0xF000, and
+                                every triangle from the rise of ``tri_ready``
+                                on must walk with the new engine number and
+                                ``cull_off`` (section 2.3).
+   ``test=bist_end_reset``      A ring reset of one ring edge near the end of
+   (10 ns, then 10.37 ns ring   a BIST run with the link idle, from 60 cycles
+   clock)                       before ``tri_ready`` rises to the third ring
+                                edge after it, then a plain update and polls.
+                                Each run must be reported with its full
+                                result, and a reset at the tenth ring edge
+                                after the rise, which follows the report,
+                                must leave ``bist_done`` at 0 (section 2.4).
    ============================ ================================================ ================
 
 The same-cycle case works from the timing of the crw Interface
@@ -323,6 +346,129 @@ started a second run after the first ended, and both ``gclk`` reset cases
 lost the repeated run. ``tri_ready`` rose 139 cycles after the release, and
 no later request was answered.
 
+2.3 Updates Inside a gclk Reset
+-------------------------------
+
+The ``update_in_reset`` run checks the rule of the crw Interface
+Specification, section 7.4, for an update made while ``grst_n`` is low.
+The ring side starts that transfer before it sees the reload request, so
+the ``gclk`` side must discard it and take its values from the reload. The
+post-reset clear then writes the new clear depth, as section 5.3 of that
+document requires.
+
+Each case starts from both resets and an update of engine E, clear depth
+0x4000 and ``cull_off`` c, and a triangle over the whole screen (columns 0
+to 239, rows 0 to 134, every tile fully covered) at a near depth of 0x8000
+must then be culled entirely, or sent whole when c is 1. The word of the
+next update is shifted in before the reset, because a reset of at most 300
+cycles is too short for 64 shifts. ``ring_update`` is then raised for the
+one ring edge that lies between d - 1 and d ns after the ``gclk`` edge that
+first samples ``grst_n`` low. The testbench picks that ``gclk`` edge from
+the phase of the ring clock, so the update lands at the same place with
+either ring clock, and it fails the case when the edge falls outside the
+reset.
+
+After the release, 20 triangles wait at the link as ``tri_ready`` rises.
+Each covers 16 columns in the eight rows of one group, so that every engine
+owns one row of it, and its depth rises across the segment and passes
+0xF000 halfway. A triangle over the whole screen at 0x8000 follows. The
+model gives their 275 segments under the new configuration only, and every
+one must arrive within 3,000 cycles of the release. A clear of 0x4000
+culls every tile of both kinds, an old engine number moves each segment to
+another row, and an old ``cull_off`` changes its masks. The cases are
+listed in the following table.
+
+.. table:: Cases of the update_in_reset run
+
+   ===== ================================== =============== ===========================
+   Case  ``gclk`` reset                     Update at       Engine and ``cull_off``
+   ===== ================================== =============== ===========================
+   1     200 cycles                         14 ns           2 to 5
+   2     200 cycles                         24 ns           5 to 2
+   3     200 cycles                         50 ns           3 to 6
+   4     250 cycles                         130 ns          6 to 1
+   5     300 cycles                         Last ring edge  1 to 7
+   6     100 cycles                         Last ring edge  7, unchanged
+   7     150 cycles                         60 ns           4 to 0, 1 to 0
+   8     150 cycles                         30 ns           0 to 4, 0 to 1
+   9     200 cycles                         90 ns           2 to 6, 1 to 0
+   10    150 cycles, after one of 120       50 ns           6 to 3
+   11    120 cycles, after one of 100       14 ns           3 to 5
+   12    200 cycles, after one of 150       Last ring edge  5 to 2, 1 to 0
+   ===== ================================== =============== ===========================
+
+The run makes the twelve cases at the 10 ns ring clock, then again with
+the same triangles at 25 ns. Between the two sets, with both links idle,
+every expected segment received and the ring pins at rest, the testbench
+sets the new period in a high phase of ``ring_clk`` and stretches the low
+phase after it, so that the rising edges then fall where a run started at
+the new period has them. The cases at 25 ns therefore meet ``gclk`` at the
+same ring phase as in a run of their own. The ``bist_end_reset`` run
+changes to 10.37 ns in the same way.
+
+With the 10 ns ring clock the updates landed 13.8, 23.8, 29.8, 49.8, 59.8,
+89.8 and 129.8 ns into the reset, and 1.2 ns before its end at the last
+ring edge. The second resets began 34, 60 and 25 cycles after the first
+ones ended. With the 25 ns ring clock the updates landed 0.5 ns earlier, and
+the gaps were 42, 73 and 37 cycles. Case 8 turns culling off, so its
+triangles show the engine number and ``cull_off`` but not the clear depth.
+
+2.4 Ring Reset at the End of a BIST Run
+---------------------------------------
+
+The ``bist_end_reset`` run checks the rule of the crw Interface
+Specification, section 7.4, and of the crw BIST and Scan Protocol, section
+3.4, that a ring reset during a BIST run clears ``bist_done`` and that the
+run is reported when it ends. The ring side reports a run four or five
+ring edges after its end (crw Interface Specification, section 7.4), so a
+ring reset at or before the third ring edge after ``tri_ready`` rises comes
+before the report, and one at the seventh or later comes after it. A run
+that the ring side has not reported by the reset, including one that ended
+in the ring cycles just before it, must be reported after it. A ring reset
+after the report clears ``bist_done``, which then stays 0.
+
+The run uses engine 6 and clear depth 0xC000, with the link idle and
+``fr_ready`` high. A first run without a reset gives the time from the
+request update to the rise of ``tri_ready``, 2,710 cycles on the RTL. Every
+following run requests BIST with the same engine and clear depth, and holds
+``ring_rst_n`` low for the one ring edge nearest to a target placed 60,
+50, 40, 30, 25, 20, 15, 10, 5 or 1 cycles before the predicted rise, or 6,
+16, 26 or 100 cycles after it. A plain update of the engine and clear depth
+follows the reset. Polls of a capture and 21 shifts, as the crw BIST and
+Scan Protocol, section 3.3, gives them, are made 500, 1,500 and 2,500
+cycles after the rise, the first one once the update has ended when that is
+later, and a full capture follows. The outcome that each
+placement must give is listed in the following table, with the ring edges
+counted from the rise of ``tri_ready``.
+
+.. table:: Ring reset at the end of a run
+
+   ===================================== ================================================
+   Reset                                 Expected
+   ===================================== ================================================
+   Before the rise, or at the first to   ``bist_done`` at 1 in every poll, with
+   third ring edge after it              ``bist_pass`` at 1, an empty fail map and
+                                         2,560 march cycles in the full capture
+   At the fourth to sixth ring edge      Either outcome. ``bist_done`` is not checked,
+   after the rise                        and the rules of every capture still hold
+   At the seventh ring edge after the    ``bist_done`` at 0 in every poll and in the
+   rise or later                         full capture
+   ===================================== ================================================
+
+The run makes the first run and the 14 placements at the 10 ns ring
+clock, sends a triangle over the whole screen, and then changes the ring
+period to 10.37 ns as in section 2.3 and repeats them, starting again with
+a run without a reset. With the 10 ns ring clock the rise came 0.2 ns
+after a ring edge, so the resets landed 60.2, 50.2, 40.2, 30.2, 20.2, 10.2
+and 0.2 cycles before it and at ring edges 1, 2, 3 and 10 after it. The
+10.37 ns ring clock moved them to 56.5, 45.7, 35.8, 25.0, 24.5, 25.5, 14.6,
+15.2, 4.3 and 3.9 cycles before the rise and to ring edges 1, 2, 3 and 10
+after it. The requests meet the ring clock at other phases than in a run
+started at 10.37 ns, so the reset placed 30 cycles before the rise lands
+one ring edge later there than in such a run (25.0 cycles before it, not
+35.3), and the others within 0.5 cycles. Every placement gave the expected
+outcome.
+
 3. Macro Fault Injection
 ========================
 
@@ -371,8 +517,9 @@ The following items are not checked by the testbench.
 * Scan shift, ``test_mode`` and ``scan_en``, which stay at 0. Scan is
   checked by its own shift simulation.
 * A ``gclk`` reset while a BIST request is still crossing from the ring.
-* A ring reset while a BIST request is still crossing, or in the few
-  ``ring_clk`` cycles around the end of a run.
+* A ring reset while a BIST request is still crossing, or at the fourth to
+  sixth ``ring_clk`` edge after ``tri_ready`` rises at the end of a run,
+  where the report and the reset can come in either order.
 * A BIST request after a ring reset whose update lands in the first three
   ``ring_clk`` cycles after the end of the run, at other phases of the ring
   clock. The ``bist`` run makes each cycle at one phase only, so it sees the
@@ -391,9 +538,8 @@ The following items are not checked by the testbench.
 5. Surviving Mutants
 ====================
 
-Sign-off's mutant runs on runs R10 and R11 left five mutants of the RTL
-alive. The following four change nothing that a port can show, and survive
-the current bench too.
+Sign-off's mutant check on the RTL and bench of release 1.2 left five
+mutants alive. The following four change nothing that a port can show.
 
 * The reset value of ``fail_q`` in a macro wrapper inverted. Every march
   clears ``fail_q`` at its start, and the fail map is loaded only at its end.
@@ -407,25 +553,28 @@ the current bench too.
   restarts at each march, which lasts a fixed 2,560 cycles, so it never
   reaches 65,535.
 
-The fifth, ``clear_q`` inverted in the wrapper of bank 13, was a gap of
-the bench and is now caught. The inverted flag clears that wrapper's fail
-flag in every cycle but the clear pulse at the start of a march, so a
-failing compare in the bank is lost long before the fail map is loaded,
-and the bank reads as passing. Only a fault in that bank's macro can show
-it, and ``test=bist`` had faults in bank 5 and FIFO macro 6 only. With the
-fault in bank 13 as well (section 3), the mutant reports the fail map
-0x001040 in place of 0x101040. Sign-off's mutant check on the bench of
-commit d7295f8 caught it in ``test=bist``, with the results in the
-following table. The draws were the same as on run R11.
+The fifth loads the ring's transfer word at every ``ring_clk`` edge, not
+only when a transfer starts. The ``gclk`` side takes a word two or three
+``gclk`` cycles after its request rises, long before the next ring edge,
+and drops every word requested before a reload request, so the word it
+takes is the one loaded at the start. The mutant shows only with ``gclk``
+slower than about a third of ``ring_clk``, outside the clocks of the crw
+Interface Specification, section 2, and no case runs there.
+
+The clear flag of a bank wrapper inverted (``clear_q``) is caught because
+``test=bist`` plants a fault in bank 13 as well as in bank 5 and FIFO macro
+6 (section 3). The mutant then reports the fail map 0x001040 in place of
+0x101040. The results are listed in the following table. The draws
+follow the RTL, so those of release 1.2 differ from those of run R11.
 
 .. table:: Mutants caught
 
-   ================================ ============ ================
-   Draw                             Run R11      Commit d7295f8
-   ================================ ============ ================
-   All modules, 30 drawn            28           29
-   Control logic, 20 drawn          17           17
-   ================================ ============ ================
+   ================================ ============ ================ ===========
+   Draw                             Run R11      Commit d7295f8   Release 1.2
+   ================================ ============ ================ ===========
+   All modules, 30 drawn            28           29               29
+   Control logic, 20 drawn          17           17               16
+   ================================ ============ ================ ===========
 
 6. Netlist Checks
 =================
@@ -507,16 +656,13 @@ after the request. The fault hook finds
 the macros by instance name, so a netlist that renames them fails this
 check rather than passing it.
 
-7. Bench of the cull_off ECO
+7. Bench of the cull_off Bit
 ============================
 
-Release 1.1 adds the ``cull_off`` bit as an ECO (crw ECO Plan). Its model,
-bench and cases are the patch ``eco/bench.patch``, which the build applies
-with the RTL patch to a copy of the sources in ``build/eco/src``. The
-copy's bench runs the eight runs of release 1.0 and two more,
-``test=cull`` (cases E1 to E5 and E10 of the crw ECO Plan, section 5) and
-``test=cull_ring`` (E6 to E9, E11 and E12). The argument ``+cases=DIR``
-points the bench at the copy's case files.
+The ``cull_off`` bit has two runs, ``test=cull`` (cases E1 to E5 and E10 of
+the crw ECO Plan, section 5) and ``test=cull_ring`` (E6 to E9, E11 and
+E12). Release 1.1 added them with the bit, as the patch
+``eco/bench.patch`` of its ECO, and the bench holds them from release 1.2.
 
 7.1 Rule at the Ports
 ---------------------
@@ -545,14 +691,10 @@ The following choices were made where the crw ECO Plan leaves room.
   a 60-cycle ``gclk`` reset holds open, with a ring reset as the ``gclk``
   reset ends. The word was started before the ring side saw the reload
   request, so the ``gclk`` side must discard it, and ``tri_ready`` must stay
-  low until the next update. This part was added because sign-off's mutant
-  check left alive a transfer word reloaded at every ring edge, which
-  applies a configuration that the ring side has dropped. With that mutant
-  planted by hand, the part fails with ``E8: tri_ready is high before the
-  ring has configured the block``, and sign-off's mutant check now catches
-  it in ``test=cull_ring``. A probe in E12 from engine 3 with ``cull_off``
-  at 1 did not show it, because the ``gclk`` side takes the word a few ns
-  after the request, long before the next ring edge.
+  low until the next update. The ``gclk`` side drops every word requested
+  before its reload request, whatever the word holds, so the mutant that
+  reloads the transfer word at every ring edge passes this part (section
+  5).
 * An update made in the first cycles after a ring reset writes the cleared
   register, so ``test=cull_ring`` runs with engine 0, and E11 with clear
   depth 0 and no clear. A second update made one shift after the first
@@ -563,8 +705,8 @@ The following choices were made where the crw ECO Plan leaves room.
 7.2 Runs and Faults Seen
 ------------------------
 
-With the RTL patch, every run of the copy passed sign-off's bench check
-(``signoff run signoff/crw_eco.toml --only lock,design,bench``). The two
+With the RTL patch of release 1.1, every run of the patched copy passed
+sign-off's bench check (runs R12 and R15). The two
 new runs also passed over 30 seeds at ring periods of 9.71, 9.93, 10.0,
 10.13 and 10.37 ns (300 runs of a local Verilator build, not sign-off's).
 On the RTL of release 1.0 both new runs fail in their first case, with
@@ -602,12 +744,7 @@ ports, so E3 checks the port rule only. Software that writes a captured
 status word back sets ``cull_off`` after a BIST run (crw Design Review,
 E-13), and no case does that.
 
-Two sentences of the crw Interface Specification, section 7.4, are wider
-than the RTL, and no case tests them. After a long ``gclk`` reset the
-reload starts while ``grst_n`` is still low, so an update made later in the
-reset goes out after the reload, and the post-reset clear uses the clear
-depth that the reload carried, not the one that the sentence on updates
-made during the reset suggests. A withdrawn transfer may still be applied,
-while ``tri_ready`` stays low as long as ``configured`` is 0, and the two
-rules meet when a reload is taken just before a ring reset.
+No case makes a ring reset after the ``gclk`` side has taken the reload
+word, which then no longer holds ``tri_ready`` low (crw Interface
+Specification, section 7.4).
 

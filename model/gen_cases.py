@@ -50,6 +50,11 @@ OP_RING_UNLOAD  = 0x1D
 OP_CASE_IDLE    = 0x1E
 OP_HELD_UPDATE  = 0x1F
 
+# Operations of the reset and reload runs
+OP_UPDATE_IN_RESET = 0x20
+OP_BIST_END_RESET  = 0x21
+OP_RING_PERIOD     = 0x22
+
 # fr_ready patterns
 FR_HIGH   = 0
 FR_RANDOM = 1
@@ -294,6 +299,10 @@ class Program:
 
     def wait(self, cycles):
         self.record(OP_WAIT, cycles)
+
+    def ring_period(self, period_ns):
+        """A new ring clock period, taken with both links idle."""
+        self.record(OP_RING_PERIOD, round(period_ns * 1000), len(self.expected))
 
     def drain(self, limit):
         """Every expected segment must arrive within limit cycles."""
@@ -1617,8 +1626,110 @@ def cull_ring():
     program.write()
 
 
+# -----------------------------------------------------------------------------
+# Reset and reload runs
+# -----------------------------------------------------------------------------
+def screen_triangle(level=0.5):
+    """Every tile of the screen fully covered, at one constant depth."""
+    return model.make_triangle(0, [(-8, -8), (8000, -8), (-8, 8000)], plane=plane_at(level),
+                               box=(0, model.LAST_COLUMN, 0, model.LAST_ROW))
+
+
+def update_in_reset():
+    """An update made inside a gclk reset, at several places in it and in
+    the second of two close resets. The reload must carry its values, so
+    the post-reset clear writes its clear depth and every triangle after
+    tri_ready rises walks with its engine number and cull_off. The cases
+    run at a ring period of 10 ns and again, with the same triangles, at
+    25 ns, where a ring edge can fall well inside a short reset."""
+    program = Program("update_in_reset", 21)
+    program.start(0, 0xFFFF)
+    program.fr_mode(FR_HIGH)
+    program.tri_mode(TRI_ALWAYS)
+    rng = program.random
+    old_depth, new_depth = 0x4000, 0xF000
+
+    # Engine, cull_off, engine and cull_off of the update, reset cycles,
+    # update position in ns from the edge that samples grst_n low (0 for the
+    # last ring edge of the reset), first reset cycles, gap to the second
+    cases = [
+        (2, 0, 5, 0, 200, 14,  0,   0),
+        (5, 0, 2, 0, 200, 24,  0,   0),
+        (3, 0, 6, 0, 200, 50,  0,   0),
+        (6, 0, 1, 0, 250, 130, 0,   0),
+        (1, 0, 7, 0, 300, 0,   0,   0),
+        (7, 0, 7, 0, 100, 0,   0,   0),
+        (4, 1, 0, 0, 150, 60,  0,   0),
+        (0, 0, 4, 1, 150, 30,  0,   0),
+        (2, 1, 6, 0, 200, 90,  0,   0),
+        (6, 0, 3, 0, 150, 50,  120, 30),
+        (3, 0, 5, 0, 120, 14,  100, 50),
+        (5, 1, 2, 0, 200, 0,   150, 20),
+    ]
+    for period_ns in (10.0, 25.0):
+        if period_ns != 10.0:
+            program.ring_period(period_ns)
+            rng.seed(21)
+
+        for engine, cull_off, new_engine, new_cull_off, cycles, delay, first, gap in cases:
+            program.record(OP_BOTH_RESETS, 200, len(program.expected))
+            program.record(OP_CULL_CONFIG, 0, 40, model.ring_update(engine, old_depth, 0, cull_off))
+            program.engine, program.depth = engine, old_depth
+            program.walker = model.Walker(engine, old_depth, cull_off)
+            program.record(OP_WAIT_READY)
+            program.open_window()
+            program.tri(screen_triangle())
+            program.idle()
+
+            # The update's word goes in before the reset, which is too short to shift it
+            program.record(OP_RING_LOAD, 0, 0, model.ring_update(new_engine, new_depth, 0, new_cull_off))
+            program.record(OP_UPDATE_IN_RESET, 0, len(program.expected),
+                           cycles | delay << 16 | first << 32 | gap << 48)
+            program.engine, program.depth = new_engine, new_depth
+            program.walker = model.Walker(new_engine, new_depth, new_cull_off)
+            program.open_window()
+
+            # Triangles waiting at the link as tri_ready rises, each with one owned
+            # row for every engine and its right half behind the new clear depth
+            for _ in range(20):
+                group = rng.randrange(0, 16)
+                program.tri(column_triangle(rng.randrange(0, 225), new_depth, (8 * group, 8 * group + 7)))
+            program.tri(screen_triangle())
+            program.drain(3000)
+    program.write()
+
+
+def bist_end_reset():
+    """A ring reset of one ring edge near the end of a BIST run. A run that
+    the ring side had not reported by the reset is reported after it, and a
+    reset after the report leaves bist_done at 0. The runs are made at a
+    ring period of 10 ns and again at 10.37 ns, which moves the ring edges
+    against the end of the run."""
+    program = Program("bist_end_reset", 22)
+    engine, depth = 6, 0xC000
+    program.start(engine, depth)
+    program.fr_mode(FR_HIGH)
+    program.tri_mode(TRI_ALWAYS)
+
+    # The first run of each period has no reset and gives the time from
+    # request to the rise of tri_ready. Offsets are gclk cycles from that
+    # rise to the reset.
+    for period_ns in (10.0, 10.37):
+        if period_ns != 10.0:
+            program.ring_period(period_ns)
+        program.record(OP_BIST_END_RESET, 0, 1)
+        program.walker.bist()
+        for offset in (-60, -50, -40, -30, -25, -20, -15, -10, -5, -1, 6, 16, 26, 100):
+            program.record(OP_BIST_END_RESET, offset, 0)
+            program.walker.bist()
+        program.tri(screen_triangle())
+        program.idle()
+    program.write()
+
+
 RUNS = {"workload": workload, "latency": latency, "stalls": stalls, "geometry": geometry,
-        "zcull": zcull, "bist": bist, "resets": resets, "cull": cull, "cull_ring": cull_ring}
+        "zcull": zcull, "bist": bist, "resets": resets, "cull": cull, "cull_ring": cull_ring,
+        "update_in_reset": update_in_reset, "bist_end_reset": bist_end_reset}
 
 
 def main():

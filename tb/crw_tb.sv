@@ -42,6 +42,11 @@ module crw_tb;
     localparam [7:0] OP_CASE_IDLE    = 8'h1E;
     localparam [7:0] OP_HELD_UPDATE  = 8'h1F;
 
+    // Operations of the reset and reload runs
+    localparam [7:0] OP_UPDATE_IN_RESET = 8'h20;
+    localparam [7:0] OP_BIST_END_RESET  = 8'h21;
+    localparam [7:0] OP_RING_PERIOD     = 8'h22;
+
     // fr_ready and tri_valid patterns
     localparam FR_HIGH    = 0;
     localparam FR_RANDOM  = 1;
@@ -79,6 +84,14 @@ module crw_tb;
     // six times per background, so a shorter count means a cut march
     localparam BIST_CYCLE_FLOOR   = 2 * 6 * 128;
 
+    // March C- takes 10 operations per word, over 128 words and two backgrounds
+    localparam MARCH_CYCLES       = 2 * 10 * 128;
+
+    // A run stops at this many errors. The runs over two ring periods can
+    // fail at every case of the first, and the limit leaves room to show
+    // the second.
+    localparam ERROR_LIMIT        = 30;
+
     // Waits and watchdogs, in gclk cycles
     localparam IDLE_TIMEOUT       = 200000;
     localparam READY_TIMEOUT      = 60000;
@@ -97,6 +110,17 @@ module crw_tb;
     // its status a few ring edges after the reset, through the synchronizer.
     // The capture that shows the outcome of such a reset comes after them.
     localparam RING_SETTLE_EDGES  = 4;
+
+    // The ring side reports a run at the fourth or fifth ring edge after
+    // tri_ready rises at its end. A ring reset up to the third edge comes
+    // before the report, and one from the seventh after it.
+    localparam REPORT_EDGE_FIRST  = 4;
+    localparam REPORT_EDGE_LAST   = 6;
+
+    // Polls of bist_done after a ring reset at the end of a run
+    localparam REPORT_POLLS       = 3;
+    localparam REPORT_POLL_FIRST  = 500;
+    localparam REPORT_POLL_STEP   = 1000;
 
     // Ring edges before and after the rise of tri_ready at the end of a run
     // over which the bist run sweeps a second request
@@ -123,6 +147,7 @@ module crw_tb;
     // -------------------------------------------------------------------------
     real period_ns;
     real ring_period_ns;
+    real ring_stretch_ns;
     reg  gclk;
     reg  ring_clk;
 
@@ -136,15 +161,21 @@ module crw_tb;
         end
     end
 
-    // The ring clock is asynchronous, so it starts at an odd phase
+    // The ring clock is asynchronous, so it starts at an odd phase. A low
+    // phase can be stretched once, to move the clock to a new period.
+    localparam real RING_START_NS = 3.3;
+
     initial begin
         if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
             ring_period_ns = 10.0;
+        ring_stretch_ns = 0.0;
         ring_clk = 1'b0;
-        #(3.3);
+        #(RING_START_NS);
         forever begin
-            #(ring_period_ns / 2.0);
+            #(ring_period_ns / 2.0 + ring_stretch_ns);
             ring_clk = ~ring_clk;
+            if (ring_clk)
+                ring_stretch_ns = 0.0;
         end
     end
 
@@ -293,6 +324,10 @@ module crw_tb;
     integer      fault_ns;
     reg          fault_given;
 
+    // Time from a BIST request to the rise of tri_ready, link idle
+    real         bist_reference_ns;
+    reg          bist_reference_known;
+
     // A run is requested until the ring side is seen to report it, and ending
     // when a gclk reset came in the ring cycles after it ended
     localparam   BIST_NONE      = 0;
@@ -361,7 +396,7 @@ module crw_tb;
                 return;
             $display("BENCH FAIL at edge %0d (%0t): %s%s", edge_count, $time, case_prefix(), message);
             errors = errors + 1;
-            if (errors >= 10)
+            if (errors >= ERROR_LIMIT)
                 finish_run();
         end
     endtask
@@ -2150,6 +2185,310 @@ module crw_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Updates inside a gclk reset
+    // -------------------------------------------------------------------------
+    // A gclk reset of cycles cycles, with an update of the loaded word at the
+    // ring edge that comes delay_ns - 1 to delay_ns after the edge that first
+    // samples grst_n low. A delay_ns of 0 puts the update at the last ring
+    // edge before the release. With first_cycles above 0, a first reset of
+    // that length ends at least gap cycles before this one.
+    task automatic update_in_reset;
+        input integer cycles;
+        input integer delay_ns;
+        input integer first_cycles;
+        input integer gap;
+        input integer next_index;
+        real    first_end_ns;
+        real    earliest_ns;
+        real    position_ns;
+        real    edge_ns;
+        real    update_ns;
+        real    sampled_ns;
+        real    reset_ns;
+        real    release_ns;
+        begin
+            if (!ring_load_given)
+                fail("an update inside a gclk reset needs a word loaded beforehand");
+
+            // First reset
+            first_end_ns = 0.0;
+            if (first_cycles > 0) begin
+                gclk_reset(first_cycles, 0, next_index);
+                first_end_ns = $realtime - 0.30 * period_ns;
+            end
+
+            // Ring edge of the update, and the gclk edge that puts it delay_ns in
+            position_ns = delay_ns > 0 ? delay_ns : (cycles - 0.5) * period_ns;
+            ring_lock();
+            @(posedge ring_clk);
+            edge_ns = $realtime;
+            step();
+            earliest_ns = $realtime + period_ns;
+            if (first_cycles > 0 && first_end_ns + gap * period_ns > earliest_ns)
+                earliest_ns = first_end_ns + gap * period_ns;
+            update_ns = edge_ns;
+            while (update_ns - position_ns < earliest_ns)
+                update_ns = update_ns + ring_period_ns;
+            while ($realtime + 0.70 * period_ns <= update_ns - position_ns)
+                step();
+
+            grst_n         = 1'b0;
+            reset_edge     = edge_count + 1;
+            reset_ns       = $realtime + 0.70 * period_ns;
+            release_ns     = reset_ns + cycles * period_ns;
+            expected_index = next_index;
+            bias_count     = 0;
+            if (first_cycles > 0)
+                $display("second gclk reset %0.0f cycles after the first ended", (reset_ns - first_end_ns) / period_ns);
+            if (update_ns >= release_ns)
+                fail($sformatf("the update at %0.1f ns into the reset comes after its end", update_ns - reset_ns));
+
+            fork
+                begin
+                    @(negedge ring_clk);
+                    while ($realtime < update_ns - 0.75 * ring_period_ns)
+                        @(negedge ring_clk);
+                    ring_update = 1'b1;
+                    @(posedge ring_clk);
+                    sampled_ns = $realtime;
+                    @(negedge ring_clk);
+                    ring_update = 1'b0;
+                end
+                begin
+                    step();
+                    tri_queue.delete();
+                    latency_armed   = 1'b0;
+                    latency_waiting = 1'b0;
+                    rop_at_armed    = 1'b0;
+                    steps(cycles - 1);
+                    grst_n = 1'b1;
+                end
+            join
+            ring_busy       = 1'b0;
+            ring_image      = {43'd0, ring_loaded[20], 1'b0, ring_loaded[18:0]};
+            ring_configured = 1'b1;
+            ring_load_given = 1'b0;
+            $display("ring update %0.1f ns into a gclk reset of %0d cycles, %0.1f ns before its end",
+                     sampled_ns - reset_ns, cycles, release_ns - sampled_ns);
+            if (sampled_ns <= reset_ns || sampled_ns >= release_ns)
+                fail($sformatf("the update at %0.1f ns into the reset fell outside it", sampled_ns - reset_ns));
+
+            step();
+            release_edge     = edge_count;
+            ready_rise_edge  = -1;
+            ready_fall_edge  = -1;
+            ready_not_before = release_edge + CLEAR_CYCLES;
+            ready_deadline   = release_edge + RELOAD_LIMIT;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring reset at the end of a BIST run
+    // -------------------------------------------------------------------------
+    // A capture and 21 shifts, which read bits 0 to 21 of the status
+    task automatic ring_poll;
+        output reg [21:0] bits;
+        integer i;
+        begin
+            ring_lock();
+            ring_controls(1'b1, 1'b0, 1'b0, 1'b0);
+            @(posedge ring_clk);
+            for (i = 0; i < 22; i = i + 1) begin
+                @(negedge ring_clk);
+                bits[i]      = ring_out;
+                ring_capture = 1'b0;
+                ring_shift   = (i < 21);
+                ring_in      = ring_image[i];
+            end
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy = 1'b0;
+        end
+    endtask
+
+    // A BIST request with the link idle, and a ring reset of one ring edge
+    // offset gclk cycles after the predicted rise of tri_ready at the end of
+    // the run, negative for one before it. The reference run has no reset
+    // and gives the prediction. A plain update follows the reset, then
+    // polls from 500 cycles after the rise and a full read.
+    task automatic bist_end_reset;
+        input integer offset;
+        input integer reference;
+        reg [63:0] configuration;
+        reg [63:0] request;
+        reg [63:0] status;
+        reg [21:0] bits;
+        real       update_ns;
+        real       target_ns;
+        real       reset_ns;
+        real       rise_ns;
+        integer    update_edge;
+        integer    rise_edge;
+        integer    capture_edge;
+        integer    after_edges;
+        integer    expect_done;
+        integer    done_polls;
+        integer    i;
+        string     place;
+        begin
+            if (!reference && !bist_reference_known)
+                fail("a ring reset at the end of a run needs the reference run first");
+            configuration = ring_image;
+            request       = configuration | 64'h80000;
+
+            // Request
+            ring_lock();
+            for (i = 0; i < 64; i = i + 1)
+                ring_controls(1'b0, 1'b1, 1'b0, request[i]);
+            ring_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            update_ns   = $realtime;
+            update_edge = edge_count;
+            ring_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_busy         = 1'b0;
+            bist_state        = BIST_REQUESTED;
+            bist_result_known = 1'b0;
+            bist_update_edge  = update_edge;
+            ready_falls       = 0;
+            reset_ns          = 0.0;
+            rise_ns           = 0.0;
+            rise_edge         = 0;
+
+            // Ring reset at the ring edge nearest the target, while the run ends
+            fork
+                begin
+                    if (!reference) begin
+                        target_ns = update_ns + bist_reference_ns + offset * period_ns;
+                        ring_lock();
+                        @(negedge ring_clk);
+                        while ($realtime + ring_period_ns < target_ns)
+                            @(negedge ring_clk);
+                        ring_rst_n = 1'b0;
+                        @(posedge ring_clk);
+                        reset_ns = $realtime;
+                        @(negedge ring_clk);
+                        ring_rst_n        = 1'b1;
+                        ring_configured   = 1'b0;
+                        ring_image        = 64'd0;
+                        bist_result_known = 1'b0;
+                        ring_busy         = 1'b0;
+                    end
+                end
+                begin
+                    while (ready_falls == 0 || tri_ready !== 1'b1) begin
+                        step();
+                        if (edge_count > update_edge + 4 * BIST_CYCLE_LIMIT) begin
+                            fail("the BIST run did not end");
+                            finish_run();
+                        end
+                    end
+                    rise_ns   = $realtime - 0.30 * period_ns;
+                    rise_edge = edge_count;
+                end
+            join
+
+            // Ring edges from the rise to the reset decide what the ring side owes
+            after_edges = 0;
+            while (!reference && reset_ns - after_edges * ring_period_ns > rise_ns)
+                after_edges = after_edges + 1;
+            if (reference) begin
+                bist_reference_ns    = rise_ns - update_ns;
+                bist_reference_known = 1'b1;
+                place                = "no ring reset";
+                expect_done          = 1;
+            end else if (after_edges == 0) begin
+                place       = $sformatf("ring reset %0.1f cycles before tri_ready rose", (rise_ns - reset_ns) / period_ns);
+                expect_done = 1;
+            end else begin
+                place       = $sformatf("ring reset %0.1f cycles after tri_ready rose, at ring edge %0d after it",
+                                        (reset_ns - rise_ns) / period_ns, after_edges);
+                expect_done = after_edges < REPORT_EDGE_FIRST ? 1 : after_edges <= REPORT_EDGE_LAST ? 2 : 0;
+            end
+            $display("BIST run: tri_ready high %0.1f cycles after the request, %s", (rise_ns - update_ns) / period_ns, place);
+            bist_state = expect_done == 0 ? BIST_NONE : BIST_COMPLETE;
+
+            // Plain update after the reset
+            if (!reference)
+                configure(configuration, 0, 0);
+
+            // Polls as a controller makes them, then the whole status
+            done_polls = 0;
+            for (i = 0; i < REPORT_POLLS; i = i + 1) begin
+                while (edge_count < rise_edge + REPORT_POLL_FIRST + i * REPORT_POLL_STEP)
+                    step();
+                ring_poll(bits);
+                if ($isunknown(bits) || bits[19:0] != {1'b1, ring_image[18:0]})
+                    fail($sformatf("%s: poll %0d reads bits 19:0 as %05h, the ring copy is %05h",
+                                   place, i + 1, bits[19:0], {1'b1, ring_image[18:0]}));
+                if (bits[21] && !bits[20])
+                    fail($sformatf("%s: poll %0d reads bist_pass 1 with bist_done 0", place, i + 1));
+                if (bits[20] && !bits[21])
+                    fail($sformatf("%s: poll %0d reads bist_pass 0 with no macro fault", place, i + 1));
+                if (bits[20])
+                    done_polls = done_polls + 1;
+            end
+            if (expect_done == 1 && done_polls < REPORT_POLLS)
+                fail($sformatf("%s: bist_done read 0 at %0d of %0d polls, %0d to %0d cycles after the rise, so the run was never reported",
+                               place, REPORT_POLLS - done_polls, REPORT_POLLS, REPORT_POLL_FIRST,
+                               REPORT_POLL_FIRST + (REPORT_POLLS - 1) * REPORT_POLL_STEP));
+            if (expect_done == 0 && done_polls > 0)
+                fail($sformatf("%s: bist_done read 1 at %0d of %0d polls after a ring reset that followed the report",
+                               place, done_polls, REPORT_POLLS));
+
+            ring_read(status, capture_edge);
+            if (status[20]) begin
+                check_result(status, 23'd0);
+                if (status[60:45] != MARCH_CYCLES)
+                    fail($sformatf("%s: bist_cycles %0d, a March C- pass takes %0d", place, status[60:45], MARCH_CYCLES));
+                bist_result       = status[60:20];
+                bist_result_known = 1'b1;
+            end
+            $display("status %016h, bist_done at %0d of %0d polls", status, done_polls, REPORT_POLLS);
+            step();
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring clock period
+    // -------------------------------------------------------------------------
+    // The new period is set in a high phase, and the low phase after it is
+    // stretched so that the rising edges fall where a run started at the new
+    // period has them. The cases after the change then see the same ring
+    // phase against gclk as in a run of their own. Both links and the ring
+    // pins must be idle, with every expected segment received.
+    task automatic ring_period_change;
+        input integer period_ps;
+        input integer target;
+        real previous_ns;
+        real fall_ns;
+        real rise_ns;
+        begin
+            if (tri_queue.size() != 0 || tri_valid || fr_valid || rop_valid || rop_request || expected_index != target)
+                fail($sformatf("ring period change with the links busy: %0d words unsent, %0d of %0d segments",
+                               tri_queue.size(), expected_index, target));
+            ring_lock();
+            if (ring_release_pending || ring_rst_n !== 1'b1 || ring_shift || ring_capture || ring_update)
+                fail("ring period change with the ring pins busy");
+
+            @(posedge ring_clk);
+            previous_ns = ring_period_ns;
+            fall_ns     = $realtime + previous_ns / 2.0;
+            #(previous_ns / 4.0);
+            ring_period_ns  = period_ps / 1000.0;
+            rise_ns         = RING_START_NS + ring_period_ns / 2.0
+                              + $ceil((fall_ns - RING_START_NS) / ring_period_ns) * ring_period_ns;
+            ring_stretch_ns = rise_ns - fall_ns - ring_period_ns / 2.0;
+
+            @(posedge ring_clk);
+            ring_busy = 1'b0;
+            $display("ring clock period %0.2f ns from %0.3f ns, was %0.2f ns, low phase %0.3f ns",
+                     ring_period_ns, $realtime, previous_ns, $realtime - fall_ns);
+            if ($realtime - rise_ns > 0.001 || rise_ns - $realtime > 0.001)
+                fail($sformatf("ring clock rose at %0.3f ns, not %0.3f ns", $realtime, rise_ns));
+            step();
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // Program interpreter
     // -------------------------------------------------------------------------
     initial begin : interpreter
@@ -2232,6 +2571,8 @@ module crw_tb;
         drain_segments       = 0;
         count_on             = 1'b0;
         count_accepts        = 0;
+        bist_reference_ns    = 0.0;
+        bist_reference_known = 1'b0;
         for (i = 0; i < 8; i = i + 1)
             bias_threshold[i] = 0;
         for (i = 0; i < 9; i = i + 1)
@@ -2388,6 +2729,9 @@ module crw_tb;
                 OP_CULL_IMAGE:   ring_image[20] = a[0];
                 OP_RING_UNLOAD:  ring_unload(payload[63:0], payload[127:64]);
                 OP_CASE_IDLE:    case_idle(a, b);
+                OP_UPDATE_IN_RESET: update_in_reset(payload[15:0], payload[31:16], payload[47:32], payload[63:48], b);
+                OP_BIST_END_RESET:  bist_end_reset($signed(a), b);
+                OP_RING_PERIOD:     ring_period_change(a, b);
                 OP_COUNT:      count_window(a, b);
                 OP_WAIT_FAULT: begin
                     if (!fault_given)
