@@ -161,14 +161,17 @@ module crw (
     // -------------------------------------------------------------------------
     // Span solver
     // -------------------------------------------------------------------------
+    // cull_off sets the nocull bit of the word that the span solver loads,
+    // so a new value applies from the next triangle loaded
+    wire [447:0] span_entry_data = {entry_data[447], entry_data[446] || cfg_cull_off, entry_data[445:0]};
+
     crw_span u_span (
         .gclk            (gclk),
         .rst_n           (walker_rst_n),
         .scan_en         (scan_en),
         .cfg_engine      (cfg_engine),
-        .cfg_cull_off    (cfg_cull_off),
         .entry_valid     (entry_valid),
-        .entry_data      (entry_data),
+        .entry_data      (span_entry_data),
         .entry_take      (entry_take),
         .clear_busy      (clear_busy),
         .clear_command   (clear_command),

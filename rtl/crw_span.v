@@ -7,7 +7,6 @@ module crw_span (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire [2:0]   cfg_engine,
-    input  wire         cfg_cull_off,
 
     input  wire         entry_valid,
     input  wire [447:0] entry_data,
@@ -143,7 +142,7 @@ module crw_span (
             load_clear        <= entry_command;
             load_rows         <= !entry_command && (entry_row <= {1'b0, entry_row_end});
             load_id           <= entry_data[31:0];
-            load_nocull       <= entry_data[446] || cfg_cull_off;
+            load_nocull       <= entry_data[446];
             load_col_min      <= entry_col_min;
             load_col_max      <= entry_col_end;
             load_row_max      <= entry_row_end;
