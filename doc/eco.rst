@@ -21,6 +21,14 @@ frozen RTL, the flow up to the routed database and the constraints stay as
 they are, so that the 1.0 database can still be rebuilt. The RTL, model and
 bench changes are patches in ``eco/``, which the build applies to a copy.
 
+From release 1.2 the change is part of the RTL, model and bench, and the
+block is laid out by a full run (crw Specification, section 1.1). The
+patches in ``eco/``, the ECO's scripts (``flow/eco_*``), its sign-off
+configuration ``eco/crw_eco.toml`` and the splice test in
+``tests/eco_splice`` stay in the tree outside the build and CI. They run
+as this plan describes at commit e8b4087, release 1.1, where the Makefile
+builds them and the configuration lies in ``signoff/``.
+
 2. Register Map
 ===============
 

@@ -60,7 +60,7 @@ reaching 0.24 um into the die, and neighbouring pins alternate between the
 two layers of their side. The groups below were read from the DEF of run
 R10, in which every signal pin has the layer and place it had in run R7.
 The pins at the ends of each group, and the clock, ring and test pins
-named in the table, were read again from the DEF of run R11 and have the
+named in the table, were read again from the DEF of run R18 and have the
 same layer and place. The LEF of ``make views`` gives every pin exactly.
 
 .. table:: Signal pins
@@ -119,11 +119,13 @@ The LEF of ``make views`` leaves M1 to M4 open over the keep-out and
 obstructs M5 to M7 there as over the rest of the die.
 
 The block's own wires on M5 to M7 may cross above it, and the block
-reserves no track for the monitor on M5 to M9. In run R11, 78 signal nets
-passed over the keep-out, 70 on M6 and 29 on M5, some on both layers, and
-none on M7, as read from the routed DEF that sign-off wrote. The supply straps of M5, M6, M8 and M9 crossed it at their
-usual pitch. The M7 straps over the logic, 21.6 um apart, pass west and
-east of it, the nearest centred at x = 69.76 um and 90.56 um.
+reserves no track for the monitor on M5 to M9. In run R18, 78 signal nets
+passed over the keep-out, 69 on M6, 18 on M5 and one on M7, some on two
+layers, as read from the routed DEF that sign-off wrote. The M7 wire is a
+0.19 um jog 0.022 um inside the west edge. The supply straps of M5, M6, M8
+and M9 crossed it at their usual pitch. The M7 straps over the logic,
+21.6 um apart, pass west and east of it, the nearest centred at
+x = 69.76 um and 90.56 um.
 
 4. Power
 ========
@@ -149,15 +151,15 @@ pin, and the share that remains for the levels above are given below. The
 static analysis of sign-off used the workload's power at the typical
 corner and a supply of 0.70 V.
 
-.. table:: Static drop of run R11
+.. table:: Static drop of run R18
 
    ====== ================== ================ ====================================
-   Rail   Block, run R11     Left above       Worst point in the block
+   Rail   Block, run R18     Left above       Worst point in the block
    ====== ================== ================ ====================================
    VDD    1.03% (7.24 mV)    0.97%            Register file clock buffer beside
                                               FIFO macro 3, (76.302, 120.69) um
-   VSS    0.79% (5.53 mV)    1.21%            ``gclk`` tree buffer beside FIFO
-                                              macro 1, (49.842, 112.86) um
+   VSS    0.92% (6.44 mV)    1.08%            ``gclk`` tree buffer beside FIFO
+                                              macro 6, (73.278, 19.98) um
    ====== ================== ================ ====================================
 
 These drops are estimates, because they rest on the register files'
@@ -174,30 +176,30 @@ the blocks on the other side of its links with the insertion delays below.
 Every mode has the same tree, and sign-off gave the same arrivals in func,
 shift and bist.
 
-.. table:: Clock arrival at the registers, run R11
+.. table:: Clock arrival at the registers, run R18
 
    ============ ======== =========== ========== ========== ========== =================
    Clock        Corner   Mean (ps)   Earliest   Latest     Skew       Port register
                                      (ps)       (ps)       (ps)       skew (ps)
    ============ ======== =========== ========== ========== ========== =================
-   ``gclk``     SS       338.3       317.1      360.0      42.9       21.7
-   ``gclk``     FF       200.1       183.9      216.4      32.5       16.4
-   ``ring_clk`` SS       173.4       167.2      182.2      15.0       8.8
-   ``ring_clk`` FF       101.8       98.2       106.5      8.3        4.7
+   ``gclk``     SS       336.4       302.1      379.7      77.6       43.3
+   ``gclk``     FF       199.2       180.6      233.4      52.8       34.2
+   ``ring_clk`` SS       179.6       172.3      189.9      17.6       10.3
+   ``ring_clk`` FF       106.2       101.6      112.4      10.9       6.3
    ============ ======== =========== ========== ========== ========== =================
 
-The mean is taken over the 6,903 ``gclk`` and 168 ``ring_clk`` register
+The mean is taken over the 6,905 ``gclk`` and 170 ``ring_clk`` register
 clock pins, from the clock pin of the block. Skew is the latest arrival
 less the earliest. Port register skew is the largest distance of a port
-register from the mean, over the 824 ``gclk`` and 128 ``ring_clk``
+register from the mean, over the 826 ``gclk`` and 130 ``ring_clk``
 registers behind the ports, against sign-off's limit of 5% of the period.
 The register file clock pins are taken from the tree about 20 ps ahead of
 the registers (crw Specification, section 5.1) and are not in the table.
 
-The project's clock report of run R11 (``make report-clocks``) counts the
+The project's clock report of run R18 (``make report-clocks``) counts the
 23 register file clock pins among the sinks and applies the constraints'
-late derates. Its means in func and bist are 361.4 ps for ``gclk`` and
-185.5 ps for ``ring_clk`` at SS, and 213.4 ps and 108.7 ps at FF.
+late derates. Its means in func and bist are 359.4 ps for ``gclk`` and
+192.0 ps for ``ring_clk`` at SS, and 212.5 ps and 113.3 ps at FF.
 
 6. Resets and Configuration
 ===========================
@@ -268,7 +270,7 @@ significant bit first (crw BIST and Scan Protocol, section 2.1).
 The ring budgets of the crw Specification, section 9, give the outside 4 ns
 at each ring port of a 10 ns period. A path from one instance's
 ``ring_out`` to the next one's ``ring_in`` is timed at chip level with the
-Liberty views. In run R11 ``ring_out`` met its own budget with 5.48 ns to
+Liberty views. In run R18 ``ring_out`` met its own budget with 5.46 ns to
 spare at SS.
 
 7. Test Access
@@ -284,7 +286,7 @@ functional operation and change only with both clocks stopped.
 =============
 
 The block holds no metal fill. Its rows are closed with filler and
-decoupling cells, 106,019 of them in run R11, but no density fill was
+decoupling cells, 105,773 of them in run R18, but no density fill was
 drawn on any layer. Sign-off's layout check judged no rule that a stock
 block passes and ran on 65 of the die's 325 windows. Chip-level fill must
 therefore meet the kit's density rules over the block's area. Fill added
@@ -302,23 +304,26 @@ specification's assumed macro power added by sign-off's power check:
 1.5 mW per 128x64 macro and 1 mW per 64x64 macro. Every figure that rests
 on these models is an estimate, as listed below.
 
-.. table:: Estimates, run R11
+.. table:: Estimates, run R18
 
-   ================================ ========================================== ==========================================
-   Figure                           Value, run R11                             Model it rests on
-   ================================ ========================================== ==========================================
-   Power, workload at 1.0 GHz, TT   190.2 mW                                   Register file Liberty power and the
-                                                                               assumed macro power
-   Register file power              157.8 mW, about 7.0 mW per 128x64 and      Same
+   ================================ ============================================= ==========================================
+   Figure                           Value, run R18                                Model it rests on
+   ================================ ============================================= ==========================================
+   Power, workload at 1.0 GHz, TT   190.2 mW                                      Register file Liberty power and the
+                                                                                  assumed macro power
+   Register file power              157.8 mW, about 7.0 mW per 128x64 and         Same
                                     6.5 mW per 64x64 macro
-   Static drop                      1.03% VDD, 0.79% VSS                       Register file currents from that power
-   Macro path setup slack at SS     +160.1 ps out of a macro (bank 13 read     Typical clock-to-output at 1.10, and
-                                    data), +219.9 ps into a macro              typical setup, 55 ps at 1.10
-   Macro path hold slack at FF      +16.5 ps into a macro (FIFO macro 4        Typical hold, 55 ps at 1.10
+   Static drop                      1.03% VDD, 0.92% VSS                          Register file currents from that power
+   Macro path setup slack at SS     +124.1 ps out of a macro (bank 12 read        Typical clock-to-output at 1.10, and
+                                    data to ``g_lane[12].u_lane.tile_full``),     typical setup, 55 ps at 1.10
+                                    +122.8 ps into a macro
+                                    (``u_zstore.clear_active`` to bank 4
                                     write data)
-   Macro path hold slack at SS      +88.6 ps into a macro, +125.4 ps out of    Typical hold, 55 ps at 1.10, and
-                                    a macro                                    clock-to-output at 0.90
-   ================================ ========================================== ==========================================
+   Macro path hold slack at FF      +17.3 ps into a macro (FIFO macro 4           Typical hold, 55 ps at 1.10
+                                    write data)
+   Macro path hold slack at SS      +97.2 ps into a macro, +143.3 ps out of       Typical hold, 55 ps at 1.10, and
+                                    a macro                                       clock-to-output at 0.90
+   ================================ ============================================= ==========================================
 
 10. Hand-off Views
 ==================
@@ -353,15 +358,12 @@ listed below.
    ``crw_bist.sdc``               the chip, and the derates are in the Liberty models
    ============================== ================================================================
 
-The same targets write and check the views of another database, such as
-that of the ECO, when ``VIEWS_RESULTS`` names its results folder and
-``VIEWS`` a views folder of its own. ``VIEWS_RTL`` names the RTL top that
-the ports are held against, ``rtl/crw.v`` by default. ``make signoff``
-writes the views of release 1.1 from the ECO's database into
-``build/views`` and those of release 1.0 into ``build/views-1.0``. In runs
-R12 and R15, the ECO on the base's routed database, the views of release
-1.1 passed ``make views-check`` and its self-test. Their ports, pins and outline are
-those of release 1.0, which the ECO's frozen table holds.
+``make signoff`` writes the views of the final database into
+``build/views``. The same targets write and check the views of another
+database when ``VIEWS_RESULTS`` names its results folder and ``VIEWS`` a
+views folder of its own. ``VIEWS_RTL`` names the RTL top that the ports are
+held against, ``rtl/crw.v`` by default. In run R18 the views passed ``make
+views-check`` and its self-test.
 
 10.1 Timing Models
 ------------------
@@ -415,19 +417,22 @@ The chip's net derates still apply to its own wires up to the pins.
 ``make views-check`` compares each model at 18 ports and both clock pins,
 70 values a corner, with the block's timing in an OpenROAD session of its
 own (``flow/views_ports.tcl``), and fails on any difference beyond 2 ps.
-The results of ``make views views-check`` on the final database of run R11
-are given below, beside those of ``flow/check_views.py`` on the views of
-release 1.0, which were written without the derates, against the same
-block timing.
+The results of ``make views views-check`` on the final database of run R18
+are given below.
 
-.. table:: Liberty models against the block's derated timing, run R11
+.. table:: Liberty models against the block's derated timing, run R18
 
-   ======= ============================== ============================================
-   Corner  Release 1.1, worst difference  Release 1.0, most optimistic value
-   ======= ============================== ============================================
-   SS      0.00 ps                        33.1 ps, setup of ``fr_ready``
-   FF      0.00 ps                        24.4 ps, earliest arrival at ``ring_out``
-   ======= ============================== ============================================
+   ======= ================ ==================
+   Corner  Values compared  Worst difference
+   ======= ================ ==================
+   SS      70               0.00 ps
+   FF      70               0.00 ps
+   ======= ================ ==================
+
+The views of release 1.0 were written without the derates. Against the
+derated block timing of run R11, ``flow/check_views.py`` found them
+optimistic by up to 33.1 ps at SS (setup of ``fr_ready``) and 24.4 ps at
+FF (earliest arrival at ``ring_out``).
 
 A chip-level run of OpenSTA 3.1.0 on a top with one ``crw`` instance,
 propagated clocks and 4 fF on its outputs gave the block's own values at
@@ -438,12 +443,13 @@ by 5%, and the lines above brought them back.
 10.2 Netlists
 -------------
 
-``crw.v`` leaves out the cells that have supply pins only: the 106,019
-fill and decoupling cells and the 7,590 tap cells of run R11. The 639
+``crw.v`` leaves out the cells that have supply pins only: the 105,773
+fill and decoupling cells and the 7,590 tap cells of run R18. The 639
 ``TIEHIx1`` and 188 ``TIELOx1`` tie cells drive logic constants, so they
 stay, and a gate-level simulation or an equivalence run at chip level
 finds every net driven. ``make views-check`` fails on any net that a cell
 reads and nothing drives, in either netlist. The views that ``make
-views`` writes from the final database of run R11 leave no such net in
-``crw.v`` or ``crw_physical.v``, where the ``crw.v`` of release 1.0 left
-the 827 nets of the tie cells undriven.
+views`` writes from the final database of run R18 leave no such net in
+``crw.v``, of 80,827 instances, or in ``crw_physical.v``, of 194,190,
+where the ``crw.v`` of release 1.0 left the 827 nets of the tie cells
+undriven.

@@ -16,9 +16,12 @@ bounds on the depth feedback port. A register ring on its own clock carries
 the configuration, the BIST request and the BIST status. This document gives
 every port, word format and register, and the outcome wherever two requests
 can meet on one resource. It is complete enough to write a testbench from.
-It describes release 1.1, which adds the ``cull_off`` field of the ring
-(sections 4.2, 7.2 and 7.3). Release 1.0 ignores update bit 20 and reads
-status bit 61 as 0.
+It describes release 1.2. Release 1.1 added the ``cull_off`` field of the
+ring (sections 4.2, 7.2 and 7.3), and release 1.0 ignores update bit 20 and
+reads status bit 61 as 0. Release 1.2 applies the reload after a ``gclk``
+reset and a ring reset during a BIST run as section 7.4 gives them, where
+releases 1.0 and 1.1 could lose an update made during the reset or the
+report of a run that ended near a ring reset.
 
 2. Ports
 ========

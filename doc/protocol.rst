@@ -13,11 +13,10 @@ The coarse raster walker ``crw`` has two test paths. Memory BIST runs
 March C- at ``gclk`` speed over all 23 register files, and is requested and
 read over the configuration ring on ``ring_clk``. Full scan puts every flop
 but the synchronizers' first stages on 16 chains that shift at 100 MHz,
-7,064 of the 7,071 flops in run R11, release 1.0, and 7,067 of 7,074 in
-runs R12 and R15, release 1.1. This note gives
-the sequences that the cluster's ring controller and the tester drive, with
-their timing. Ports, ring fields, ordering and reset rules are those of the
-crw Interface Specification, which is cited by section.
+7,068 of the 7,075 flops in run R18. This note gives the sequences that
+the cluster's ring controller and the tester drive, with their timing.
+Ports, ring fields, ordering and reset rules are those of the crw
+Interface Specification, which is cited by section.
 
 Figures that depend on the layout name the run that gave them.
 
@@ -56,7 +55,7 @@ the eight instances gets its own value (crw Integration Note, section 6.2).
 A captured word must never be written back as it stands. Its bit 19 holds
 ``configured``, which an update reads as ``bist_start``, so an update
 directly after a capture, or after shifting a captured word round, requests
-a BIST run. Its bit 20 holds ``bist_done``, which release 1.1 reads as
+a BIST run. Its bit 20 holds ``bist_done``, which an update reads as
 ``cull_off``, so the same update also turns coarse-Z culling off after any
 BIST run.
 
@@ -99,13 +98,13 @@ launch every ring input at a rising edge of ``ring_clk``, allow it 4 ns
 outside the block with 0 ns of hold, and capture it at the next rising
 edge. ``ring_out`` likewise leaves 4 ns of the period to the outside. These
 budgets count from the mean arrival of ``ring_clk`` at the ring registers
-(crw Specification, section 9), which was 173.4 ps at SS and 101.8 ps at
-FF in runs R10 and R11.
+(crw Specification, section 9), which was 179.6 ps at SS and 106.2 ps at
+FF in run R18.
 
-In runs R10 and R11 the ring inputs met setup with 5.28 ns to spare at SS,
-and ``ring_out`` met its budget with 5.48 ns to spare. The testbenches
-drive the controls at the falling edge of ``ring_clk`` and read
-``ring_out`` there, which these margins cover.
+In run R18 the ring inputs met setup with 5.23 ns to spare at SS and hold
+with 20.6 ps to spare at FF, and ``ring_out`` met its budget with 5.46 ns
+to spare at SS. The testbenches drive the controls at the falling edge of
+``ring_clk`` and read ``ring_out`` there, which these margins cover.
 
 2.5 Transfers to gclk and a gclk Reset
 --------------------------------------
@@ -115,7 +114,7 @@ acknowledge that carries the engine number, the clear depth and the BIST
 start bit (crw Specification, section 5.1, and crw Interface
 Specification, section 7.2). The first update after both resets raised
 ``tri_ready`` 140 ``gclk`` cycles later in ``make check-bist`` on the final
-netlist of run R11, 128 of them in the post-reset clear.
+netlist of run R18, 128 of them in the post-reset clear.
 
 While ``grst_n`` is low the ring shifts, captures and updates as usual
 (crw Specification, section 5.2). A transfer never reaches the ``gclk``
@@ -170,11 +169,11 @@ rise of ``tri_ready`` after the post-BIST clear. ``tri_ready`` falls about
    Post-BIST clear                                       128           crw Interface Specification,
                                                                        section 5.3
    Request update to ``tri_ready`` high, link idle       2,712         ``make check-bist``, final netlist
-                                                                       of run R11
+                                                                       of run R18
    Request update to ``tri_ready`` high, link idle       2,711         Bench ``test=bist``
    Request update to ``tri_ready`` high, full traffic    2,854         Bench ``test=bist``
    Request update to ``bist_done`` set on the ring       over 2,550,   ``make check-bist``, between its
-                                                         by 2,780      last two captures, run R11
+                                                         by 2,780      last two captures, run R18
    Limit of the specification                            20,000
    ===================================================== ============= ====================================
 
@@ -197,13 +196,13 @@ never carries the result of an earlier run.
 
 Bit m of the fail map (status bits 44:22) is set when macro m failed. The
 macro numbers of the crw Interface Specification, section 7.3, belong to
-the following instances, with their places in run R11 (lower left corner in
+the following instances, with their places in run R18 (lower left corner in
 um from the die origin).
 
 .. table:: Fail map
 
    ========= ========== ========================================== ================================ ================
-   Bit m     Status     Instance                                   Content                          Place, run R11
+   Bit m     Status     Instance                                   Content                          Place, run R18
              bits
    ========= ========== ========================================== ================================ ================
    0 to 3    22 to 25   ``u_fifo.slice[m].u_rf.u_macro``           Triangle word bits 64m + 63 to   North row, slot m
@@ -217,7 +216,7 @@ um from the die origin).
    ========= ========== ========================================== ================================ ================
 
 The FIFO macros are ``fakeregfile_64x64`` and the banks ``fakeregfile_128x64``.
-In run R11 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
+In run R18 the lower left corners of FIFO slots 0 to 3 lay at x = 36.342,
 50.382, 64.368 and 78.840 um, and those of bank slots 0 to 7 at x =
 106.434, 122.472, 138.456, 154.440, 170.640, 186.840, 203.040 and 219.240
 um. The north row stands at y = 95.088 um (FIFO) and 89.472 um (banks),
@@ -299,40 +298,24 @@ south down the west half of its stripe and north up the east half. Chain
 therefore follow the placement of each run, and ``make check-scan`` writes
 the chain table of a given database.
 
-The chains of run R11 are listed below. Every scan flop has only a QN
+The chains of run R18 are listed below. Every scan flop has only a QN
 output, so each stage inverts, and no chain has an inverter outside its
 flops. A chain of odd length returns its input inverted.
 
-.. table:: Scan chains of run R11
+.. table:: Scan chains of run R18
 
    ========== ========================== ============ ========= ==========
    Chains     Ports                      Clock        Flops     Inverting
    ========== ========================== ============ ========= ==========
-   0 to 13    ``scan_in``, ``scan_out``  ``gclk``     460       no
-              [0] to [13]
-   14         [14]                       ``gclk``     461       yes
-   15         [15]                       ``ring_clk`` 163       yes
-   ========== ========================== ============ ========= ==========
-
-The ECO of release 1.1 adds three flops, each after the flop beside it in
-that flop's chain: ``u_ring.cull_off_q`` in chain 7 and the two
-``ring_clk`` flops in chain 15. The chains of runs R12 and R15, the ECO
-on the base's routed database, are listed below.
-
-.. table:: Scan chains of runs R12 and R15, release 1.1
-
-   ========== ========================== ============ ========= ==========
-   Chains     Ports                      Clock        Flops     Inverting
-   ========== ========================== ============ ========= ==========
-   0 to 6,    ``scan_in``, ``scan_out``  ``gclk``     460       no
-   8 to 13    [0] to [6], [8] to [13]
-   7, 14      [7], [14]                  ``gclk``     461       yes
+   0 to 3,    ``scan_in``, ``scan_out``  ``gclk``     460       no
+   5 to 8,    [0] to [3], [5] to [8],
+   10 to 13   [10] to [13]
+   4, 9, 14   [4], [9], [14]             ``gclk``     461       yes
    15         [15]                       ``ring_clk`` 165       yes
    ========== ========================== ============ ========= ==========
 
-In release 1.0 the 15 ``gclk`` chains hold 6,901 flops and chain 15 holds
-163, and in release 1.1 they hold 6,902 and 165. The first
-stages of the synchronizers (``meta_q`` in ``crw_sync``), seven in run R11,
+The 15 ``gclk`` chains hold 6,903 flops and chain 15 holds 165. The first
+stages of the synchronizers (``meta_q`` in ``crw_sync``), seven in run R18,
 five on ``ring_clk`` and two on ``gclk``, are on no chain. They are neither
 loaded nor observed, and pattern generation must take them as unknown.
 
@@ -387,5 +370,5 @@ The pattern flushed through chain k is as follows.
 
 From edge L on, where L is the chain's length, ``scan_out[k]`` must equal
 the bit that entered L - 1 edges earlier, inverted when L plus the
-inverters outside the flops is odd. On the final netlist of run R11 the
-check shifted 589 edges and compared 2,376 bits with no mismatch.
+inverters outside the flops is odd. On the final netlist of run R18 the
+check shifted 589 edges and compared 2,372 bits with no mismatch.

@@ -21,9 +21,9 @@ writes updated depth bounds back into the store. The block is one flat
 ASAP7 level, top module ``crw``, clocked by ``gclk`` at 1.0 GHz, and one GDS
 serves all eight engines. It was planned at about 48,800 standard cells.
 Its synthesis in run R7 held 71,434 standard cells, 1.46 times the plan
-(section 3.1), and that of runs R10 and R11, after the changes of
-section 1.1, 71,379, with 23 SRAM macros in a core of 241.650 x 120.960 um and a
-die of 245.970 x 125.280 um (section 7.1). Its ports, words, ring
+(section 3.1), and that of run R18, release 1.2, 71,477, of which 66,894
+are logic cells, with 23 SRAM macros in a core of 241.650 x 120.960 um and
+a die of 245.970 x 125.280 um (section 7.1). Its ports, words, ring
 registers and ordering rules are those of the crw Interface Specification.
 
 Engine e owns the tile rows whose number modulo 8 equals e. A 3840 x 2160
@@ -38,7 +38,10 @@ report, a review finding or a failing test. Four such changes followed,
 each with its finding in the crw Design Review (R3-1 to R3-4): the BIST
 request across a ring reset or a ``gclk`` reset, the removal of constant
 and unread low bits of the span solver, and copies of its most loaded
-selects. The outline did not change.
+selects. Release 1.2 adds three more: the ``cull_off`` bit in the RTL,
+and two faults of the configuration ring, each shown by a failing bench
+run (crw Verification Plan, sections 2.3 and 2.4). The outline did not
+change.
 
 Release 1.0 rests on this RTL freeze and the four changes after it. Its
 record is the first table below. Run R10, the first full run of the changed
@@ -78,6 +81,15 @@ record is the table below.
                 clean checkout: SIGNOFF PASS for ``crw`` and for
                 ``crw-eco``, every project check passing on both
    ============ ==================================================
+
+Release 1.2 is laid out by a full run of one RTL again. That RTL holds
+the ``cull_off`` bit and mends two faults of the configuration ring: an
+update made during a ``gclk`` reset now reaches the post-reset clear, and
+a ring reset near the end of a BIST run no longer loses the run's report
+(crw Interface Specification, section 7.4). The constraints also derate
+the register files' setup and hold requirements by 10%. The ECO of
+release 1.1 and its scripts stay in the tree, outside the build (crw ECO
+Plan, section 1).
 
 1.2 Size Parameter
 ------------------

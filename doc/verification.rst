@@ -538,8 +538,8 @@ The following items are not checked by the testbench.
 5. Surviving Mutants
 ====================
 
-Sign-off's mutant check on the RTL and bench of release 1.2 left five
-mutants alive. The following four change nothing that a port can show.
+Sign-off's mutant check on the RTL and bench of release 1.2, in the CI
+run of commit e78ecc2, left five mutants alive. The following four change nothing that a port can show.
 
 * The reset value of ``fail_q`` in a macro wrapper inverted. Every march
   clears ``fail_q`` at its start, and the fail map is loaded only at its end.
@@ -595,9 +595,9 @@ self-tests.
    ===================== =============================================== ====================================
    Target                Check                                           Last run
    ===================== =============================================== ====================================
-   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R11
-   ``check-scan``        Shift through every chain                       Final netlist and database of run R11
-   ``check-bist``        BIST over the ring, clean and with a fault,     Final netlist of run R11, with the
+   ``check-xprop``       No control output unknown after reset           RTL and final netlist of run R18
+   ``check-scan``        Shift through every chain                       Final netlist and database of run R18
+   ``check-bist``        BIST over the ring, clean and with a fault,     Final netlist of run R18, with the
                          and with ring resets inside a run               ring resets inside a run
    ===================== =============================================== ====================================
 

@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10 to R16 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 to R16 and R18 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -63,6 +63,13 @@ last that it completed.
    R16   ``make signoff`` of both levels Sign-off     +11.7      0          +15.4       0          0       SIGNOFF PASS
          from a clean clone at e8b4087;                                                                    for crw and
          release 1.1                                                                                       crw-eco
+   R17   Full run of one RTL with        Global       -56.4      -0.666     +20.0       0          not run span solver
+         ``cull_off``, ring mended,      route,                                                            mapped 60 ps
+         check derates (a9f74b6)         stopped                                                           slower
+   R18   R17 with ``crw_span`` of 1.0,   Sign-off     +10.8      0          +9.2        0          0       80,804 cells,
+         ``cull_off`` at its input                                                                         56.3% of core,
+         word (e78ecc2); release 1.2                                                                       only record
+                                                                                                           failed
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
@@ -70,21 +77,24 @@ The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r5_first_full_pass.rst``, ``r6_eco_trial.rst``, ``r7_grid_and_slew.rst``,
 ``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
 ``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst``,
-``r14_release_trial.rst``, ``r15_eco_restore.rst`` and
-``r16_release.rst``; R13 to R16 give the ECO level's slack, and
+``r14_release_trial.rst``, ``r15_eco_restore.rst``,
+``r16_release.rst``, ``r17_span_synthesis.rst`` and ``r18_release.rst``;
+R13 to R16 give the ECO level's slack, and
 R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.
 ``r7_clock_branch_register.rst`` records a rerun of R7's clock tree stage
 from its placement, with the fix for its clock slew. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
-``placement.png``, and ``layout.png`` shows M2 to M5 of the R11 GDS
+``placement.png``, and ``layout.png`` shows M2 to M5 of the R18 GDS
 (``make image-layout``). ``signoff.csv`` holds the main sign-off figures of
-R10 for ``crw`` and of R15 for ``crw-eco``, written by ``signoff run
---record``, against which every later sign-off run is compared. R11
-passed that comparison, so the rows of ``crw`` were not rewritten.
+R18 for ``crw`` and of R15 for ``crw-eco``, written by ``signoff run
+--record``, against which every later sign-off run of each configuration
+is compared. R17 gives the slack of its global route step on global route
+parasitics, after the repairs, and its hold figure is the flow's.
 
 The timing and slew repair variant of runs R6 and R8 never routed clean and
 was removed from the flow after R11 (script ``flow/eco.tcl``, target ``make
-eco``). The target ``make eco`` now builds the functional ECO of release 1.1
-on the routed database of the base, described in the crw ECO Plan.
+eco``). The functional ECO of release 1.1, on the routed database of the
+base, is described in the crw ECO Plan. Its scripts stay in the tree and
+run at commit e8b4087, where the target ``make eco`` builds it.

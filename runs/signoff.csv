@@ -5,19 +5,19 @@ crw,bench_latency_cycles,10
 crw,bench_segments_per_cycle,1
 crw,bench_workload_end_ns,5135.9
 crw,bench_workload_start_ns,1109.8
-crw,cell_area_um2,10054.1
+crw,cell_area_um2,10113.6
 crw,core_area_um2,29230
 crw,die_area_um2,30815.1
-crw,excepted_endpoints,414
+crw,excepted_endpoints,420
 crw,exceptions,19
-crw,hold_slack_ns,0.014459
+crw,hold_slack_ns,0.009176
 crw,max_delays_ns,1
 crw,period_ns,1
-crw,power_mw,190.161
-crw,setup_slack_ns,0.013415
-crw,synth_cells,71379
-crw,timed_endpoints,50294
-crw,wire_length_um,436188
+crw,power_mw,190.231
+crw,setup_slack_ns,0.010803
+crw,synth_cells,71477
+crw,timed_endpoints,50318
+crw,wire_length_um,435442
 crw-eco,bench_bist_cycles,2560
 crw-eco,bench_cycles,4027
 crw-eco,bench_latency_cycles,10
