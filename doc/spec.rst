@@ -89,7 +89,22 @@ a ring reset near the end of a BIST run no longer loses the run's report
 (crw Interface Specification, section 7.4). The constraints also derate
 the register files' setup and hold requirements by 10%. The ECO of
 release 1.1 and its scripts stay in the tree, outside the build (crw ECO
-Plan, section 1).
+Plan, section 1). Its record is the table below.
+
+.. table:: Release 1.2
+
+   ============ ==================================================
+   Field        Value
+   ============ ==================================================
+   Release      1.2
+   RTL          Release 1.1 as one RTL, with the ring mended
+   Commit       a65636d
+   Sign-off     Run R18, ``make signoff`` of e78ecc2 from a clean
+                checkout, every check passing but the record of
+                its figures, which it then wrote. At a65636d
+                ``signoff run --release`` on its results gave
+                SIGNOFF PASS
+   ============ ==================================================
 
 1.2 Size Parameter
 ------------------
