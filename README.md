@@ -133,6 +133,12 @@ minutes, on 7 cores beside run R18.
   reset after the `gclk` side has taken the reload word (crw Verification
   Plan, section 7.3). A change of `cull_off` taken at the lanes instead of
   at the load stage is seen only on triangles of several segments.
+- ABC maps each module of the hierarchy on its own, and its result for
+  the span solver moves with small changes to that module. One input port
+  and an OR gate made its slowest paths 60 ps slower, and setup missed by
+  56 ps after global routing (run R17). `cull_off` is therefore applied
+  outside `crw_span`, which is the module of release 1.0. Any later
+  change to `crw_span` needs its synthesized timing compared first.
 - The cause of GRT-0228 inside the global router was not traced. The
   flow's global route step runs the main repairs before the block is
   routed globally, and a slew repair and a timing repair after it (run
