@@ -99,11 +99,10 @@ Plan, section 1). Its record is the table below.
    Release      1.2
    RTL          Release 1.1 as one RTL, with the ring mended
    Commit       a65636d
-   Sign-off     Run R18, ``make signoff`` of e78ecc2 from a clean
-                checkout, every check passing but the record of
-                its figures, which it then wrote. At a65636d
-                ``signoff run --release`` on its results gave
-                SIGNOFF PASS
+   Sign-off     Run R19, ``make signoff`` from a clean checkout:
+                SIGNOFF PASS, ``signoff run --release`` passed,
+                every project check passed. Its figures equal
+                those of run R18, recorded at this commit
    ============ ==================================================
 
 1.2 Size Parameter

@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10 to R16 and R18 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 to R16, R18 and R19 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -68,8 +68,10 @@ last that it completed.
          check derates (a9f74b6)         stopped                                                           slower
    R18   R17 with ``crw_span`` of 1.0,   Sign-off     +10.8      0          +9.2        0          0       80,804 cells,
          ``cull_off`` at its input                                                                         56.3% of core,
-         word (e78ecc2); release 1.2                                                                       only record
+         word (e78ecc2)                                                                                    only record
                                                                                                            failed
+   R19   ``make signoff`` from a clean   Sign-off     +10.8      0          +9.2        0          0       SIGNOFF PASS,
+         clone at a65636d; release 1.2                                                                     repeats R18
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
@@ -78,7 +80,8 @@ The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
 ``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst``,
 ``r14_release_trial.rst``, ``r15_eco_restore.rst``,
-``r16_release.rst``, ``r17_span_synthesis.rst`` and ``r18_release.rst``;
+``r16_release.rst``, ``r17_span_synthesis.rst``, ``r18_release.rst`` and
+``r19_release.rst``;
 R13 to R16 give the ECO level's slack, and
 R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.

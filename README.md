@@ -19,9 +19,9 @@ edges, each under its M5 supply straps, and the keep-out is the dark
 square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
-**Status: release 1.2 signed off (SIGNOFF PASS, run R18).** The outline is fixed at a core of
-241.650 x 120.960 um and a die of 245.970 x 125.280 um (crw Specification,
-section 7.1).
+**Status: release 1.2 signed off (SIGNOFF PASS, runs R18 and R19).** The
+outline is fixed at a core of 241.650 x 120.960 um and a die of 245.970 x
+125.280 um (crw Specification, section 7.1).
 
 Release 1.2 builds the block from one RTL again, by a full run. That RTL
 holds the `cull_off` configuration bit (ring update bit 20, status bit 61),
@@ -34,8 +34,10 @@ the register files' setup and hold requirements by 10%, as their delays.
 Run R18, `make signoff` of commit e78ecc2 from a clean clone, passed
 every sign-off check but the record of its figures, and every project
 check. Its figures were then recorded, and at commit a65636d `signoff run
---release` on its results gave SIGNOFF PASS. That commit is
-release 1.2.
+--release` on its results gave SIGNOFF PASS. Run R19, `make signoff` of
+a65636d from a clean clone, gave SIGNOFF PASS with every project check
+passing and repeated R18's figures, netlist and DEF, and `signoff run
+--release` passed on its results. That commit is release 1.2.
 
 Releases 1.0 (run R11) and 1.1 (run R16) were signed off before. The ECO
 of release 1.1, its patches in `eco/`, its scripts `flow/eco_*`, its
@@ -110,10 +112,11 @@ The crw Specification, section 1.1, holds the release table.
 |---|---|---|---|
 | 1.0 | The block as frozen | ef371c5 | R11, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
 | 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, `signoff run --release` passed for both, every project check passed on both |
-| 1.2 | One RTL with `cull_off`, two ring faults mended, register file check derates | a65636d | R18 on e78ecc2, then `signoff run --release` at a65636d: SIGNOFF PASS, every project check passed |
+| 1.2 | One RTL with `cull_off`, two ring faults mended, register file check derates | a65636d | R19, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed; the same figures as R18 on e78ecc2 |
 
-CI (`.ci/run`, empty HOME, clean clone) passed at commit e78ecc2 in 12.5
-minutes, on 7 cores beside run R18.
+CI (`.ci/run`, empty HOME, clean clone) passed at commit a9717da in 11.7
+minutes and at e78ecc2 in 12.5, each on 7 cores beside a release run. The
+commits after a65636d change only documents, run records and this file.
 
 ## Open items
 
@@ -183,7 +186,8 @@ It runs `signoff run signoff/crw.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then checks a legalized copy of
 the placement against the floorplan and scan targets, shows that check
 failing on a deliberately broken copy, and runs `signoff run --early` on
-it, the last two side by side. It took 12.5 minutes at commit e78ecc2, on 7 cores beside run R18.
+it, the last two side by side. It took 11.7 minutes at commit a9717da, on
+7 cores beside run R19.
 
 The full run from a clean checkout, with 8 threads:
 
@@ -194,7 +198,9 @@ full (`signoff/crw.toml`), writes the hand-off views and the clock report,
 and runs the project's own checks on the views, the final database and
 the netlist, each with the self-test that shows it failing on a broken
 copy. It prints one line a step, and its summary is in
-`build/signoff-summary.txt`. Run R18 took 1 h 40 min from a clean clone: 86 min to the GDS, 50 of them in detailed routing (27 GB at its peak), and 13 min for the sign-off and checks.
+`build/signoff-summary.txt`. Run R19 took 1 h 29 min from a clean clone:
+77 min to the GDS, 43 of them in detailed routing (27 GB at its peak),
+and 12 min for the sign-off and checks. Run R18 took 1 h 40 min.
 
 Other targets:
 
