@@ -66,6 +66,28 @@ legalization after them::
 Run R11 ended the same step at +0.06 ps, and run R17, with the span
 solver mapped otherwise, at -56.40 ps (run record R17).
 
+Ring faults
+===========
+
+The two bench runs that the crw Verification Plan gives in sections 2.3
+and 2.4 were run by hand, with the bench check's own Verilator build, on
+the RTL of a9f74b6 with ``crw_ring.v`` from before the mend. Both failed
+at both ring clocks, and both pass on the RTL of R18::
+
+    update_in_reset: drain: 275 of 550 segments after 3000 cycles
+    update_in_reset: tri_ready is high 6 cycles before its reset sequence can have ended
+    update_in_reset: BENCH FAIL: 30 errors
+    bist_end_reset:  ring reset 20.2 cycles before tri_ready rose: bist_done read 0 at 3 of 3 polls, 500 to 2500 cycles after the rise, so the run was never reported
+    bist_end_reset:  BENCH FAIL: 16 errors
+
+With the 10 ns ring clock every update case failed but those whose update
+came 13.8 ns into the reset or turned culling off, since the post-reset
+clear had written the old clear depth and culled every tile. With the
+25 ns ring clock the first triangles after ``tri_ready`` rose also walked
+with the old engine number and ``cull_off``. No report came for a ring
+reset from 20.2 cycles before the rise of ``tri_ready`` to the third ring
+edge after it, and one 24.5 cycles or more before the rise was reported.
+
 Figures
 =======
 
