@@ -114,8 +114,9 @@ The crw Specification, section 1.1, holds the release table.
 | 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, `signoff run --release` passed for both, every project check passed on both |
 | 1.2 | One RTL with `cull_off`, two ring faults mended, register file check derates | a65636d | R19, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed; the same figures as R18 on e78ecc2 |
 
-CI (`.ci/run`, empty HOME, clean clone) passed at commit a9717da in 11.7
-minutes and at e78ecc2 in 12.5, each on 7 cores beside a release run. The
+CI (`.ci/run`, empty HOME, clean clone) passed at commit 97262f7 in
+10.4 minutes on the idle machine, and at a9717da in 11.7 and e78ecc2 in
+12.5, each on 7 cores beside a release run. The
 commits after a65636d change only documents, run records and this file.
 
 ## Open items
