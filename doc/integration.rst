@@ -214,8 +214,10 @@ section 2). After a ``gclk`` reset the walker restarts its depth epoch at
 discard every segment and depth write from before the reset until
 ``grst_n`` is released (crw Interface Specification, section 7.4).
 After both resets ``tri_ready`` stays low until the ring has been written.
-After power-up, ``grst_n`` must not be released before ``ring_rst_n`` has
-been sampled low at a ``ring_clk`` edge.
+After power-up and after scan, the two resets must overlap: ``ring_rst_n``
+must not be released before ``grst_n`` has been sampled low at a ``gclk``
+edge, and ``grst_n`` must not be released before ``ring_rst_n`` has been
+sampled low at a ``ring_clk`` edge.
 
 6.2 Engine Numbers
 ------------------

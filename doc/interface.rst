@@ -45,7 +45,7 @@ registered near its pin, and every output leaves from a flop, except
    ``fr_ready``     in    1      gclk       east    Fine raster accepts
    ``rop_valid``    in    1      gclk       south   Depth write valid
    ``rop_data``     in    48     gclk       south   Depth write word
-   ``ring_clk``     in    1      --         north   Ring clock, 100 MHz
+   ``ring_clk``     in    1      --         north   Ring clock, 100 MHz or slower
    ``ring_rst_n``   in    1      ring_clk   north   Synchronous reset, active low
    ``ring_in``      in    1      ring_clk   north   Ring serial input
    ``ring_shift``   in    1      ring_clk   north   Shift the ring register
@@ -595,8 +595,10 @@ follows.
                                                        clear.
    =================== =============================== ===============================
 
-After power-up, ``grst_n`` must not be released before ``ring_rst_n`` has
-been sampled low at a ``ring_clk`` edge. The fine raster and ROP must be
+After power-up and after scan, the two resets must overlap: ``ring_rst_n``
+must not be released before ``grst_n`` has been sampled low at a ``gclk``
+edge, and ``grst_n`` must not be released before ``ring_rst_n`` has been
+sampled low at a ``ring_clk`` edge. The fine raster and ROP must be
 reset with the walker, or must discard every segment and depth write from
 before the reset until ``grst_n`` is released, because the epoch restarts
 at 0.

@@ -279,11 +279,13 @@ high.
 
 Scan is left with both clocks stopped, by lowering ``scan_en`` and then
 ``test_mode``. Every flop then holds pattern data, so both domains are
-reset before functional use: ``ring_rst_n`` and ``grst_n`` are held low
-for at least one edge of their clocks, with ``ring_rst_n`` sampled low
-before ``grst_n`` is released as after power-up, the ring is written with
-the engine number and clear depth, and ``tri_ready`` rises after the
-reload and its clear (crw Interface Specification, section 7.4).
+reset before functional use. After power-up and after scan, the two
+resets must overlap: ``ring_rst_n`` must not be released before ``grst_n``
+has been sampled low at a ``gclk`` edge, and ``grst_n`` must not be
+released before ``ring_rst_n`` has been sampled low at a ``ring_clk`` edge.
+The ring is then written with the engine number and clear depth, and
+``tri_ready`` rises after the reload and its clear (crw Interface
+Specification, section 7.4).
 
 4.2 Chains
 ----------

@@ -445,7 +445,8 @@ current one only before the first.
 5.1 Clocks and Crossings
 ------------------------
 
-``gclk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it.
+``gclk`` runs at 1.0 GHz, asynchronous to ``ring_clk``. ``ring_clk`` runs
+at 100 MHz or slower.
 Clock gates are ICG cells behind ``crw_icg``, with their test enable on
 ``scan_en``. The lanes, the FIFO prefetch, the output queue, the BIST
 sequencer and the ring shift register are gated. The macro clock pins are
