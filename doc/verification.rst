@@ -209,7 +209,12 @@ again (section 2.3).
                                 ``gclk`` reset since, and two captures after
                                 it, the second once the ring side's
                                 synchronizers have refilled, that show
-                                ``bist_done`` at 0.
+                                ``bist_done`` at 0. Last, a ``gclk`` reset
+                                while a whole-screen triangle sends a
+                                segment in every cycle, then 28 segments
+                                with ``fr_ready`` held low for 1,300 cycles,
+                                which fill every output queue credit. No
+                                segment from before the reset may follow it.
    ``test=update_in_reset``     Twelve ``gclk`` resets of 100 to 300 cycles,
    (10 ns, then 25 ns ring      each with an update of a new engine number and
    clock)                       a clear depth of 0xF000 in place of 0x4000,

@@ -1144,6 +1144,7 @@ def resets():
         program.tri(random_triangle(rng, 20, 20, (0.0, 0.5)))
     program.idle()
     program.record(OP_BIST, 0)
+    program.walker.bist()
     program.status_config()
 
     # A ring reset after a finished run, with no gclk reset since. The gclk
@@ -1153,6 +1154,28 @@ def resets():
     program.ring_reset(2)
     program.status_config(0)
     program.status_config(0)
+
+    # A gclk reset while a segment enters the lanes in every cycle, then a
+    # fine raster stall long enough to use every output queue credit. No
+    # segment from before the reset may follow it, and the queue must take
+    # exactly the segments that the credits allow.
+    program.config(program.engine, program.depth)
+    program.status_config()
+    program.fr_mode(FR_HIGH)
+    near = program.depth / 65536.0 - 0.3
+    screen = model.make_triangle(0, [(-4000, -100), (8000, -100), (1900, 4000)],
+                                 plane=plane_at(near), box=(0, 239, 0, 134))
+    assert len(program.tri(screen)) > 200
+    program.wait(120)
+    program.grst(8)
+    program.fr_mode(FR_LOW)
+    stalled = 0
+    for row in owned_rows(program.engine)[:2]:
+        stalled += len(program.tri(probe(row, near)))
+    assert stalled >= 20
+    program.wait(1300)
+    program.fr_mode(FR_HIGH)
+    program.idle()
     program.write()
 
 

@@ -127,6 +127,13 @@ text   = ["end else if (ring_shift) begin"]
 reason = "the clock gate passes an edge only with ring_shift, ring_capture or the ring reset, except under scan_en, which is 0 outside scan shift"
 
 # ------------------------------------------------------------------------------
+# Faults that a test must catch
+# ------------------------------------------------------------------------------
+[[fault]]
+patch = "tests/cases/fault_test_valid_reset.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
 # Results of the flow
 # ------------------------------------------------------------------------------
 [files]
