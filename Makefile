@@ -74,7 +74,7 @@ check-floorplan-selftest:
 	$(OPENROAD) flow/check_floorplan_break.tcl > $(SELFTEST)/break.log
 	! CRW_FLOW=$(CURDIR)/flow CRW_ODB=$(SELFTEST)/broken.odb CRW_MAX_ROUTING_LAYER=M9 \
 	$(OPENROAD) flow/check_floorplan.tcl > $(SELFTEST)/check.log
-	for item in utilization keepout pins macros density supplies routing chains; do \
+	for item in utilization keepout pins macros density supplies grid_vias routing chains; do \
 	    grep -q "^FAIL $$item" $(SELFTEST)/check.log || { echo "no $$item failure"; exit 1; }; \
 	done
 	grep -q "^FAIL routing: .* signal wires above" $(SELFTEST)/check.log

@@ -769,6 +769,16 @@ It joins them to the core's M6 and M8 straps.
    M9     1.6 um   10.8 um    core     M8, supply pins
    ====== ======== ========== ======== ===================================
 
+The M7 straps of the south banks end at the top of the bank, 28 nm inside
+the VSS strap of M8 that starts at y = 35.76 um. Where such an overlap is
+narrower than a V7 cut, pdngen still draws a via array of one row, whose
+metal boxes are as tall as the overlap but whose cuts keep their full
+32 nm, so that each cut reaches 4 nm past the M8 strap. The grid script
+removes every grid via whose cuts leave its own metal boxes, which takes
+out one array of seven cuts over each of banks 8, 11, 12 and 15. Each of
+these M7 straps keeps its V7 arrays at the other M8 straps that it
+crosses.
+
 Run R5 had M7, M8 and M9 every 21.6 um and no macro grid straps. Its
 static drop was 3.98% on VDD, worst at the centres of the register files,
 which drew 157.9 of the 190.1 mW that sign-off's power check estimated.

@@ -306,6 +306,89 @@ foreach inst [$block getInsts] {
 result supplies [expr {[llength $open_supplies] == 0}] \
     "[llength $open_supplies] supply pins off the grid's nets [lrange $open_supplies 0 4]"
 
+# Grid vias: every cut inside the via's own metal, and, between two strap
+# layers, the cuts inside one strap of the via's net on each layer
+set strap_layers {M5 M6 M7 M8 M9}
+set grid_vias    0
+set bad_vias     {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set straps [dict create]
+    set vias   {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } else {
+                dict lappend straps [[$box getTechLayer] getName] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $vias {
+        incr grid_vias
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+            set via [$box getTechVia]
+        }
+        set name [$via getName]
+        if {![info exists via_shapes($name)]} {
+            set via_shapes($name) {}
+            foreach shape [$via getBoxes] {
+                lappend via_shapes($name) [[$shape getTechLayer] getName] \
+                    [expr {[[$shape getTechLayer] getType] eq "CUT"}] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        lassign [$box getViaXY] ox oy
+        set cuts   {}
+        set metals {}
+        foreach {layer is_cut shape} $via_shapes($name) {
+            lassign $shape x0 y0 x1 y1
+            set rect [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
+            if {$is_cut} {
+                lappend cuts $rect
+            } else {
+                lappend metals $layer $rect
+            }
+        }
+        set cx0 [tcl::mathfunc::min {*}[lmap rect $cuts {lindex $rect 0}]]
+        set cy0 [tcl::mathfunc::min {*}[lmap rect $cuts {lindex $rect 1}]]
+        set cx1 [tcl::mathfunc::max {*}[lmap rect $cuts {lindex $rect 2}]]
+        set cy1 [tcl::mathfunc::max {*}[lmap rect $cuts {lindex $rect 3}]]
+        set between_straps [expr {[lindex $metals 0] in $strap_layers && [lindex $metals 2] in $strap_layers}]
+        set ok 1
+        foreach {layer rect} $metals {
+            lassign $rect mx0 my0 mx1 my1
+            if {$cx0 < $mx0 || $cy0 < $my0 || $cx1 > $mx1 || $cy1 > $my1} {
+                set ok 0
+            }
+            if {!$between_straps} {
+                continue
+            }
+            set held 0
+            foreach strap [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}] {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$cx0 >= $sx0 && $cy0 >= $sy0 && $cx1 <= $sx1 && $cy1 <= $sy1} {
+                    set held 1
+                    break
+                }
+            }
+            if {!$held} {
+                set ok 0
+            }
+        }
+        if {!$ok} {
+            lappend bad_vias [format "%s of %s at %.3f %.3f" $name [$net getName] \
+                [microns $ox] [microns $oy]]
+        }
+    }
+}
+result grid_vias [expr {$grid_vias > 0 && [llength $bad_vias] == 0}] \
+    "[llength $bad_vias] of $grid_vias grid vias with cuts off their metal [lrange $bad_vias 0 3]"
+
 # -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------

@@ -79,6 +79,33 @@ while {$area < $needed} {
     pack [lsearch -inline -index 0 $regions span]
 }
 
+# Grid vias: a V7 array of one row as pdngen draws it in an overlap of
+# 24 nm, put 4 nm below the foot of a VSS M8 strap, so that its 32 nm cuts
+# leave both its own M8 box and the strap
+set tech   [ord::get_db_tech]
+set vss    [$block findNet VSS]
+set anchor ""
+foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL"
+            && [string match "via7_8_*" [[$box getBlockVia] getName]]} {
+            set anchor $box
+            break
+        }
+    }
+    if {$anchor ne ""} {
+        break
+    }
+}
+set narrow [odb::dbVia_create $block broken_via7_8]
+odb::dbBox_create $narrow [$tech findLayer M7] -272 -16 272 16
+odb::dbBox_create $narrow [$tech findLayer M8] -261 -12 261 12
+foreach x {-250 -172 -94 -16 62 140 218} {
+    odb::dbBox_create $narrow [$tech findLayer V7] $x -16 [expr {$x + 32}] 16
+}
+lassign [$anchor getViaXY] anchor_x anchor_y
+odb::dbSBox_create [lindex [$vss getSWires] 0] $narrow $anchor_x [expr {[$anchor yMin] + 12}] STRIPE
+
 # Chains: the first flop of chain 0 clocked by ring_clk
 set net   [[$block findBTerm "scan_in\[0\]"] getNet]
 set first ""

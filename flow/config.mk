@@ -64,6 +64,7 @@ export IO_CONSTRAINTS      = $(CRW_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CRW_FLOW)/macros.tcl
 export TAPCELL_TCL         = $(CRW_FLOW)/tapcell.tcl
 export PDN_TCL             = $(CRW_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(CRW_FLOW)/pdn_vias.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

@@ -210,7 +210,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | Flow stages, saved under `build/orfs` |
 | `make cts`, `make grt`, `make route`, `make final` | Later stages, to the GDS |
 | `make signoff-base` | Sign-off and own checks on results that exist |
-| `make check-floorplan` | Utilization, keep-out, pins, macros, region density, supplies, routing layers and scan chains |
+| `make check-floorplan` | Utilization, keep-out, pins, macros, region density, supplies, grid vias, routing layers and scan chains |
 | `make check-vt` | SLVT share of the cells |
 | `make check-xprop`, `check-scan`, `check-bist` | Netlist checks, each with a `-selftest` target (crw Verification Plan, section 6) |
 | `make views` | Hand-off views of a final database (`VIEWS_RESULTS`, default the flow's) in `VIEWS` (default `build/views`) |
