@@ -753,3 +753,67 @@ No case makes a ring reset after the ``gclk`` side has taken the reload
 word, which then no longer holds ``tri_ready`` low (crw Interface
 Specification, section 7.4).
 
+
+8. Via Rules of the Layout
+==========================
+
+Sign-off's DRC runs the flow's KLayout deck on a sample of 10 um windows
+of the die, not on all of it, and its enclosure rules miss some cuts that
+are short of enclosure (below). The project's deck ``signoff/crw_vias.drc`` runs beside it as an
+own deck of sign-off's DRC, on the whole GDS, with the following rules.
+
+.. table:: Via rules of the project's deck
+
+   ================ ===========================================================
+   Rule             Marker
+   ================ ===========================================================
+   ``Vn.AUX.1``     Part of a Vn cut outside Mn or Mn+1, for V1 to V8
+   ``Vn.Mn.EN``     A Vn cut whose enclosure by Mn is under the kit's value on
+                    both pairs of opposite sides, for V2 to V8 (5 nm for V2
+                    and V3, 11 nm for V4 to V7, 20 nm for V8)
+   ================ ===========================================================
+
+Both are booleans. A cut is grown by the enclosure along x and, apart,
+along y, and must lie inside its metal in one of the two. This measures
+short edges and flush edges as well as long ones. The deck fails when any
+of the layers M1 to M9 or V1 to V8 is empty. On a test layout of six V7
+cuts under M8, the expression of the flow deck's rule V7.M7.EN.1 flagged
+only a cut flush with its metal on a side and at an end, and missed cuts
+with 10 nm on the sides and 0 or 5 nm at one end, and one with 5 nm all
+round, which this deck flags (run record R20).
+
+V1 by M1 follows a rule of the kit with exceptions for the cells' M1
+pins, and this deck does not judge it.
+
+The floorplan check in CI holds the grid vias of the placed database to
+the first of these rules. Every cut of a supply via must lie inside the
+via's own metal boxes, and a via between two strap layers inside a strap
+of its net on each layer.
+
+9. Planted Faults
+=================
+
+Sign-off's faults check plants each fault below in a copy of the project
+and its build, and requires a check that passes on the clean copy to
+fail. ``make signoff`` runs it, and in run R20 both faults were caught.
+
+.. table:: Planted faults
+
+   =============================================== ============================================ ==========
+   Fault                                           Planted by                                   Must fail
+   =============================================== ============================================ ==========
+   The reset of ``test_valid`` in the span solver  ``tests/cases/fault_test_valid_reset.patch`` bench
+   removed
+   One V7 cut added 4 nm below the VSS M8 strap at ``tests/cases/fault_via_outside_metal.py``   drc
+   the top of bank 8, where pdngen drew one
+   =============================================== ============================================ ==========
+
+Without its reset, ``test_valid`` holds its value through a ``gclk``
+reset, so a reset that comes while a segment is at the lane test stage
+sends a segment of the triangle walked before it to the output after it.
+The last case of ``test=resets`` (section 2) resets the block while a
+segment enters the lanes in every cycle.
+
+The floorplan check's grid via item has its own self-test, which adds a
+V7 array of one row with 24 nm metal boxes and 32 nm cuts 4 nm below a VSS
+M8 strap of the placed database and requires the failure.

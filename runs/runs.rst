@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10 to R16, R18 and R19 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 to R16 and R18 to R20 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -72,6 +72,9 @@ last that it completed.
                                                                                                            failed
    R19   ``make signoff`` from a clean   Sign-off     +10.8      0          +9.2        0          0       SIGNOFF PASS,
          clone at a65636d; release 1.2                                                                     repeats R18
+   R20   Grid vias whose cuts leave      Sign-off     +10.8      0          +9.2        0          0       SIGNOFF PASS,
+         their metal removed, own via                                                                      via rules 0
+         rules over the whole die                                                                          markers
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
@@ -80,8 +83,8 @@ The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r8_eco_spef.rst``, ``r9_grt_stop.rst``, ``r10_closure.rst``,
 ``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst``,
 ``r14_release_trial.rst``, ``r15_eco_restore.rst``,
-``r16_release.rst``, ``r17_span_synthesis.rst``, ``r18_release.rst`` and
-``r19_release.rst``;
+``r16_release.rst``, ``r17_span_synthesis.rst``, ``r18_release.rst``,
+``r19_release.rst`` and ``r20_grid_vias.rst``;
 R13 to R16 give the ECO level's slack, and
 R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.
@@ -89,7 +92,7 @@ root clock net open and unannotated.
 from its placement, with the fix for its clock slew. The DRC
 figure of R4 is the router's count at its 16th pass, where it had stopped
 falling, with detailed routing still running. The placement picture of R2 is
-``placement.png``, and ``layout.png`` shows M2 to M5 of the R18 GDS
+``placement.png``, and ``layout.png`` shows M2 to M5 of the R20 GDS
 (``make image-layout``). ``signoff.csv`` holds the main sign-off figures of
 R18 for ``crw`` and of R15 for ``crw-eco``, written by ``signoff run
 --record``, against which every later sign-off run of each configuration

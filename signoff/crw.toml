@@ -127,11 +127,24 @@ text   = ["end else if (ring_shift) begin"]
 reason = "the clock gate passes an edge only with ring_shift, ring_capture or the ring reset, except under scan_en, which is 0 outside scan shift"
 
 # ------------------------------------------------------------------------------
+# Layout rules of the kit that the sign-off deck leaves to the project
+# ------------------------------------------------------------------------------
+# Every via cut inside its two metals, and enclosed by its lower metal on two
+# opposite sides, over the whole die, short edges included
+[decks]
+own = ["signoff/crw_vias.drc"]
+
+# ------------------------------------------------------------------------------
 # Faults that a test must catch
 # ------------------------------------------------------------------------------
 [[fault]]
 patch = "tests/cases/fault_test_valid_reset.patch"
 fails = "bench"
+
+[[fault]]
+name  = "via_outside_metal"
+build = "python3 tests/cases/fault_via_outside_metal.py"
+fails = "drc"
 
 # ------------------------------------------------------------------------------
 # Results of the flow

@@ -11,17 +11,29 @@ seven 64x64 macros and sixteen 128x64 coarse-Z banks), March C- memory
 BIST, full scan in 16 chains, and a configuration ring on its own 100 MHz
 clock. One GDS serves all eight engines.
 
-![Routed layout of run R18](runs/layout.png)
+![Routed layout of run R20](runs/layout.png)
 
-The picture shows the GDS of run R18, M2 blue, M3 green, M4 yellow and M5
+The picture shows the GDS of run R20, M2 blue, M3 green, M4 yellow and M5
 red. The register files are the dark columns along the north and south
 edges, each under its M5 supply straps, and the keep-out is the dark
 square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
-**Status: release 1.2 signed off (SIGNOFF PASS, runs R18 and R19).** The
-outline is fixed at a core of 241.650 x 120.960 um and a die of 245.970 x
-125.280 um (crw Specification, section 7.1).
+**Status: release 1.2 signed off, but its GDS breaks a rule of the kit.
+The corrected layout passed sign-off in run R20.** The outline is fixed at
+a core of 241.650 x 120.960 um and a die of 245.970 x 125.280 um (crw
+Specification, section 7.1).
+
+The GDS of release 1.2 (runs R18 and R19) has four V7 arrays of the power
+grid whose cuts reach 4 nm past the M8 strap over them, above banks 8, 11,
+12 and 15 (V7.AUX.1). Sign-off's DRC judges a sample of the die's windows
+only, and it passed R19. The grid script now removes any grid via whose
+cuts leave its own metal. Run R20, `make signoff` of the design with that
+change in the working checkout, gave SIGNOFF PASS with every project check
+passing and the figures of R19. Its DRC also ran the project's via rules
+over the whole die, which found no marker (crw Verification Plan, section
+8). The design is otherwise that of release 1.2. A release of the
+corrected GDS needs a full run from a clean clone.
 
 Release 1.2 builds the block from one RTL again, by a full run. That RTL
 holds the `cull_off` configuration bit (ring update bit 20, status bit 61),
@@ -58,7 +70,7 @@ figures of releases 1.0 and 1.1 are in run records R11 and R16.
 | Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 27.5 ps, 43.3 ps |
 | Slew | 320 ps | none over, worst 294.9 ps at SS and 302.4 ps at FF |
 | Static IR drop | at most 2% per rail | 1.03% VDD, 0.92% VSS (estimate) |
-| DRC and LVS | clean | 0 markers judged, pass |
+| DRC and LVS | clean | 0 markers judged, pass; the project's via rules over the whole die, 0 markers (R20) |
 | Cells | about 50,000 (ceiling 100,000) | 71,477 synthesized, 66,894 logic cells (the size check allows 1.5 times the ceiling) |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles (`test=latency`), see the open items |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments (`test=workload`) |
@@ -151,6 +163,12 @@ commits after a65636d change only documents, run records and this file.
   so delay that a slow chip driver adds inside the block is not in them,
   and their clock tree arcs carry the block's derates too (crw
   Integration Note, section 10).
+- Sign-off's DRC judges the kit's rules in a sample of the die's 10 um
+  windows (65 of 325 in run R20), with a deck whose enclosure rules miss
+  cuts short of enclosure at a line end (run record R20). The project's
+  via rules cover the cuts over the whole die, and `--seed` draws other
+  windows for the rest. No rule other than the via rules is judged over
+  the whole die.
 - The flow places filler cells but runs no metal density fill. Sign-off's
   DRC judged no rule that a stock block passes, and left 37,964 markers in
   rules that stock blocks break too (run R18).
@@ -169,7 +187,9 @@ The project needs these installed tools and nothing else:
 
 - `signoff`, the machine's sign-off command, which judges every result
   (configuration in `signoff/crw.toml`, with the specification's limits
-  in `signoff/crw.limits.toml`)
+  in `signoff/crw.limits.toml`). Its DRC runs the kit's rules on a sample
+  of the die's windows, and runs the project's via rules
+  (`signoff/crw_vias.drc`) as an own deck over the whole die.
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD
   and Yosys
 - Verilator and Icarus Verilog
