@@ -105,6 +105,26 @@ Plan, section 1). Its record is the table below.
                 those of run R18, recorded at this commit
    ============ ==================================================
 
+Release 1.3 corrects the GDS of release 1.2. Four V7 arrays of the power
+grid had cuts that reached past the M8 strap over them, and the grid
+script now removes such vias (section 8). Sign-off also runs the
+project's via rules over the whole die. The RTL, the netlist and the
+figures are those of release 1.2. Its record is the table below.
+
+.. table:: Release 1.3
+
+   ============ ==================================================
+   Field        Value
+   ============ ==================================================
+   Release      1.3
+   RTL          Release 1.2
+   Commit       a5153d4
+   Sign-off     Run R21, ``make signoff`` from a clean checkout:
+                SIGNOFF PASS, every project check passed. Run R20
+                on the same design: ``signoff run --release``
+                passed
+   ============ ==================================================
+
 1.2 Size Parameter
 ------------------
 

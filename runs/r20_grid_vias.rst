@@ -122,6 +122,18 @@ received as the first segment after it::
     expected id 5b2d014c row 6 col 7 index 7 cover ffff full ffc0 epoch 0
     got      id 3552014b row 62 col 144 index 1824 cover ffff full ffff epoch 3
 
+Two more sign-off runs were made on the results of R20. ``signoff run
+--only drc --seed 2``, whose windows hold the first place of the report,
+passed on the 65 windows of that seed::
+
+    PASS  drc          4 of 4 items passed, 549 s
+            note: the deck ran on 65 of the die's 325 windows; --seed draws others
+
+``signoff run --release`` passed in the working checkout, where the
+specification's lock files lie beside it::
+
+    SIGNOFF PASS crw: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Summary
 =======
 

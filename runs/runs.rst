@@ -9,7 +9,7 @@ crw Runs
 Each run that decided something is listed below with its record. Slack is
 at the SS corner with placement parasitics, or with global-route
 parasitics from global routing on, 5% derates and 30 ps setup uncertainty.
-Hold before the clock tree is not judged. For R5, R7, R10 to R16 and R18 to R20 the slack is sign-off's,
+Hold before the clock tree is not judged. For R5, R7, R10 to R16 and R18 to R21 the slack is sign-off's,
 the worst over the three modes with extracted parasitics, and the DRC
 count is the router's and sign-off's. For R4 it is the router's count at
 its last completed pass. R9 gives the slack of its clock tree stage, the
@@ -75,6 +75,8 @@ last that it completed.
    R20   Grid vias whose cuts leave      Sign-off     +10.8      0          +9.2        0          0       SIGNOFF PASS,
          their metal removed, own via                                                                      via rules 0
          rules over the whole die                                                                          markers
+   R21   ``make signoff`` from a clean   Sign-off     +10.8      0          +9.2        0          0       SIGNOFF PASS,
+         clone at a5153d4; release 1.3                                                                     repeats R20
    ===== =============================== ============ ========== ========== =========== ========== ======= =================
 
 The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
@@ -84,7 +86,7 @@ The records are ``r1_first_synthesis.rst``, ``r2_hierarchical_synthesis.rst``,
 ``r11_release.rst``, ``r12_eco.rst``, ``r13_eco_route.rst``,
 ``r14_release_trial.rst``, ``r15_eco_restore.rst``,
 ``r16_release.rst``, ``r17_span_synthesis.rst``, ``r18_release.rst``,
-``r19_release.rst`` and ``r20_grid_vias.rst``;
+``r19_release.rst``, ``r20_grid_vias.rst`` and ``r21_release.rst``;
 R13 to R16 give the ECO level's slack, and
 R14's base level gave R11's figures again. The slack of R12 is read with the
 root clock net open and unannotated.

@@ -19,21 +19,22 @@ edges, each under its M5 supply straps, and the keep-out is the dark
 square west of centre. The placement picture of run R2 is
 `runs/placement.png`.
 
-**Status: release 1.2 signed off, but its GDS breaks a rule of the kit.
-The corrected layout passed sign-off in run R20.** The outline is fixed at
-a core of 241.650 x 120.960 um and a die of 245.970 x 125.280 um (crw
-Specification, section 7.1).
+**Status: release 1.3 signed off (SIGNOFF PASS, runs R20 and R21).** The
+outline is fixed at a core of 241.650 x 120.960 um and a die of 245.970 x
+125.280 um (crw Specification, section 7.1).
 
-The GDS of release 1.2 (runs R18 and R19) has four V7 arrays of the power
-grid whose cuts reach 4 nm past the M8 strap over them, above banks 8, 11,
-12 and 15 (V7.AUX.1). Sign-off's DRC judges a sample of the die's windows
-only, and it passed R19. The grid script now removes any grid via whose
-cuts leave its own metal. Run R20, `make signoff` of the design with that
-change in the working checkout, gave SIGNOFF PASS with every project check
-passing and the figures of R19. Its DRC also ran the project's via rules
-over the whole die, which found no marker (crw Verification Plan, section
-8). The design is otherwise that of release 1.2. A release of the
-corrected GDS needs a full run from a clean clone.
+Release 1.3 corrects the GDS of release 1.2 (runs R18 and R19), which has
+four V7 arrays of the power grid whose cuts reach 4 nm past the M8 strap
+over them, above banks 8, 11, 12 and 15 (V7.AUX.1). Sign-off's DRC judges
+a sample of the die's windows only, and it passed R19. The grid script
+now removes any grid via whose cuts leave its own metal, and sign-off runs
+the project's via rules over the whole die (crw Verification Plan, section
+8). The RTL, the netlist and every figure are those of release 1.2. Run
+R20, `make signoff` in the working checkout, gave SIGNOFF PASS with every
+project check passing, and `signoff run --release` passed on its results.
+Run R21, `make signoff` of commit a5153d4 from a clean clone, gave SIGNOFF
+PASS with every project check passing and R20's DEF and netlist. That
+commit is release 1.3.
 
 Release 1.2 builds the block from one RTL again, by a full run. That RTL
 holds the `cull_off` configuration bit (ring update bit 20, status bit 61),
@@ -51,7 +52,7 @@ a65636d from a clean clone, gave SIGNOFF PASS with every project check
 passing and repeated R18's figures, netlist and DEF, and `signoff run
 --release` passed on its results. That commit is release 1.2.
 
-Releases 1.0 (run R11) and 1.1 (run R16) were signed off before. The ECO
+Releases 1.0 (run R11), 1.1 (run R16) and 1.2 (run R19) were signed off before. The ECO
 of release 1.1, its patches in `eco/`, its scripts `flow/eco_*`, its
 sign-off configuration `eco/crw_eco.toml` and the splice test in
 `tests/eco_splice` stay in the tree, outside the build and CI. They run at
@@ -60,17 +61,18 @@ commit e8b4087, release 1.1, where the Makefile builds them (crw ECO Plan).
 ## Targets and results
 
 The targets are the specification's. The results are those of release
-1.2, run R18, and the bench figures come from its sign-off run. The
+1.3, run R21, and the bench figures come from its sign-off run. They equal
+those of release 1.2 (run R18) but for the project's via rules. The
 figures of releases 1.0 and 1.1 are in run records R11 and R16.
 
-| Target | Limit | Release 1.2 (R18) |
+| Target | Limit | Release 1.3 (R21) |
 |---|---|---|
 | Clock `gclk` | 1.0 GHz | met in every mode at SS and FF |
 | Setup and hold in func, shift, bist at SS and FF | 0 ps | setup +10.8 ps (func and bist at SS), hold +9.2 ps (FF); register file inputs held to 55 ps setup and hold |
 | Clock slew, port register skew | 60 ps, 5% of the period (50 ps) | 27.5 ps, 43.3 ps |
 | Slew | 320 ps | none over, worst 294.9 ps at SS and 302.4 ps at FF |
 | Static IR drop | at most 2% per rail | 1.03% VDD, 0.92% VSS (estimate) |
-| DRC and LVS | clean | 0 markers judged, pass; the project's via rules over the whole die, 0 markers (R20) |
+| DRC and LVS | clean | 0 markers judged, pass; the project's via rules over the whole die, 0 markers |
 | Cells | about 50,000 (ceiling 100,000) | 71,477 synthesized, 66,894 logic cells (the size check allows 1.5 times the ceiling) |
 | Latency, empty FIFO to first segment | at most 13 cycles | 10 cycles (`test=latency`), see the open items |
 | Throughput | at least 0.99 segments per cycle | 1.000 over 4,027 segments (`test=workload`) |
@@ -125,11 +127,12 @@ The crw Specification, section 1.1, holds the release table.
 | 1.0 | The block as frozen | ef371c5 | R11, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
 | 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, `signoff run --release` passed for both, every project check passed on both |
 | 1.2 | One RTL with `cull_off`, two ring faults mended, register file check derates | a65636d | R19, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed; the same figures as R18 on e78ecc2 |
+| 1.3 | 1.2 with the grid vias whose cuts left their metal removed, and the project's via rules in sign-off | a5153d4 | R21, `make signoff` from a clean clone: SIGNOFF PASS, every project check passed; R20 on the same design: `signoff run --release` passed |
 
 CI (`.ci/run`, empty HOME, clean clone) passed at commit 97262f7 in
-10.4 minutes on the idle machine, and at a9717da in 11.7 and e78ecc2 in
-12.5, each on 7 cores beside a release run. The
-commits after a65636d change only documents, run records and this file.
+10.4 minutes on the idle machine, and at a5153d4 in 14.0 minutes on 7
+cores beside run R21. The commits after a5153d4 change only documents,
+run records and this file.
 
 ## Open items
 
@@ -207,8 +210,8 @@ It runs `signoff run signoff/crw.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then checks a legalized copy of
 the placement against the floorplan and scan targets, shows that check
 failing on a deliberately broken copy, and runs `signoff run --early` on
-it, the last two side by side. It took 11.7 minutes at commit a9717da, on
-7 cores beside run R19.
+it, the last two side by side. It took 14.0 minutes at commit a5153d4, on
+7 cores beside run R21.
 
 The full run from a clean checkout, with 8 threads:
 
@@ -221,7 +224,9 @@ the netlist, each with the self-test that shows it failing on a broken
 copy. It prints one line a step, and its summary is in
 `build/signoff-summary.txt`. Run R19 took 1 h 29 min from a clean clone:
 77 min to the GDS, 43 of them in detailed routing (27 GB at its peak),
-and 12 min for the sign-off and checks. Run R18 took 1 h 40 min.
+and 12 min for the sign-off and checks. Run R21 took 2 h 4 min beside
+other runs, 34 min of it for the sign-off and checks, which now plant two
+faults and run the via rules over the whole die.
 
 Other targets:
 
