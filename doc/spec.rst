@@ -120,9 +120,8 @@ figures are those of release 1.2. Its record is the table below.
    RTL          Release 1.2
    Commit       a5153d4
    Sign-off     Run R21, ``make signoff`` from a clean checkout:
-                SIGNOFF PASS, every project check passed. Run R20
-                on the same design: ``signoff run --release``
-                passed
+                SIGNOFF PASS, ``signoff run --release`` passed,
+                every project check passed
    ============ ==================================================
 
 1.2 Size Parameter

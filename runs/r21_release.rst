@@ -41,6 +41,11 @@ faults check, with both planted faults caught, passed::
     PASS  drc          4 of 4 items passed, 830 s
     PASS  faults       2 of 2 items passed, 1068 s
 
+``signoff run --release``, run on the same results after the summary,
+passed::
+
+    SIGNOFF PASS crw: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
 ``lock`` is not applicable in a clone without the specification's lock
 files beside it. In the working checkout, where they are, ``signoff run
 --release`` passed on the results of R20.

@@ -33,8 +33,8 @@ the project's via rules over the whole die (crw Verification Plan, section
 R20, `make signoff` in the working checkout, gave SIGNOFF PASS with every
 project check passing, and `signoff run --release` passed on its results.
 Run R21, `make signoff` of commit a5153d4 from a clean clone, gave SIGNOFF
-PASS with every project check passing and R20's DEF and netlist. That
-commit is release 1.3.
+PASS with every project check passing and R20's DEF and netlist, and
+`signoff run --release` passed on its results. That commit is release 1.3.
 
 Release 1.2 builds the block from one RTL again, by a full run. That RTL
 holds the `cull_off` configuration bit (ring update bit 20, status bit 61),
@@ -127,7 +127,7 @@ The crw Specification, section 1.1, holds the release table.
 | 1.0 | The block as frozen | ef371c5 | R11, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
 | 1.1 | 1.0 unchanged, corrected views and bench, `cull_off` as an ECO | e8b4087 | R16, `make signoff` of both levels from a clean clone: SIGNOFF PASS for `crw` and `crw-eco`, `signoff run --release` passed for both, every project check passed on both |
 | 1.2 | One RTL with `cull_off`, two ring faults mended, register file check derates | a65636d | R19, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed; the same figures as R18 on e78ecc2 |
-| 1.3 | 1.2 with the grid vias whose cuts left their metal removed, and the project's via rules in sign-off | a5153d4 | R21, `make signoff` from a clean clone: SIGNOFF PASS, every project check passed; R20 on the same design: `signoff run --release` passed |
+| 1.3 | 1.2 with the grid vias whose cuts left their metal removed, and the project's via rules in sign-off | a5153d4 | R21, `make signoff` from a clean clone: SIGNOFF PASS, `signoff run --release` passed, every project check passed |
 
 CI (`.ci/run`, empty HOME, clean clone) passed at commit 97262f7 in
 10.4 minutes on the idle machine, and at a5153d4 in 14.0 minutes on 7
